@@ -1,0 +1,349 @@
+Interface specification
+=======================
+
+The slice exchanges valid/ready transfers with its 16 engines on the north edge, reads page tables over an AXI4 read master and takes host invalidations on the south edge, and is programmed through the register ring on the west edge. This page fixes every port, field and register, and the outcome wherever two requests meet on one address or resource. A testbench written from it alone should be able to judge every response.
+
+Conventions
+-----------
+
+Every interface uses the AXI handshake rules. A transfer completes at a rising clock edge at which both ``valid`` and ``ready`` are high. Once a sender raises ``valid`` it keeps ``valid`` high and ``data`` stable until the transfer completes. The slice never withdraws an offered transfer, and it requires the same of its neighbours. A ``ready`` may be high without ``valid``.
+
+Latency is counted in core clock cycles from the edge at which the request transfer completes to the first edge at which the response's ``valid`` is sampled high. A latency of 1 therefore means that ``valid`` rises right after the request edge.
+
+Bit fields are given as ``[msb:lsb]``. Fields marked reserved are driven 0 by the slice and ignored when received.
+
+Addresses
+~~~~~~~~~
+
+Physical addresses are 40 bits, so a 4 KiB physical page number (PPN) is 28 bits. Virtual addresses are 48 bits, so a virtual page number (VPN) is 36 bits. The context is a 16-bit address-space identifier. Engines are numbered 0 to 15 within the slice.
+
+Permissions and access types share one 2-bit code.
+
+======  ====================
+code    meaning
+======  ====================
+``00``  none
+``01``  read
+``10``  write
+``11``  read and write
+======  ====================
+
+An access of type ``a`` is permitted by a permission ``p`` when ``p != 00`` and ``(a & ~p) == 00``. An access type of ``00`` is a probe: it is permitted by any permission other than none.
+
+Ports
+-----
+
+=====================  =====  =====  ===========  =========================================
+port                   dir    width  clock        function
+=====================  =====  =====  ===========  =========================================
+``core_clk``           in     1      --           core clock, 900 MHz
+``ring_clk``           in     1      --           ring clock, 200 MHz, asynchronous to the core
+``core_rst_n``         in     1      async        core domain reset, active low
+``ring_rst_n``         in     1      async        ring domain reset, active low
+``eng_treq_valid``     in     1      core         translation request
+``eng_treq_ready``     out    1      core
+``eng_treq_data``      in     64     core
+``eng_tcpl_valid``     out    1      core         translation completion
+``eng_tcpl_ready``     in     1      core
+``eng_tcpl_data``      out    64     core
+``eng_chk_valid``      in     1      core         access-check header
+``eng_chk_ready``      out    1      core
+``eng_chk_data``       in     64     core
+``eng_vrd_valid``      out    1      core         verdict
+``eng_vrd_ready``      in     1      core
+``eng_vrd_data``       out    16     core
+``eng_binv_valid``     out    1      core         back-invalidation
+``eng_binv_ready``     in     1      core
+``eng_binv_data``      out    64     core
+``eng_ack_valid``      in     1      core         back-invalidation acknowledgment
+``eng_ack_ready``      out    1      core
+``eng_ack_data``       in     20     core
+``axi_arvalid``        out    1      core         AXI4 read address
+``axi_arready``        in     1      core
+``axi_araddr``         out    40     core
+``axi_arid``           out    4      core
+``axi_rvalid``         in     1      core         AXI4 read data
+``axi_rready``         out    1      core
+``axi_rdata``          in     64     core
+``axi_rid``            in     4      core
+``axi_rresp``          in     2      core
+``axi_rlast``          in     1      core
+``hinv_valid``         in     1      core         host invalidation
+``hinv_ready``         out    1      core
+``hinv_data``          in     64     core
+``ring_in_valid``      in     1      ring         register ring, upstream
+``ring_in_ready``      out    1      ring
+``ring_in_data``       in     48     ring
+``ring_out_valid``     out    1      ring         register ring, downstream
+``ring_out_ready``     in     1      ring
+``ring_out_data``      out    48     ring
+``scan_en``            in     1      --           scan shift enable, 0 in functional mode
+``scan_mode``          in     1      --           scan test mode, 0 in functional mode
+``scan_in``            in     16     --           scan chain inputs
+``scan_out``           out    16     --           scan chain outputs
+=====================  =====  =====  ===========  =========================================
+
+The engine ports are shared by the 16 engines through the SoC fabric, which carries the engine number in each transfer. Every engine-side input and output is registered at the block edge.
+
+Translation request and completion
+----------------------------------
+
+``eng_treq_data``:
+
+=========  ========  ==============================================
+bits       field     meaning
+=========  ========  ==============================================
+``[3:0]``  engine    requesting engine
+``[9:4]``  tag       returned unchanged in the completion
+``[11:10]``  access  access type the engine intends
+``[27:12]``  context address-space identifier
+``[63:28]``  vpn     virtual page number
+=========  ========  ==============================================
+
+``eng_tcpl_data``:
+
+===========  ==========  ==============================================
+bits         field       meaning
+===========  ==========  ==============================================
+``[3:0]``    engine      engine of the request
+``[9:4]``    tag         tag of the request
+``[37:10]``  ppn         4 KiB frame number (0 unless status is OK)
+``[39:38]``  permission  the engine's permission from the TLB entry (0 unless OK)
+``[42:40]``  status      see below
+``[63:43]``  reserved
+===========  ==========  ==============================================
+
+======  ===========  ========================================================================
+status  name         cause
+======  ===========  ========================================================================
+0       OK           translation returned and recorded in the permission tracker
+1       PAGE_FAULT   invalid context entry, invalid PTE at any level, or a leaf at level 0
+2       PERM_FAULT   the leaf's permission for this engine does not permit the access type
+3       BUS_ERROR    a page-table read returned ``axi_rresp`` other than OKAY, or ``axi_rlast`` low
+4       DISABLED     translation is disabled in ``CONTROL``
+======  ===========  ========================================================================
+
+Only an OK completion enters the tracker. Every accepted request gets exactly one completion, unless a core reset intervenes. Completions are not ordered among themselves: a hit can overtake an earlier miss. Completions with the same engine and tag are not allowed to be outstanding together, and the slice does not check this.
+
+Access check and verdict
+------------------------
+
+``eng_chk_data``:
+
+===========  ========  =========================================
+bits         field     meaning
+===========  ========  =========================================
+``[3:0]``    engine    engine making the access
+``[11:4]``   tag       returned unchanged in the verdict
+``[13:12]``  access    access type
+``[41:14]``  ppn       frame of the access
+``[63:42]``  reserved
+===========  ========  =========================================
+
+``eng_vrd_data``:
+
+===========  ========  =========================================
+bits         field     meaning
+===========  ========  =========================================
+``[3:0]``    engine    engine of the check
+``[11:4]``   tag       tag of the check
+``[12]``     allow     1 when the access may proceed
+``[15:13]``  reason    see below
+===========  ========  =========================================
+
+======  ============  =========================================================================
+reason  name          cause
+======  ============  =========================================================================
+0       ALLOWED       the tracker holds the frame and the engine's permission permits the access
+1       MISS          the tracker does not hold the frame
+2       NO_PERM       the frame is held, but the engine's permission does not permit the access
+3       QUARANTINED   the engine owes a full-flush acknowledgment (see back-invalidation)
+4       DISABLED      checking is disabled in ``CONTROL``
+======  ============  =========================================================================
+
+Verdicts leave in the order the checks were accepted. A check that hits an entry in the draining state is judged like one that hits a valid entry, so an engine can finish its in-flight accesses while the back-invalidation is on its way. An allowed check sets the engine's bit in the entry's access mask.
+
+Back-invalidation and acknowledgment
+------------------------------------
+
+``eng_binv_data``:
+
+===========  ===========  =======================================================
+bits         field        meaning
+===========  ===========  =======================================================
+``[15:0]``   engine mask  engines that must act on it (bit ``e`` for engine ``e``)
+``[51:16]``  vpn          virtual page to drop, in every context
+``[53:52]``  kind         ``00`` page, ``01`` full flush, others reserved
+``[59:54]``  tag          queue tag, echoed in the acknowledgment (0 for a full flush)
+``[63:60]``  reserved
+===========  ===========  =======================================================
+
+``eng_ack_data``:
+
+==========  ========  ===============================================
+bits        field     meaning
+==========  ========  ===============================================
+``[3:0]``   engine    acknowledging engine
+``[9:4]``   tag       tag of the back-invalidation acknowledged
+``[10]``    flush     1 when it acknowledges a full flush
+``[19:11]`` reserved
+==========  ========  ===============================================
+
+A page back-invalidation tells each engine in the mask to drop every translation of the VPN, in every context, after its in-flight accesses through them have finished. A full flush tells each engine in the mask to drop every translation. The fabric delivers one transfer to every engine in the mask, and it never holds ``eng_binv_ready`` low because one engine has not taken its copy. Each engine applies completions and back-invalidations in the order of their handshakes, and acknowledges back-invalidations in the order it received them, one acknowledgment for each.
+
+An entry of the tracker whose engines must be back-invalidated enters the draining state. It leaves the tracker when every engine owed has acknowledged, or when the acknowledgment timeout (register ``BINV_TIMEOUT``) expires, counted from the cycle the back-invalidation was queued. At the timeout every engine that still owes an acknowledgment is quarantined, and its per-engine timeout counter is incremented. A back-invalidation still unsent at its timeout is dropped, unless it is already being offered on the port, in which case it stays offered until taken.
+
+A quarantined engine's checks are denied with reason QUARANTINED. The slice sends it a full flush, and its acknowledgments are ignored until it acknowledges that flush with ``flush = 1``. An engine's quarantine also releases it from every acknowledgment it owed: the flush covers them.
+
+A back-invalidation, full flush included, is not offered before every completion registered before it was queued has been accepted on ``eng_tcpl``. An engine therefore never receives a completion after the back-invalidation that revokes it.
+
+An entry whose alias flag is set is back-invalidated with a full flush of the engines in its mask, since other VPNs map the same frame.
+
+Acknowledgments that match no owed back-invalidation (a wrong tag, an engine that owes nothing, or a quarantined engine's page acknowledgment) are ignored and counted in ``STRAY_ACKS``. ``eng_ack_ready`` is high except in reset.
+
+Host invalidation
+-----------------
+
+``hinv_data``:
+
+===========  ========  ================================================
+bits         field     meaning
+===========  ========  ================================================
+``[1:0]``    kind      ``00`` by virtual address, ``01`` by context, ``10`` by physical page, ``11`` all
+``[7:2]``    tag       reported in ``HINV_STATUS`` when done
+``[23:8]``   context   for kinds 00 and 01
+``[59:24]``  vpn       for kind 00
+``[35:8]``   ppn       for kind 10 (overlays context and the low VPN bits)
+``[63:60]``  reserved
+===========  ========  ================================================
+
+An invalidation applies to the TLB, the walk cache and the tracker:
+
+======================  ===========================================  =========================================
+kind                    TLB and walk cache                           tracker
+======================  ===========================================  =========================================
+by virtual address      entries of the context whose page covers     entries of the context whose page covers
+                        the VPN; walk cache entries of the context   the VPN, and every aliased entry
+by context              entries of the context                       entries of the context, and every aliased entry
+by physical page        entries whose frame is the PPN; whole walk   the entry of the PPN
+                        cache
+all                     everything                                   everything
+======================  ===========================================  =========================================
+
+A matching tracker entry with an empty access mask is removed at once. One with engines in its mask is drained as above. An invalidation is ordered after every lookup accepted before it and before every lookup accepted after it: lookups are held at ``eng_treq`` while it is applied, and lookups parked before it replay after it. Checks continue while it is applied, because a draining entry still allows them. Every page walk in flight when the invalidation is accepted is marked, fills neither the TLB nor the walk cache, and replays its requests once the invalidation has been applied.
+
+``hinv_ready`` stays low from the acceptance of an invalidation until it is complete. It is complete when it has been applied to both arrays and every drain that was started before or by it has ended. ``HINV_STATUS`` then counts it and shows its tag.
+
+AXI4 read master
+----------------
+
+The walker reads one 8-byte page-table entry per transaction. The signals that are not ports take these values at the interconnect: ARLEN 0, ARSIZE 3 (8 bytes), ARBURST INCR, ARLOCK 0, ARCACHE 0, ARPROT 0, ARQOS 0. ``axi_araddr`` is 8-byte aligned. ``axi_arid`` is the walker number, so each ID has at most one read outstanding and read data may return in any order across IDs. A response with ``axi_rresp`` other than OKAY, or with ``axi_rlast`` low, ends the walk with BUS_ERROR. ``axi_rready`` is high except in reset. The interconnect port must be reset with ``core_rst_n``.
+
+Page tables
+~~~~~~~~~~~
+
+The context table starts at ``CTX_BASE`` and holds one 8-byte entry for each of the 65,536 contexts, at ``CTX_BASE + 8 * context``. A context entry holds a valid bit in ``[0]`` and the root table's PPN in ``[31:4]``.
+
+Each table level is a 4 KiB page of 512 entries, indexed by nine VPN bits: level 0 by ``vpn[35:27]``, level 1 by ``vpn[26:18]``, level 2 by ``vpn[17:9]`` and level 3 by ``vpn[8:0]``. A PTE is laid out as follows.
+
+===========  ===========  ==============================================
+bits         field        meaning
+===========  ===========  ==============================================
+``[0]``      valid
+``[1]``      leaf         1 for a leaf, 0 for a pointer to the next table
+``[2]``      alias        the frame is mapped by more than one VPN
+``[3]``      reserved
+``[31:4]``   ppn          next table, or the first frame of the page
+``[63:32]``  permissions  two bits for each engine, engine ``e`` in ``[33+2e:32+2e]``
+===========  ===========  ==============================================
+
+A leaf at level 1 maps a 1 GiB page, at level 2 a 2 MiB page and at level 3 a 4 KiB page; a leaf at level 0 is a PAGE_FAULT. A huge page's PPN must be aligned to its size, and the low PPN bits of a huge leaf are ignored. Huge pages are fractured: the completion, the TLB entry and the tracker entry hold the 4 KiB frame ``leaf.ppn + (vpn mod page size)``, and the TLB entry keeps the page size for invalidation matching.
+
+A walk that finds an invalid entry or a level-0 leaf ends with PAGE_FAULT and caches nothing.
+
+Register ring
+-------------
+
+The ring carries 48-bit packets from node to node through ``ring_in`` and ``ring_out``, in the ``ring_clk`` domain.
+
+===========  ========  =========================================================
+bits         field     meaning
+===========  ========  =========================================================
+``[47:42]``  hops      nodes still to pass before the addressed one
+``[41:40]``  opcode    ``00`` read, ``01`` write, ``10`` read response, ``11`` write response
+``[39:32]``  address   register word address
+``[31:0]``   data      write data, or read data in a read response
+===========  ========  =========================================================
+
+A request whose hops field is not zero is forwarded with hops decreased by one. A request with hops zero is for this node: the node performs the access on the core's registers and sends the response downstream in place of the request, with hops set to 63 and the address copied. Responses are forwarded unchanged. The node handles one packet at a time, so ``ring_in_ready`` is low while a register access is in progress. A read of an unmapped address returns 0 and a write to one is dropped; both get a response.
+
+The registers live in the core domain behind a handshake crossing. A core reset alone holds an access until the core leaves reset, and a write whose response raced the reset may be applied a second time after it. A ring reset alone restarts the node, drops the packet it held and leaves the core's registers untouched. The register map is in :doc:`registers`.
+
+Scan
+----
+
+In functional mode ``scan_en`` and ``scan_mode`` are 0. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz from the tester. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_mode`` bypasses the reset synchronizers so that the tester controls reset.
+
+Throughput and latency
+----------------------
+
+The slice accepts one lookup or check per cycle in total. On warm traffic (lookups that hit the TLB and the tracker, and checks that hit the tracker) it sustains that rate indefinitely, including lookups and checks that set new access-mask bits. Without contention a lookup that hits returns its completion with a latency of at most 10 cycles, tracker update included, and a check returns its verdict with a latency of at most 7. Contention means a request waiting for another at the front end, at the tracker or at a full output.
+
+Requests that meet
+------------------
+
+The outcome where two requests meet on one address or resource:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - lookup and check on one tracker set
+     - They are applied in the order they reach the tracker, each seeing every update queued before it. Which one is first is free when they are accepted within four cycles of each other. Both outcomes are correct verdicts and completions for one of the two orders.
+   * - lookup and check on one entry, the check before the lookup's update
+     - The check sees the entry as it was. A check by an engine whose mask bit the lookup is about to set is judged by the permission already in the entry.
+   * - fill beside a lookup
+     - A TLB or tracker entry counts as written once its write is queued: a lookup or check that reads it later sees the new contents.
+   * - two misses on one page
+     - The second waits for the first's walk and replays when it ends. Both get the same completion.
+   * - host invalidation against lookups
+     - Lookups accepted before it complete with the old mappings, before it is applied. Lookups accepted after it see the new page tables.
+   * - host invalidation against a walk in flight
+     - The walk is marked, fills nothing and its requests replay after the invalidation, so they see the new page tables.
+   * - host invalidation against checks
+     - Checks are neither held nor reordered. A check allowed while the entry drains is correct, since the engine may still hold the translation.
+   * - lookup on a draining entry
+     - The lookup waits until the drain ends and then replays, so it installs a fresh entry.
+   * - check on a draining entry
+     - Judged as on a valid entry.
+   * - eviction of an entry with a completion still unaccepted
+     - The back-invalidation waits for the completion's handshake.
+   * - late acknowledgment after a timeout
+     - The engine is quarantined, so it is ignored.
+   * - rekey of way w under traffic
+     - While way w is flushed, lookups treat it as missing and fills avoid it. Completions stay correct, only slower. The new key applies to lookups accepted after ``REKEY_STATUS`` shows the flush done.
+   * - core reset alone
+     - See below.
+   * - ring reset alone
+     - See below.
+
+Resets
+------
+
+Each reset is asserted asynchronously at the pin and synchronized in its own domain for both assertion and release, so the logic sees it two to three cycles after the pin falls. During that time transfers still complete normally at every port. From the first synchronized reset cycle every ``valid`` and ``ready`` output of that domain is low, driven from flops, and the logic behind them is reset one cycle later. ``scan_mode`` bypasses the synchronizers in test.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every request in the slice is discarded without a response: translations, checks, walks, parked requests, queued back-invalidations and acknowledgments. Registers return to their reset values. After reset the slice clears the TLB, the walk cache and the tracker by a sweep of 256 cycles, during which no engine-side, AXI or host port accepts a transfer and no output is valid. The ring node keeps running, and register accesses wait until the sweep ends.
+
+Engines are not reset with the slice, so every engine is quarantined after a core reset. The first back-invalidation the slice sends is a full flush to all 16 engines, and each engine's acknowledgments are ignored until it has acknowledged that flush.
+
+The first access after the sweep: a lookup misses the TLB and is walked (translation must be enabled again in ``CONTROL``, which resets to 0, so it completes DISABLED until then), and a check is denied with reason DISABLED until ``CONTROL`` enables checks, then with QUARANTINED until its engine has acknowledged the flush, then with MISS until a lookup has installed the frame.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+The ring node returns to idle and drops the packet it held; no response is sent for it. The core's registers, traffic and state are untouched. The node does not start a new register access until the crossing's acknowledgment from the core is low. The first packet after the ring reset is handled normally.

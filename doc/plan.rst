@@ -1,0 +1,127 @@
+Machair-IOMMU slice: design plan
+================================
+
+The slice translates engine virtual addresses and checks every access that carries a pre-translated physical address, for the 16 accelerator engines of its group. Four identical slices serve the SoC's 64 engines. A translation request looks up a 2,048-entry shared TLB, walks the page tables on a miss, and records the translation in the permission tracker before the completion goes back to the engine. An access check looks up the tracker alone and returns a verdict. The tracker is inclusive of the engines' own TLBs, so every eviction from it back-invalidates the engines in the entry's access mask, and a check that misses is denied. The tracker's entry contents, its replacement policy and the inclusion rule follow "ShareMMU: Supporting Secure Address Translation Sharing among Untrusted Accelerators" (sections V-B and V-C). Invalidation timing follows "Address Translation Service for Confidential Computing" (section 7).
+
+The ports, fields, registers and every ordering rule seen from outside are in :doc:`interface` and :doc:`registers`. This page covers the inside: the units, the pipeline, the clocks, the floorplan and the sizes derived from them.
+
+The block is one flat level, ``iommu_slice``, in ASAP7. At about 48,000 instances and 19 macros a flat layout is quick, and a partition would add boundary budgets and a second sign-off without shortening any path.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - unit (module)
+     - function
+     - storage
+   * - front end (``iommu_frontend``)
+     - port registers and skid buffers of the engine ports, issue of one lookup or check a cycle with replays first, credits for every queue behind it, completion and verdict output queues, back-invalidation port with its completion ordering
+     - flops
+   * - keyed hash (``iommu_hash``)
+     - index function of (context, VPN) for one TLB way, keyed by that way's 64-bit key
+     - keys in flops
+   * - TLB (``iommu_tlb``)
+     - 4 ways x 2 banks of 256 entries; a lookup reads one bank of each way; fills, hint updates and sweeps write through a fill queue into banks that lookups leave free; random replacement
+     - 8 x ``fakeram_256x128``
+   * - permission tracker (``iommu_tracker``)
+     - 8 ways x 256 sets, tracker request queue, read and write scheduling per way macro, write queue with bypass, AA-LRU victim choice, drains, sweeps
+     - 8 x ``fakeram_256x128``, LRU ranks in 1 x ``fakeregfile_128x64``
+   * - page walker (``iommu_walker``)
+     - ``WALKERS`` concurrent walks (context entry, then four levels) over AXI, merge of misses to one page, 16-entry walk cache, park queue and wake-up of parked lookups
+     - park queue in 1 x ``fakeregfile_64x64``, walk cache in flops
+   * - invalidation engine (``iommu_inval``)
+     - host invalidations, reset and rekey sweeps, back-invalidation queue, acknowledgment tracking, timeouts, quarantine and full flushes
+     - back-invalidation queue in 1 x ``fakeregfile_64x64``
+   * - registers (``iommu_regs``)
+     - the ring register map in the core domain, counters
+     - flops
+   * - ring node (``iommu_ring_node``)
+     - ring packets in the ring domain, register access through a handshake crossing
+     - flops
+
+Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a wrapper (``iommu_sram_256x128``, ``iommu_regfile_128x64``, ``iommu_regfile_64x64``, ``iommu_clock_gate``, ``iommu_sync``, ``iommu_reset_sync``). Functional flops use synchronous reset, since no ASAP7 scan flop has an asynchronous one. Only the two-flop reset synchronizers stay out of the scan chains.
+
+Pipeline
+--------
+
+We count edges from the request handshake, which loads the port register at edge 0. After issue the pipeline never stalls: every queue behind the front end is covered by a credit or a room signal that the front end checks before it issues, so an issued operation always has a place to go. The only queue with a variable delay is the tracker request queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - lookup (hit: completion sampled at edge 10)
+     - check (verdict sampled at edge 6)
+   * - 0
+     - port register
+     - port register
+   * - 1
+     - issue register (one operation a cycle)
+     - issue register; enters the tracker request queue
+   * - 2
+     - keyed hashes, index registers beside the TLB tier
+     - tracker ways and LRU sample the set
+   * - 3
+     - TLB ways sample the row
+     - per-way compare and permission select, with queue bypass
+   * - 4
+     - per-way tag compare in the channels
+     - hit select, verdict, new entry (decision register)
+   * - 5
+     - way select, permission check; enters the tracker request queue
+     - verdict register at the port
+   * - 6
+     - tracker ways and LRU sample the set
+     -
+   * - 7
+     - per-way compare and victim score, with queue bypass
+     -
+   * - 8
+     - hit or victim choice, new entry and ranks (decision register)
+     -
+   * - 9
+     - tracker write queued, LRU written, completion register at the port
+     -
+
+Each tracker way is its own single-port macro, so reads and writes are scheduled per macro. A check reads all eight ways. A lookup reads every way except those that a queued write is waiting for, and always the way that its TLB entry's hint names. When no write waits, a lookup therefore reads all eight, and a stale hint costs nothing (second review, case 6). A lookup that misses without having read all eight ways is replayed.
+
+A tracker entry is written only when it changes: a new mask bit, a fill, an alias, a drain mark or a drain end. Writes wait in a write queue and go to their macro in a cycle when no read needs it. Every operation sees every write of every operation ahead of it: at the compare stage through the write queue and, at the decision stage, by forwarding from the decisions of the two operations directly ahead. So an entry counts as updated once its operation has decided. The LRU macro is read with the ways and written three cycles later, with the same forwarding over the last three rank updates. A check or lookup that hits a valid entry makes it most recent (rank 7) and moves the ways above its old rank down by one.
+
+The two streams reach the tracker four cycles apart, so a lookup issued in cycle n and a check issued in cycle n + 4 arrive together. Over any run of issues at one a cycle the excess of arrivals over tracker slots is at most four, so a request queue of four plus the writes and replays in flight never overflows. The front end counts operations issued and not yet decided, and issues only while they fit the queue (DR-1). It also stops a check when the write queue is full, so that writes drain.
+
+Victim choice on a tracker miss takes an invalid way first (the lowest), else the non-draining way with the lowest sum of LRU rank and access-mask population (the lowest way on a tie), never a draining one. A victim with an empty mask is replaced at once. One with engines in its mask is marked draining, its back-invalidation is queued, and the lookup parks until the drain ends. When every way of the set is draining the lookup parks on the set. When the back-invalidation queue has no room the lookup parks until it has.
+
+A TLB miss parks in the park queue and waits for its walk. A walk starts when a walker is free and no walk to the same (context, VPN) is in flight; otherwise the lookup waits for that walk or for any walker. A finished walk queues its TLB fill and wakes the lookups waiting on it, which replay through the front end. Before a lookup parks it is compared with the walks that finished and the drains that ended since it read the arrays, and it replays at once if its event has already happened (DR-6). A walk that ends in a fault wakes its lookups with that status, and they complete with it without touching the tracker.
+
+Every completion leaves the tracker's decision stage, in order, into the front end's completion queue. Lookups that are disabled, fault or miss pass through the tracker stages without reading the macros. Checks likewise produce every verdict at the decision stage, in issue order.
+
+Drains and back-invalidations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The back-invalidation queue holds up to 64 entries, allocated in order. Each entry keeps its payload in the macro and, in flops, the engines that still owe an acknowledgment, the time it was queued and the tracker location it drains. Entries retire in order. The entry at the retire point is the oldest, so the timeout is checked there alone. When every owed engine has acknowledged, the drain ends at once, even before the entry retires: the tracker entry is invalidated through the tracker's pipeline, and lookups parked on that set are woken.
+
+An engine that still owes an acknowledgment at a timeout is quarantined (reason QUARANTINED for its checks), released from every acknowledgment it owes, counted, and owed a full flush. Entries queued while its flush is unsent do not wait for it, since the flush will cover them. The full flush goes out ahead of queued page entries. The front end offers a back-invalidation only after every completion held in its completion queue when it took the back-invalidation has been accepted (DR-5).
+
+Host invalidations, resets and rekeying
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host invalidation first holds lookups at the front end and waits until no lookup is between issue and decision. It then marks every walk in flight, invalidates the walk cache, sweeps the TLB (256 rows, all eight macros a step) and sweeps the tracker (256 sets), and finally waits until the back-invalidation queue has retired every entry queued up to the end of its sweep. Checks go on during the tracker sweep, which takes a tracker slot whenever the front end issued nothing, and the front end issues at most one check every other cycle while a sweep runs.
+
+After a core reset the invalidation engine clears the TLB and tracker macros and writes each LRU word with the ranks 0 to 7 by way. The front end accepts nothing until the sweep ends. Every engine starts quarantined and owed a full flush.
+
+Rekeying way w sweeps both banks of that way to invalid while lookups treat it as missing and fills avoid it, then copies the next key into way w.
+
+Clocks and resets
+-----------------
+
+``core_clk`` at 900 MHz clocks everything but the ring node, the macros included. The ring node runs on ``ring_clk`` at 200 MHz. Its register accesses cross to the core domain by a four-phase handshake: a request level through a two-flop synchronizer, with address and data held stable, and an acknowledgment level back the same way. The crossing's timing bound is one core period.
+
+Each reset pin goes through a two-flop synchronizer in its own domain, for assertion as well as release, and a third flop delays the reset of the logic by one cycle behind the reset of the port handshake flops (second review, case 4). In scan test ``scan_mode`` selects the raw reset pin.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``) gate register banks that load rarely: keys, walk cache entries, the park and back-invalidation queues' flop state, and the counters.
+
+Scan has 16 chains, balanced to within 5% in length and stitched by location after a first global placement. A chain that passes between the two clock domains does so through a lockup latch, and no chain ends on a synchronizer's first stage.
