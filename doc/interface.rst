@@ -163,6 +163,15 @@ reason  name          cause
 
 Verdicts leave in the order the checks were accepted. A check that hits an entry in the draining state is judged like one that hits a valid entry, so an engine can finish its in-flight accesses while the back-invalidation is on its way. An allowed check sets the engine's bit in the entry's access mask.
 
+Permission tracker
+------------------
+
+The tracker holds 2,048 frames in 256 sets of 8 ways, and a frame's set is ``ppn[7:0]``. An entry keeps the frame, the VPN and context of the lookup that filled it, the page size, the merged permissions of all engines, the access mask (one bit per engine that was given the frame), an alias flag and a draining flag. Each set keeps an LRU rank from 0 to 7 for each way, 7 the most recent, and after a core reset way ``w`` has rank ``w``.
+
+A lookup that hits a valid entry sets its engine's mask bit, ORs the TLB entry's permissions into the entry's, and sets the alias flag when the lookup's VPN or context differs from the entry's or the leaf's alias bit was set. An allowed check that hits a valid entry sets its engine's mask bit. Both make the entry most recent (rank 7) and move the ways above its old rank down by one. Checks that are denied, and any access to a draining entry, leave mask and ranks alone.
+
+A lookup that misses takes the lowest invalid way, or else the non-draining way with the lowest sum of rank and mask population, the lowest way on a tie. The victim is drained, and the lookup completes once the drain has ended. When every way of the set is draining, the lookup waits for one to end.
+
 Back-invalidation and acknowledgment
 ------------------------------------
 
@@ -174,8 +183,8 @@ bits         field        meaning
 ``[15:0]``   engine mask  engines that must act on it (bit ``e`` for engine ``e``)
 ``[51:16]``  vpn          virtual page to drop, in every context
 ``[53:52]``  kind         ``00`` page, ``01`` full flush, others reserved
-``[59:54]``  tag          queue tag, echoed in the acknowledgment (0 for a full flush)
-``[63:60]``  reserved
+``[59:54]``  tag          queue tag of a page back-invalidation, low bits of the sequence number of a full flush
+``[63:60]``  sequence     high bits of the sequence number of a full flush (0 for a page back-invalidation)
 ===========  ===========  =======================================================
 
 ``eng_ack_data``:
@@ -186,14 +195,19 @@ bits        field     meaning
 ``[3:0]``   engine    acknowledging engine
 ``[9:4]``   tag       tag of the back-invalidation acknowledged
 ``[10]``    flush     1 when it acknowledges a full flush
-``[19:11]`` reserved
+``[14:11]`` sequence  high bits of the full flush's sequence number (``tag`` holds the low bits)
+``[19:15]`` reserved
 ==========  ========  ===============================================
+
+An acknowledgment echoes the tag and sequence fields of the back-invalidation it answers. The engine mask of a page back-invalidation is the tracker entry's access mask when it was queued, and that of a full flush is every engine owed one when it is offered.
 
 A page back-invalidation tells each engine in the mask to drop every translation of the VPN, in every context, after its in-flight accesses through them have finished. A full flush tells each engine in the mask to drop every translation. The fabric delivers one transfer to every engine in the mask, and it never holds ``eng_binv_ready`` low because one engine has not taken its copy. Each engine applies completions and back-invalidations in the order of their handshakes, and acknowledges back-invalidations in the order it received them, one acknowledgment for each.
 
 An entry of the tracker whose engines must be back-invalidated enters the draining state. It leaves the tracker when every engine owed has acknowledged, or when the acknowledgment timeout (register ``BINV_TIMEOUT``) expires, counted from the cycle the back-invalidation was queued. At the timeout every engine that still owes an acknowledgment is quarantined, and its per-engine timeout counter is incremented. A back-invalidation still unsent at its timeout is dropped, unless it is already being offered on the port, in which case it stays offered until taken.
 
-A quarantined engine's checks are denied with reason QUARANTINED. The slice sends it a full flush, and its acknowledgments are ignored until it acknowledges that flush with ``flush = 1``. An engine's quarantine also releases it from every acknowledgment it owed: the flush covers them.
+A quarantined engine's checks are denied with reason QUARANTINED. The slice sends it a full flush, and its acknowledgments are ignored until it acknowledges that flush with ``flush = 1`` and the flush's sequence number. An engine's quarantine also releases it from every acknowledgment it owed: the flush covers them. An engine that times out again before it acknowledges its flush is sent a new one, and only the acknowledgment of the newest counts.
+
+Full flushes carry a 10-bit sequence number. It is 0 for the first full flush after a core reset and counts 1 to 1,023 after that, wrapping to 1, so that an acknowledgment of a flush sent before a reset can match only the first flush after a later reset by chance of an equal number, never 0 unless it answers the first flush after an earlier reset. Integration must reset the engine-side fabric with ``core_rst_n``, as it does the AXI interconnect, so that acknowledgments in flight are dropped. The one case left open is an engine that answers the first flush after one core reset only after a second core reset.
 
 A back-invalidation, full flush included, is not offered before every completion registered before it was queued has been accepted on ``eng_tcpl``. An engine therefore never receives a completion after the back-invalidation that revokes it.
 
@@ -230,7 +244,7 @@ by physical page        entries whose frame is the PPN; whole walk   the entry o
 all                     everything                                   everything
 ======================  ===========================================  =========================================
 
-A matching tracker entry with an empty access mask is removed at once. One with engines in its mask is drained as above. An invalidation is ordered after every lookup accepted before it and before every lookup accepted after it: lookups are held at ``eng_treq`` while it is applied, and lookups parked before it replay after it. Checks continue while it is applied, because a draining entry still allows them. Every page walk in flight when the invalidation is accepted is marked, fills neither the TLB nor the walk cache, and replays its requests once the invalidation has been applied.
+A matching tracker entry is drained as above. (A valid entry always has at least one engine in its mask, because a fill sets the requesting engine's bit and nothing clears one.) An invalidation is ordered after every lookup accepted before it and before every lookup accepted after it: lookups are held at ``eng_treq`` while it is applied, and lookups parked before it replay after it. Checks continue while it is applied, because a draining entry still allows them. Every page walk in flight when the invalidation is accepted is marked, fills neither the TLB nor the walk cache, and replays its requests once the invalidation has been applied.
 
 ``hinv_ready`` stays low from the acceptance of an invalidation until it is complete. It is complete when it has been applied to both arrays and every drain that was started before or by it has ended. ``HINV_STATUS`` then counts it and shows its tag.
 
@@ -259,7 +273,7 @@ bits         field        meaning
 
 A leaf at level 1 maps a 1 GiB page, at level 2 a 2 MiB page and at level 3 a 4 KiB page; a leaf at level 0 is a PAGE_FAULT. A huge page's PPN must be aligned to its size, and the low PPN bits of a huge leaf are ignored. Huge pages are fractured: the completion, the TLB entry and the tracker entry hold the 4 KiB frame ``leaf.ppn + (vpn mod page size)``, and the TLB entry keeps the page size for invalidation matching.
 
-A walk that finds an invalid entry or a level-0 leaf ends with PAGE_FAULT and caches nothing.
+A walk that finds an invalid entry, a level-0 leaf or a pointer at level 3 ends with PAGE_FAULT and caches nothing.
 
 Register ring
 -------------
@@ -275,7 +289,7 @@ bits         field     meaning
 ``[31:0]``   data      write data, or read data in a read response
 ===========  ========  =========================================================
 
-A request whose hops field is not zero is forwarded with hops decreased by one. A request with hops zero is for this node: the node performs the access on the core's registers and sends the response downstream in place of the request, with hops set to 63 and the address copied. Responses are forwarded unchanged. The node handles one packet at a time, so ``ring_in_ready`` is low while a register access is in progress. A read of an unmapped address returns 0 and a write to one is dropped; both get a response.
+A request whose hops field is not zero is forwarded with hops decreased by one. A request with hops zero is for this node: the node performs the access on the core's registers and sends the response downstream in place of the request, with hops set to 63, the address copied, and the data field holding the read data or, for a write, the write data. Responses are forwarded unchanged. The node handles one packet at a time, so ``ring_in_ready`` is low while a register access is in progress. A read of an unmapped address returns 0 and a write to one is dropped; both get a response.
 
 The registers live in the core domain behind a handshake crossing. A core reset alone holds an access until the core leaves reset, and a write whose response raced the reset may be applied a second time after it. A ring reset alone restarts the node, drops the packet it held and leaves the core's registers untouched. The register map is in :doc:`registers`.
 
@@ -337,7 +351,7 @@ Each reset is asserted asynchronously at the pin and synchronized in its own dom
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-Every request in the slice is discarded without a response: translations, checks, walks, parked requests, queued back-invalidations and acknowledgments. Registers return to their reset values. After reset the slice clears the TLB, the walk cache and the tracker by a sweep of 256 cycles, during which no engine-side, AXI or host port accepts a transfer and no output is valid. The ring node keeps running, and register accesses wait until the sweep ends.
+Every request in the slice is discarded without a response: translations, checks, walks, parked requests, queued back-invalidations and acknowledgments. Registers return to their reset values. After reset the slice clears the TLB, the walk cache and the tracker by a sweep of 256 cycles, during which no engine-side, AXI or host port accepts a transfer and no output is valid. The ring node keeps running, and registers can be read and written during the sweep (``STATUS[0]`` reads 1).
 
 Engines are not reset with the slice, so every engine is quarantined after a core reset. The first back-invalidation the slice sends is a full flush to all 16 engines, and each engine's acknowledgments are ignored until it has acknowledged that flush.
 

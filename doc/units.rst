@@ -121,4 +121,4 @@ status outputs       out  ``sweep_busy``, ``hinv_busy``, ``rekey_busy``, ``hinv_
 Registers and ring node
 -----------------------
 
-The ring node holds ``reg_req`` high with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable until it sees ``reg_ack`` high, then drops ``reg_req``. The register block synchronizes ``reg_req`` into the core domain, performs the access, and raises ``reg_ack`` with ``reg_rdata`` stable until it sees ``reg_req`` low, then drops ``reg_ack``. The ring node synchronizes ``reg_ack`` into the ring domain, and after its own reset it starts no access while the synchronized ``reg_ack`` is high. During the reset sweep (``sweep_busy``) the register block does not start an access.
+The ring node holds ``reg_req`` high with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable until it sees ``reg_ack`` high, then drops ``reg_req``. The register block synchronizes ``reg_req`` into the core domain, performs the access, and raises ``reg_ack`` with ``reg_rdata`` stable until it sees ``reg_req`` low, then drops ``reg_ack``. The ring node synchronizes ``reg_ack`` into the ring domain, and after its own reset it starts no access while the synchronized ``reg_ack`` is high. Registers can be accessed during the reset sweep.

@@ -40,7 +40,7 @@ package iommu_pkg;
   } vrd_t;
 
   typedef struct packed {
-    logic [3:0]  reserved;
+    logic [3:0]  sequence_high;
     logic [5:0]  tag;
     logic [1:0]  kind;
     logic [35:0] vpn;
@@ -48,7 +48,8 @@ package iommu_pkg;
   } binv_t;
 
   typedef struct packed {
-    logic [8:0] reserved;
+    logic [4:0] reserved;
+    logic [3:0] sequence_high;
     logic       flush;
     logic [5:0] tag;
     logic [3:0] engine;

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later by reading the plan against the requirements. Each row gives the failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Bench runs are named as in ``tb/runs.txt`` and model runs as in :doc:`protocol_model`. The status of each covering run on the current RTL is in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Lookups accepted in cycles 0 to 3 and checks in 4 to 7, all on one tracker set, reach the tracker read two a cycle. A queue of three drops one, and its engine waits forever.
+     - serious
+     - The request queue holds the stage difference of four plus the operations in flight, the front end issues only while the tracker reports room, and an assertion guards overflow.
+     - bench ``queue``; tracker overflow assertion; ``pipeline.m``
+   * - DR-2
+     - Engines 1 to 15 translate pages that engine 0 brought in, one a cycle, each setting a new mask bit. With an 8-way read and a write for each on single-port macros, the tracker delivers half a lookup a cycle.
+     - serious
+     - Lookups read all ways except those a queued write waits for, writes go to macros that reads leave free, and entries are written only when they change, visible through the bypass.
+     - bench ``workload`` (figure ``ops_per_kcycle``) and ``queue``
+   * - DR-3
+     - Engine 0 keeps page P hot by checks alone while ways 1 to 7 fill with single-use pages. At the next miss P scores lowest and is evicted under use.
+     - serious
+     - Checks update the LRU ranks as lookups do, and an allowed check with a clear mask bit sets it.
+     - bench ``evict``
+   * - DR-4
+     - P is mapped at VPN1 (engine 2 read) and VPN2 (engine 2 read and write). After VPN1 creates the entry, engine 2's writes through VPN2 are denied.
+     - serious
+     - A hit with another VPN or context sets the alias flag, permission vectors merge by OR, the completion carries the TLB entry's permission, and an aliased entry is evicted with a full flush.
+     - bench ``alias``
+   * - DR-5
+     - Engine 3's completion for a new entry waits on ``eng_tcpl_ready``, the entry is evicted, and the back-invalidation reaches engine 3 first. The completion then installs a translation the tracker no longer covers.
+     - serious
+     - The front end offers a back-invalidation only after every completion queued before it has been accepted, and engines apply the two in handshake order.
+     - bench ``evict``; ``protocol.m``
+   * - DR-6
+     - A lookup reads a draining entry in cycle 6, the drain ends in cycle 7, and the lookup parks in cycle 9 with nothing left to wake it. The same holds for a miss that sees a walk end just before it parks.
+     - serious
+     - A lookup being parked is compared with the set-free events and finished walks of the last cycles, and replays at once if its event has happened.
+     - bench ``queue`` (races and per-request watchdog)
+   * - DR-7
+     - The host unmaps P while a walk for V, which maps to P, waits for its leaf. The walk fills the TLB and the tracker, and engine 3 keeps access after the invalidation is reported done.
+     - serious
+     - Every host invalidation marks every walk in flight. A marked walk fills nothing and its lookups replay after the invalidation.
+     - bench ``hostinv``
+   * - DR-8
+     - Engine 9 never takes back-invalidations. The queue head waits forever, then the queue and the park queue fill, and all lookups stop.
+     - serious
+     - The timeout runs from the time an entry is queued, an unsent entry is dropped at its timeout, the owing engines are quarantined, and the fabric never stalls back-invalidations on one engine.
+     - bench ``refuse``
+   * - DR-9
+     - A registered ready still high at the first edge after ``core_rst_n`` falls takes a header that is then dropped, and after a core reset a stale acknowledgment is credited to new work.
+     - serious
+     - Resets are synchronized for assertion and release, port valid and ready flops are cleared first and the logic one cycle later, every engine is quarantined after a core reset and its acknowledgments are ignored until it acknowledges the full flush.
+     - bench ``reset`` and ``ring``
+   * - DR-10
+     - At 7,000 um2 of cells the 52% outline is 159.8 x 255.6 um, narrower than a tier of eight macros with channels.
+     - serious
+     - Pinless macro backs abut, outer macros sit on the core edge, and the fit of the tiers is checked each time the outline is derived.
+     - floorplan run in ``runs/``; ``scripts/check_floorplan.py``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - Contexts 1 and 2 map V1 and V2 to frame P. The tracker entry keeps V1 and no context, so a host invalidation of (context 2, V2) or of context 2 cannot find it, and engine 4 keeps V2 to P after the invalidation is reported done.
+     - serious
+     - The tracker entry stores the context, the alias flag is set when the VPN or the context differs, and an aliased entry matches every invalidation by VA or context.
+     - bench ``alias``
+   * - R2-2
+     - Invalidating a 2 MiB page with more than 64 frames in the tracker fills the back-invalidation queue, while the acknowledgments wait for checks that the invalidation holds back.
+     - serious
+     - A host invalidation holds back lookups only. Checks go on during the sweep, and the sweep waits for queue room.
+     - bench ``hostinv``
+   * - R2-3
+     - A dropped back-invalidation leaves an honest engine holding V to P. When P returns to the tracker for another mapping, the engine's stale translation passes checks.
+     - serious
+     - An offered transfer stays offered until taken. Every engine still owed at a timeout is quarantined, denied with reason QUARANTINED, and sent a full flush that it must acknowledge.
+     - bench ``refuse``; ``protocol.m``
+   * - R2-4
+     - Valid and ready outputs forced low asynchronously by a reset in mid-traffic can fall inside the setup window of an engine's flops, which are not reset.
+     - serious
+     - Reset assertion is synchronized too. Valid and ready are driven low from flops, and the logic behind them is reset one cycle later.
+     - bench ``reset``
+   * - R2-5
+     - A late acknowledgment with a reused tag, after a timeout or a core reset, is counted for a newer back-invalidation.
+     - serious
+     - Acknowledgments are in order per engine. After a timeout or a core reset the engine is quarantined, and its acknowledgments are ignored until it acknowledges its full flush, which carries its own flag.
+     - bench ``refuse`` and ``reset``; ``protocol.m``
+   * - R2-6
+     - A lookup with a stale way hint reads the hinted way first, misses and reads all eight, which takes it past 10 cycles.
+     - serious
+     - A lookup reads all ways but those a queued write waits for, so without contention a stale hint costs nothing.
+     - bench ``latency``
