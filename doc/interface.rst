@@ -182,9 +182,9 @@ bits         field        meaning
 ===========  ===========  =======================================================
 ``[15:0]``   engine mask  engines that must act on it (bit ``e`` for engine ``e``)
 ``[51:16]``  vpn          virtual page to drop, in every context
-``[53:52]``  kind         ``00`` page, ``01`` full flush, others reserved
-``[59:54]``  tag          queue tag of a page back-invalidation, low bits of the sequence number of a full flush
-``[63:60]``  sequence     high bits of the sequence number of a full flush (0 for a page back-invalidation)
+``[53:52]``  kind         ``00`` page, ``01`` full flush, ``10`` alias flush, ``11`` reserved
+``[59:54]``  tag          queue tag of a page or alias back-invalidation, low bits of the sequence number of a full flush
+``[63:60]``  sequence     high bits of the sequence number of a full flush (0 otherwise)
 ===========  ===========  =======================================================
 
 ``eng_ack_data``:
@@ -211,7 +211,7 @@ Full flushes carry a 10-bit sequence number. It is 0 for the first full flush af
 
 A back-invalidation, full flush included, is not offered before every completion registered before it was queued has been accepted on ``eng_tcpl``. An engine therefore never receives a completion after the back-invalidation that revokes it.
 
-An entry whose alias flag is set is back-invalidated with a full flush of the engines in its mask, since other VPNs map the same frame.
+An entry whose alias flag is set is back-invalidated with an alias flush (kind ``10``) of the engines in its mask, since other VPNs map the same frame. The engines drop every translation, as for a full flush, but the alias flush is a queue entry like a page back-invalidation: it carries a queue tag and sequence bits of 0, and each engine acknowledges it with ``flush = 0`` and that tag. Only full flushes (kind ``01``) are numbered and acknowledged with ``flush = 1``.
 
 Acknowledgments that match no owed back-invalidation (a wrong tag, an engine that owes nothing, or a quarantined engine's page acknowledgment) are ignored and counted in ``STRAY_ACKS``. ``eng_ack_ready`` is high except in reset.
 

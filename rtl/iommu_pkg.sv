@@ -80,6 +80,7 @@ package iommu_pkg;
   // Back-invalidation kind
   localparam logic [1:0] BINV_PAGE  = 2'd0;
   localparam logic [1:0] BINV_FLUSH = 2'd1;
+  localparam logic [1:0] BINV_ALIAS = 2'd2;
 
   // Host invalidation kind
   localparam logic [1:0] HINV_VA  = 2'd0;
