@@ -170,7 +170,7 @@ The tracker holds 2,048 frames in 256 sets of 8 ways, and a frame's set is ``ppn
 
 A lookup that hits a valid entry sets its engine's mask bit, ORs the TLB entry's permissions into the entry's, and sets the alias flag when the lookup's VPN or context differs from the entry's or the leaf's alias bit was set. An allowed check that hits a valid entry sets its engine's mask bit. Both make the entry most recent (rank 7) and move the ways above its old rank down by one. Checks that are denied, and any access to a draining entry, leave mask and ranks alone.
 
-A lookup that misses takes the lowest invalid way, or else the non-draining way with the lowest sum of rank and mask population, the lowest way on a tie. The victim is drained, and the lookup completes once the drain has ended. When every way of the set is draining, the lookup waits for one to end.
+A lookup that misses takes an invalid way, the first found from way ``ppn[2:0]`` upward and wrapping past way 7, so that fills spread over the eight macros. With no invalid way it takes the non-draining way with the lowest sum of rank and mask population, the lowest way on a tie. The victim is drained, and the lookup completes once the drain has ended. When every way of the set is draining, the lookup waits for one to end.
 
 Back-invalidation and acknowledgment
 ------------------------------------
@@ -199,7 +199,7 @@ bits        field     meaning
 ``[19:15]`` reserved
 ==========  ========  ===============================================
 
-An acknowledgment echoes the tag and sequence fields of the back-invalidation it answers. The engine mask of a page or alias back-invalidation is the tracker entry's access mask when it was queued, less the engines then owed a full flush not yet sent (that flush goes out first and covers them, and leaving them out means they can never answer it late under a reused tag). The mask of a full flush is every engine owed one when it is offered. A back-invalidation whose mask ends up empty may still be offered.
+An acknowledgment echoes the tag and sequence fields of the back-invalidation it answers. The engine mask of a page or alias back-invalidation is the tracker entry's access mask when it was queued, less the engines that no longer owe it when it is offered because a quarantine released them (their full flush goes out first and covers them, and leaving them out means they can never answer it late under a reused tag). The mask of a full flush is every engine owed one when it is offered. A back-invalidation whose mask ends up empty may still be offered.
 
 A page back-invalidation tells each engine in the mask to drop every translation of the VPN, in every context, after its in-flight accesses through them have finished. A full flush tells each engine in the mask to drop every translation. The fabric delivers one transfer to every engine in the mask, and it never holds ``eng_binv_ready`` low because one engine has not taken its copy. Each engine applies completions and back-invalidations in the order of their handshakes, and acknowledges back-invalidations in the order it received them, one acknowledgment for each.
 

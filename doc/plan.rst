@@ -93,7 +93,7 @@ A tracker entry is written only when it changes: a new mask bit, a fill, an alia
 
 The two streams reach the tracker four cycles apart, so a lookup issued in cycle n and a check issued in cycle n + 4 arrive together. Over any run of issues at one a cycle the excess of arrivals over tracker slots is at most four, so a request queue of four plus the writes and replays in flight never overflows. The front end counts operations issued and not yet decided, and issues only while they fit the queue (DR-1). It also stops a check when the write queue is full, so that writes drain.
 
-Victim choice on a tracker miss takes an invalid way first (the lowest), else the non-draining way with the lowest sum of LRU rank and access-mask population (the lowest way on a tie), never a draining one. An invalid victim is filled at once. A valid one always has engines in its mask, so it is marked draining, its back-invalidation is queued, and the lookup parks until the drain ends. When every way of the set is draining the lookup parks on the set. When the back-invalidation queue has no room the lookup parks until it has.
+Victim choice on a tracker miss takes an invalid way first (searched from way ``ppn[2:0]``, so that fills of a cold tracker spread over the macros instead of queueing on way 0), else the non-draining way with the lowest sum of LRU rank and access-mask population (the lowest way on a tie), never a draining one. An invalid victim is filled at once. A valid one always has engines in its mask, so it is marked draining, its back-invalidation is queued, and the lookup parks until the drain ends. When every way of the set is draining the lookup parks on the set. When the back-invalidation queue has no room the lookup parks until it has.
 
 A TLB miss parks in the park queue and waits for its walk. A walk starts when a walker is free and no walk to the same (context, VPN) is in flight; otherwise the lookup waits for that walk or for any walker. A finished walk queues its TLB fill and wakes the lookups waiting on it, which replay through the front end. Before a lookup parks it is compared with the walks that finished and the drains that ended since it read the arrays, and it replays at once if its event has already happened (DR-6). A walk that ends in a fault wakes its lookups with that status, and they complete with it without touching the tracker.
 

@@ -65,7 +65,7 @@ signal              dir  meaning
 ``binvq_room``      in   registered; the back-invalidation queue has at least four free entries
 ``drain_end_*``     in   valid/ready; the drain of (set, way) ended: invalidate that entry
 ``set_free_valid``  out  registered; a drain in ``set_free_set`` ended and its invalidation has been decided, so lookups parked on that set can replay
-``sweep_valid``     in   ``SWEEP_CLEAR`` zeroes every way and writes each LRU set with ranks 0 to 7 by way; ``SWEEP_INVALIDATE`` removes matching entries with an empty mask and drains the others (a drain per step, waiting for ``binvq_room``)
+``sweep_valid``     in   ``SWEEP_CLEAR`` zeroes every way and writes each LRU set with ranks 0 to 7 by way; ``SWEEP_INVALIDATE`` drains every matching entry (a drain per step, waiting for ``binvq_room``); by physical page it visits only the frame's set
 ``sweep_done``      out  one-cycle pulse at the end of a sweep
 ``sweep_active``    out  registered; a sweep is running
 ``cnt_tlb_miss``    out  pulse with each ``ACT_WALK`` decision

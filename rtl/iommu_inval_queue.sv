@@ -84,6 +84,7 @@ module iommu_inval_queue
   // Offer register
   logic        offer_flush;
   logic [5:0]  offer_index;
+  logic [15:0] offer_mask;
   logic [9:0]  offer_sequence;
   logic [15:0] flush_mask;
   logic        offer_free;
@@ -223,6 +224,7 @@ module iommu_inval_queue
     end else if (load_entry) begin
       offer_flush <= 1'b0;
       offer_index <= send_index;
+      offer_mask  <= owed[send_index] & ~release_engines;
     end
   end
 
@@ -231,7 +233,9 @@ module iommu_inval_queue
   assign binv.tag  = offer_flush ? offer_sequence[5:0] : offer_index;
   assign binv.kind = offer_flush ? BINV_FLUSH : payload_read_data[53:52];
   assign binv.vpn  = offer_flush ? '0 : payload_read_data[51:16];
-  assign binv.mask = offer_flush ? flush_mask : payload_read_data[15:0];
+  // Engines released by a quarantine since the entry was queued get no copy: their flush goes
+  // out first, and a copy after it could be answered late under a reused tag.
+  assign binv.mask = offer_flush ? flush_mask : offer_mask;
 
   // Quarantine and full flushes
   logic [15:0] quarantine_cleared;
