@@ -181,7 +181,7 @@ Back-invalidation and acknowledgment
 bits         field        meaning
 ===========  ===========  =======================================================
 ``[15:0]``   engine mask  engines that must act on it (bit ``e`` for engine ``e``)
-``[51:16]``  vpn          virtual page to drop, in every context
+``[51:16]``  vpn          virtual page to drop, in every context (page and alias kinds; 0 in a full flush)
 ``[53:52]``  kind         ``00`` page, ``01`` full flush, ``10`` alias flush, ``11`` reserved
 ``[59:54]``  tag          queue tag of a page or alias back-invalidation, low bits of the sequence number of a full flush
 ``[63:60]``  sequence     high bits of the sequence number of a full flush (0 otherwise)
