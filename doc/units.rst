@@ -40,7 +40,7 @@ signal              dir  meaning
 ``keys``            in   active index keys, one per way
 ``lk_valid``        out  registered at edge 5 for every lookup issued at edge 1
 ``lk``              out  ``lookup_t``: ``status`` forced (from the issue, or ``ST_PERM_FAULT`` for a hit whose permission does not permit the access), ``miss`` 1 on a TLB miss, else the hit entry's fields, its place (``tlb_way``, ``tlb_bank``, ``tlb_row``) and its hint
-``fill_valid/ready`` in  a new translation from the walker; the TLB picks the way (random, never a way being flushed), computes its row and bank, and queues the write
+``fill_valid/ready`` in  a new translation from the walker, which withdraws the offer if its walk is marked before the handshake; the TLB picks the way (random, never a way being flushed), computes its row and bank, and queues the write
 ``hint_valid``      in   rewrite the entry at (``hint.tlb_way``, ``tlb_bank``, ``tlb_row``) with ``hint.entry`` and the new hint; may be dropped when the fill queue is full, since a hint only saves tracker reads
 ``sweep_valid``     in   start a sweep (``sweep_t``): ``SWEEP_CLEAR`` writes every row of every macro to zero, ``SWEEP_INVALIDATE`` invalidates the entries that match (kinds as in :doc:`interface`), ``SWEEP_FLUSH_WAY`` invalidates both banks of ``sweep.way``
 ``sweep_done``      out  one-cycle pulse when the sweep's last write is queued

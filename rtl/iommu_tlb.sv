@@ -312,6 +312,5 @@ module iommu_tlb
   assert property (@(posedge clk) disable iff (rst) (lookup_read & sweep_ce) == '0);
   assert property (@(posedge clk) disable iff (rst) (queue_write & sweep_ce) == '0);
   assert property (@(posedge clk) disable iff (rst) index_valid && index_status == ST_OK |-> !sweep_exclusive);
-  assert property (@(posedge clk) disable iff (rst) fill_valid && !fill_ready |=> fill_valid);
 
 endmodule
