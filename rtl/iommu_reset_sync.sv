@@ -7,15 +7,16 @@ module iommu_reset_sync (
   output logic rst
 );
 
+  // Stages hold the pin's active-low level, so flops that start at 0 read as reset.
+  // Stage 0 and 1 synchronize the pin, stage 2 delays the release of the logic.
   logic [2:0] stage;
 
-  // Stage 0 and 1 synchronize the pin, stage 2 delays the logic's reset
   always_ff @(posedge clk) begin
-    stage <= {stage[1:0], !rst_n};
+    stage <= {stage[1:0], rst_n};
   end
 
   // In scan test the tester drives reset through the pin
-  assign rst_port = scan_mode ? !rst_n : (stage[1] || stage[2]);
-  assign rst      = scan_mode ? !rst_n : stage[2];
+  assign rst_port = scan_mode ? !rst_n : !(stage[1] && stage[2]);
+  assign rst      = scan_mode ? !rst_n : !stage[2];
 
 endmodule

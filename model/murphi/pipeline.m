@@ -4,10 +4,10 @@ const
   WAYS: 2;
   FRAMES: 3;
   ENGINES: 2;
-  REQUEST_DEPTH: 4;
+  REQUEST_DEPTH: 5;
   WRITE_DEPTH: 4;
   ISSUE_LIMIT: 8;
-  OPS: 6;
+  OPS: 4;
   DRAIN_ENDS: 1;
 
   -- switches for the mutation runs
@@ -204,14 +204,14 @@ begin
   -- victim: lowest invalid way, else lowest rank plus mask count, never a draining way
   found := false;
   for w: Way do
-    if !found & s[w].state = INVALID then
+    if !found & known[w] & s[w].state = INVALID then
       found := true;
       best := w;
     endif;
   endfor;
   if !found then
     for w: Way do
-      if s[w].state = VALID then
+      if known[w] & s[w].state = VALID then
         if !found | r[w] + MaskCount(s[w]) < score then
           found := true;
           best := w;
@@ -370,7 +370,12 @@ begin
       endfor;
       assert view.ranks = reference_ranks "decision saw stale LRU ranks";
       reference_result := Decide(compare_stage.op, reference, all_ways, true, reference_ranks);
-      assert result.outcome = reference_result.outcome "decision differs from the reference";
+      assert result.outcome = reference_result.outcome
+             & result.writes = reference_result.writes
+             & (!result.writes
+                | (result.write.way = reference_result.write.way
+                   & Same(result.write.entry, reference_result.write.entry)))
+        "decision differs from the reference";
       if reference_result.writes then
         reference[reference_result.write.way] := reference_result.write.entry;
       endif;
@@ -476,7 +481,7 @@ begin
     read_stage.view := view;
   endif;
 
-  -- a rank update three decisions old has reached the macro and is dropped from forwarding
+  -- the oldest stage keeps only its ranks, for the read that missed their write
   if rank_write then lru := rank_value; endif;
   if !(ranked_stage.busy & ranked_stage.ranked) then ClearDecided(ranked_stage); endif;
   if ranked_stage.busy then

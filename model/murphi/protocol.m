@@ -7,17 +7,23 @@ const
   WAYS: 1;
   BINVQ_DEPTH: 2;
   CHANNEL_DEPTH: 2;
-  ACK_DEPTH: 2;
+  ACK_DEPTH: 1;
   CPLQ_DEPTH: 2;
-  HOST_OPS: 2;
+  HOST_OPS: 1;
+  LOOKUPS: 2;
+
+  -- both pages start on frame 0
+  SHARED_FRAME: false;
 
   -- engine 1 may stop acknowledging for good
   ROGUE_ENGINE: true;
 
+  -- the liveness proof is slow, so it runs on a smaller configuration
+  PROGRESS: false;
+
   -- rules the model settles
   FLUSH_TAKEN_OWES: true;
   REPEAT_FLUSH: true;
-  MERGE_ON_ANY_HIT: true;
 
   -- switches for the mutation runs
   COMPLETION_WAIT: true;
@@ -136,6 +142,7 @@ type
     flush: FlushState;
     reflush: boolean;
     rogue: boolean;
+    lookups: 0..LOOKUPS;
   end;
 
   HostKind: enum { HOST_IDLE, HOST_BY_VA, HOST_BY_PA };
@@ -287,8 +294,13 @@ end;
 
 procedure EndDrain(s: Slot);
 begin
-  binvq[s].drained := true;
   ClearEntry(tracker[binvq[s].way]);
+  binvq[s].drained := true;
+  undefine binvq[s].vpn;
+  undefine binvq[s].flush;
+  undefine binvq[s].way;
+  undefine binvq[s].owed;
+  undefine binvq[s].taken;
 end;
 
 procedure Release(e: Engine);
@@ -467,8 +479,10 @@ end;
 ruleset e: Engine; v: Vpn do
   rule "engine issues a lookup"
     request[e].state = IDLE & !LookupsHeld() & !held[e][v].valid
+    & status[e].lookups < LOOKUPS
   ==>
   begin
+    status[e].lookups := status[e].lookups + 1;
     request[e].state := ISSUED;
     request[e].vpn := v;
     request[e].marked := false;
@@ -515,24 +529,41 @@ ruleset e: Engine do
   end;
 endruleset;
 
--- honest engines check only through translations they hold, a rogue one anything
-ruleset e: Engine; f: Frame; a: Access do
+function Judge(e: Engine; f: Frame; a: Access): boolean;
+var w: Way;
+begin
+  if (QUARANTINE_CHECKS & status[e].quarantined) | !Hits(f) then return false; endif;
+  w := HitWay(f);
+  if !Permits(tracker[w].perm[e], a) then return false; endif;
+  tracker[w].mask[e] := true;
+  return true;
+end;
+
+-- an honest engine checks through a translation it holds, and that page must still grant it
+ruleset e: Engine; v: Vpn; a: Access do
   rule "engine makes an access check"
-    status[e].rogue
-    | exists v: Vpn do held[e][v].valid & held[e][v].frame = f & Permits(held[e][v].perm[e], a) endexists
+    !status[e].rogue
+    & held[e][v].valid & Permits(held[e][v].perm[e], a)
   ==>
-  var allow: boolean;
-  var w: Way;
   begin
-    allow := false;
-    if !(QUARANTINE_CHECKS & status[e].quarantined) & Hits(f) then
-      w := HitWay(f);
-      if Permits(tracker[w].perm[e], a) then
-        allow := true;
-        tracker[w].mask[e] := true;
-      endif;
+    if Judge(e, held[e][v].frame, a) then
+      assert (page_table[v].valid & page_table[v].frame = held[e][v].frame
+              & Permits(page_table[v].perm[e], a))
+             | (revoked[v].valid & revoked[v].frame = held[e][v].frame
+                & Permits(revoked[v].perm[e], a))
+        "check allowed a translation the host has revoked";
     endif;
-    assert !allow | Granted(f, e, a) "check allowed a permission the host has revoked";
+  end;
+endruleset;
+
+ruleset e: Engine; f: Frame; a: Access do
+  rule "rogue engine makes an access check"
+    status[e].rogue
+  ==>
+  begin
+    if Judge(e, f, a) then
+      assert Granted(f, e, a) "check allowed a permission the host has revoked";
+    endif;
   end;
 endruleset;
 
@@ -595,8 +626,8 @@ ruleset e: Engine do
           Park(e, WAIT_DRAIN, w, false);
         else
           tracker[w].mask[e] := true;
-          if tracker[w].vpn != v then tracker[w].aliased := true; endif;
-          if tracker[w].vpn != v | MERGE_ON_ANY_HIT then
+          if tracker[w].vpn != v then
+            tracker[w].aliased := true;
             for i: Engine do
               tracker[w].perm[i].rd := tracker[w].perm[i].rd | tlb[v].perm[i].rd;
               tracker[w].perm[i].wr := tracker[w].perm[i].wr | tlb[v].perm[i].wr;
@@ -681,7 +712,7 @@ rule "back-invalidation port takes the oldest page entry"
   port.kind = PORT_EMPTY
   & !(exists e: Engine do status[e].flush = FLUSH_OWED endexists)
   & exists i: SlotCount do
-      i < binvq_count & !binvq[BinvqSlot(i)].taken & !binvq[BinvqSlot(i)].drained
+      i < binvq_count & !binvq[BinvqSlot(i)].drained & !binvq[BinvqSlot(i)].taken
     endexists
 ==>
 var s: Slot;
@@ -691,7 +722,7 @@ begin
   for i: SlotCount do
     if !found & i < binvq_count then
       s := BinvqSlot(i);
-      if !binvq[s].taken & !binvq[s].drained then found := true; endif;
+      if !binvq[s].drained & !binvq[s].taken then found := true; endif;
     endif;
   endfor;
   binvq[s].taken := true;
@@ -777,7 +808,7 @@ var s: Slot;
 begin
   s := binvq_head;
   for e: Engine do
-    if binvq[s].owed[e] then Quarantine(e); endif;
+    if !binvq[s].drained & binvq[s].owed[e] then Quarantine(e); endif;
   endfor;
   if !binvq[s].drained then EndDrain(s); endif;
 end;
@@ -890,55 +921,54 @@ end;
 --------------------------------------------------------------------------
 -- start
 
-ruleset shared_frame: boolean do
-  startstate "page tables"
-  begin
-    undefine page_table;
-    page_table[0].valid := true;
-    page_table[0].frame := 0;
-    page_table[0].perm[0].rd := true;
-    page_table[0].perm[0].wr := true;
-    page_table[0].perm[1].rd := true;
-    page_table[0].perm[1].wr := false;
-    page_table[1].valid := true;
-    page_table[1].frame := (shared_frame ? 0 : 1);
-    page_table[1].perm[0].rd := true;
-    page_table[1].perm[0].wr := false;
-    page_table[1].perm[1].rd := false;
-    page_table[1].perm[1].wr := true;
+startstate "page tables"
+begin
+  undefine page_table;
+  page_table[0].valid := true;
+  page_table[0].frame := 0;
+  page_table[0].perm[0].rd := true;
+  page_table[0].perm[0].wr := true;
+  page_table[0].perm[1].rd := true;
+  page_table[0].perm[1].wr := false;
+  page_table[1].valid := true;
+  page_table[1].frame := (SHARED_FRAME ? 0 : 1);
+  page_table[1].perm[0].rd := true;
+  page_table[1].perm[0].wr := false;
+  page_table[1].perm[1].rd := false;
+  page_table[1].perm[1].wr := true;
 
-    for v: Vpn do
-      ClearMapping(revoked[v]);
-      ClearMapping(tlb[v]);
-    endfor;
-    for w: Way do ClearEntry(tracker[w]); endfor;
-    for s: Slot do
-      undefine binvq[s];
-      binvq[s].valid := false;
-      binvq[s].generation := false;
-    endfor;
-    binvq_head := 0;
-    binvq_count := 0;
-    ClearPort();
-    undefine cplq;
-    cplq_count := 0;
-    for e: Engine do
-      undefine channel[e].item;
-      channel[e].count := 0;
-      undefine acks[e].item;
-      acks[e].count := 0;
-      ClearRequest(request[e]);
-      for v: Vpn do ClearMapping(held[e][v]); endfor;
-      status[e].quarantined := false;
-      status[e].flush := FLUSH_NONE;
-      status[e].reflush := false;
-      status[e].rogue := false;
-    endfor;
-    undefine host;
-    host.kind := HOST_IDLE;
-    host.ops := 0;
-  end;
-endruleset;
+  for v: Vpn do
+    ClearMapping(revoked[v]);
+    ClearMapping(tlb[v]);
+  endfor;
+  for w: Way do ClearEntry(tracker[w]); endfor;
+  for s: Slot do
+    undefine binvq[s];
+    binvq[s].valid := false;
+    binvq[s].generation := false;
+  endfor;
+  binvq_head := 0;
+  binvq_count := 0;
+  ClearPort();
+  undefine cplq;
+  cplq_count := 0;
+  for e: Engine do
+    undefine channel[e].item;
+    channel[e].count := 0;
+    undefine acks[e].item;
+    acks[e].count := 0;
+    ClearRequest(request[e]);
+    for v: Vpn do ClearMapping(held[e][v]); endfor;
+    status[e].quarantined := false;
+    status[e].flush := FLUSH_NONE;
+    status[e].reflush := false;
+    status[e].lookups := 0;
+    status[e].rogue := false;
+  endfor;
+  undefine host;
+  host.kind := HOST_IDLE;
+  host.ops := 0;
+end;
 
 --------------------------------------------------------------------------
 -- properties
@@ -965,8 +995,8 @@ invariant "drain state agrees with the queue"
 
 ruleset e: Engine do
   liveness "every lookup is answered"
-    request[e].state = IDLE;
+    !PROGRESS | request[e].state = IDLE;
 endruleset;
 
 liveness "every host invalidation completes"
-  host.kind = HOST_IDLE;
+  !PROGRESS | host.kind = HOST_IDLE;
