@@ -1,7 +1,7 @@
 Protocol and pipeline models
 ============================
 
-The permission tracker must stay inclusive of the engines' own TLBs while lookups, checks, evictions, host invalidations and slow or silent engines all act on it at once. We check this in two Murphi models before the tracker and the invalidation engine are written. ``model/murphi/protocol.m`` follows the messages between the slice and the engines. ``model/murphi/pipeline.m`` follows the tracker pipeline of :doc:`plan` cycle by cycle and compares every decision with a sequential reference. ``make model`` runs both through ``model/murphi/run.sh``, which needs the Debian package ``rumur`` and a C compiler. It runs outside CI.
+The permission tracker must stay inclusive of the engines' own TLBs while lookups, checks, evictions, host invalidations and slow or silent engines all act on it at once. We check this in two Murphi models. ``model/murphi/protocol.m`` follows the messages between the slice and the engines. ``model/murphi/pipeline.m`` follows the tracker pipeline of :doc:`plan` cycle by cycle and compares every decision with a sequential reference. ``make model`` runs both through ``model/murphi/run.sh``, which needs the Debian package ``rumur`` and a C compiler. It runs outside CI.
 
 Both models are explicit-state and exhaustive at the sizes below. ``run.sh`` sets the constants of each configuration and mutation in a copy of the model under ``build/murphi`` (``MODEL_BUILD`` moves it), compiles the generated C with ``cc -O2 -mcx16`` and runs it with a limit of five minutes (``MODEL_TIME_LIMIT``). A run that finds a violation, fails to build or reaches the limit fails, and a mutation run passes only when it stops with the expected property.
 
@@ -110,7 +110,7 @@ The TLB stages are a four-edge delay, and a replayed lookup waits in a single re
 Rules for the specification
 ---------------------------
 
-The runs found two faults in the drain and quarantine rules, one in the write queue rule and one in the depth of the request queue. The rules below are what the models settle, and :doc:`interface` and :doc:`plan` should gain them.
+The runs found two faults in the drain and quarantine rules, one in the write queue rule and one in the depth of the request queue. The rules below are what the models settle. :doc:`interface` and :doc:`plan` state them, and the RTL follows them except where the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +142,8 @@ The runs found two faults in the drain and quarantine rules, one in the write qu
      - A fill makes its way most recent. A drain mark and a drain end leave the ranks alone, and so does a hit on a draining entry, although a check that hits a draining entry still sets its engine's mask bit. A drain end enters the request queue in a cycle in which the front end issues nothing, and it is counted against the issue limit like a check.
    * - P-6
      - The write bypass at the compare stage includes the write queued at the edge at which the operation is read. A write that leaves the queue at that edge is seen by no bypass, so the lookup that skipped its way must replay on a miss.
+
+The RTL departs from these rules in three places, and the pipeline model has not been run on the RTL's variants. For R-2 the RTL numbers full flushes and keeps the newest number sent to each engine (:doc:`interface`), in place of one flag per engine. For P-2 the RTL's write queue has one place for each way macro and two spares, a newer write to the same entry replaces the older one, check issue stops while a spare holds a write, and a write that would find no place makes the next slot read nothing; an assertion checks that every write finds a place. For P-5 the specification has an allowed check on a draining entry leave the mask alone, which the model does not.
 
 Open question
 ~~~~~~~~~~~~~
