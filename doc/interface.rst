@@ -346,12 +346,12 @@ The outcome where two requests meet on one address or resource:
 Resets
 ------
 
-Each reset is asserted asynchronously at the pin and synchronized in its own domain for both assertion and release, so the logic sees it two to three cycles after the pin falls. During that time transfers still complete normally at every port. From the first synchronized reset cycle every ``valid`` and ``ready`` output of that domain is low, driven from flops, and the logic behind them is reset one cycle later. ``scan_mode`` bypasses the synchronizers in test.
+A reset must stay low for at least four cycles of its domain's clock, with the clock running, and at power-up both resets must be applied so. Each reset is asserted asynchronously at the pin and synchronized in its own domain for both assertion and release, so the logic sees it two to three cycles after the pin falls. During that time transfers still complete normally at every port. From the first synchronized reset cycle every ``valid`` and ``ready`` output of that domain is low, driven from flops, and the logic behind them is reset one cycle later. ``scan_mode`` bypasses the synchronizers in test.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-Every request in the slice is discarded without a response: translations, checks, walks, parked requests, queued back-invalidations and acknowledgments. Registers return to their reset values. After reset the slice clears the TLB, the walk cache and the tracker by a sweep of 256 cycles, during which no engine-side, AXI or host port accepts a transfer and no output is valid. The ring node keeps running, and registers can be read and written during the sweep (``STATUS[0]`` reads 1).
+Every request in the slice is discarded without a response: translations, checks, walks, parked requests, queued back-invalidations and acknowledgments. Registers return to their reset values. After reset the slice clears the TLB, the walk cache and the tracker by a sweep of 256 cycles, during which no engine-side, AXI or host port accepts a transfer and no output is valid. Every port's ``ready`` rises on the same edge when the sweep ends. The ring node keeps running, and registers can be read and written during the sweep (``STATUS[0]`` reads 1).
 
 Engines are not reset with the slice, so every engine is quarantined after a core reset. The first back-invalidation the slice sends is a full flush to all 16 engines, and each engine's acknowledgments are ignored until it has acknowledged that flush.
 

@@ -18,7 +18,7 @@ signal                 dir  meaning
 ``trk_room_check``     in   registered; the tracker can take one more check issued this cycle
 ``park_room``          in   registered; the park queue has room for every lookup the front end could have in flight
 ``hold_lookups``       in   issue no lookup and no replay (host invalidation)
-``hold_all``           in   accept and issue nothing, all port ``ready`` low (reset sweep)
+``hold_all``           in   accept and issue nothing, all port ``ready`` low, ``eng_ack_ready`` included (reset sweep)
 ``sweep_active``       in   a tracker sweep runs: issue at most one check every other cycle
 ``lk_done_valid``      in   a lookup left the tracker's decision register (``lk_done``); when ``lk_done.action`` is ``ACT_COMPLETE`` its completion enters the completion queue at the next edge
 ``vrd_done_valid``     in   a check left the decision register with verdict ``vrd_done``; it enters the verdict queue at the next edge
@@ -86,6 +86,7 @@ signal              dir  meaning
 ``mark_walks``      in   pulse: mark every walk in flight; a marked walk fills nothing and wakes its lookups with status 0
 ``wc_inv_*``        in   invalidate walk cache entries: kinds ``HINV_VA`` and ``HINV_CTX`` those of ``wc_inv_ctx``, ``HINV_PA`` and ``HINV_ALL`` every entry
 ``ctx_base``        in   PPN of the context table
+``hold_all``        in   from reset until the reset sweep ends: ``axi_rready`` low
 ``axi_*``           --   the AXI4 read master of :doc:`interface`
 ``cnt_walk``        out  pulse for each walk started
 ==================  ===  ==================================================================

@@ -331,7 +331,7 @@ module iommu_frontend
     if (rst_port) begin
       eng_ack_ready <= 1'b0;
     end else begin
-      eng_ack_ready <= 1'b1;
+      eng_ack_ready <= !hold_all;
     end
   end
 
@@ -363,14 +363,14 @@ module iommu_frontend
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_port) $onehot0({take_replay, take_lookup, take_check}));
-  assert property (@(posedge clk) disable iff (rst_port) lk_done_valid |-> lookups_in_flight != '0);
-  assert property (@(posedge clk) disable iff (rst_port) completion_reserved == completion_count + lookups_in_flight);
-  assert property (@(posedge clk) disable iff (rst_port) completion_reserved <= COMPLETION_W'(COMPLETION_DEPTH));
-  assert property (@(posedge clk) disable iff (rst_port) verdict_reserved <= VERDICT_W'(VERDICT_DEPTH));
-  assert property (@(posedge clk) disable iff (rst_port) verdict_count <= verdict_reserved);
-  assert property (@(posedge clk) disable iff (rst_port) rp_valid && !rp_ready |=> rp_valid);
-  assert property (@(posedge clk) disable iff (rst_port) eng_binv_valid && !eng_binv_ready |=> eng_binv_valid && $stable(eng_binv_data));
-  assert property (@(posedge clk) disable iff (rst_port) eng_binv_valid |-> completions_ahead == '0);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) $onehot0({take_replay, take_lookup, take_check}));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) lk_done_valid |-> lookups_in_flight != '0);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) completion_reserved == completion_count + lookups_in_flight);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) completion_reserved <= COMPLETION_W'(COMPLETION_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) verdict_reserved <= VERDICT_W'(VERDICT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) verdict_count <= verdict_reserved);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) rp_valid && !rp_ready |=> rp_valid);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) eng_binv_valid && !eng_binv_ready |=> eng_binv_valid && $stable(eng_binv_data));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) eng_binv_valid |-> completions_ahead == '0);
 
 endmodule

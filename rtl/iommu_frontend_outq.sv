@@ -93,7 +93,7 @@ module iommu_frontend_outq #(
   assign count = COUNT_W'(out_valid) + stored;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_port) push_fifo |-> stored != COUNT_W'(SLOTS));
-  assert property (@(posedge clk) disable iff (rst_port) out_valid && !out_ready |=> out_valid && $stable(out_data));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) push_fifo |-> stored != COUNT_W'(SLOTS));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) out_valid && !out_ready |=> out_valid && $stable(out_data));
 
 endmodule

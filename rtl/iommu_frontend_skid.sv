@@ -67,7 +67,7 @@ module iommu_frontend_skid #(
   assign out_data  = data[read_slot];
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_port) push |-> !valid[write_slot]);
-  assert property (@(posedge clk) disable iff (rst_port) out_take |-> out_valid);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) push |-> !valid[write_slot]);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) out_take |-> out_valid);
 
 endmodule

@@ -343,7 +343,8 @@ module iommu_inval
     if (rst_port) begin
       hinv_ready <= 1'b0;
     end else begin
-      hinv_ready <= hinv_idle_next && !clearing_next;
+      // Opens with the engine ports, one cycle after the sweep ends
+      hinv_ready <= hinv_idle_next && !clearing;
     end
   end
 
@@ -387,22 +388,22 @@ module iommu_inval
 
   // Invariants
   property one_tlb_sweep;
-    @(posedge clk) disable iff (rst) tlb_sweep_valid |-> !tlb_sweep_done;
+    @(posedge clk) disable iff (rst !== 1'b0) tlb_sweep_valid |-> !tlb_sweep_done;
   endproperty
   assert property (one_tlb_sweep);
 
   property accept_when_idle;
-    @(posedge clk) disable iff (rst) hinv_accept |-> (hinv_state == HINV_IDLE) && !clearing;
+    @(posedge clk) disable iff (rst !== 1'b0) hinv_accept |-> (hinv_state == HINV_IDLE) && !clearing;
   endproperty
   assert property (accept_when_idle);
 
   property hold_during_sweeps;
-    @(posedge clk) disable iff (rst) (hinv_state == HINV_SWEEP) |-> hold_lookups;
+    @(posedge clk) disable iff (rst !== 1'b0) (hinv_state == HINV_SWEEP) |-> hold_lookups;
   endproperty
   assert property (hold_during_sweeps);
 
   property done_when_busy;
-    @(posedge clk) disable iff (rst) tlb_sweep_done |-> tlb_busy;
+    @(posedge clk) disable iff (rst !== 1'b0) tlb_sweep_done |-> tlb_busy;
   endproperty
   assert property (done_when_busy);
 

@@ -436,29 +436,29 @@ module iommu_inval_queue
 
   // Invariants
   property no_overflow;
-    @(posedge clk) disable iff (rst) allocate |-> (count != 7'(ENTRIES));
+    @(posedge clk) disable iff (rst !== 1'b0) allocate |-> (count != 7'(ENTRIES));
   endproperty
   assert property (no_overflow);
 
   property offer_held;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       (binv_valid && !binv_ready) |=> (binv_valid && $stable(binv));
   endproperty
   assert property (offer_held);
 
   property drain_end_held;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       (drain_end_valid && !drain_end_ready) |=> (drain_end_valid && $stable(drain_end_set) && $stable(drain_end_way));
   endproperty
   assert property (drain_end_held);
 
   property pending_quarantined;
-    @(posedge clk) disable iff (rst) (flush_pending & ~quarantine) == 16'd0;
+    @(posedge clk) disable iff (rst !== 1'b0) (flush_pending & ~quarantine) == 16'd0;
   endproperty
   assert property (pending_quarantined);
 
   property count_matches_live;
-    @(posedge clk) disable iff (rst) count == 7'($countones(live));
+    @(posedge clk) disable iff (rst !== 1'b0) count == 7'($countones(live));
   endproperty
   assert property (count_matches_live);
 

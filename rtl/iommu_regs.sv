@@ -326,12 +326,12 @@ module iommu_regs
 
   // Invariants
   property one_access_per_request;
-    @(posedge clk) disable iff (rst) access |=> !access;
+    @(posedge clk) disable iff (rst !== 1'b0) access |=> !access;
   endproperty
   assert property (one_access_per_request);
 
   property key_commit_in_rekey;
-    @(posedge clk) disable iff (rst) key_commit |-> rekey_busy;
+    @(posedge clk) disable iff (rst !== 1'b0) key_commit |-> rekey_busy;
   endproperty
   assert property (key_commit_in_rekey);
 

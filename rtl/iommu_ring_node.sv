@@ -138,13 +138,13 @@ module iommu_ring_node (
 
   // Invariants
   property request_held;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       (reg_req && !ack_seen) |=> (reg_req && $stable(reg_write) && $stable(reg_addr) && $stable(reg_wdata));
   endproperty
   assert property (request_held);
 
   property output_held;
-    @(posedge clk) disable iff (rst_port)
+    @(posedge clk) disable iff (rst_port !== 1'b0)
       (ring_out_valid && !ring_out_ready) |=> (ring_out_valid && $stable(ring_out_data));
   endproperty
   assert property (output_held);

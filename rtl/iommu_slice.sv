@@ -280,6 +280,7 @@ module iommu_slice
     .clk            (core_clk),
     .rst            (core_rst),
     .rst_port       (core_rst_port),
+    .hold_all       (hold_all),
     .scan_en        (scan_en),
     .ctx_base       (ctx_base),
     .lk_done_valid  (lk_done_valid),

@@ -309,8 +309,8 @@ module iommu_tlb
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst) (lookup_read & sweep_ce) == '0);
-  assert property (@(posedge clk) disable iff (rst) (queue_write & sweep_ce) == '0);
-  assert property (@(posedge clk) disable iff (rst) index_valid && index_status == ST_OK |-> !sweep_exclusive);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (lookup_read & sweep_ce) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (queue_write & sweep_ce) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) index_valid && index_status == ST_OK |-> !sweep_exclusive);
 
 endmodule

@@ -197,6 +197,6 @@ module iommu_tlb_sweep
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst) sweep_valid |-> state == IDLE);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_valid |-> state == IDLE);
 
 endmodule

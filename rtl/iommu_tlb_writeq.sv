@@ -243,8 +243,8 @@ module iommu_tlb_writeq
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst) $onehot0(match));
-  assert property (@(posedge clk) disable iff (rst) head_taken |-> head_valid);
-  assert property (@(posedge clk) disable iff (rst) fill_request && !enqueue |=> fill_request);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(match));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) head_taken |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fill_request && !enqueue |=> fill_request);
 
 endmodule

@@ -543,13 +543,13 @@ module iommu_tracker
     return seen == 8'hff;
   endfunction
 
-  credit_bound: assert property (@(posedge clk) disable iff (rst) issued <= 3'(QUEUE_DEPTH) && queue_count <= issued);
-  one_slot_user: assert property (@(posedge clk) disable iff (rst) $onehot0({op_take, drain_take, sweep_take, clear_take}));
-  lookup_expected: assert property (@(posedge clk) disable iff (rst) lk_valid |-> issued != 3'd0);
-  one_hit: assert property (@(posedge clk) disable iff (rst) c_valid |-> $onehot0(u_decide.hit));
-  one_way_written: assert property (@(posedge clk) disable iff (rst) d_flags.write |-> $onehot(d.way_select));
-  drain_with_room: assert property (@(posedge clk) disable iff (rst) d_flags.drain |-> $past(binvq_room));
-  ranks_stay_permutation: assert property (@(posedge clk) disable iff (rst) d_flags.rank_write |-> is_permutation(d.ranks));
-  clear_alone: assert property (@(posedge clk) disable iff (rst) clear_take |-> pipeline_idle && !d_flags.rank_write);
+  credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) issued <= 3'(QUEUE_DEPTH) && queue_count <= issued);
+  one_slot_user: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({op_take, drain_take, sweep_take, clear_take}));
+  lookup_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) lk_valid |-> issued != 3'd0);
+  one_hit: assert property (@(posedge clk) disable iff (rst !== 1'b0) c_valid |-> $onehot0(u_decide.hit));
+  one_way_written: assert property (@(posedge clk) disable iff (rst !== 1'b0) d_flags.write |-> $onehot(d.way_select));
+  drain_with_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) d_flags.drain |-> $past(binvq_room));
+  ranks_stay_permutation: assert property (@(posedge clk) disable iff (rst !== 1'b0) d_flags.rank_write |-> is_permutation(d.ranks));
+  clear_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) clear_take |-> pipeline_idle && !d_flags.rank_write);
 
 endmodule

@@ -85,7 +85,7 @@ module iommu_tracker_queue
   end
 
   // Checks
-  pop_from_empty: assert property (@(posedge clk) disable iff (rst) pop |-> count != 3'd0);
-  overflow: assert property (@(posedge clk) disable iff (rst) {1'b0, count} + {1'b0, pushes} - {3'd0, pop} <= 4'(QUEUE_DEPTH));
+  pop_from_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> count != 3'd0);
+  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) {1'b0, count} + {1'b0, pushes} - {3'd0, pop} <= 4'(QUEUE_DEPTH));
 
 endmodule

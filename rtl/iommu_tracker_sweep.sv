@@ -111,7 +111,7 @@ module iommu_tracker_sweep
   end
 
   // Checks
-  start_when_idle: assert property (@(posedge clk) disable iff (rst) sweep_valid |-> state == IDLE);
-  tracker_kinds: assert property (@(posedge clk) disable iff (rst) sweep_valid |-> sweep.op != SWEEP_FLUSH_WAY);
+  start_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_valid |-> state == IDLE);
+  tracker_kinds: assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_valid |-> sweep.op != SWEEP_FLUSH_WAY);
 
 endmodule

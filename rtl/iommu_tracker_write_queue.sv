@@ -310,8 +310,8 @@ module iommu_tracker_write_queue
   end
 
   // Checks
-  placed: assert property (@(posedge clk) disable iff (rst) write_valid |-> load_way != 8'd0 || load_spare != '0);
-  free_macro: assert property (@(posedge clk) disable iff (rst) (macro_write & slot_read & {8{!stall}}) == 8'd0);
-  one_place: assert property (@(posedge clk) disable iff (rst) $onehot0({load_way, load_spare}));
+  placed: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_valid |-> load_way != 8'd0 || load_spare != '0);
+  free_macro: assert property (@(posedge clk) disable iff (rst !== 1'b0) (macro_write & slot_read & {8{!stall}}) == 8'd0);
+  one_place: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({load_way, load_spare}));
 
 endmodule

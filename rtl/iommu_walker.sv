@@ -9,6 +9,7 @@ module iommu_walker
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_port,
+  input  logic        hold_all,
   input  logic        scan_en,
   input  logic [27:0] ctx_base,
 
@@ -353,7 +354,7 @@ module iommu_walker
     if (rst_port) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= 1'b1;
+      axi_rready <= !hold_all;
     end
   end
 
@@ -492,11 +493,11 @@ module iommu_walker
   );
 
   // Assertions
-  assert property (@(posedge clk) disable iff (rst) arrive_valid |-> free_slot_valid);
-  assert property (@(posedge clk) disable iff (rst) $onehot0(walker_same_page));
-  assert property (@(posedge clk) disable iff (rst) $onehot0(walker_insert));
-  assert property (@(posedge clk) disable iff (rst) beat_valid |-> |(walker_beat & walker_reading));
-  assert property (@(posedge clk) disable iff (rst_port) axi_arvalid && !axi_arready |=> axi_arvalid && $stable(axi_araddr) && $stable(axi_arid));
-  assert property (@(posedge clk) disable iff (rst) fill_valid && !fill_ready |=> fill_valid || offer_marked);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) arrive_valid |-> free_slot_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(walker_same_page));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(walker_insert));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> |(walker_beat & walker_reading));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) axi_arvalid && !axi_arready |=> axi_arvalid && $stable(axi_araddr) && $stable(axi_arid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fill_valid && !fill_ready |=> fill_valid || offer_marked);
 
 endmodule

@@ -181,7 +181,7 @@ module iommu_walker_cache (
   assign hit = |current;
 
   // Assertions
-  assert property (@(posedge clk) disable iff (rst) !(insert && invalidate));
-  assert property (@(posedge clk) disable iff (rst) $onehot0(chosen));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(insert && invalidate));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(chosen));
 
 endmodule

@@ -340,11 +340,11 @@ module iommu_walker_slots
   assign rp_status = queue_status[head];
 
   // Assertions
-  assert property (@(posedge clk) disable iff (rst) park_valid |-> free_slot_valid && free[free_slot]);
-  assert property (@(posedge clk) disable iff (rst) free_count == 7'($countones(free)));
-  assert property (@(posedge clk) disable iff (rst) read_valid |-> queue_count < 2'd2);
-  assert property (@(posedge clk) disable iff (rst) read_enable |-> state[read_slot] == SENT);
-  assert property (@(posedge clk) disable iff (rst) taken |-> state[taken_slot] == SENT);
-  assert property (@(posedge clk) disable iff (rst) rp_valid && !rp_ready |=> rp_valid && $stable(rp_req) && $stable(rp_status));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) park_valid |-> free_slot_valid && free[free_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) free_count == 7'($countones(free)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_valid |-> queue_count < 2'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_enable |-> state[read_slot] == SENT);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) taken |-> state[taken_slot] == SENT);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rp_valid && !rp_ready |=> rp_valid && $stable(rp_req) && $stable(rp_status));
 
 endmodule

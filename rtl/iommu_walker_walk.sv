@@ -223,9 +223,9 @@ module iommu_walker_walk
   assign insert_level = next_level;
 
   // Assertions
-  assert property (@(posedge clk) disable iff (rst) start |-> state == IDLE);
-  assert property (@(posedge clk) disable iff (rst) grant |-> request);
-  assert property (@(posedge clk) disable iff (rst) offer |-> leaf_ready);
-  assert property (@(posedge clk) disable iff (rst) finish |-> state == OFFERED || state == ENDING);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> state == IDLE);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) grant |-> request);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) offer |-> leaf_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) finish |-> state == OFFERED || state == ENDING);
 
 endmodule
