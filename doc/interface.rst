@@ -199,7 +199,7 @@ bits        field     meaning
 ``[19:15]`` reserved
 ==========  ========  ===============================================
 
-An acknowledgment echoes the tag and sequence fields of the back-invalidation it answers. The engine mask of a page or alias back-invalidation is the tracker entry's access mask when it was queued, less the engines that no longer owe it when it is offered because a quarantine released them (their full flush goes out first and covers them, and leaving them out means they can never answer it late under a reused tag). The mask of a full flush is every engine owed one when it is offered. A back-invalidation whose mask ends up empty may still be offered.
+An acknowledgment echoes the tag and sequence fields of the back-invalidation it answers. A page or alias back-invalidation is owed by every engine in the tracker entry's access mask when it is queued, except those whose full flush is then still waiting to be offered. A quarantined engine whose flush has already been offered does owe it, because it may have looked up the frame after that flush. The engine mask sent is the engines that still owe it when it is offered: a quarantine before that releases an engine, whose full flush then goes out first and covers it, and leaving it out means it can never answer late under a reused tag. The mask of a full flush is every engine owed one when it is offered. A back-invalidation whose mask ends up empty may still be offered.
 
 A page back-invalidation tells each engine in the mask to drop every translation of the VPN, in every context, after its in-flight accesses through them have finished. A full flush tells each engine in the mask to drop every translation. The fabric delivers one transfer to every engine in the mask, and it never holds ``eng_binv_ready`` low because one engine has not taken its copy. Each engine applies completions and back-invalidations in the order of their handshakes, and acknowledges back-invalidations in the order it received them, one acknowledgment for each.
 
