@@ -1,0 +1,63 @@
+# Tool commands of the flow, included by the top-level Makefile.
+# Synthesis is gatesyn, the layout steps run in laypnr, equivalence is eqcheck.
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+STD_LIBS := $(foreach flavour,L R,\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)VT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib)
+MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+
+# Cells that synthesis leaves alone: the platform's smallest cells, flops without a scan
+# twin, scan flops and latches (put in later), and clock gates other than the RTL's own.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# synthesize(rtl files, output folder)
+synthesize = TOP=$(TOP) RTL_FILES="$(1)" STD_LIBS="$(STD_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	DONT_USE="$(SYNTH_DONT_USE)" SDC=$(FUNC_SDC) SYNTH_DIR=$(2) THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl
+
+# layout(script)
+layout = laypnr -threads $(THREADS) -exit $(1)
+
+# reference(rtl files, output): the RTL as a word-level reference, without the scan outputs
+reference = gatesyn ref --top $(TOP) $(foreach lib,$(STD_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	--remove-port scan_out -o $(2) $(1)
+
+# equivalence(job file): run in its own folder, which must be a real path
+equivalence = cd $(dir $(1)) && eqcheck --config $(notdir $(1))
+
+# A constraint that matches nothing, in the layout tool's log
+unmatched_constraint := STA-[0-9]+\] .*(not found|does nothing)
+
+# equivalence_job(file): the netlist, with scan held off, against the RTL reference. The RTL
+# still has values that it leaves as x (a read past the end of an array), which synthesis
+# may fill as it likes, so an x of the reference matches any value.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+equivalence_job = printf '%s\n' \
+	"input_paths:" \
+	"  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']" \
+	"  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']" \
+	"verilog_design1_top: '$(TOP)'" \
+	"verilog_design2_top: '$(TOP)'" \
+	"liberty_files: [$(subst $(space),$(comma) ,$(strip $(STD_LIBS) $(MACRO_LIBS)))]" \
+	"mode: replace" \
+	"golden_x: dont_care" \
+	"coarse_cells: true" \
+	"clock: [core_clk, ring_clk]" \
+	"control_rule: off" \
+	"constants: {scan_en: 0}" \
+	"reset: {core_rst_n: 0, ring_rst_n: 0}" \
+	"reset_cycles: 8" \
+	"ignored_cells: [TAPCELL_ASAP7_75t_R]" \
+	"hints: ['stages']" \
+	"threads: $(THREADS)" \
+	"budget_wall_s: 1500" > $(1)
+
+# picture(def, png): drawn by OpenROAD, which reads a DEF but not the layout tool's database
+picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE=$(2) \
+	openroad -exit -no_init flow/picture.tcl
