@@ -46,11 +46,23 @@ module iommu_frontend_outq #(
     end
   end
 
+  // FIFO head, selected only among the slots that exist
+  logic [WIDTH-1:0] head_data;
+
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (head == POINTER_W'(i)) begin
+        head_data = slot[i];
+      end
+    end
+  end
+
   // The port's ready arrives late, so it only enables these loads; the FIFO head is
   // chosen by the stored count alone.
   always_ff @(posedge clk) begin
     if (load_out) begin
-      out_data <= stored != '0 ? slot[head] : in_data;
+      out_data <= stored != '0 ? head_data : in_data;
     end
   end
 

@@ -2,7 +2,7 @@
 module iommu_slice
   import iommu_pkg::*;
 #(
-  parameter int WALKERS = 8
+  parameter int WALKERS = 4
 ) (
   input  logic        core_clk,
   input  logic        ring_clk,
@@ -117,6 +117,7 @@ module iommu_slice
   logic [2:0] drain_end_way;
   logic       set_free_valid;
   logic [7:0] set_free_set;
+  logic [2:0] set_free_way;
   logic       binv_valid;
   logic       binv_ready;
   binv_t      binv;
@@ -267,6 +268,7 @@ module iommu_slice
     .drain_end_way   (drain_end_way),
     .set_free_valid  (set_free_valid),
     .set_free_set    (set_free_set),
+    .set_free_way    (set_free_way),
     .sweep_valid     (trk_sweep_valid),
     .sweep           (trk_sweep),
     .sweep_done      (trk_sweep_done),
@@ -287,6 +289,7 @@ module iommu_slice
     .lk_done        (lk_done),
     .set_free_valid (set_free_valid),
     .set_free_set   (set_free_set),
+    .set_free_way   (set_free_way),
     .binvq_retired  (binvq_retired),
     .park_room      (park_room),
     .rp_valid       (rp_valid),

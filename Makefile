@@ -1,0 +1,119 @@
+# iommu_slice
+
+TOP := iommu_slice
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+THREADS ?= 8
+FLOW := build/flow
+FUNC_SDC := constraints/iommu_slice.func.sdc
+
+include tools/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis, floorplan and placement
+# ---------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their dates: each one
+# has a .inputs file holding their hash, which is rewritten only when the hash moves.
+
+.PHONY: synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fails picture flow-clean
+
+NETLIST := $(FLOW)/synth/$(TOP).v
+RTL_LIST := $(FLOW)/synth/rtl_files.txt
+RTL_COPY := $(FLOW)/synth/rtl
+RTL_COPY_FILES = $$(sed 's|\([^ ]*\)|$(RTL_COPY)/\1|g' $(RTL_LIST))
+LOGS := $(FLOW)/logs
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+synth: $(NETLIST)
+
+# RTL_FILES on the command line replaces the design's own file list.
+$(FLOW)/synth/inputs: FORCE
+	@mkdir -p $(FLOW)/synth $(LOGS)
+	@$(if $(RTL_FILES),echo $(RTL_FILES),python3 scripts/rtl_files.py) > $(RTL_LIST)
+	@python3 scripts/stage_hash.py $@ $$(cat $(RTL_LIST)) tools/synth.tcl $(FUNC_SDC) '$(call synthesize,,)'
+
+# Synthesis and the equivalence reference both read a copy of the RTL taken here, so that
+# they see the same text while the sources change.
+$(NETLIST): $(FLOW)/synth/inputs
+	rm -rf $(RTL_COPY) && mkdir -p $(RTL_COPY) && cp --parents $$(cat $(RTL_LIST)) $(RTL_COPY)/
+	$(call synthesize,$(RTL_COPY_FILES),$(FLOW)/synth) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	@grep -h "cells, .* registers" $(LOGS)/1_synth.log
+
+# stage(name, script, input database, environment)
+define stage
+$(FLOW)/$(1).odb: $(FLOW)/$(1).inputs
+	$(LAYOUT_ENV) $(4) $$(call layout,flow/$(2).tcl) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@grep -h "^$(2):\|^floorplan:\|^macros:\|^place:\|^scan_stitch: [0-9]\|^worst slack\|^tns" $(LOGS)/$(1).log || true
+
+$(FLOW)/$(1).inputs: $(3) FORCE
+	@mkdir -p $(LOGS)
+	@python3 scripts/stage_hash.py $$@ $(3) flow/$(2).tcl $(LAYOUT_COMMON) $(4)
+endef
+
+$(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call stage,2_2_macros,macros,$(FLOW)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_pins,pins,$(FLOW)/2_2_macros.odb))
+$(eval $(call stage,2_4_keepout,keepout,$(FLOW)/2_3_pins.odb))
+$(eval $(call stage,2_5_taps,taps,$(FLOW)/2_4_keepout.odb))
+$(eval $(call stage,2_6_power,power,$(FLOW)/2_5_taps.odb))
+$(eval $(call stage,2_7_scan_swap,scan_swap,$(FLOW)/2_6_power.odb))
+$(eval $(call stage,3_1_place_global,place_global,$(FLOW)/2_7_scan_swap.odb,PLACE_PASS=first))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(FLOW)/3_1_place_global.odb))
+$(eval $(call stage,3_3_place_global,place_global,$(FLOW)/3_2_scan_stitch.odb,PLACE_PASS=second))
+$(eval $(call stage,3_4_place_detail,place_detail,$(FLOW)/3_3_place_global.odb))
+
+floorplan: $(FLOW)/2_7_scan_swap.odb
+
+place: $(FLOW)/3_4_place_detail.odb
+
+# Synthesis through global placement, then the checks that CI holds it to
+ci-flow: $(FLOW)/3_3_place_global.odb
+	$(LAYOUT_ENV) CHECK_STAGE=3_3_place_global $(call layout,flow/check_design.tcl) > $(LOGS)/check_design.log 2>&1 \
+		|| { grep "^check:" $(LOGS)/check_design.log; tail -5 $(LOGS)/check_design.log; exit 1; }
+	@if grep -E "$(unmatched_constraint)" $(LOGS)/check_design.log; then echo "a constraint matches nothing"; exit 1; fi
+	@grep "^check:" $(LOGS)/check_design.log
+
+# The floorplan and scan targets, on the legal placement
+check-floorplan: $(FLOW)/3_4_place_detail.odb
+	python3 scripts/check_floorplan.py --def $(FLOW)/3_4_place_detail.def --start $(FLOW)/2_1_floorplan.def \
+		--settings flow/settings.tcl --lef $(PLATFORM_LEFS)
+
+# The check must fail on a floorplan that breaks the plan.
+check-floorplan-fails:
+	@mkdir -p $(LOGS)
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+		--lef $(PLATFORM_LEFS) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	@grep -q "macro u_bad_ram is in MX" $(LOGS)/check_floorplan_bad.log
+	@grep -q "instances in the keep-out" $(LOGS)/check_floorplan_bad.log
+	@grep -q "pin eng_treq_valid is on the west edge" $(LOGS)/check_floorplan_bad.log
+	@echo "the floorplan check caught the bad floorplan"
+
+# Constraints and taps at sign-off's bars, on the placement that CI builds
+early: $(FLOW)/3_3_place_global.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW)/3_3_place_global.def
+
+# Equivalence of the stitched netlist with the RTL, in functional mode (scan_en low). The
+# checker wants a real folder with its inputs one level down.
+EQUIV := $(abspath $(shell realpath -m $(FLOW)))/equivalence
+equivalence: $(FLOW)/3_3_place_global.odb
+	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/reference $(EQUIV)/netlist
+	$(call reference,$(RTL_COPY_FILES),$(EQUIV)/reference/$(TOP).v) > $(LOGS)/equivalence_reference.log 2>&1 \
+		|| { tail -20 $(LOGS)/equivalence_reference.log; exit 1; }
+	python3 scripts/remove_scan_outputs.py $(FLOW)/3_3_place_global.v > $(EQUIV)/netlist/$(TOP).v
+	cp -r $(FLOW)/synth/stages $(EQUIV)/stages
+	$(call equivalence_job,$(EQUIV)/job.yaml)
+	$(call equivalence,$(EQUIV)/job.yaml) > $(abspath $(LOGS))/equivalence.log 2>&1 || { tail -30 $(LOGS)/equivalence.log; exit 1; }
+	@tail -5 $(LOGS)/equivalence.log
+
+picture: $(FLOW)/3_4_place_detail.odb
+	$(call picture,$(FLOW)/3_4_place_detail.def,$(FLOW)/3_4_place_detail.png) > $(LOGS)/picture.log 2>&1 \
+		|| { tail -20 $(LOGS)/picture.log; exit 1; }
+
+flow-clean:
+	rm -rf $(FLOW)/synth $(FLOW)/equivalence $(FLOW)/logs $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.inputs

@@ -1,0 +1,90 @@
+# Libraries, parasitics and stage databases for every layout step
+
+set flow_scripts [file dirname [file normalize [info script]]]
+source $flow_scripts/settings.tcl
+
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set top iommu_slice
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+
+proc read_physical_libraries {} {
+    global platform threshold_flavours macro_masters
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour $threshold_flavours {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform/lef/$master.lef
+    }
+}
+
+# Slow corner, standard cells ahead of the macros so that ps and fF are the units
+proc read_timing_libraries {} {
+    global platform threshold_flavours macro_masters
+    set lib_dir $platform/lib/NLDM
+    foreach flavour $threshold_flavours {
+        foreach group {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz
+                       OA_%sVT_SS_nldm_211120.lib.gz SIMPLE_%sVT_SS_nldm_211120.lib.gz
+                       SEQ_%sVT_SS_nldm_220123.lib} {
+            read_liberty $lib_dir/asap7sc7p5t_[format $group $flavour]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty $lib_dir/$master.lib
+    }
+}
+
+proc read_constraints {} {
+    global platform
+    read_sdc $::env(FLOW_SDC)
+
+    # Shift paths are repaired in the same pass as functional ones, so the layout leaves
+    # the test controls free. The sign-off modes hold them by case analysis.
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+
+    source $platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops the drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc set_layout_rules {} {
+    global signal_layers clock_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+}
+
+proc load_stage {name} {
+    global flow_dir
+    read_db $flow_dir/$name.odb
+    read_timing_libraries
+    read_constraints
+    set_layout_rules
+}
+
+proc save_stage {name} {
+    global flow_dir
+    write_def $flow_dir/$name.def
+    write_db $flow_dir/$name.odb.part
+    file rename -force $flow_dir/$name.odb.part $flow_dir/$name.odb
+}
+
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+    return [ord::microns_to_dbu $microns]
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}

@@ -1,0 +1,60 @@
+# Repair and detailed placement, with the placed timing at the slow corner
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_3_place_global
+
+estimate_parasitics -placement
+repair_design
+# Repair aims past the clock by the room that the kit update's 12% more wire capacitance
+# on M2 to M7 will take.
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -path_group core_clk -group_path_count 5 -digits 1
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+# Room for the kit update, which raises the capacitance of M2 to M7 by 12%
+proc scale_wire_capacitance {factor} {
+    global platform
+    set channel [open $platform/setRC.tcl]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        } elseif {[regexp {^set_wire_rc (-\w+) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+            set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+    }
+    close $channel
+}
+scale_wire_capacitance 1.12
+estimate_parasitics -placement
+puts "place: worst setup slack with 12% more capacitance on M2 to M7"
+report_worst_slack -max -digits 1
+scale_wire_capacitance 1.0
+estimate_parasitics -placement
+
+# Threshold mix
+set counts {R 0 L 0 SL 0}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    incr cells
+    if {[regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} {
+        dict incr counts $flavour
+    }
+}
+dict for {flavour count} $counts {
+    puts [format "place: %s %d of %d cells (%.1f%%)" $flavour $count $cells [expr {100.0 * $count / $cells}]]
+}
+
+save_stage 3_4_place_detail
+write_verilog $flow_dir/3_4_place_detail.v

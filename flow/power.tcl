@@ -1,0 +1,65 @@
+# Power grid
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_5_taps
+
+set block [ord::get_db_block]
+set core_left [microns [[$block getCoreArea] xMin]]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M5 straps in the channels
+# The channels between the macros of a pair repeat every two macros and a channel. M5
+# straps repeat three times in that period, with one VDD and VSS pair centred in each
+# channel, so the rails of every channel reach the grid.
+set rams [lsort -real -unique [lmap inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128" || [$inst getOrient] ne "MY"} continue
+    microns [[$inst getBBox] xMin]
+}]]
+set period [expr {[lindex $rams 1] - [lindex $rams 0]}]
+set ram_width [microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
+set channel [expr {$period - 2 * $ram_width}]
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch [expr {$period / 3}]
+set channel_centre [expr {[lindex $rams 0] + $ram_width + $channel / 2 - $core_left}]
+set strap_offset [expr {fmod($channel_centre - $strap_width - $strap_spacing / 2, $strap_pitch)}]
+puts [format "power: M5 straps every %.3f um from %.3f um, channels of %.3f um" $strap_pitch $strap_offset $channel]
+
+# Standard cell grid, fed from M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+    -pitch [format %.3f $strap_pitch] -offset [format %.3f $strap_offset]
+# M9 straps of each net come closer than the narrowest macro plus a strap, so that every
+# macro grid meets both nets on M9.
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -pitch $m8_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -pitch $m9_strap_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Wider cut pitches than pdngen's default keep the via arrays inside the cut spacing rules.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid over the macros' M4 supply pins
+# Its halo is narrower than the rows' one, so the core straps still reach the rows next to a macro.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} \
+    -halo [expr {$macro_halo / 4}] -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width $strap_width -spacing $strap_spacing -pitch $macro_strap_pitch -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {2 * $macro_strap_pitch}] -offset 2.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M9} -cut_pitch 0.114
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+save_stage 2_6_power

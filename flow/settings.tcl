@@ -1,0 +1,57 @@
+# Layout settings of iommu_slice, by stage (um unless noted)
+# scripts/check_floorplan.py reads this file too, so keep to plain "set name value" lines.
+
+# Libraries
+set threshold_flavours {R L}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.6
+set core_margin 1.62
+set macro_halo 1.0
+set min_channel 5.0
+set north_band_share 0.325
+set middle_band_share 0.45
+set south_band_share 0.225
+
+# Macros
+set allowed_orientations {R0 MY}
+set small_macro_gap 4.0
+set macro_y_step 2.16
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set keepout_pin_clearance 2.0
+
+# Keep-out
+set keepout_size 25.0
+set keepout_blocked_layers {M1 M2 M3 M4}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Power grid
+set rail_width 0.018
+set core_strap_pitch 10.8
+set macro_strap_pitch 4.32
+set top_strap_width 1.6
+set m8_strap_pitch 21.6
+set m9_strap_pitch 9.6
+
+# Taps
+set tap_distance 25
+
+# Scan
+set scan_chains 16
+set scan_excluded {u_core_rst_sync.* u_ring_rst_sync.*}
+set scan_balance 0.05
+
+# Placement
+set placement_density 0.62
+set setup_margin 50

@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the layout settings to the floorplan and scan targets."""
+import argparse
+import collections
+import math
+import pathlib
+import re
+import sys
+
+SCAN_FLOP = re.compile(r"^SDFH")
+PASS_THROUGH = {"A": "Y", "D": "Q"}
+ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+def read_settings(path):
+    settings = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_sizes(lef_files):
+    sizes, kinds = {}, {}
+    for path in lef_files:
+        master = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+            elif master and len(words) >= 2 and words[0] == "CLASS":
+                kinds[master] = words[1]
+    return sizes, kinds
+
+
+class Def:
+    def __init__(self, path):
+        text = pathlib.Path(path).read_text()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        self.die = [v / self.units for v in die]
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, _, count, _, step, _ = match.groups()
+            x, y = int(x) / self.units, int(y) / self.units
+            self.rows.append((x, y, x + int(count) * int(step) / self.units))
+        self.components = {}
+        for record in self.section(text, "COMPONENTS"):
+            match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", record, re.S)
+            if match:
+                name, master, _, x, y, orient = match.groups()
+                self.components[name] = (master, int(x), int(y), orient)
+            else:
+                words = record.split()
+                self.components[words[1]] = (words[2], None, None, None)
+        self.pins = {}
+        for record in self.section(text, "PINS"):
+            name = record.split()[1]
+            placed = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", record)
+            if placed and "+ SPECIAL" not in record:
+                self.pins[name] = (int(placed.group(1)) / self.units, int(placed.group(2)) / self.units)
+        self.blockages = []
+        for record in self.section(text, "BLOCKAGES"):
+            layer = re.search(r"LAYER (\S+)", record)
+            box = [int(v) / self.units for v in re.findall(r"-?\d+", record.split("RECT", 1)[1])[:4]]
+            self.blockages.append(("placement" if "PLACEMENT" in record else layer.group(1), box))
+        self.nets = {}
+        self.net_of = {}
+        for record in self.section(text, "NETS"):
+            name = record.split()[1]
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", record.split("+", 1)[0])
+            self.nets[name] = pins
+            for inst, pin in pins:
+                self.net_of[(inst, pin)] = name
+        self.routing = []
+        for section in ("SPECIALNETS", "NETS"):
+            for record in self.section(text, section):
+                name = record.split(None, 2)[1]
+                for layer, body in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+([^N+;]*)", record):
+                    self.routing.append((section, name, layer, body))
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        if not match:
+            return []
+        return [r.strip() for r in match.group(1).split(";") if r.strip().startswith("-")]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def trace_chain(design, kinds, start_net, end_pin):
+    """Follow a chain from a scan input net to the scan output, through buffers and latches."""
+    flops = []
+    net = start_net
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if ("PIN", end_pin) in design.nets.get(net, []):
+            return flops, True
+        frontier, following = [net], None
+        visited = set()
+        while frontier and following is None:
+            current = frontier.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            if ("PIN", end_pin) in design.nets.get(current, []):
+                return flops, True
+            for inst, pin in design.nets.get(current, []):
+                master = design.components.get(inst, ("",))[0]
+                if pin == "SI" and SCAN_FLOP.match(master):
+                    following = inst
+                    break
+                if pin in PASS_THROUGH and (master.startswith(("BUF", "INV", "HB", "DLL"))):
+                    output = design.net_of.get((inst, PASS_THROUGH[pin]))
+                    if output:
+                        frontier.append(output)
+        if following is None:
+            return flops, False
+        flops.append(following)
+        net = design.net_of.get((following, "QN"))
+        if net is None:
+            return flops, False
+    return flops, False
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed design")
+    parser.add_argument("--start", help="DEF of the first floorplan, for the starting utilization")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes, kinds = read_sizes(args.lef)
+    design = Def(args.def_file)
+    faults = []
+    units = design.units
+
+    def fault(text):
+        faults.append(text)
+        print("FAIL  " + text)
+
+    def good(text):
+        print("ok    " + text)
+
+    margin = float(settings["core_margin"])
+    die = design.die
+    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    halo = float(settings["macro_halo"])
+    keepout = float(settings["keepout_size"])
+    keepout_box = [core[2] - keepout, core[3] - keepout, core[2], core[3]]
+
+    # Aspect ratio
+    aspect = (core[3] - core[1]) / (core[2] - core[0])
+    if abs(aspect - float(settings["aspect_ratio"])) > 0.01:
+        fault(f"aspect ratio {aspect:.3f}, planned {settings['aspect_ratio']}")
+    else:
+        good(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, aspect ratio {aspect:.3f}")
+
+    # Macros: orientation and grid
+    macro_area = halo_area = 0.0
+    macros = 0
+    for name, (master, x, y, orient) in design.components.items():
+        if kinds.get(master) != "BLOCK":
+            continue
+        macros += 1
+        width, height = sizes[master]
+        macro_area += width * height
+        halo_area += (width + 2 * halo) * (height + 2 * halo) - width * height
+        turned = ORIENTATIONS.get(orient, orient)
+        if turned not in settings["allowed_orientations"].split():
+            fault(f"macro {name} is in {turned}")
+        if x is None or x % (units // 1000) or y % (units // 1000):
+            fault(f"macro {name} is unplaced or off the manufacturing grid")
+    good(f"{macros} macros checked for orientation and grid")
+
+    # Utilization of the area left by macros, halos and keep-out
+    free_area = core_area - macro_area - halo_area - keepout * keepout
+
+    def cell_area(components):
+        return sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values()
+                   if kinds.get(m) != "BLOCK" and not m.startswith("TAPCELL"))
+
+    placed_share = cell_area(design.components) / free_area
+    good(f"placed cells fill {100 * placed_share:.1f}% of the free area")
+    if args.start:
+        start_share = cell_area(Def(args.start).components) / free_area
+        target = float(settings["utilization"])
+        if abs(start_share - target) > 0.02:
+            fault(f"starting utilization {100 * start_share:.1f}%, target {100 * target:.0f}%")
+        else:
+            good(f"starting utilization {100 * start_share:.1f}% of the free area")
+
+    # Keep-out: no cells, no rows, blockages on M1 to M4 and for placement
+    inside = []
+    for name, (master, x, y, orient) in design.components.items():
+        if x is None or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        box = [x / units, y / units, x / units + width, y / units + height]
+        if overlaps(box, keepout_box):
+            inside.append(name)
+    if inside:
+        fault(f"{len(inside)} instances in the keep-out, such as {inside[0]}")
+    rows = [r for r in design.rows if overlaps([r[0], r[1], r[2], r[1] + float(settings["row_height"])], keepout_box)]
+    if rows:
+        fault(f"{len(rows)} rows reach into the keep-out")
+    blocked = {kind for kind, box in design.blockages
+               if box[0] <= keepout_box[0] + 1e-3 and box[1] <= keepout_box[1] + 1e-3
+               and box[2] >= keepout_box[2] - 1e-3 and box[3] >= keepout_box[3] - 1e-3}
+    for kind in ["placement"] + settings["keepout_blocked_layers"].split():
+        if kind not in blocked:
+            fault(f"keep-out has no {kind} blockage")
+    low_layers = set(settings["keepout_blocked_layers"].split())
+    for section, net, layer, body in design.routing:
+        points = [int(v) / units for v in re.findall(r"-?\d+", body)]
+        if layer in low_layers and points:
+            xs, ys = points[0::2] or [0], points[1::2] or [0]
+            if overlaps([min(xs), min(ys), max(xs) + 1e-3, max(ys) + 1e-3], keepout_box):
+                fault(f"{net} has {layer} wiring in the keep-out")
+                break
+    if not inside and not rows:
+        good(f"keep-out {keepout_box} holds no cells or rows")
+
+    # Pin sides
+    sides = collections.Counter()
+    for name, (x, y) in design.pins.items():
+        edge = min((abs(y - die[3]), "north"), (abs(y - die[1]), "south"),
+                   (abs(x - die[0]), "west"), (abs(x - die[2]), "east"))[1]
+        if name.startswith("eng_"):
+            wanted = "north"
+            if x > keepout_box[0]:
+                fault(f"pin {name} lies in the keep-out's span")
+        elif name.startswith(("axi_", "hinv_")):
+            wanted = "south"
+        else:
+            wanted = "west"
+        if edge != wanted:
+            fault(f"pin {name} is on the {edge} edge, planned {wanted}")
+        sides[edge] += 1
+    good("pins by side: " + ", ".join(f"{side} {count}" for side, count in sorted(sides.items())))
+
+    # Scan chains
+    chains = int(settings["scan_chains"])
+    lengths = []
+    for chain in range(chains):
+        start = design.net_of.get(("PIN", f"scan_in[{chain}]"))
+        flops, complete = trace_chain(design, kinds, start, f"scan_out[{chain}]") if start else ([], False)
+        if not complete:
+            fault(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}] ({len(flops)} flops traced)")
+        lengths.append(len(flops))
+    scan_flops = sum(1 for m, *_ in design.components.values() if SCAN_FLOP.match(m))
+    if sum(lengths) != scan_flops:
+        fault(f"chains hold {sum(lengths)} of {scan_flops} scan flops")
+    if lengths and min(lengths) > 0:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        if spread > float(settings["scan_balance"]):
+            fault(f"chain lengths {min(lengths)} to {max(lengths)} differ by {100 * spread:.1f}%")
+        else:
+            good(f"{chains} chains of {min(lengths)} to {max(lengths)} flops, within {100 * spread:.2f}%")
+
+    # Routing layers
+    top = settings["top_signal_layer"]
+    for key in ("signal_layers", "clock_layers"):
+        highest = settings[key].split("-")[-1]
+        if int(highest[1:]) > int(top[1:]) or int(top[1:]) > 7:
+            fault(f"{key} {settings[key]} reach above M7")
+    signal_high = [net for section, net, layer, body in design.routing
+                   if section == "NETS" and layer in ("M8", "M9")]
+    if signal_high:
+        fault(f"{len(signal_high)} signal wires on M8 or M9, such as {signal_high[0]}")
+    else:
+        good(f"signals on M1 to {top}")
+
+    print(f"{len(faults)} failed" if faults else "floorplan and scan targets met")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,25 @@
+#!/usr/bin/env python3
+"""Print the RTL file list, from design.json if it has one, else from rtl/files.f."""
+import json
+import pathlib
+import sys
+
+
+def main():
+    design = pathlib.Path("design.json")
+    if design.exists():
+        files = json.loads(design.read_text())["files"]
+    else:
+        listing = pathlib.Path("rtl/files.f")
+        if not listing.exists():
+            sys.exit("rtl_files: neither design.json nor rtl/files.f lists the RTL")
+        files = [line.split("//")[0].strip() for line in listing.read_text().splitlines()]
+        files = [name for name in files if name]
+    missing = [name for name in files if not pathlib.Path(name).exists()]
+    if missing:
+        sys.exit("rtl_files: missing " + " ".join(missing))
+    print(" ".join(files))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,73 @@
+include = "signoff/iommu_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/iommu_slice.v"
+def = "build/flow/3_4_place_detail.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/iommu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iommu_slice.shift.sdc"]
+
+# SRAM macros, with models whose ports match their LEF
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan; the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
+reason = "page-table reads are 8-byte aligned, so the low address bits are always 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between core_clk and ring_clk"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan test the reset synchronizers are bypassed and the tester drives the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.reg_req", "u_regs.reg_ack"]
+reason = "request and acknowledge of the register handshake, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet"]
+reason = "address, write flag and data of a register request, held while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata"]
+reason = "read data, held from the acknowledge until the ring node has taken it"
