@@ -61,3 +61,9 @@ equivalence_job = printf '%s\n' \
 # picture(def, png): drawn by OpenROAD, which reads a DEF but not the layout tool's database
 picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE=$(2) \
 	openroad -exit -no_init flow/picture.tcl
+
+# fourstate(file list, top, plusargs): the four-state simulator, without cell timing
+fourstate = poppy sim -f $(1) --top $(2) -nospecify $(3)
+
+# Commands that the flow and the tests need on this machine
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator signoff python3
