@@ -117,3 +117,48 @@ picture: $(FLOW)/3_4_place_detail.odb
 
 flow-clean:
 	rm -rf $(FLOW)/synth $(FLOW)/equivalence $(FLOW)/logs $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.inputs
+
+# ---------------------------------------------------------------------------
+# Tests of function, and the CI entry point
+# ---------------------------------------------------------------------------
+
+.PHONY: ci tools-present test-model xcheck xcheck-fails bench model
+
+KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK := build/xcheck
+
+tools-present:
+	@for command in $(TOOL_COMMANDS); do \
+		command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; done
+	@test -f $(KIT_CELLS) || { echo "missing kit cell models: $(KIT_CELLS)"; exit 1; }
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/
+
+$(XCHECK)/files.f: FORCE
+	@mkdir -p $(XCHECK)
+	@python3 scripts/rtl_files.py | tr ' ' '\n' > $@
+	@ls rtl/models/*.sv >> $@
+	@echo $(KIT_CELLS) >> $@
+	@echo tests/xcheck_tb.sv >> $@
+
+# No control output is unknown once reset has acted, and the check fails without a reset
+xcheck: $(XCHECK)/files.f
+	$(call fourstate,$<,xcheck_tb,) > $(XCHECK)/run.log 2>&1 || { tail -20 $(XCHECK)/run.log; exit 1; }
+	@grep "XCHECK PASS" $(XCHECK)/run.log
+
+xcheck-fails: $(XCHECK)/files.f
+	@if $(call fourstate,$<,xcheck_tb,+no_reset) > $(XCHECK)/no_reset.log 2>&1; then \
+		echo "the four-state check passed a slice that was never reset"; exit 1; fi
+	@grep -q "unknown control output after reset" $(XCHECK)/no_reset.log
+	@echo "the four-state check caught the missing reset"
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/bench
+
+model:
+	bash model/murphi/run.sh
+
+ci: tools-present test-model xcheck xcheck-fails
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci
+	$(MAKE) ci-flow check-floorplan check-floorplan-fails equivalence early
