@@ -117,7 +117,7 @@ def trace_chain(design, kinds, start_net, end_pin):
                 if pin == "SI" and SCAN_FLOP.match(master):
                     following = inst
                     break
-                if pin in PASS_THROUGH and (master.startswith(("BUF", "INV", "HB", "DLL"))):
+                if pin in PASS_THROUGH and master.startswith(("BUF", "INV", "CKINV", "HB", "DLL")):
                     output = design.net_of.get((inst, PASS_THROUGH[pin]))
                     if output:
                         frontier.append(output)
