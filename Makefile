@@ -162,3 +162,9 @@ model:
 ci: tools-present test-model xcheck xcheck-fails
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci
 	$(MAKE) ci-flow check-floorplan check-floorplan-fails equivalence early
+
+# The README's picture of the placement, drawn from the placed DEF
+doc/images/placement.png: $(FLOW)/3_4_place_detail.odb flow/picture.tcl
+	@mkdir -p doc/images
+	PICTURE_WIDTH=360 $(call picture,$(FLOW)/3_4_place_detail.def,$@) > $(LOGS)/readme_picture.log 2>&1 \
+		|| { tail -20 $(LOGS)/readme_picture.log; exit 1; }

@@ -10,4 +10,8 @@ foreach master {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 900 $::env(PICTURE)
+set width 900
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE)
