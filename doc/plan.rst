@@ -24,7 +24,7 @@ Units
      - index function of (context, VPN) for one TLB way, keyed by that way's 64-bit key
      - keys in flops
    * - TLB (``iommu_tlb``)
-     - 4 ways x 2 banks of 256 entries; a lookup reads one bank of each way; fills, hint updates and sweeps write through a fill queue into banks that lookups leave free; random replacement
+     - 4 ways x 2 banks of 256 entries; a lookup reads one bank of each way; fills, hint updates and sweeps write through a fill queue into banks that lookups leave free; a fill takes a way whose slot the walk's miss found empty, else a random way
      - 8 x ``fakeram_256x128``
    * - permission tracker (``iommu_tracker``)
      - 8 ways x 256 sets, tracker request queue, read and write scheduling per way macro, write queue with bypass, AA-LRU victim choice, drains, sweeps

@@ -16,7 +16,7 @@ signal                 dir  meaning
 ``rp_valid/ready``     in   a replay offered by the walker (``rp_req``, ``rp_status``); replays issue ahead of new requests
 ``trk_room_lookup``    in   registered; the tracker can take one more lookup issued this cycle
 ``trk_room_check``     in   registered; the tracker can take one more check issued this cycle
-``park_room``          in   registered; the park queue has room for every lookup the front end could have in flight
+``park_room``          in   registered; the park queue has room for every lookup the front end could have in flight; only new lookups wait for it, since a replay frees its own slot when it issues
 ``hold_lookups``       in   issue no lookup and no replay (host invalidation)
 ``hold_all``           in   accept and issue nothing, all port ``ready`` low, ``eng_ack_ready`` included (reset sweep)
 ``sweep_active``       in   a tracker sweep runs: issue at most one check every other cycle
@@ -39,8 +39,8 @@ signal              dir  meaning
 ``issue_valid``     in   every issued operation; the TLB acts on lookups
 ``keys``            in   active index keys, one per way
 ``lk_valid``        out  registered at edge 5 for every lookup issued at edge 1
-``lk``              out  ``lookup_t``: ``status`` forced (from the issue, or ``ST_PERM_FAULT`` for a hit whose permission does not permit the access), ``miss`` 1 on a TLB miss, else the hit entry's fields, its place (``tlb_way``, ``tlb_bank``, ``tlb_row``) and its hint
-``fill_valid/ready`` in  a new translation from the walker, which withdraws the offer if its walk is marked before the handshake; the TLB picks the way (random, never a way being flushed), computes its row and bank, and queues the write
+``lk``              out  ``lookup_t``: ``status`` forced (from the issue, or ``ST_PERM_FAULT`` for a hit whose permission does not permit the access), ``miss`` 1 on a TLB miss, else the hit entry's fields, its place (``tlb_way``, ``tlb_bank``, ``tlb_row``) and its hint; ``free_ways`` the ways whose slot for this (context, VPN) was read empty
+``fill_valid/ready`` in  a new translation from the walker, which withdraws the offer if its walk is marked before the handshake; the TLB picks the way (one that ``fill.free_ways`` marks empty and none of the last eight fills took, else random, never a way being flushed), computes its row and bank, and queues the write
 ``hint_valid``      in   rewrite the entry at (``hint.tlb_way``, ``tlb_bank``, ``tlb_row``) with ``hint.entry`` and the new hint; may be dropped when the fill queue is full, since a hint only saves tracker reads
 ``sweep_valid``     in   start a sweep (``sweep_t``): ``SWEEP_CLEAR`` writes every row of every macro to zero, ``SWEEP_INVALIDATE`` invalidates the entries that match (kinds as in :doc:`interface`), ``SWEEP_FLUSH_WAY`` invalidates both banks of ``sweep.way``
 ``sweep_done``      out  one-cycle pulse when the sweep's last write is queued
@@ -58,13 +58,13 @@ signal              dir  meaning
 ``lk_valid``        in   lookups arrive at edge 5
 ``trk_room_*``      out  registered; the request queue cannot overflow if the front end issues one more operation of that kind this cycle; ``trk_room_check`` is also low while the write queue is full
 ``quarantine``      in   engines whose checks are denied with ``RS_QUARANTINED``
-``lk_done_valid``   out  registered decision of a lookup (edge 8 when it did not wait): ``lk_done.action`` is ``ACT_COMPLETE`` (with ``status``, ``ppn``, ``perm``), ``ACT_WALK`` (TLB miss), ``ACT_WAIT_DRAIN`` (on ``set``), ``ACT_RETRY`` (replay at once) or ``ACT_WAIT_BINVQ``
+``lk_done_valid``   out  registered decision of a lookup (edge 8 when it did not wait): ``lk_done.action`` is ``ACT_COMPLETE`` (with ``status``, ``ppn``, ``perm``), ``ACT_WALK`` (TLB miss, with the TLB's ``free_ways``), ``ACT_WAIT_DRAIN`` (on the drain of way ``way`` in ``set``, or of any way of the set when ``any_way`` is 1), ``ACT_RETRY`` (replay at once) or ``ACT_WAIT_BINVQ``
 ``vrd_done_valid``  out  registered verdict of a check (edge 4 when it did not wait)
 ``hint_valid``      out  registered with the decision: the TLB entry's hint is missing or names another way
 ``drain_valid``     out  registered with the decision: queue a back-invalidation for the entry at (``set``, ``way``); issued only while ``binvq_room`` is high
 ``binvq_room``      in   registered; the back-invalidation queue has at least four free entries
 ``drain_end_*``     in   valid/ready; the drain of (set, way) ended: invalidate that entry
-``set_free_valid``  out  registered; a drain in ``set_free_set`` ended and its invalidation has been decided, so lookups parked on that set can replay
+``set_free_valid``  out  registered; the drain of way ``set_free_way`` in ``set_free_set`` ended and its invalidation has been decided, so lookups parked on it can replay
 ``sweep_valid``     in   ``SWEEP_CLEAR`` zeroes every way and writes each LRU set with ranks 0 to 7 by way; ``SWEEP_INVALIDATE`` drains every matching entry (a drain per step, waiting for ``binvq_room``); by physical page it visits only the frame's set
 ``sweep_done``      out  one-cycle pulse at the end of a sweep
 ``sweep_active``    out  registered; a sweep is running
@@ -78,11 +78,11 @@ Page walker
 signal              dir  meaning
 ==================  ===  ==================================================================
 ``lk_done_valid``   in   the walker takes every decision whose action is not ``ACT_COMPLETE`` and parks the lookup
-``set_free_*``      in   wakes lookups waiting on that set; the walker compares a lookup it is parking with the set-free events of the last three cycles, so none is lost (DR-6)
+``set_free_*``      in   wakes lookups waiting on that way, or on any way of that set; the walker compares a lookup it is parking with the set-free events of the last three cycles, so none is lost (DR-6)
 ``binvq_retired``   in   pulse: a back-invalidation queue entry retired; wakes lookups waiting for room
 ``park_room``       out  registered; at least 20 park queue slots are free
 ``rp_valid/ready``  out  replay of a woken lookup (``rp_req``) with a forced status (``rp_status``, 0 for a plain replay, else the fault of its walk)
-``fill_valid/ready`` out a finished walk's translation for the TLB, fractured to the 4 KiB frame of the lookup that started the walk
+``fill_valid/ready`` out a finished walk's translation for the TLB, fractured to the 4 KiB frame of the lookup that started the walk, with that lookup's ``free_ways`` (passed from ``lk_done.free_ways``)
 ``mark_walks``      in   pulse: mark every walk in flight; a marked walk fills nothing and wakes its lookups with status 0
 ``wc_inv_*``        in   invalidate walk cache entries: kinds ``HINV_VA`` and ``HINV_CTX`` those of ``wc_inv_ctx``, ``HINV_PA`` and ``HINV_ALL`` every entry
 ``ctx_base``        in   PPN of the context table
@@ -91,7 +91,7 @@ signal              dir  meaning
 ``cnt_walk``        out  pulse for each walk started
 ==================  ===  ==================================================================
 
-A lookup with ``ACT_WALK`` starts a walk when a walker is free and no walk to the same (context, VPN) is in flight, and waits for that walk; it waits for the walk already in flight for the same page; otherwise it waits for any walker. A walk that finished within the last eight cycles for the same (context, VPN) makes the lookup replay at once.
+A lookup with ``ACT_WALK`` starts a walk when a walker is free and no walk to the same (context, VPN) is in flight, and waits for that walk; it waits for the walk already in flight for the same page; otherwise it waits for any walker. Lookups waiting for any walker are woken one at a time in the order they parked, while the walkers have room for them, and a new miss does not start a walk while any of them waits. A woken lookup that still finds no walker free goes back to the head of that line. A walk that finished within the last 16 cycles for the same (context, VPN) makes the lookup replay at once. The window covers the six cycles from the fill to the decision of a lookup that just missed it, plus that lookup's wait in the tracker request queue.
 
 Invalidation engine
 -------------------

@@ -127,6 +127,7 @@ module iommu_frontend
   assign verdict_room    = verdict_reserved < VERDICT_W'(VERDICT_DEPTH);
 
   // Issue choice
+  logic replay_allowed;
   logic lookup_allowed;
   logic check_allowed;
   logic lookup_ready;
@@ -134,13 +135,16 @@ module iommu_frontend
   logic prefer_lookup;
   logic lookup_issued;
 
-  assign lookup_allowed = !hold_all && !hold_lookups && trk_room_lookup && park_room && completion_room;
+  // A replay frees its park slot as it issues, so only new lookups wait for park room.
+  // Gating replays on it too deadlocks once the parked lookups fill the queue.
+  assign replay_allowed = !hold_all && !hold_lookups && trk_room_lookup && completion_room;
+  assign lookup_allowed = replay_allowed && park_room;
   assign check_allowed  = !hold_all && trk_room_check && verdict_room
                           && !(sweep_active && issue_valid && issue.check);
 
   assign lookup_ready  = lookup_waiting && lookup_allowed;
   assign check_ready   = check_waiting && check_allowed;
-  assign take_replay   = rp_valid && lookup_allowed;
+  assign take_replay   = rp_valid && replay_allowed;
   assign take_lookup   = !take_replay && lookup_ready && (!check_ready || prefer_lookup);
   assign take_check    = !take_replay && check_ready && (!lookup_ready || !prefer_lookup);
   assign lookup_issued = take_replay || take_lookup;

@@ -142,6 +142,7 @@ package iommu_pkg;
     logic [1:0]  tlb_way;
     logic        tlb_bank;
     logic [7:0]  tlb_row;
+    logic [3:0]  free_ways;
   } lookup_t;
 
   // What the tracker decided for a lookup
@@ -158,6 +159,9 @@ package iommu_pkg;
     logic [27:0] ppn;
     logic [1:0]  perm;
     logic [7:0]  set;
+    logic [2:0]  way;
+    logic        any_way;
+    logic [3:0]  free_ways;
   } lk_result_t;
 
   // Tracker entry to be drained by a back-invalidation
@@ -177,6 +181,7 @@ package iommu_pkg;
     logic [1:0]  size;
     logic [31:0] perms;
     logic        alias_flag;
+    logic [3:0]  free_ways;
   } fill_t;
 
   // Way hint to write back into a TLB entry

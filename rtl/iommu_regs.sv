@@ -325,8 +325,10 @@ module iommu_regs
   end
 
   // Invariants
+  // A request held across a core reset is performed in every reset cycle and once more after
+  // it, so the antecedent leaves out the last reset cycle, whose sampled rst is still high.
   property one_access_per_request;
-    @(posedge clk) disable iff (rst !== 1'b0) access |=> !access;
+    @(posedge clk) disable iff (rst !== 1'b0) access && !rst |=> !access;
   endproperty
   assert property (one_access_per_request);
 

@@ -2,7 +2,8 @@
 // (context, VPN). A lookup registers the four indexes at edge 2, reads one bank of every
 // way at edge 3, registers the tag compare of each way at edge 4 and the way select and
 // permission check at edge 5. Fills, hint updates and sweeps write into banks that the
-// lookups leave free, and the compare sees every write that is still queued.
+// lookups leave free, and the compare sees every write that is still queued. A miss
+// reports which of its four slots were empty, and the fill of its walk takes one of them.
 module iommu_tlb
   import iommu_pkg::*;
 (
@@ -152,6 +153,7 @@ module iommu_tlb
   logic [2:0]      compare_status;
   logic [3:0][8:0] compare_index;
   logic [3:0]      hit;
+  logic [3:0]      slot_empty;
   logic [3:0][27:0] hit_ppn;
   logic [3:0][31:0] hit_perms;
   logic [3:0][1:0]  hit_size;
@@ -250,6 +252,7 @@ module iommu_tlb
       .queued_slot  (queued_slot),
       .queued_word  (queued_word),
       .hit          (hit[w]),
+      .empty        (slot_empty[w]),
       .ppn          (hit_ppn[w]),
       .perms        (hit_perms[w]),
       .size         (hit_size[w]),
@@ -293,7 +296,8 @@ module iommu_tlb
     end else begin
       selected.status = ST_OK;
     end
-    selected.miss = compare_status == ST_OK && hit == '0;
+    selected.miss      = compare_status == ST_OK && hit == '0;
+    selected.free_ways = slot_empty;
   end
 
   always_ff @(posedge clk) begin

@@ -19,6 +19,7 @@ module iommu_tlb_compare
   input  tlb_entry_t [DEPTH-1:0] queued_word,
 
   output logic                   hit,
+  output logic                   empty,
   output logic [27:0]            ppn,
   output logic [31:0]            perms,
   output logic [1:0]             size,
@@ -50,6 +51,7 @@ module iommu_tlb_compare
 
   always_ff @(posedge clk) begin
     hit        <= read_enable && entry.valid && entry.ctx == ctx && entry.vpn == vpn;
+    empty      <= read_enable && !entry.valid;
     ppn        <= entry.ppn;
     perms      <= entry.perms;
     size       <= entry.size;

@@ -1,5 +1,7 @@
 // TLB write queue. A fill waits one cycle in a stage register while a second set of
-// hashes gives its bank and row in a random way, then enters the queue. Hint updates
+// hashes gives its bank and row, then enters the queue. It takes a way whose slot the
+// miss that started its walk found empty, unless one of the last eight fills has taken
+// that slot since, or else a random way. Hint updates
 // enter straight from the tracker. A new write to a slot that already has a queued write
 // replaces that entry, so the queue never holds two writes for one slot and the lookup
 // bypass needs no age order.
@@ -50,7 +52,10 @@ module iommu_tlb_writeq
   // Fill stage
   logic        stage_valid;
   logic        stage_hashed;
+  // The fill's free ways are kept in stage_free, which can drop a way
+  /* verilator lint_off UNUSEDSIGNAL */
   fill_t       stage_fill;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0] stage_slot;
   logic        stage_clk;
   logic        fill_accept;
@@ -69,6 +74,18 @@ module iommu_tlb_writeq
     stage_fill <= fill;
   end
 
+  // Slots of the last eight fills. Walks in flight together may have seen the same slot
+  // empty, so a preferred slot found here is dropped and the way chosen again, one cycle
+  // later.
+  localparam int FILLED = 8;
+
+  logic [FILLED-1:0]       filled_valid;
+  logic [FILLED-1:0][10:0] filled_slot;
+  logic [2:0]              filled_next;
+  logic [3:0]              stage_free;
+  logic                    stage_preferred;
+  logic                    fill_conflict;
+
   // Random way, stepped every cycle
   logic [15:0] lfsr;
 
@@ -82,6 +99,9 @@ module iommu_tlb_writeq
 
   logic [3:0][8:0] fill_index;
   logic [1:0]      fill_way;
+  logic [3:0]      usable;
+  logic [2:0]      usable_turned;
+  logic [1:0]      free_way;
 
   for (genvar w = 0; w < 4; w++) begin : g_fill_hash
     iommu_hash #(
@@ -94,13 +114,53 @@ module iommu_tlb_writeq
     );
   end
 
-  // Only one way is flushed at a time, so its neighbour is always free
-  assign fill_way = flush_mask[lfsr[1:0]] ? lfsr[1:0] + 2'd1 : lfsr[1:0];
+  // Way choice, settled before the hashes: the first empty way from a random start, else
+  // the random way. Only one way is flushed at a time, so its neighbour is always free.
+  // An empty slot may have been filled since the miss saw it, which costs what a random
+  // choice would.
+  assign usable        = stage_free & ~flush_mask;
+  assign usable_turned = 3'({usable, usable} >> lfsr[1:0]);
+
+  always_comb begin
+    if (usable_turned[0]) begin
+      free_way = lfsr[1:0];
+    end else if (usable_turned[1]) begin
+      free_way = lfsr[1:0] + 2'd1;
+    end else if (usable_turned[2]) begin
+      free_way = lfsr[1:0] + 2'd2;
+    end else begin
+      free_way = lfsr[1:0] + 2'd3;
+    end
+  end
+
+  always_comb begin
+    if (usable != '0) begin
+      fill_way = free_way;
+    end else if (flush_mask[lfsr[1:0]]) begin
+      fill_way = lfsr[1:0] + 2'd1;
+    end else begin
+      fill_way = lfsr[1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage_valid && !stage_hashed) begin
-      stage_slot <= {fill_way, fill_index[fill_way]};
+      stage_slot      <= {fill_way, fill_index[fill_way]};
+      stage_preferred <= usable != '0;
     end
+    if (fill_accept) begin
+      stage_free <= fill.free_ways;
+    end else if (fill_conflict) begin
+      stage_free[stage_slot[10:9]] <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    fill_conflict = 1'b0;
+    for (int f = 0; f < FILLED; f++) begin
+      fill_conflict = fill_conflict || (filled_valid[f] && filled_slot[f] == stage_slot);
+    end
+    fill_conflict = fill_conflict && stage_valid && stage_hashed && stage_preferred;
   end
 
   // New write: a hashed fill first, else a hint
@@ -110,7 +170,7 @@ module iommu_tlb_writeq
   logic [10:0] new_slot;
   content_t new_content;
 
-  assign fill_request = stage_valid && stage_hashed;
+  assign fill_request = stage_valid && stage_hashed && !fill_conflict;
   assign hint_request = hint_valid && !block && !flush_mask[hint.tlb_way] && !fill_request;
   assign new_is_fill  = fill_request;
 
@@ -224,7 +284,20 @@ module iommu_tlb_writeq
       end else if (fill_request && enqueue) begin
         stage_valid <= 1'b0;
       end
-      stage_hashed <= stage_valid && !(fill_request && enqueue);
+      stage_hashed <= stage_valid && !(fill_request && enqueue) && !fill_conflict;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filled_valid <= '0;
+      filled_next  <= '0;
+    end else if (fill_request && enqueue) begin
+      filled_valid[filled_next] <= 1'b1;
+      filled_next               <= filled_next + 3'd1;
+    end
+    if (fill_request && enqueue) begin
+      filled_slot[filled_next] <= stage_slot;
     end
   end
 

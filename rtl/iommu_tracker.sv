@@ -36,6 +36,7 @@ module iommu_tracker
   input  logic [2:0]  drain_end_way,
   output logic        set_free_valid,
   output logic [7:0]  set_free_set,
+  output logic [2:0]  set_free_way,
 
   input  logic        sweep_valid,
   input  sweep_t      sweep,
@@ -103,6 +104,7 @@ module iommu_tracker
     lookup_op.tlb_way    = lk.tlb_way;
     lookup_op.tlb_bank   = lk.tlb_bank;
     lookup_op.tlb_row    = lk.tlb_row;
+    lookup_op.free_ways  = lk.free_ways;
   end
 
   // Signals between the stages
@@ -507,6 +509,9 @@ module iommu_tracker
   assign lk_done.ppn        = d.op.ppn;
   assign lk_done.perm       = d.perm;
   assign lk_done.set        = d.set;
+  assign lk_done.way        = d.way;
+  assign lk_done.any_way    = d.way_select == 8'd0;
+  assign lk_done.free_ways  = d.op.free_ways;
 
   assign vrd_done_valid     = d_flags.verdict;
   assign vrd_done.reason    = d.reason;
@@ -519,7 +524,7 @@ module iommu_tracker
   assign hint.tlb_bank      = d.op.tlb_bank;
   assign hint.tlb_row       = d.op.tlb_row;
   assign hint.entry         = '{ctx: d.op.ctx, vpn: d.op.vpn, ppn: d.op.ppn, size: d.op.size, perms: d.op.perms,
-                                alias_flag: d.op.alias_flag};
+                                alias_flag: d.op.alias_flag, free_ways: 4'd0};
   assign hint.hint_way      = d.way;
 
   assign drain_valid        = d_flags.drain;
@@ -531,6 +536,7 @@ module iommu_tracker
 
   assign set_free_valid     = d_flags.set_free;
   assign set_free_set       = d.set;
+  assign set_free_way       = d.way;
   assign cnt_tlb_miss       = d_flags.walk;
 
   // Checks

@@ -218,6 +218,7 @@ module iommu_tracker_decide
           flags.hint = hint_select != hit;
         end else if (any_hit) begin
           action = ACT_WAIT_DRAIN;
+          select = hit;
         end else if (covered != 8'hff) begin
           action = ACT_RETRY;
         end else if (invalid != 8'd0) begin

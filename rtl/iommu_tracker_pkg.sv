@@ -44,6 +44,7 @@ package iommu_tracker_pkg;
     logic [1:0]  tlb_way;
     logic        tlb_bank;
     logic [7:0]  tlb_row;
+    logic [3:0]  free_ways;
   } op_t;
 
   // Operation in the read and compare stages

@@ -1,5 +1,5 @@
 // Page walker: WALKERS concurrent page walks over the AXI read master, a walk cache, and the park queue for every lookup the tracker could not complete.
-// A TLB miss joins the walk in flight for its (context, VPN), starts one on a free walker, or waits for any walker; when a walk for it filled within the last eight cycles it is ready at once.
+// A TLB miss joins the walk in flight for its (context, VPN), starts one on a free walker, or waits for any walker; when a walk for it filled within the last sixteen cycles it is ready at once.
 // A walk ends by offering its fill to the TLB, or with a fault or a mark, and then wakes the lookups parked on it, which replay through the front end.
 module iommu_walker
   import iommu_pkg::*;
@@ -14,12 +14,13 @@ module iommu_walker
   input  logic [27:0] ctx_base,
 
   input  logic        lk_done_valid,
-  // Only the request, action and set of a decision are read here
+  // The status, frame and permission of a decision are not read here
   /* verilator lint_off UNUSEDSIGNAL */
   input  lk_result_t  lk_done,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        set_free_valid,
   input  logic [7:0]  set_free_set,
+  input  logic [2:0]  set_free_way,
   input  logic        binvq_retired,
   output logic        park_room,
 
@@ -76,13 +77,19 @@ module iommu_walker
   treq_t      arrive_req;
   logic [2:0] arrive_action;
   logic [7:0] arrive_set;
+  logic [2:0] arrive_way;
+  logic       arrive_any_way;
+  logic [3:0] arrive_free_ways;
+  logic       arrive_done;
   logic       arrive_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       arrive_valid <= 1'b0;
+      arrive_done  <= 1'b0;
     end else begin
       arrive_valid <= lk_done_valid && lk_done.action != ACT_COMPLETE;
+      arrive_done  <= lk_done_valid;
     end
   end
 
@@ -94,9 +101,12 @@ module iommu_walker
   );
 
   always_ff @(posedge arrive_clk) begin
-    arrive_req    <= lk_done.req;
-    arrive_action <= lk_done.action;
-    arrive_set    <= lk_done.set;
+    arrive_req       <= lk_done.req;
+    arrive_action    <= lk_done.action;
+    arrive_set       <= lk_done.set;
+    arrive_way       <= lk_done.way;
+    arrive_any_way   <= lk_done.any_way;
+    arrive_free_ways <= lk_done.free_ways;
   end
 
   // Walkers
@@ -118,6 +128,7 @@ module iommu_walker
   logic [1:0]         walker_insert_level [WALKERS];
   logic [15:0]        walker_ctx          [WALKERS];
   logic [35:0]        walker_vpn          [WALKERS];
+  logic [3:0]         walker_free_ways    [WALKERS];
   logic [2:0]         walker_status       [WALKERS];
   logic [1:0]         walker_size         [WALKERS];
   logic [31:0]        walker_perms        [WALKERS];
@@ -148,6 +159,7 @@ module iommu_walker
       .start           (walker_start[w]),
       .start_ctx       (arrive_req.ctx),
       .start_vpn       (arrive_req.vpn),
+      .start_free_ways (arrive_free_ways),
       .context_address (context_address),
       .cache_hit       (cache_hit),
       .cache_level     (cache_level),
@@ -165,6 +177,7 @@ module iommu_walker
       .marked          (walker_marked[w]),
       .ctx             (walker_ctx[w]),
       .vpn             (walker_vpn[w]),
+      .free_ways       (walker_free_ways[w]),
       .leaf_ready      (walker_leaf[w]),
       .offer           (walker_offer[w]),
       .ending          (walker_ending[w]),
@@ -183,7 +196,7 @@ module iommu_walker
   endfunction
 
   logic [RECENT-1:0]  recent_valid;
-  logic [2:0]         recent_age [RECENT];
+  logic [3:0]         recent_age [RECENT];
   logic [15:0]        recent_key [RECENT];
   logic [2:0]         recent_next;
   logic [RECENT-1:0]  recent_hit;
@@ -216,16 +229,18 @@ module iommu_walker
 
     assign recent_key[r] = entry_key;
 
-    // An entry counts for eight cycles after its fill
+    // An entry counts for sixteen cycles after its fill. A lookup that compared just
+    // before the fill was visible can reach us up to 6 cycles later plus its wait in the
+    // tracker request queue, and missing it starts a second walk of the page.
     always_ff @(posedge clk) begin
       if (rst) begin
         recent_valid[r] <= 1'b0;
       end else if (recent_write) begin
         recent_valid[r] <= 1'b1;
-      end else if (recent_age[r] == 3'd7) begin
+      end else if (recent_age[r] == 4'd15) begin
         recent_valid[r] <= 1'b0;
       end
-      recent_age[r] <= recent_write ? 3'd0 : recent_age[r] + 3'd1;
+      recent_age[r] <= recent_write ? 4'd0 : recent_age[r] + 4'd1;
     end
   end
 
@@ -237,7 +252,75 @@ module iommu_walker
     end
   end
 
-  // Walk decision for a TLB miss
+  // Walkers promised to lookups woken for them from the line, and to the lookups of a marked
+  // walk. A lookup woken from the line is counted from its wake until the front end takes
+  // its replay. From then on both kinds are known by engine and tag, which are unique among
+  // outstanding lookups, until their decisions come back. We wake up to two more than there
+  // are free walkers, because a woken lookup often finds its page filled meanwhile and gives
+  // its walker back only after a round trip of some ten cycles.
+  localparam int PROMISED = WALKERS + 2;
+
+  logic [ID_W:0]          free_count;
+  logic [ID_W:0]          woken_count;
+  logic [PROMISED-1:0]    promised_valid;
+  logic [PROMISED-1:0][9:0] promised_id;
+  logic [PROMISED-1:0]    promised_match;
+  logic [PROMISED-1:0]    promised_first_free;
+  logic                   returning;
+  logic                   woken_taken;
+  logic                   walker_spare;
+  logic                   walker_room;
+  logic [ID_W+1:0]        promised_count;
+  logic                   walker_waiters;
+  logic                   walker_woken;
+  logic                   rp_woken;
+  logic                   rp_rewalk;
+  logic                   promise_taken;
+
+  always_comb begin
+    free_count = '0;
+    for (int w = 0; w < WALKERS; w++) begin
+      free_count = free_count + (ID_W+1)'(!walker_busy[w]);
+    end
+  end
+
+  assign woken_taken         = rp_valid && rp_ready && rp_woken;
+  assign promise_taken       = rp_valid && rp_ready && (rp_woken || rp_rewalk);
+  assign promised_first_free = ~promised_valid & (promised_valid + 1'b1);
+  assign returning           = arrive_done && |promised_match;
+  assign promised_count      = (ID_W+2)'(woken_count) + (ID_W+2)'($countones(promised_valid));
+  assign walker_spare        = (ID_W+2)'(free_count) > promised_count;
+  assign walker_room         = free_count != '0 && (ID_W+2)'(free_count) + (ID_W+2)'(2) > promised_count;
+
+  always_comb begin
+    for (int p = 0; p < PROMISED; p++) begin
+      promised_match[p] = promised_valid[p] && promised_id[p] == {arrive_req.tag, arrive_req.engine};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      woken_count    <= '0;
+      promised_valid <= '0;
+    end else begin
+      woken_count <= woken_count + (ID_W+1)'(walker_woken) - (ID_W+1)'(woken_taken);
+      for (int p = 0; p < PROMISED; p++) begin
+        if (promise_taken && promised_first_free[p]) begin
+          promised_valid[p] <= 1'b1;
+        end else if (arrive_done && promised_match[p]) begin
+          promised_valid[p] <= 1'b0;
+        end
+      end
+    end
+    for (int p = 0; p < PROMISED; p++) begin
+      if (promise_taken && promised_first_free[p]) begin
+        promised_id[p] <= {rp_req.tag, rp_req.engine};
+      end
+    end
+  end
+
+  // Walk decision for a TLB miss. A new miss starts a walk only on a spare walker and when
+  // no lookup waits for one, so that waiting lookups are served in order.
   logic            walk_arrival;
   logic            filled_recently;
   logic            joins;
@@ -250,7 +333,8 @@ module iommu_walker
   assign filled_recently = |recent_hit;
   assign joins           = |walker_same_page;
   assign walker_free     = !(&walker_busy);
-  assign start           = walk_arrival && !filled_recently && !joins && walker_free;
+  assign start           = walk_arrival && !filled_recently && !joins
+                        && (returning ? walker_free : walker_spare && !walker_waiters);
   assign start_walker    = lowest(~walker_busy);
   assign wait_walker     = joins ? lowest(walker_same_page) : start_walker;
 
@@ -415,26 +499,31 @@ module iommu_walker
   assign fill.size       = walker_size[fill_walker];
   assign fill.perms      = walker_perms[fill_walker];
   assign fill.alias_flag = walker_alias[fill_walker];
+  assign fill.free_ways  = walker_free_ways[fill_walker];
 
   // End of a walk: the offer first, then walks that fault or were marked
   logic            ending_any;
   logic [ID_W-1:0] ending_walker;
   logic [2:0]      event_status;
+  logic            event_marked;
 
   assign ending_any    = |walker_ending;
   assign ending_walker = lowest(walker_ending);
   assign event_valid   = offer_done || ending_any;
   assign event_walker  = offer_done ? fill_walker : ending_walker;
   assign event_status  = (offer_done || walker_marked[ending_walker]) ? ST_OK : walker_status[ending_walker];
+  assign event_marked  = offer_done ? offer_marked : walker_marked[ending_walker];
 
   for (genvar w = 0; w < WALKERS; w++) begin : g_finish
     assign walker_finish[w] = event_valid && event_walker == ID_W'(w);
   end
 
-  // Wake-up of the lookups parked on a walk, and of those waiting for any walker
+  // Wake-up of the lookups parked on a walk. Those of a marked walk need a walker again,
+  // so their replays are promised one like lookups woken from the line.
   logic       wake_valid;
   logic [3:0] wake_walker;
   logic [2:0] wake_status;
+  logic       wake_marked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -444,6 +533,7 @@ module iommu_walker
     end
     wake_walker <= 4'(event_walker);
     wake_status <= event_status;
+    wake_marked <= event_marked;
   end
 
   // Park queue
@@ -460,17 +550,25 @@ module iommu_walker
     .park_valid       (arrive_valid),
     .park_action      (arrive_action),
     .park_set         (arrive_set),
+    .park_way         (arrive_way),
+    .park_any_way     (arrive_any_way),
     .park_walk_filled (filled_recently),
-    .park_walk_wait   (joins || walker_free),
+    .park_walk_wait   (joins || start),
     .park_walker      (4'(wait_walker)),
+    .walker_room      (walker_room),
+    .park_head        (returning),
+    .walker_waiters   (walker_waiters),
+    .walker_woken     (walker_woken),
     .free_slot        (free_slot),
     .free_slot_valid  (free_slot_valid),
     .park_room        (park_room),
     .walk_done_valid  (wake_valid),
     .walk_done_walker (wake_walker),
     .walk_done_status (wake_status),
+    .walk_done_marked (wake_marked),
     .set_free_valid   (set_free_valid),
     .set_free_set     (set_free_set),
+    .set_free_way     (set_free_way),
     .binvq_retired    (binvq_retired),
     .read_enable      (read_enable),
     .read_slot        (read_slot),
@@ -478,7 +576,9 @@ module iommu_walker
     .rp_valid         (rp_valid),
     .rp_ready         (rp_ready),
     .rp_req           (rp_req),
-    .rp_status        (rp_status)
+    .rp_status        (rp_status),
+    .rp_woken         (rp_woken),
+    .rp_rewalk        (rp_rewalk)
   );
 
   iommu_regfile_64x64 u_park (
@@ -499,5 +599,6 @@ module iommu_walker
   assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> |(walker_beat & walker_reading));
   assert property (@(posedge clk) disable iff (rst_port !== 1'b0) axi_arvalid && !axi_arready |=> axi_arvalid && $stable(axi_araddr) && $stable(axi_arid));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) fill_valid && !fill_ready |=> fill_valid || offer_marked);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(promised_match));
 
 endmodule

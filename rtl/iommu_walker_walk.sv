@@ -10,6 +10,7 @@ module iommu_walker_walk
   input  logic        start,
   input  logic [15:0] start_ctx,
   input  logic [35:0] start_vpn,
+  input  logic [3:0]  start_free_ways,
   input  logic [36:0] context_address,
   input  logic        cache_hit,
   input  logic [1:0]  cache_level,
@@ -32,6 +33,7 @@ module iommu_walker_walk
   output logic        marked,
   output logic [15:0] ctx,
   output logic [35:0] vpn,
+  output logic [3:0]  free_ways,
   output logic        leaf_ready,
   input  logic        offer,
   output logic        ending,
@@ -160,8 +162,9 @@ module iommu_walker_walk
   );
 
   always_ff @(posedge page_clk) begin
-    ctx <= start_ctx;
-    vpn <= start_vpn;
+    ctx       <= start_ctx;
+    vpn       <= start_vpn;
+    free_ways <= start_free_ways;
   end
 
   // Walk data, loaded at the start, after the cache lookup and with each read.
