@@ -1,0 +1,1671 @@
+// Directed and random runs of the slice testbench
+`timescale 1ns/1ps
+
+module iommu_tests;
+  import iommu_tb_pkg::*;
+  import iommu_tables_pkg::*;
+  import iommu_model_pkg::*;
+
+  typedef struct {
+    bit [15:0] context_id;
+    bit [35:0] vpn;
+    bit [27:0] ppn;
+    bit [39:0] leaf;
+  } page_t;
+
+  page_t pool [$];
+  bit traffic_on = 0;
+  int traffic_lookup_percent = 30;
+  int traffic_check_percent = 30;
+  int traffic_first_engine = 0;
+  int traffic_last_engine = 15;
+
+  longint max_cycles = 60000;
+  longint lookup_limit = 8000;
+  longint check_limit = 3000;
+  int hit_latency_max = 0;
+  int verdict_latency_max = 0;
+
+  // ------------------------------------------------------------------
+  // Basic steps
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge iommu_slice_tb.core_clk);
+  endtask
+
+  task automatic random_phase();
+    #(iommu_slice_tb.period_ns * $urandom_range(95, 5) / 100.0);
+  endtask
+
+  task automatic do_reg_write(bit [7:0] address, bit [31:0] data);
+    longint start = now;
+    ring.write_register(address, data);
+    case (address)
+      REG_CONTROL: control_written(data, start, now);
+      REG_CTX_BASE: ctx_base_register = data[27:0];
+      REG_BINV_TIMEOUT: binv_timeout = data[15:0];
+      default: ;
+    endcase
+  endtask
+
+  task automatic do_reg_read(bit [7:0] address, output bit [31:0] data);
+    ring.read_register(address, data);
+  endtask
+
+  task automatic expect_register(bit [7:0] address, bit [31:0] expected, string name, bit [31:0] mask = '1);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %s reads %h, expected %h (mask %h)", name, data, expected, mask));
+  endtask
+
+  task automatic wait_sweep();
+    longint start = now;
+    cycles(6);
+    while (scoreboard.in_reset && now < start + 400) cycles(1);
+  endtask
+
+  task automatic bring_up(bit enable = 1);
+    iommu_slice_tb.core_rst_n = 0;
+    iommu_slice_tb.ring_rst_n = 0;
+    cycles(30);
+    random_phase();
+    iommu_slice_tb.ring_rst_n = 1;
+    random_phase();
+    iommu_slice_tb.core_rst_n = 1;
+    wait_sweep();
+    reg_write(REG_CTX_BASE, 32'(ctx_base));
+    if (enable) reg_write(REG_CONTROL, 32'h3);
+  endtask
+
+  function automatic bit [27:0] frame(int set, int index);
+    return {20'(32'h100 + index), 8'(set)};
+  endfunction
+
+  function automatic bit [31:0] all_engines(bit [1:0] permission);
+    return {16{permission}};
+  endfunction
+
+  function automatic bit [31:0] with_engine(bit [31:0] permissions, int engine, bit [1:0] permission);
+    permissions[2*engine +: 2] = permission;
+    return permissions;
+  endfunction
+
+  function automatic page_t add_page(bit [15:0] context_id, bit [35:0] vpn, bit [27:0] ppn,
+                                     bit [31:0] permissions = 32'hFFFF_FFFF, bit alias_bit = 0);
+    page_t page;
+    page.context_id = context_id;
+    page.vpn = vpn;
+    page.ppn = ppn;
+    page.leaf = map_page(context_id, vpn, 3, ppn, permissions, alias_bit);
+    return page;
+  endfunction
+
+  task automatic do_translate(int engine, page_t page, bit [1:0] access, output bit [63:0] data);
+    int id;
+    engines.translate(engine, page.context_id, page.vpn, access, data, id);
+    if (lookup_results[id].discarded) fail($sformatf("lookup of vpn %0h by engine %0d discarded", page.vpn, engine));
+  endtask
+
+  task automatic do_expect_translation(int engine, bit [15:0] context_id, bit [35:0] vpn, bit [1:0] access,
+                                    bit [2:0] status, bit [27:0] ppn = 0, bit [1:0] permission = 0);
+    bit [63:0] data;
+    int id;
+    engines.translate(engine, context_id, vpn, access, data, id);
+    if (lookup_results[id].discarded)
+      fail($sformatf("lookup of vpn %0h by engine %0d discarded", vpn, engine));
+    else if (data[42:40] != status || (status == STATUS_OK && (data[37:10] != ppn || data[39:38] != permission)))
+      fail($sformatf("engine %0d ctx %0h vpn %0h access %0b: got %s ppn %0h perm %0b, expected %s ppn %0h perm %0b",
+                     engine, context_id, vpn, access, status_name(data[42:40]), data[37:10], data[39:38],
+                     status_name(status), ppn, permission));
+  endtask
+
+  task automatic expect_page(int engine, page_t page, bit [1:0] access, bit [1:0] permission = 2'b11);
+    expect_translation(engine, page.context_id, page.vpn, access, STATUS_OK, page.ppn, permission);
+  endtask
+
+  task automatic do_expect_verdict(int engine, bit [27:0] ppn, bit [1:0] access, bit [2:0] reason, bit honest = 0);
+    bit [15:0] data;
+    engines.access_check(engine, ppn, access, data, honest);
+    if (data[15:13] != reason)
+      fail($sformatf("check engine %0d frame %0h access %0b: got %s, expected %s", engine, ppn, access,
+                     reason_name(data[15:13]), reason_name(reason)));
+  endtask
+
+  task automatic do_settle(longint limit = 20000);
+    longint start = now;
+    int quiet = 0;
+    while (quiet < 8 && now < start + limit) begin
+      cycles(1);
+      if (settled() && engines.idle() && host.queue.size() == 0 && !iommu_slice_tb.hinv_valid) quiet++;
+      else quiet = 0;
+    end
+    if (quiet < 8) fail($sformatf("slice did not settle within %0d cycles (%0d lookups, %0d checks outstanding)",
+                                  limit, lookups.size(), accepted_checks.size()));
+  endtask
+
+  // every acknowledgment that an engine is willing to send has gone out
+  task automatic settle_acks(longint limit = 5000);
+    longint start = now;
+    int quiet = 0;
+    while (quiet < 6 && now < start + limit) begin
+      bit waiting = iommu_slice_tb.eng_ack_valid || iommu_slice_tb.eng_binv_valid === 1'b1;
+      cycles(1);
+      for (int e = 0; e < 16; e++) if (!ack_never[e] && ack_due[e].size() != 0) waiting = 1;
+      if (waiting) quiet = 0;
+      else quiet++;
+    end
+    if (quiet < 6) fail("acknowledgments still pending");
+  endtask
+
+  // back-invalidations since an index of the log
+  function automatic int count_binv(int from, bit [1:0] kind, bit [35:0] vpn = 0, bit any_vpn = 0);
+    int count = 0;
+    for (int i = from; i < binv_log.size(); i++)
+      if (binv_log[i].data[53:52] == kind && (any_vpn || binv_log[i].data[51:16] == vpn)) count++;
+    return count;
+  endfunction
+
+  task automatic wait_binv(int from, bit [1:0] kind, bit [35:0] vpn, string what, int limit = 3000);
+    longint start = now;
+    while (count_binv(from, kind, vpn) == 0 && now < start + limit) cycles(1);
+    if (count_binv(from, kind, vpn) == 0) fail($sformatf("no back-invalidation: %s", what));
+  endtask
+
+  task automatic traffic();
+    while (traffic_on) begin
+      cycles(1);
+      if (engines.lookup_queue.size() < 3 && pool.size() > 0 && $urandom_range(99) < traffic_lookup_percent) begin
+        page_t page = pool[$urandom_range(pool.size() - 1)];
+        void'(engines.lookup($urandom_range(traffic_last_engine, traffic_first_engine), page.context_id, page.vpn,
+                             2'($urandom_range(3))));
+      end
+      if (engines.check_queue.size() < 3 && $urandom_range(99) < traffic_check_percent)
+        void'(engines.honest_check($urandom_range(traffic_last_engine, traffic_first_engine)));
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    cycles(2);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register values at the end of a run, against the bench's own counts
+
+  function automatic bit [7:0] saturate8(int unsigned value);
+    return value > 255 ? 8'd255 : 8'(value);
+  endfunction
+
+  task automatic final_checks();
+    bit [31:0] data;
+    bit [31:0] walks;
+    bit [15:0] uncertain;
+    bit [15:0] quarantined;
+    settle();
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, control, "CONTROL");
+    expect_register(REG_STATUS, 0, "STATUS");
+    expect_register(REG_CTX_BASE, 32'(ctx_base_register), "CTX_BASE");
+    expect_register(REG_BINV_TIMEOUT, 32'(binv_timeout), "BINV_TIMEOUT");
+    quarantined = quarantine_expected(uncertain);
+    expect_register(REG_QUARANTINE, 32'(quarantined), "QUARANTINE", 32'hFFFF_0000 | 32'(~uncertain));
+    reg_read(REG_HINV_STATUS, data);
+    if (data[15:0] != 16'(hinvs_done) || data[31] || (hinvs_done > 0 && data[21:16] != last_hinv_tag))
+      fail($sformatf("HINV_STATUS %h, expected count %0d tag %0d idle", data, hinvs_done, last_hinv_tag));
+    for (int word = 0; word < 4; word++) begin
+      reg_read(REG_TIMEOUTS0 + 8'(word), data);
+      for (int i = 0; i < 4; i++) begin
+        int e = 4 * word + i;
+        if (data[8*i +: 8] < saturate8(timeouts_min[e]) || data[8*i +: 8] > saturate8(timeouts_max[e]))
+          fail($sformatf("TIMEOUTS of engine %0d is %0d, expected %0d to %0d", e, data[8*i +: 8],
+                         timeouts_min[e], timeouts_max[e]));
+      end
+    end
+    reg_read(REG_STRAY_ACKS, data);
+    if (data[15:0] < (stray_min > 65535 ? 65535 : stray_min) || data[15:0] > (stray_max > 65535 ? 65535 : stray_max) ||
+        data[31:16] != 0)
+      fail($sformatf("STRAY_ACKS %0d, expected %0d to %0d", data, stray_min, stray_max));
+    expect_register(REG_LOOKUPS, lookups_accepted, "LOOKUPS");
+    expect_register(REG_CHECKS, checks_accepted, "CHECKS");
+    expect_register(REG_DENIALS, denials, "DENIALS");
+    reg_read(REG_EVICTIONS, data);
+    if (data < evictions_min || data > evictions_max)
+      fail($sformatf("EVICTIONS %0d, expected %0d to %0d", data, evictions_min, evictions_max));
+    reg_read(REG_WALKS, walks);
+    if (walks < terminal_reads || walks > ar_reads || (!hinv_since_reset && walks != terminal_reads))
+      fail($sformatf("WALKS %0d, the slice read %0d entries, %0d of them ending a walk", walks, ar_reads, terminal_reads));
+    reg_read(REG_TLB_MISSES, data);
+    if (data < walks) fail($sformatf("TLB_MISSES %0d below WALKS %0d", data, walks));
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", now);
+    if (error_count == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+      $error("testbench failed");
+    end
+    $finish(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tracker set model for directed runs, which go one operation at a time
+
+  typedef struct {
+    bit valid;
+    bit draining;
+    bit [27:0] ppn;
+    bit [15:0] context_id;
+    bit [35:0] vpn;
+    bit alias_flag;
+    bit [15:0] mask;
+    int rank;
+  } way_t;
+
+  way_t ways [bit [10:0]];
+
+  function automatic way_t way_at(bit [7:0] set, int way);
+    if (!ways.exists({set, 3'(way)})) begin
+      way_t fresh = '{default: 0};
+      fresh.rank = way;
+      ways[{set, 3'(way)}] = fresh;
+    end
+    return ways[{set, 3'(way)}];
+  endfunction
+
+  function automatic void make_recent(bit [7:0] set, int way);
+    int old = way_at(set, way).rank;
+    for (int w = 0; w < 8; w++)
+      if (way_at(set, w).rank > old) ways[{set, 3'(w)}].rank--;
+    ways[{set, 3'(way)}].rank = 7;
+  endfunction
+
+  function automatic int way_of(bit [27:0] ppn);
+    for (int w = 0; w < 8; w++)
+      if (way_at(ppn[7:0], w).valid && way_at(ppn[7:0], w).ppn == ppn) return w;
+    return -1;
+  endfunction
+
+  // way that a miss of the frame takes; evicts is set when that way must drain first
+  function automatic int choose_way(bit [27:0] ppn, output bit evicts);
+    int best = -1;
+    int best_score = 0;
+    evicts = 0;
+    for (int i = 0; i < 8; i++)
+      if (!way_at(ppn[7:0], (ppn[2:0] + i) % 8).valid) return (ppn[2:0] + i) % 8;
+    evicts = 1;
+    for (int w = 0; w < 8; w++) begin
+      way_t entry = way_at(ppn[7:0], w);
+      int score = entry.rank + popcount16(entry.mask);
+      if (!entry.draining && (best < 0 || score < best_score)) begin
+        best = w;
+        best_score = score;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void fill_way(int way, page_t page, int engine, bit alias_bit);
+    way_t entry = '{default: 0};
+    entry.valid = 1;
+    entry.ppn = page.ppn;
+    entry.context_id = page.context_id;
+    entry.vpn = page.vpn;
+    entry.alias_flag = alias_bit;
+    entry.mask = 16'(1) << engine;
+    entry.rank = way_at(page.ppn[7:0], way).rank;
+    ways[{page.ppn[7:0], 3'(way)}] = entry;
+    make_recent(page.ppn[7:0], way);
+  endfunction
+
+  function automatic void touch(bit [27:0] ppn, int engine, page_t page, bit lookup, bit alias_bit = 0);
+    int way = way_of(ppn);
+    bit [10:0] key = {ppn[7:0], 3'(way)};
+    if (way < 0 || ways[key].draining) return;
+    ways[key].mask[engine] = 1;
+    if (lookup && (ways[key].vpn != page.vpn || ways[key].context_id != page.context_id || alias_bit))
+      ways[key].alias_flag = 1;
+    make_recent(ppn[7:0], way);
+  endfunction
+
+  function automatic void drop_frame(bit [27:0] ppn);
+    int way = way_of(ppn);
+    if (way >= 0) begin
+      ways[{ppn[7:0], 3'(way)}].valid = 0;
+      ways[{ppn[7:0], 3'(way)}].draining = 0;
+    end
+  endfunction
+
+  // exactly one back-invalidation since log_start, the drain of this entry
+  task automatic expect_eviction(int log_start, way_t victim);
+    bit [1:0] kind = victim.alias_flag ? BINV_ALIAS : BINV_PAGE;
+    int count = 0;
+    for (int i = log_start; i < binv_log.size(); i++) begin
+      bit [63:0] data = binv_log[i].data;
+      if (data[53:52] == kind && data[51:16] == victim.vpn && data[15:0] == victim.mask) count++;
+      else fail($sformatf("back-invalidation %h where only the eviction of vpn %0h was expected", data, victim.vpn));
+    end
+    if (count != 1)
+      fail($sformatf("expected the eviction of frame %0h vpn %0h (engines %h, rank %0d), saw %0d", victim.ppn,
+                     victim.vpn, victim.mask, victim.rank, count));
+  endtask
+
+  // a lookup that completes OK, with the tracker change it must make
+  task automatic do_install(int engine, page_t page, bit alias_bit = 0, bit [1:0] access = 2'b01);
+    int way = way_of(page.ppn);
+    int log_start = binv_log.size();
+    bit evicts = 0;
+    way_t victim;
+    bit [63:0] data;
+    if (way < 0) begin
+      way = choose_way(page.ppn, evicts);
+      victim = way_at(page.ppn[7:0], way);
+    end
+    do_translate(engine, page, access, data);
+    if (data[42:40] != STATUS_OK || data[37:10] != page.ppn)
+      fail($sformatf("lookup of vpn %0h by engine %0d returned %h", page.vpn, engine, data));
+    settle_acks();
+    if (evicts) expect_eviction(log_start, victim);
+    else if (binv_log.size() != log_start)
+      fail($sformatf("lookup of vpn %0h sent a back-invalidation %h but its set had room",
+                     page.vpn, binv_log[log_start].data));
+    if (way_of(page.ppn) >= 0) touch(page.ppn, engine, page, 1, alias_bit);
+    else fill_way(way, page, engine, alias_bit);
+  endtask
+
+  task automatic allowed_check(int engine, bit [27:0] ppn, bit honest = 1);
+    page_t nothing = '{default: 0};
+    expect_verdict(engine, ppn, 2'b01, REASON_ALLOWED, honest);
+    touch(ppn, engine, nothing, 0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Steps used all over the runs go through one server process, so that each is
+  // elaborated once rather than at every call.
+
+  typedef enum int {
+    STEP_REG_WRITE,
+    STEP_REG_READ,
+    STEP_TRANSLATE,
+    STEP_EXPECT_TRANSLATION,
+    STEP_EXPECT_VERDICT,
+    STEP_SETTLE,
+    STEP_INSTALL
+  } step_kind_t;
+
+  typedef struct {
+    int kind;
+    int engine;
+    page_t page;
+    bit [15:0] context_id;
+    bit [35:0] vpn;
+    bit [1:0] access;
+    bit [2:0] code;
+    bit [27:0] ppn;
+    bit [1:0] permission;
+    bit flag;
+    bit [7:0] address;
+    bit [31:0] value;
+    longint limit;
+    bit [63:0] result;
+  } step_t;
+
+  step_t step;
+  bit step_busy = 0;
+
+  task automatic run_step(inout step_t request);
+    step = request;
+    step_busy = 1;
+    wait (!step_busy);
+    request = step;
+  endtask
+
+  initial begin
+    forever begin
+      wait (step_busy);
+      case (step.kind)
+        STEP_REG_WRITE: do_reg_write(step.address, step.value);
+        STEP_REG_READ: do_reg_read(step.address, step.value);
+        STEP_TRANSLATE: do_translate(step.engine, step.page, step.access, step.result);
+        STEP_EXPECT_TRANSLATION:
+          do_expect_translation(step.engine, step.context_id, step.vpn, step.access, step.code, step.ppn, step.permission);
+        STEP_EXPECT_VERDICT: do_expect_verdict(step.engine, step.ppn, step.access, step.code, step.flag);
+        STEP_SETTLE: do_settle(step.limit);
+        default: do_install(step.engine, step.page, step.flag, step.access);
+      endcase
+      step_busy = 0;
+    end
+  end
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    step_t request = '{default: 0};
+    request.kind = STEP_REG_WRITE;
+    request.address = address;
+    request.value = data;
+    run_step(request);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    step_t request = '{default: 0};
+    request.kind = STEP_REG_READ;
+    request.address = address;
+    run_step(request);
+    data = request.value;
+  endtask
+
+  task automatic translate(int engine, page_t page, bit [1:0] access, output bit [63:0] data);
+    step_t request = '{default: 0};
+    request.kind = STEP_TRANSLATE;
+    request.engine = engine;
+    request.page = page;
+    request.access = access;
+    run_step(request);
+    data = request.result;
+  endtask
+
+  task automatic expect_translation(int engine, bit [15:0] context_id, bit [35:0] vpn, bit [1:0] access,
+                                    bit [2:0] status, bit [27:0] ppn = 0, bit [1:0] permission = 0);
+    step_t request = '{default: 0};
+    request.kind = STEP_EXPECT_TRANSLATION;
+    request.engine = engine;
+    request.context_id = context_id;
+    request.vpn = vpn;
+    request.access = access;
+    request.code = status;
+    request.ppn = ppn;
+    request.permission = permission;
+    run_step(request);
+  endtask
+
+  task automatic expect_verdict(int engine, bit [27:0] ppn, bit [1:0] access, bit [2:0] reason, bit honest = 0);
+    step_t request = '{default: 0};
+    request.kind = STEP_EXPECT_VERDICT;
+    request.engine = engine;
+    request.ppn = ppn;
+    request.access = access;
+    request.code = reason;
+    request.flag = honest;
+    run_step(request);
+  endtask
+
+  task automatic settle(longint limit = 20000);
+    step_t request = '{default: 0};
+    request.kind = STEP_SETTLE;
+    request.limit = limit;
+    run_step(request);
+  endtask
+
+  task automatic install(int engine, page_t page, bit alias_bit = 0, bit [1:0] access = 2'b01);
+    step_t request = '{default: 0};
+    request.kind = STEP_INSTALL;
+    request.engine = engine;
+    request.page = page;
+    request.flag = alias_bit;
+    request.access = access;
+    run_step(request);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Watchdogs: every request is answered in time, and the run ends
+
+  initial begin
+    forever begin
+      cycles(64);
+      foreach (lookups[key])
+        if (now - lookups[key].accept_time > lookup_limit) begin
+          fail($sformatf("watchdog: %s unanswered after %0d cycles", describe_lookup(lookups[key]), lookup_limit));
+          lookups[key].accept_time = now;
+        end
+      if (accepted_checks.size() > 0 && now - accepted_checks[0].accept_time > check_limit) begin
+        fail($sformatf("watchdog: check engine %0d tag %0d unanswered after %0d cycles", accepted_checks[0].engine,
+                       accepted_checks[0].tag, check_limit));
+        accepted_checks[0].accept_time = now;
+      end
+      if (now > max_cycles) begin
+        fail($sformatf("global watchdog: run %s still going after %0d cycles", test_name, max_cycles));
+        finish_run();
+      end
+      if (error_count >= error_limit) finish_run();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // workload: warm traffic at one operation a cycle, with new access-mask bits
+
+  task automatic run_workload();
+    localparam int PAGES = 256;
+    localparam longint WINDOW = 8192;
+    page_t pages [PAGES];
+    int ids [$];
+    int pair = 0;
+    longint first;
+    longint ops;
+    bit generate_on = 1;
+    bring_up();
+    for (int i = 0; i < PAGES; i++) pages[i] = add_page(1, 36'h0_0010_0000 + 36'(i), frame(i, 0));
+
+    // engine 0 brings every page in, again until a pass walks nothing
+    for (int pass = 0; pass < 4; pass++) begin
+      int reads = memory.ar_reads_total();
+      ids.delete();
+      for (int i = 0; i < PAGES; i++) begin
+        int id = engines.lookup(0, 1, pages[i].vpn, 2'b11);
+        while (id == 0) begin
+          cycles(1);
+          id = engines.lookup(0, 1, pages[i].vpn, 2'b11);
+        end
+        ids.push_back(id);
+      end
+      foreach (ids[i]) while (!lookup_results[ids[i]].done) cycles(1);
+      settle();
+      if (memory.ar_reads_total() == reads) break;
+    end
+
+    // Engines 1 to 15 translate those pages in turn while all engines check pages they
+    // hold; both ports are offered every cycle.
+    fork
+      while (generate_on) begin
+        while (engines.lookup_queue.size() < 4) begin
+          int engine = 1 + pair % 15;
+          int page = (pair / 15) % PAGES;
+          pair++;
+          void'(engines.lookup(engine, 1, pages[page].vpn, 2'($urandom_range(3))));
+        end
+        while (engines.check_queue.size() < 4) begin
+          int engine = $urandom_range(15);
+          if (engines.honest_check(engine) == 0) void'(engines.honest_check(0));
+        end
+        cycles(1);
+      end
+    join_none
+    cycles(300);
+    first = scoreboard.treq_handshakes + scoreboard.chk_handshakes;
+    cycles(int'(WINDOW));
+    ops = scoreboard.treq_handshakes + scoreboard.chk_handshakes - first;
+    generate_on = 0;
+    $display("FIGURE ops_per_kcycle %0d", ops * 1000 / WINDOW);
+    if (ops < WINDOW)
+      fail($sformatf("warm traffic accepted %0d operations in %0d cycles, below one a cycle", ops, WINDOW));
+    cycles(4);
+  endtask
+
+  // ------------------------------------------------------------------
+  // latency: uncontended hits and checks, and a hit through a stale tracker way hint
+
+  task automatic measure_hit(int engine, page_t page, bit [1:0] access);
+    bit [63:0] data;
+    int id;
+    int latency;
+    settle();
+    cycles(40);
+    engines.translate(engine, page.context_id, page.vpn, access, data, id);
+    latency = int'(lookup_results[id].valid_time - lookup_results[id].accept_time);
+    if (latency > hit_latency_max) hit_latency_max = latency;
+    if (latency > 10) fail($sformatf("hit of vpn %0h by engine %0d took %0d cycles", page.vpn, engine, latency));
+    if (data[42:40] != STATUS_OK || data[37:10] != page.ppn)
+      fail($sformatf("hit of vpn %0h by engine %0d returned %h", page.vpn, engine, data));
+  endtask
+
+  task automatic measure_check(int engine, bit [27:0] ppn, bit [1:0] access);
+    bit [15:0] data;
+    int id;
+    int latency;
+    settle();
+    cycles(40);
+    id = engines.check(engine, ppn, access, 1);
+    engines.wait_check(id, data);
+    latency = int'(check_results[id].valid_time - check_results[id].accept_time);
+    if (latency > verdict_latency_max) verdict_latency_max = latency;
+    if (latency > 7) fail($sformatf("verdict for frame %0h by engine %0d took %0d cycles", ppn, engine, latency));
+    if (data[15:13] != REASON_ALLOWED) fail($sformatf("check of frame %0h by engine %0d: %s", ppn, engine,
+                                                      reason_name(data[15:13])));
+  endtask
+
+  task automatic run_latency();
+    page_t hot;
+    page_t first_alias;
+    page_t second_alias;
+    page_t fillers [7];
+    page_t newcomer;
+    int reads;
+    int old_way;
+    int new_way;
+    bit evicts;
+    bring_up();
+    hot = add_page(1, 36'h0_0020_0000, frame(8'h10, 1));
+    expect_page(0, hot, 2'b11);
+
+    // hits that set new mask bits, then hits that change nothing, then checks
+    for (int e = 1; e < 16; e++) measure_hit(e, hot, 2'(e % 4));
+    for (int e = 0; e < 16; e += 5) measure_hit(e, hot, 2'b01);
+    for (int e = 0; e < 16; e++) measure_check(e, hot.ppn, 2'(e % 4));
+
+    // Stale way hint: V1 and V2 map P. P is evicted, V2 refills it in another way,
+    // and V1 then hits the TLB with a hint that names the old way.
+    first_alias = add_page(2, 36'h0_0030_0000, frame(8'h33, 1), 32'hFFFF_FFFF, 1);
+    second_alias = add_page(3, 36'h0_0031_0000, frame(8'h33, 1), 32'hFFFF_FFFF, 1);
+    for (int i = 0; i < 7; i++) fillers[i] = add_page(2, 36'h0_0030_0100 + 36'(i), frame(8'h33, 2 + i));
+    newcomer = add_page(2, 36'h0_0030_0200, frame(8'h33, 10));
+    install(0, first_alias, 1);
+    install(1, second_alias, 1);
+    for (int i = 0; i < 7; i++) begin
+      install(2, fillers[i]);
+      install(3, fillers[i]);
+    end
+    old_way = way_of(first_alias.ppn);
+    new_way = choose_way(newcomer.ppn, evicts);
+    if (new_way != old_way) fail("stale-hint scenario: the model does not evict P");
+    install(4, newcomer);
+    expect_verdict(5, first_alias.ppn, 2'b01, REASON_MISS);
+    install(1, second_alias, 1);
+    if (way_of(first_alias.ppn) == old_way) fail("stale-hint scenario: P refilled in its old way");
+    settle();
+    reads = memory.ar_reads_total();
+    measure_hit(0, first_alias, 2'b01);
+    if (memory.ar_reads_total() != reads) fail("stale-hint lookup of V1 missed the TLB");
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE verdict_latency_cycles %0d", verdict_latency_max);
+  endtask
+
+  // ------------------------------------------------------------------
+  // misses: walks at every level, faults, bus errors, parking and merging
+
+  task automatic run_misses();
+    bit [31:0] perms;
+    page_t small_page;
+    bit [35:0] huge2m_vpn = 36'h0_0006_0000;
+    bit [27:0] huge2m_ppn = 28'h020_0000;
+    bit [35:0] huge1g_vpn = 36'h0_0100_0000;
+    bit [27:0] huge1g_ppn = 28'h040_0000;
+    bit [39:0] faulty [3];
+    page_t faulty_pages [3];
+    page_t parked [24];
+    int ids [$];
+    page_t merged;
+    int first_id;
+    int second_id;
+    bit [63:0] first_data;
+    bit [63:0] second_data;
+    bring_up();
+
+    // 4 KiB, 2 MiB and 1 GiB leaves; low PPN bits of huge leaves are ignored
+    perms = 32'h0;
+    perms = with_engine(perms, 0, 2'b11);
+    perms = with_engine(perms, 1, 2'b01);
+    perms = with_engine(perms, 3, 2'b10);
+    small_page = add_page(5, 36'h0_0005_0000, frame(8'h40, 1), perms);
+    void'(map_page(5, huge2m_vpn, 2, huge2m_ppn | 28'h3, all_engines(2'b11)));
+    void'(map_page(5, huge1g_vpn, 1, huge1g_ppn | 28'h155, all_engines(2'b01)));
+    expect_translation(0, 5, small_page.vpn, 2'b11, STATUS_OK, small_page.ppn, 2'b11);
+    expect_translation(2, 5, huge2m_vpn + 5, 2'b10, STATUS_OK, huge2m_ppn + 5, 2'b11);
+    expect_translation(4, 5, huge2m_vpn + 300, 2'b01, STATUS_OK, huge2m_ppn + 300, 2'b11);
+    expect_translation(6, 5, huge1g_vpn + 7, 2'b01, STATUS_OK, huge1g_ppn + 7, 2'b01);
+    expect_translation(7, 5, huge1g_vpn + 36'h2_0005, 2'b00, STATUS_OK, huge1g_ppn + 28'h2_0005, 2'b01);
+    expect_translation(8, 5, huge1g_vpn + 36'h2_0005, 2'b10, STATUS_PERM_FAULT);
+
+    // permission faults
+    expect_translation(1, 5, small_page.vpn, 2'b10, STATUS_PERM_FAULT);
+    expect_translation(1, 5, small_page.vpn, 2'b01, STATUS_OK, small_page.ppn, 2'b01);
+    expect_translation(1, 5, small_page.vpn, 2'b00, STATUS_OK, small_page.ppn, 2'b01);
+    expect_translation(2, 5, small_page.vpn, 2'b00, STATUS_PERM_FAULT);
+    expect_translation(3, 5, small_page.vpn, 2'b01, STATUS_PERM_FAULT);
+    expect_translation(3, 5, small_page.vpn, 2'b10, STATUS_OK, small_page.ppn, 2'b10);
+
+    // invalid entries at every level, a level-0 leaf and invalid context entries
+    void'(set_entry(5, 36'h8_0000_0000, 0, make_leaf(frame(8'h41, 1), all_engines(2'b11), 0)));
+    expect_translation(0, 5, 36'h8_0000_0000, 2'b01, STATUS_PAGE_FAULT);
+    void'(set_entry(5, 36'h1_0000_0000, 0, 64'd0));
+    expect_translation(0, 5, 36'h1_0000_0000, 2'b01, STATUS_PAGE_FAULT);
+    void'(set_entry(5, 36'h0_0800_0000, 1, 64'd0));
+    expect_translation(0, 5, 36'h0_0800_0000, 2'b01, STATUS_PAGE_FAULT);
+    void'(set_entry(5, 36'h0_0005_4000, 2, 64'd2));
+    expect_translation(0, 5, 36'h0_0005_4000, 2'b01, STATUS_PAGE_FAULT);
+    void'(set_entry(5, 36'h0_0005_0010, 3, 64'hFFFF_FFFF_0000_0042));
+    expect_translation(0, 5, 36'h0_0005_0010, 2'b01, STATUS_PAGE_FAULT);
+    expect_translation(0, 9, 36'h0_0005_0000, 2'b01, STATUS_PAGE_FAULT);
+    set_context(10, {32'd0, 28'h002_0000, 4'b0000});
+    expect_translation(0, 10, 36'h0_0005_0000, 2'b01, STATUS_PAGE_FAULT);
+
+    // bus errors at the leaf and at a fresh context entry, then the same walks without them
+    for (int i = 0; i < 3; i++) begin
+      faulty_pages[i] = add_page(5, 36'h0_0005_0100 + 36'(i), frame(8'h42, i));
+      bus_faults[faulty_pages[i].leaf] = 2'(i + 1);
+      expect_translation(i, 5, faulty_pages[i].vpn, 2'b01, STATUS_BUS_ERROR);
+    end
+    void'(add_page(11, 36'h0_0005_0000, frame(8'h43, 1)));
+    bus_faults[context_address(11)] = 2'd1;
+    expect_translation(0, 11, 36'h0_0005_0000, 2'b01, STATUS_BUS_ERROR);
+    bus_faults.delete();
+    for (int i = 0; i < 3; i++) expect_page(i, faulty_pages[i], 2'b01);
+    expect_translation(0, 11, 36'h0_0005_0000, 2'b01, STATUS_OK, frame(8'h43, 1), 2'b11);
+    settle();
+
+    // more concurrent misses than walkers, with long and reordered AXI latencies
+    memory.latency_min = 100;
+    memory.latency_max = 250;
+    memory.max_outstanding = 0;
+    for (int i = 0; i < 24; i++) parked[i] = add_page(5, 36'h0_0007_0000 + 36'(i) * 36'h200, frame(8'h50 + i, 1));
+    for (int i = 0; i < 24; i++) begin
+      int id = engines.lookup(i % 16, 5, parked[i].vpn, 2'b01);
+      ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      bit [63:0] data;
+      engines.wait_lookup(ids[i], data);
+      if (data[42:40] != STATUS_OK || data[37:10] != parked[i].ppn)
+        fail($sformatf("parked miss %0d returned %h", i, data));
+    end
+    if (memory.max_outstanding < 4 || memory.max_outstanding > 12)
+      fail($sformatf("%0d page-table reads outstanding at once, outside the 4 to 12 walkers", memory.max_outstanding));
+    if (memory.reordered == 0) fail("no read data returned out of order across ids");
+
+    // two misses on one page: one walk, one completion each
+    memory.latency_min = 80;
+    memory.latency_max = 80;
+    merged = add_page(5, 36'h0_0009_0000, frame(8'h70, 1));
+    first_id = engines.lookup(4, 5, merged.vpn, 2'b01);
+    second_id = engines.lookup(5, 5, merged.vpn, 2'b10);
+    engines.wait_lookup(first_id, first_data);
+    engines.wait_lookup(second_id, second_data);
+    if (first_data[42:37] != second_data[42:37] || first_data[37:10] != merged.ppn)
+      fail($sformatf("merged misses completed %h and %h", first_data, second_data));
+    if (memory.reads_of[merged.leaf] != 1)
+      fail($sformatf("two misses on one page read its leaf %0d times", memory.reads_of[merged.leaf]));
+    memory.latency_min = 4;
+    memory.latency_max = 12;
+  endtask
+
+  // ------------------------------------------------------------------
+  // evict: AA-LRU victims, draining ways, DR-3 and DR-5
+
+  function automatic page_t set_page(int set, int index);
+    return add_page(6, 36'h0_0060_0000 + 36'(set) * 36'h100 + 36'(index), frame(set, index));
+  endfunction
+
+  task automatic run_evict();
+    page_t pages [12];
+    page_t hot;
+    page_t cold [8];
+    page_t heavy [7];
+    page_t victim_page;
+    page_t intruder;
+    page_t parked_page;
+    page_t filler;
+    way_t victim;
+    int way;
+    int free_way;
+    bit evicts;
+    int log_start;
+    int id;
+    int waiting_id;
+    bit [63:0] data;
+    longint release_time;
+    bring_up();
+
+    // victim is the lowest LRU rank plus mask population
+    for (int i = 0; i < 12; i++) pages[i] = set_page(8'h51, i);
+    install(0, pages[0]);
+    allowed_check(1, pages[0].ppn, 0);
+    allowed_check(2, pages[0].ppn, 0);
+    for (int i = 1; i < 10; i++) install(3 + i % 3, pages[i]);
+
+    // a draining way is never the victim
+    way = choose_way(pages[10].ppn, evicts);
+    victim = way_at(8'h51, way);
+    for (int e = 0; e < 16; e++) if (victim.mask[e]) ack_never[e] = 1;
+    log_start = binv_log.size();
+    waiting_id = engines.lookup(6, 6, pages[10].vpn, 2'b01);
+    wait_binv(log_start, BINV_PAGE, victim.vpn, "eviction of the lowest-scored way");
+    ways[{8'h51, 3'(way)}].draining = 1;
+    free_way = way;
+    install(7, pages[11]);
+    if (lookup_results[waiting_id].done) fail("lookup completed while the victim it waits for still drains");
+    for (int e = 0; e < 16; e++) ack_never[e] = 0;
+    engines.wait_lookup(waiting_id, data);
+    settle();
+    ways[{8'h51, 3'(free_way)}].valid = 0;
+    fill_way(free_way, pages[10], 6, 0);
+
+    // invalid ways first: eight fills of an empty set evict nothing
+    for (int i = 0; i < 8; i++) install(i, set_page(8'h52, i));
+
+    // DR-3: a page kept hot by checks alone survives a miss in its set
+    hot = set_page(8'h53, 0);
+    for (int i = 0; i < 8; i++) cold[i] = set_page(8'h53, 1 + i);
+    install(0, hot);
+    for (int i = 0; i < 7; i++) begin
+      install(1, cold[i]);
+      allowed_check(0, hot.ppn);
+    end
+    way = choose_way(cold[7].ppn, evicts);
+    if (way_at(8'h53, way).ppn == hot.ppn) fail("DR-3 scenario: the model picks the hot page");
+    install(1, cold[7]);
+    expect_verdict(0, hot.ppn, 2'b01, REASON_ALLOWED, 1);
+
+    // DR-5: the completion of the new entry is held while that entry is evicted
+    for (int i = 0; i < 7; i++) begin
+      heavy[i] = set_page(8'h54, i);
+      for (int e = 0; e < 16; e++) install(e, heavy[i]);
+    end
+    victim_page = set_page(8'h54, 8);
+    intruder = set_page(8'h54, 9);
+    way = choose_way(victim_page.ppn, evicts);
+    engines.tcpl_ready_mode = 2;
+    id = engines.lookup(3, 6, victim_page.vpn, 2'b01);
+    while (lookup_results[id].valid_time == 0) cycles(1);
+    fill_way(way, victim_page, 3, 0);
+    way = choose_way(intruder.ppn, evicts);
+    if (way_at(8'h54, way).ppn != victim_page.ppn) fail("DR-5 scenario: the model does not evict the new entry");
+    log_start = binv_log.size();
+    waiting_id = engines.lookup(4, 6, intruder.vpn, 2'b01);
+    repeat (300) begin
+      cycles(1);
+      if (iommu_slice_tb.eng_binv_valid === 1'b1 && iommu_slice_tb.eng_binv_data[51:16] == victim_page.vpn)
+        fail("DR-5: back-invalidation of the new entry offered while its completion waits");
+    end
+    engines.tcpl_ready_mode = 0;
+    engines.wait_lookup(id, data);
+    wait_binv(log_start, BINV_PAGE, victim_page.vpn, "DR-5 eviction of the new entry");
+    for (int i = log_start; i < binv_log.size(); i++)
+      if (binv_log[i].data[51:16] == victim_page.vpn && binv_log[i].time_seen <= lookup_results[id].handshake_time)
+        fail("DR-5: back-invalidation taken before the completion it revokes");
+    engines.wait_lookup(waiting_id, data);
+    settle();
+    ways[{8'h54, 3'(way)}].valid = 0;
+    fill_way(way, intruder, 4, 0);
+
+    // a lookup that hits a draining entry waits for the drain and replays
+    parked_page = set_page(8'h55, 0);
+    install(6, parked_page);
+    for (int i = 1; i < 8; i++) begin
+      filler = set_page(8'h55, i);
+      install(8, filler);
+      install(9, filler);
+    end
+    filler = set_page(8'h55, 8);
+    way = choose_way(filler.ppn, evicts);
+    if (way_at(8'h55, way).ppn != parked_page.ppn) fail("draining scenario: the model does not evict the parked page");
+    ack_never[6] = 1;
+    log_start = binv_log.size();
+    waiting_id = engines.lookup(10, 6, filler.vpn, 2'b01);
+    wait_binv(log_start, BINV_PAGE, parked_page.vpn, "eviction of the page that engine 6 holds");
+    id = engines.lookup(11, 6, parked_page.vpn, 2'b01);
+    cycles(150);
+    if (lookup_results[id].valid_time != 0) fail("lookup of a draining entry completed before the drain ended");
+    release_time = now;
+    ack_never[6] = 0;
+    engines.wait_lookup(id, data);
+    if (data[42:40] != STATUS_OK || lookup_results[id].valid_time <= release_time)
+      fail($sformatf("lookup parked on a draining entry returned %h", data));
+    engines.wait_lookup(waiting_id, data);
+  endtask
+
+  // ------------------------------------------------------------------
+  // refuse: an engine that never acknowledges, timeouts, quarantine, late acknowledgments
+
+  task automatic run_refuse();
+    page_t shared [4];
+    page_t other;
+    page_t late_page;
+    page_t reused_page;
+    page_t stuck_page;
+    page_t moved;
+    page_t rebound;
+    bit [27:0] new_frame_ppn;
+    bit [31:0] data;
+    bit [5:0] reused_tag;
+    int log_start;
+    bring_up();
+    reg_write(REG_BINV_TIMEOUT, 32'h4);
+
+    // DR-8: engine 9 never acknowledges, the queue keeps moving
+    for (int i = 0; i < 4; i++) begin
+      shared[i] = add_page(7, 36'h0_0070_0000 + 36'(i), frame(8'h80 + i, 1));
+      expect_page(9, shared[i], 2'b01);
+      expect_page(2, shared[i], 2'b01);
+    end
+    other = add_page(7, 36'h0_0070_0100, frame(8'h88, 1));
+    settle();
+    ack_never[9] = 1;
+    host.invalidate(HINV_BY_PPN, 1, 0, 0, shared[0].ppn);
+    host.wait_done(2000);
+    expect_verdict(9, shared[3].ppn, 2'b01, REASON_QUARANTINED);
+    expect_register(REG_QUARANTINE, 32'h200, "QUARANTINE after the timeout of engine 9");
+    expect_register(REG_TIMEOUTS0 + 8'd2, 32'h100, "TIMEOUTS2 after the timeout of engine 9");
+    host.invalidate(HINV_BY_PPN, 2, 0, 0, shared[1].ppn);
+    host.invalidate(HINV_BY_PPN, 3, 0, 0, shared[2].ppn);
+    expect_page(4, other, 2'b01);
+    host.wait_done(4000);
+    expect_verdict(2, shared[3].ppn, 2'b01, REASON_ALLOWED, 1);
+    ack_never[9] = 0;
+    settle();
+    expect_register(REG_QUARANTINE, 0, "QUARANTINE after engine 9 acknowledged its flush");
+    expect_verdict(9, shared[3].ppn, 2'b01, REASON_ALLOWED);
+
+    // case 5: a late acknowledgment carrying the tag of a newer back-invalidation
+    late_page = add_page(7, 36'h0_0070_0200, frame(8'h89, 1));
+    reused_page = add_page(7, 36'h0_0070_0201, frame(8'h8A, 1));
+    expect_page(2, late_page, 2'b01);
+    expect_page(2, reused_page, 2'b01);
+    expect_page(6, reused_page, 2'b01);
+    settle();
+    ack_never[2] = 1;
+    host.invalidate(HINV_BY_PPN, 4, 0, 0, late_page.ppn);
+    host.wait_done(2000);
+    reg_write(REG_BINV_TIMEOUT, 32'h100);
+    ack_never[6] = 1;
+    log_start = binv_log.size();
+    host.invalidate(HINV_BY_PPN, 5, 0, 0, reused_page.ppn);
+    wait_binv(log_start, BINV_PAGE, reused_page.vpn, "drain of the second page");
+    reused_tag = 0;
+    for (int i = log_start; i < binv_log.size(); i++)
+      if (binv_log[i].data[51:16] == reused_page.vpn) reused_tag = binv_log[i].data[59:54];
+    engines.inject_ack(2, reused_tag, 0);
+    cycles(40);
+    expect_verdict(6, reused_page.ppn, 2'b01, REASON_ALLOWED);
+    expect_verdict(2, reused_page.ppn, 2'b01, REASON_QUARANTINED);
+    expect_register(REG_HINV_STATUS, 32'h8000_0000, "HINV_STATUS busy", 32'h8000_0000);
+    ack_never[2] = 0;
+    cycles(100);
+    expect_verdict(6, reused_page.ppn, 2'b01, REASON_ALLOWED);
+    ack_never[6] = 0;
+    host.wait_done(2000);
+    settle();
+    reg_write(REG_BINV_TIMEOUT, 32'h4);
+
+    // case 3: back-invalidations refused by the fabric for longer than the timeout
+    stuck_page = add_page(7, 36'h0_0070_0300, frame(8'h8B, 1));
+    moved = add_page(7, 36'h0_0070_0301, frame(8'h8C, 1));
+    new_frame_ppn = frame(8'h8D, 1);
+    expect_page(3, stuck_page, 2'b01);
+    expect_page(5, moved, 2'b11);
+    settle();
+    engines.binv_ready_mode = 2;
+    host.invalidate(HINV_BY_PPN, 6, 0, 0, stuck_page.ppn);
+    void'(map_page(7, moved.vpn, 3, new_frame_ppn, 32'hFFFF_FFFF));
+    host.invalidate(HINV_BY_VA, 7, 7, moved.vpn);
+    host.wait_done(3000);
+    if (iommu_slice_tb.eng_binv_valid !== 1'b1) fail("the back-invalidation offered while ready was low was withdrawn");
+    rebound = add_page(7, 36'h0_0070_0302, moved.ppn, with_engine(with_engine(0, 5, 2'b11), 6, 2'b11));
+    expect_page(6, rebound, 2'b11);
+    expect_verdict(5, moved.ppn, 2'b10, REASON_QUARANTINED, 1);
+    engines.binv_ready_mode = 0;
+    settle();
+    expect_register(REG_QUARANTINE, 0, "QUARANTINE after the flushes");
+    expect_verdict(5, moved.ppn, 2'b10, REASON_ALLOWED);
+  endtask
+
+  // ------------------------------------------------------------------
+  // alias: one frame under two VPNs and two contexts
+
+  task automatic run_alias();
+    bit [31:0] first_perms = with_engine(with_engine(32'h0, 2, 2'b01), 3, 2'b01);
+    bit [31:0] second_perms = with_engine(with_engine(32'h0, 2, 2'b11), 4, 2'b01);
+    bit [27:0] shared_ppn = frame(8'h61, 0);
+    page_t first;
+    page_t second;
+    page_t third;
+    page_t heavy [8];
+    way_t victim;
+    int log_start;
+    bit evicts;
+    int way;
+    bring_up();
+    first = add_page(8, 36'h0_0080_0000, shared_ppn, first_perms, 1);
+    second = add_page(9, 36'h0_0090_0000, shared_ppn, second_perms, 1);
+
+    // DR-4: both mappings usable, permissions merged in the tracker
+    expect_page(2, first, 2'b01, 2'b01);
+    expect_page(2, second, 2'b10, 2'b11);
+    expect_page(4, second, 2'b01, 2'b01);
+    install(2, first, 1);
+    install(2, second, 1, 2'b10);
+    install(4, second, 1);
+    expect_verdict(2, shared_ppn, 2'b10, REASON_ALLOWED, 1);
+    expect_verdict(2, shared_ppn, 2'b01, REASON_ALLOWED, 1);
+    expect_verdict(4, shared_ppn, 2'b01, REASON_ALLOWED, 1);
+    expect_verdict(4, shared_ppn, 2'b10, REASON_NO_PERM);
+    expect_verdict(5, shared_ppn, 2'b01, REASON_NO_PERM);
+
+    // eviction of the aliased entry sends an alias flush to its engines
+    for (int i = 0; i < 8; i++) heavy[i] = add_page(8, 36'h0_0080_0100 + 36'(i), frame(8'h61, 1 + i));
+    for (int i = 0; i < 7; i++)
+      for (int e = 10; e < 13; e++) install(e, heavy[i]);
+    way = choose_way(heavy[7].ppn, evicts);
+    victim = way_at(8'h61, way);
+    if (victim.ppn != shared_ppn || victim.mask != 16'h0014 || !victim.alias_flag)
+      fail("alias scenario: the model does not evict the aliased entry");
+    install(13, heavy[7]);
+
+    // case 1: invalidating the second mapping by VA drains the entry that holds the first
+    install(3, first, 1);
+    install(4, second, 1);
+    way = way_of(shared_ppn);
+    victim = way_at(8'h61, way);
+    log_start = binv_log.size();
+    unmap_page(9, second.vpn, 3);
+    host.invalidate(HINV_BY_VA, 10, 9, second.vpn);
+    host.wait_done();
+    expect_eviction(log_start, victim);
+    drop_frame(shared_ppn);
+    expect_verdict(4, shared_ppn, 2'b01, REASON_MISS);
+    expect_translation(4, 9, second.vpn, 2'b01, STATUS_PAGE_FAULT);
+
+    // the same by context
+    third = add_page(9, 36'h0_0090_0100, shared_ppn, second_perms, 1);
+    install(3, first, 1);
+    install(4, third, 1);
+    victim = way_at(8'h61, way_of(shared_ppn));
+    settle();
+    log_start = binv_log.size();
+    unmap_page(9, third.vpn, 3);
+    host.invalidate(HINV_BY_CTX, 11, 9);
+    host.wait_done();
+    expect_eviction(log_start, victim);
+    drop_frame(shared_ppn);
+    expect_verdict(4, shared_ppn, 2'b01, REASON_MISS);
+    install(3, first, 1);
+    expect_verdict(4, shared_ppn, 2'b01, REASON_NO_PERM);
+  endtask
+
+  // ------------------------------------------------------------------
+  // hostinv: every kind of host invalidation in mid-traffic, DR-7 and case 2
+
+  task automatic expect_hinv_status(int count, bit [5:0] tag);
+    expect_register(REG_HINV_STATUS, {10'd0, tag, 16'(count)}, "HINV_STATUS");
+  endtask
+
+  task automatic run_hostinv();
+    page_t other [8];
+    page_t target;
+    page_t slow;
+    page_t delayed;
+    bit [27:0] old_ppn;
+    bit [27:0] new_ppn;
+    bit [35:0] huge_vpn = 36'h0_0012_0000;
+    bit [27:0] huge_ppn = 28'h030_0000;
+    int id;
+    int accepted;
+    bit [63:0] data;
+    bit [31:0] status;
+    bring_up();
+    for (int i = 0; i < 48; i++) pool.push_back(add_page(10, 36'h0_00A0_0000 + 36'(i), frame(8'hA0 + i % 16, 1 + i / 16)));
+    traffic_first_engine = 0;
+    traffic_last_engine = 7;
+    start_traffic();
+    cycles(500);
+
+    // by VA, in mid-traffic
+    target = pool[3];
+    new_ppn = frame(8'hB0, 1);
+    void'(map_page(10, target.vpn, 3, new_ppn, 32'hFFFF_FFFF));
+    pool[3].ppn = new_ppn;
+    host.invalidate(HINV_BY_VA, 1, 10, target.vpn);
+    host.wait_done();
+    expect_translation(12, 10, target.vpn, 2'b01, STATUS_OK, new_ppn, 2'b11);
+    expect_hinv_status(1, 1);
+
+    // by context
+    for (int i = 0; i < 8; i++) begin
+      other[i] = add_page(11, 36'h0_00B0_0000 + 36'(i), frame(8'hB1 + i, 1));
+      expect_page(13, other[i], 2'b01);
+    end
+    for (int i = 0; i < 8; i++) other[i] = add_page(11, other[i].vpn, frame(8'hB1 + i, 2));
+    host.invalidate(HINV_BY_CTX, 2, 11);
+    host.wait_done();
+    for (int i = 0; i < 8; i++) expect_page(13, other[i], 2'b01);
+    expect_verdict(13, frame(8'hB1, 1), 2'b01, REASON_MISS);
+
+    // by physical page
+    target = pool[5];
+    old_ppn = target.ppn;
+    new_ppn = frame(8'hB0, 2);
+    void'(map_page(10, target.vpn, 3, new_ppn, 32'hFFFF_FFFF));
+    pool[5].ppn = new_ppn;
+    host.invalidate(HINV_BY_PPN, 3, 0, 0, old_ppn);
+    host.wait_done();
+    expect_translation(14, 10, target.vpn, 2'b01, STATUS_OK, new_ppn, 2'b11);
+
+    // all
+    target = pool[7];
+    new_ppn = frame(8'hB0, 3);
+    void'(map_page(10, target.vpn, 3, new_ppn, 32'hFFFF_FFFF));
+    pool[7].ppn = new_ppn;
+    host.invalidate(HINV_ALL, 4);
+    host.wait_done();
+    expect_translation(15, 10, target.vpn, 2'b01, STATUS_OK, new_ppn, 2'b11);
+    expect_hinv_status(4, 4);
+
+    // a slow drain keeps the invalidation busy and hinv_ready low
+    slow = add_page(10, 36'h0_00A0_0100, frame(8'hB9, 1));
+    expect_page(15, slow, 2'b01);
+    cycles(100);
+    ack_never[15] = 1;
+    host.invalidate(HINV_BY_PPN, 5, 0, 0, slow.ppn);
+    host.invalidate(HINV_BY_VA, 6, 10, pool[0].vpn);
+    cycles(100);
+    accepted = host.accepted;
+    reg_read(REG_HINV_STATUS, status);
+    if (!status[31] || status[15:0] != 4) fail($sformatf("HINV_STATUS %h while a drain is open, expected busy", status));
+    expect_register(REG_STATUS, 32'h2, "STATUS while a host invalidation is busy", 32'h2);
+    if (host.accepted != accepted || iommu_slice_tb.hinv_ready === 1'b1)
+      fail("hinv_ready high while an invalidation is in progress");
+    ack_never[15] = 0;
+    host.wait_done();
+    expect_hinv_status(6, 6);
+    stop_traffic();
+    settle();
+
+    // DR-7: the leaf read of a walk returns after a host invalidation moved the page
+    memory.latency_min = 4;
+    memory.latency_max = 8;
+    delayed = add_page(10, 36'h0_00A0_0200, frame(8'hBA, 1));
+    memory.held[delayed.leaf] = 1;
+    id = engines.lookup(3, 10, delayed.vpn, 2'b01);
+    while (!memory.reads_of.exists(delayed.leaf)) cycles(1);
+    new_ppn = frame(8'hBA, 2);
+    void'(map_page(10, delayed.vpn, 3, new_ppn, 32'hFFFF_FFFF));
+    host.invalidate(HINV_BY_VA, 7, 10, delayed.vpn);
+    host.wait_done();
+    cycles(20);
+    memory.release_address(delayed.leaf);
+    engines.wait_lookup(id, data);
+    if (data[42:40] != STATUS_OK || data[37:10] != new_ppn)
+      fail($sformatf("DR-7: walk whose leaf returned after the invalidation completed %h, expected frame %0h", data, new_ppn));
+    expect_verdict(3, frame(8'hBA, 1), 2'b01, REASON_MISS);
+    expect_translation(4, 10, delayed.vpn, 2'b01, STATUS_OK, new_ppn, 2'b11);
+
+    // case 2: a 2 MiB page with 100 frames in the tracker, its engine checking throughout
+    void'(map_page(12, huge_vpn, 2, huge_ppn, all_engines(2'b11)));
+    for (int i = 0; i < 100; i++) begin
+      id = engines.lookup(2, 12, huge_vpn + 36'(i), 2'b01);
+      while (id == 0) begin
+        cycles(1);
+        id = engines.lookup(2, 12, huge_vpn + 36'(i), 2'b01);
+      end
+    end
+    settle();
+    traffic_first_engine = 2;
+    traffic_last_engine = 2;
+    traffic_lookup_percent = 0;
+    traffic_check_percent = 90;
+    start_traffic();
+    cycles(50);
+    host.invalidate(HINV_BY_VA, 8, 12, huge_vpn + 36'd50);
+    host.wait_done(3500);
+    stop_traffic();
+    settle();
+    expect_register(REG_QUARANTINE, 0, "QUARANTINE after invalidating the 2 MiB page");
+    expect_register(REG_TIMEOUTS0, 0, "TIMEOUTS0 after invalidating the 2 MiB page");
+    expect_verdict(2, huge_ppn + 28'd10, 2'b01, REASON_MISS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // rekey: each TLB way under traffic
+
+  task automatic run_rekey();
+    bit [31:0] data;
+    longint start;
+    bring_up();
+    for (int i = 0; i < 96; i++) pool.push_back(add_page(13, 36'h0_00D0_0000 + 36'(i) * 36'h3, frame(i, 3)));
+    start_traffic();
+    cycles(400);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        stop_traffic();
+        settle();
+      end
+      for (int way = 0; way < 4; way++) begin
+        reg_write(REG_KEY_LO, $urandom());
+        reg_write(REG_KEY_HI, $urandom());
+        reg_write(REG_REKEY, 32'h8000_0000 | 32'(way));
+        reg_read(REG_REKEY, data);
+        if (!data[31] || data[1:0] != 2'(way)) fail($sformatf("REKEY reads %h right after starting way %0d", data, way));
+        expect_register(REG_STATUS, 32'h4, "STATUS during a rekey", 32'h4);
+        reg_write(REG_REKEY, 32'h8000_0000 | 32'((way + 1) % 4));
+        start = now;
+        do begin
+          reg_read(REG_REKEY, data);
+        end while (data[31] && now < start + 5000);
+        if (data[31] || data[1:0] != 2'(way))
+          fail($sformatf("REKEY reads %h after the flush of way %0d (a write while busy must be dropped)", data, way));
+      end
+    end
+
+    // with every way flushed, each page must be walked again
+    for (int i = 0; i < 16; i++) begin
+      int reads_before = memory.reads_of.exists(pool[i].leaf) ? memory.reads_of[pool[i].leaf] : 0;
+      expect_page(i, pool[i], 2'b01);
+      if (!memory.reads_of.exists(pool[i].leaf) || memory.reads_of[pool[i].leaf] != reads_before + 1)
+        fail($sformatf("lookup of vpn %0h hit the TLB after every way was rekeyed", pool[i].vpn));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // ring: register access, forwarding, back-pressure and a ring reset alone
+
+  task automatic run_ring();
+    bit [7:0] unmapped [8] = '{8'h07, 8'h0B, 8'h0F, 8'h15, 8'h17, 8'h1E, 8'h80, 8'hFF};
+    bit [31:0] data;
+    bit [47:0] packet;
+    bit [31:0] key_before;
+    bit [31:0] key_racing;
+    int ids [$];
+    int id;
+    int completed;
+    bring_up();
+    for (int i = 0; i < 32; i++) pool.push_back(add_page(14, 36'h0_00E0_0000 + 36'(i), frame(8'hE0 + i % 8, 1 + i / 8)));
+    start_traffic();
+
+    expect_register(REG_ID, ID_VALUE, "ID");
+    reg_write(REG_KEY_LO, 32'hA5A5_0F0F);
+    reg_write(REG_KEY_HI, 32'h1234_5678);
+    expect_register(REG_KEY_LO, 32'hA5A5_0F0F, "KEY_LO");
+    expect_register(REG_KEY_HI, 32'h1234_5678, "KEY_HI");
+    reg_write(REG_BINV_TIMEOUT, 32'hFFFF_1234);
+    expect_register(REG_BINV_TIMEOUT, 32'h1234, "BINV_TIMEOUT");
+    reg_write(REG_BINV_TIMEOUT, 32'h100);
+    reg_write(REG_CTX_BASE, 32'hF000_0000 | 32'(ctx_base));
+    ctx_base_register = ctx_base;
+    expect_register(REG_CTX_BASE, 32'(ctx_base), "CTX_BASE");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    expect_register(REG_CONTROL, 32'h3, "CONTROL");
+    reg_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_QUARANTINE, 32'hFFFF);
+    expect_register(REG_QUARANTINE, 0, "QUARANTINE after a write");
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hDEAD_BEEF);
+      expect_register(unmapped[i], 0, $sformatf("unmapped %h", unmapped[i]));
+    end
+
+    // requests for other nodes and responses pass through
+    for (int hops = 1; hops < 64; hops += 13) begin
+      ids.push_back(ring.send(pack_ring(6'(hops), RING_READ, REG_ID, 32'h0)));
+      ids.push_back(ring.send(pack_ring(6'(hops), RING_WRITE, REG_KEY_LO, 32'h0BAD_0BAD)));
+    end
+    ids.push_back(ring.send(pack_ring(6'd63, RING_WRITE, REG_CONTROL, 32'h0)));
+    ids.push_back(ring.send(pack_ring(6'd0, RING_READ_RESP, REG_ID, 32'h1111_2222)));
+    ids.push_back(ring.send(pack_ring(6'd5, RING_WRITE_RESP, REG_KEY_HI, 32'h3333_4444)));
+    ids.push_back(ring.send(pack_ring(6'd63, RING_READ_RESP, REG_LOOKUPS, 32'h5555_6666)));
+    foreach (ids[i]) ring.wait_answer(ids[i], packet);
+    expect_register(REG_KEY_LO, 32'hA5A5_0F0F, "KEY_LO after forwarded writes");
+    expect_register(REG_CONTROL, 32'h3, "CONTROL after forwarded writes");
+
+    // back-pressure on ring_out
+    ring.out_ready_mode = 2;
+    ids.delete();
+    for (int i = 0; i < 4; i++) ids.push_back(ring.send(pack_ring(6'd2, RING_READ, 8'(i), 32'h0)));
+    ids.push_back(ring.send(pack_ring(6'd0, RING_READ, REG_KEY_HI, 32'h0)));
+    repeat (60) @(posedge iommu_slice_tb.ring_clk);
+    ring.out_ready_mode = 1;
+    foreach (ids[i]) ring.wait_answer(ids[i], packet);
+    if (packet[31:0] != 32'h1234_5678) fail($sformatf("KEY_HI read under back-pressure returned %h", packet[31:0]));
+    ring.out_ready_mode = 0;
+
+    // ring reset alone, with a write racing it and a read offered when it ends
+    key_before = 32'hA5A5_0F0F;
+    key_racing = 32'h7777_8888;
+    completed = scoreboard.treq_handshakes;
+    ids.delete();
+    ids.push_back(ring.send(pack_ring(6'd3, RING_READ, REG_ID, 32'h0)));
+    ids.push_back(ring.send(pack_ring(6'd0, RING_WRITE, REG_KEY_LO, key_racing)));
+    repeat (2) @(posedge iommu_slice_tb.ring_clk);
+    #($urandom_range(4000, 500) / 1000.0);
+    iommu_slice_tb.ring_rst_n = 0;
+    ring.forgive_pending();
+    repeat (3) @(posedge iommu_slice_tb.ring_clk);
+    id = ring.send(pack_ring(6'd0, RING_READ, REG_KEY_LO, 32'h0));
+    repeat (10) @(posedge iommu_slice_tb.ring_clk);
+    #($urandom_range(4000, 500) / 1000.0);
+    iommu_slice_tb.ring_rst_n = 1;
+    ring.wait_answer(id, packet);
+    if (packet[31:0] != key_before && packet[31:0] != key_racing)
+      fail($sformatf("KEY_LO reads %h after a ring reset, expected %h or %h", packet[31:0], key_before, key_racing));
+    if (scoreboard.treq_handshakes == completed) fail("core traffic stopped during the ring reset");
+    expect_register(REG_KEY_HI, 32'h1234_5678, "KEY_HI after a ring reset");
+    reg_write(REG_KEY_LO, key_before);
+    expect_register(REG_KEY_LO, key_before, "KEY_LO after a ring reset");
+    stop_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+  // reset: a core reset alone in mid-traffic, then a ring reset alone
+
+  task automatic run_reset();
+    page_t held_page;
+    bit [31:0] data;
+    bit [47:0] packet;
+    int ring_id;
+    int status_id;
+    int lookup_id;
+    int check_id;
+    bit [63:0] completion;
+    bit [15:0] verdict;
+    int reads;
+    bring_up();
+    for (int i = 0; i < 48; i++) pool.push_back(add_page(15, 36'h0_00F0_0000 + 36'(i), frame(8'hF0 + i % 12, 1 + i / 12)));
+    ack_delay_min = 20;
+    ack_delay_max = 80;
+    memory.latency_min = 30;
+    memory.latency_max = 90;
+    start_traffic();
+    cycles(800);
+    for (int i = 0; i < 6; i++) host.invalidate(HINV_BY_PPN, 6'(i + 1), 0, 0, pool[i].ppn);
+    host.wait_done();
+    cycles(150);
+
+    // the reset falls at a random phase in mid-traffic
+    for (int e = 0; e < 16; e++) ack_never[e] = 1;
+    ring_id = ring.send(pack_ring(6'd0, RING_READ, REG_ID, 32'h0));
+    random_phase();
+    iommu_slice_tb.core_rst_n = 0;
+    cycles(30);
+    stop_traffic();
+    random_phase();
+    iommu_slice_tb.core_rst_n = 1;
+    lookup_id = engines.lookup(1, 15, pool[20].vpn, 2'b01);
+    check_id = engines.check(1, pool[20].ppn, 2'b01);
+    status_id = ring.send(pack_ring(6'd0, RING_READ, REG_STATUS, 32'h0));
+    wait_sweep();
+
+    // first cycle after the sweep: both are taken and answered DISABLED
+    engines.wait_lookup(lookup_id, completion);
+    engines.wait_check(check_id, verdict);
+    if (completion[42:40] != STATUS_DISABLED) fail($sformatf("first lookup after reset completed %h", completion));
+    if (verdict[15:13] != REASON_DISABLED) fail($sformatf("first check after reset got %h", verdict));
+    if (lookup_results[lookup_id].accept_time != scoreboard.sweep_end &&
+        check_results[check_id].accept_time != scoreboard.sweep_end)
+      fail("neither request was accepted in the first cycle after the sweep");
+
+    // a register access waits while the core is in reset and goes ahead during the sweep
+    ring.wait_answer(ring_id, packet);
+    if (packet[31:0] != ID_VALUE) fail($sformatf("register read across the core reset returned %h", packet[31:0]));
+    if (ring.answers[ring_id].core_time > scoreboard.fall_edge + 4 &&
+        ring.answers[ring_id].core_time < scoreboard.rise_edge + 2)
+      fail("register read answered while the core was in reset");
+    ring.wait_answer(status_id, packet);
+    if (ring.answers[status_id].core_time < scoreboard.sweep_end && packet[0] != 1'b1)
+      fail($sformatf("STATUS %h read during the sweep", packet[31:0]));
+
+    // registers back at their reset values, every engine quarantined
+    expect_register(REG_QUARANTINE, 32'hFFFF, "QUARANTINE after core reset");
+    expect_register(REG_CONTROL, 0, "CONTROL after core reset");
+    expect_register(REG_CTX_BASE, 0, "CTX_BASE after core reset");
+    expect_register(REG_BINV_TIMEOUT, 32'h100, "BINV_TIMEOUT after core reset");
+    expect_register(REG_HINV_STATUS, 0, "HINV_STATUS after core reset");
+    expect_register(REG_LOOKUPS, 1, "LOOKUPS after core reset");
+    expect_register(REG_CHECKS, 1, "CHECKS after core reset");
+    if (binv_log.size() == 0 || binv_log[binv_log.size() - 1].data[53:52] != BINV_FLUSH ||
+        binv_log[binv_log.size() - 1].data[15:0] != 16'hFFFF)
+      fail("no full flush to every engine after the core reset");
+    reg_write(REG_CTX_BASE, 32'(ctx_base));
+    reg_write(REG_CONTROL, 32'h3);
+
+    // stale acknowledgments are ignored until each engine acknowledges the flush
+    held_page = pool[30];
+    expect_verdict(5, held_page.ppn, 2'b01, REASON_QUARANTINED);
+    engines.inject_ack(12, 6'd9, 0);
+    for (int e = 0; e < 16; e++) if (e != 5) ack_never[e] = 0;
+    settle();
+    expect_verdict(5, held_page.ppn, 2'b01, REASON_QUARANTINED);
+    expect_register(REG_QUARANTINE, 32'h20, "QUARANTINE with engine 5 still owing its flush");
+    ack_never[5] = 0;
+    settle();
+    expect_register(REG_QUARANTINE, 0, "QUARANTINE after every flush acknowledgment");
+    expect_verdict(5, held_page.ppn, 2'b01, REASON_MISS);
+    reads = memory.ar_reads_total();
+    expect_page(5, held_page, 2'b01);
+    if (memory.ar_reads_total() == reads) fail("first lookup after the core reset was not walked");
+    expect_verdict(5, held_page.ppn, 2'b01, REASON_ALLOWED, 1);
+
+    // ring reset alone, with a packet offered when it ends
+    start_traffic();
+    cycles(200);
+    #($urandom_range(4000, 500) / 1000.0);
+    iommu_slice_tb.ring_rst_n = 0;
+    ring.forgive_pending();
+    repeat (4) @(posedge iommu_slice_tb.ring_clk);
+    ring_id = ring.send(pack_ring(6'd0, RING_READ, REG_CONTROL, 32'h0));
+    repeat (6) @(posedge iommu_slice_tb.ring_clk);
+    #($urandom_range(4000, 500) / 1000.0);
+    iommu_slice_tb.ring_rst_n = 1;
+    ring.wait_answer(ring_id, packet);
+    if (packet[31:0] != 32'h3) fail($sformatf("first register read after the ring reset returned %h", packet[31:0]));
+    cycles(300);
+    stop_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+  // queue: DR-1, DR-2 and DR-6
+
+  task automatic run_queue();
+    page_t crowd [8];
+    page_t parked_page;
+    page_t page;
+    bit [63:0] data;
+    bit [15:0] verdict;
+    int ids [$];
+    int check_ids [$];
+    longint first;
+    int id;
+    int waiting_id;
+    int log_start;
+    bring_up();
+
+    // DR-1: four lookups then four checks, all to one tracker set
+    for (int i = 0; i < 8; i++) begin
+      crowd[i] = add_page(16, 36'h0_0100_0000 + 36'(i), frame(8'hC1, i));
+      install(i, crowd[i]);
+    end
+    settle();
+    for (int round = 0; round < 6; round++) begin
+      ids.delete();
+      check_ids.delete();
+      for (int i = 0; i < 4; i++) ids.push_back(engines.lookup(8 + round + i, 16, crowd[i + round % 4].vpn, 2'b01));
+      cycles(3 + round % 3);
+      for (int i = 0; i < 4; i++) check_ids.push_back(engines.check(i, crowd[i].ppn, 2'b01, 1));
+      foreach (ids[i]) engines.wait_lookup(ids[i], data);
+      foreach (check_ids[i]) engines.wait_check(check_ids[i], verdict);
+      settle();
+      cycles(30);
+      id = engines.check(round % 8, crowd[round % 8].ppn, 2'b01, 1);
+      engines.wait_check(id, verdict);
+      if (check_results[id].valid_time - check_results[id].accept_time > 7)
+        fail($sformatf("DR-1: check after the burst took %0d cycles",
+                       check_results[id].valid_time - check_results[id].accept_time));
+    end
+
+    // DR-2: one lookup a cycle, each setting a new mask bit
+    ids.delete();
+    for (int i = 0; i < 60; i++) ids.push_back(engines.lookup(1 + i % 15, 16, crowd[4 + i / 15].vpn, 2'b01));
+    first = scoreboard.treq_handshakes;
+    foreach (ids[i]) engines.wait_lookup(ids[i], data);
+    if (lookup_results[ids[59]].accept_time - lookup_results[ids[0]].accept_time != 59)
+      fail($sformatf("DR-2: 60 lookups with new mask bits took %0d cycles to accept",
+                     lookup_results[ids[59]].accept_time - lookup_results[ids[0]].accept_time + 1));
+    settle();
+
+    // DR-6: a lookup reads a draining entry just before the drain ends
+    for (int offset = -10; offset <= 4; offset += 2) begin
+      int set = 8'hC2 + (offset + 10) / 2;
+      bit evicts;
+      parked_page = add_page(16, 36'h0_0101_0000 + 36'(set) * 36'h10, frame(set, 0));
+      install(6, parked_page);
+      for (int i = 1; i < 8; i++) begin
+        page = add_page(16, 36'h0_0101_0000 + 36'(set) * 36'h10 + 36'(i), frame(set, i));
+        install(8, page);
+        install(9, page);
+      end
+      page = add_page(16, 36'h0_0101_0000 + 36'(set) * 36'h10 + 36'd8, frame(set, 8));
+      if (way_at(8'(set), choose_way(page.ppn, evicts)).ppn != parked_page.ppn)
+        fail("DR-6 scenario: the model does not evict the page of engine 6");
+      ack_never[6] = 1;
+      ack_delay_min = 0;
+      ack_delay_max = 0;
+      log_start = binv_log.size();
+      waiting_id = engines.lookup(10, 16, page.vpn, 2'b01);
+      wait_binv(log_start, BINV_PAGE, parked_page.vpn, "DR-6 eviction");
+      cycles(20);
+      if (offset < 0) begin
+        id = engines.lookup(11, 16, parked_page.vpn, 2'b01);
+        cycles(-offset);
+        ack_never[6] = 0;
+      end else begin
+        ack_never[6] = 0;
+        cycles(offset);
+        id = engines.lookup(11, 16, parked_page.vpn, 2'b01);
+      end
+      engines.wait_lookup(id, data);
+      engines.wait_lookup(waiting_id, data);
+      ack_delay_min = 2;
+      ack_delay_max = 12;
+      settle();
+    end
+
+    // DR-6: a miss races the end of a walk to the same page
+    memory.latency_min = 40;
+    memory.latency_max = 40;
+    for (int offset = -8; offset <= 4; offset++) begin
+      longint read_time;
+      int first_id;
+      page = add_page(16, 36'h0_0102_0000 + 36'(offset + 8) * 36'h200, frame(8'hD0 + offset + 8, 1));
+      first_id = engines.lookup(12, 16, page.vpn, 2'b01);
+      while (!memory.reads_of.exists(page.leaf)) cycles(1);
+      read_time = memory.read_time[page.leaf];
+      while (now < read_time + 40 + offset) cycles(1);
+      id = engines.lookup(13, 16, page.vpn, 2'b10);
+      engines.wait_lookup(first_id, data);
+      if (data[37:10] != page.ppn) fail($sformatf("DR-6 walk race: first lookup returned %h", data));
+      engines.wait_lookup(id, data);
+      if (data[37:10] != page.ppn) fail($sformatf("DR-6 walk race: second lookup returned %h", data));
+    end
+    memory.latency_min = 4;
+    memory.latency_max = 12;
+  endtask
+
+  // ------------------------------------------------------------------
+  // random: mixed traffic of every kind with the scoreboard's safety checks
+
+  task automatic run_random();
+    bit [27:0] frames [$];
+    longint stop_at;
+    int change = 0;
+    bring_up();
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < 40; i++) begin
+        page_t page = add_page(16'(20 + c), 36'h0_0200_0000 + 36'(c) * 36'h1_0000 + 36'(i),
+                               frame(8'h20 + (i + 7 * c) % 24, c * 40 + i),
+                               $urandom() | 32'h5555_5555);
+        pool.push_back(page);
+        frames.push_back(page.ppn);
+      end
+    for (int i = 0; i < 2; i++) begin
+      bit [27:0] shared_ppn = frame(8'h40 + i, 0);
+      pool.push_back(add_page(20, 36'h0_0210_0000 + 36'(i), shared_ppn, 32'hFFFF_FFFF, 1));
+      pool.push_back(add_page(21, 36'h0_0218_0000 + 36'(i), shared_ppn, 32'h5555_5555, 1));
+      frames.push_back(shared_ppn);
+    end
+    void'(map_page(22, 36'h0_0220_0000, 2, 28'h060_0000, 32'hFFFF_FFFF));
+    for (int i = 0; i < 32; i++) begin
+      page_t page;
+      page.context_id = 22;
+      page.vpn = 36'h0_0220_0000 + 36'(i * 7);
+      page.ppn = 28'h060_0000 + 28'(i * 7);
+      page.leaf = 0;
+      pool.push_back(page);
+      frames.push_back(page.ppn);
+    end
+    for (int i = 0; i < 8; i++) frames.push_back(frame(8'h60 + i, 9));
+
+    memory.latency_min = 2;
+    memory.latency_max = 80;
+    memory.arready_percent = 70;
+    engines.tcpl_ready_mode = 1;
+    engines.vrd_ready_mode = 1;
+    engines.binv_ready_mode = 1;
+    engines.ready_percent = 75;
+    ack_delay_min = 2;
+    ack_delay_max = 120;
+    traffic_lookup_percent = 35;
+    traffic_check_percent = 25;
+    start_traffic();
+
+    stop_at = now + 14000;
+    while (now < stop_at) begin
+      cycles(1);
+      if ($urandom_range(99) < 10)
+        void'(engines.check($urandom_range(15), frames[$urandom_range(frames.size() - 1)], 2'($urandom_range(3))));
+      if ($urandom_range(999) == 0 && host.queue.size() == 0 && !hinv_busy) begin
+        int index = $urandom_range(119);
+        page_t page = pool[index];
+        bit [27:0] new_ppn = frame(8'h20 + $urandom_range(23), 200 + change);
+        bit [27:0] old_ppn = page.ppn;
+        change++;
+        case ($urandom_range(3))
+          0: begin
+            void'(map_page(page.context_id, page.vpn, 3, new_ppn, $urandom() | 32'h5555_5555));
+            pool[index].ppn = new_ppn;
+            frames.push_back(new_ppn);
+            host.invalidate(HINV_BY_VA, 6'(change), page.context_id, page.vpn);
+          end
+          1: begin
+            void'(map_page(page.context_id, page.vpn, 3, old_ppn, $urandom()));
+            host.invalidate(HINV_BY_PPN, 6'(change), 0, 0, old_ppn);
+          end
+          2: begin
+            void'(map_page(page.context_id, page.vpn, 3, new_ppn, 32'hFFFF_FFFF));
+            pool[index].ppn = new_ppn;
+            frames.push_back(new_ppn);
+            host.invalidate(HINV_BY_CTX, 6'(change), page.context_id);
+          end
+          default: begin
+            void'(map_page(page.context_id, page.vpn, 3, new_ppn, $urandom() | 32'hAAAA_AAAA));
+            pool[index].ppn = new_ppn;
+            frames.push_back(new_ppn);
+            host.invalidate(HINV_ALL, 6'(change));
+          end
+        endcase
+      end
+    end
+    stop_traffic();
+    engines.tcpl_ready_mode = 0;
+    engines.vrd_ready_mode = 0;
+    engines.binv_ready_mode = 0;
+    memory.arready_percent = 100;
+  endtask
+
+  // ------------------------------------------------------------------
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    test_name = name;
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "misses": run_misses();
+      "evict": run_evict();
+      "refuse": run_refuse();
+      "alias": run_alias();
+      "hostinv": run_hostinv();
+      "rekey": run_rekey();
+      "ring": run_ring();
+      "reset": run_reset();
+      "queue": run_queue();
+      "random": run_random();
+      default: fail($sformatf("no run named %s", name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule
