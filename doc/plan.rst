@@ -125,3 +125,33 @@ Each reset pin goes through a two-flop synchronizer in its own domain, for asser
 Clock gates (``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``) gate register banks that load rarely: keys, walk cache entries, the park and back-invalidation queues' flop state, and the counters.
 
 Scan has 16 chains, balanced to within 5% in length and stitched by location after a first global placement. A chain that passes between the two clock domains does so through a lockup latch, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as tall as it is wide. A landscape outline would need the 16 large macros (each 16.72 x 84 um) in one tier at least 300 um wide, or two tiers in a height of at least 176 um, and either would leave the cells far below the 52% starting utilization. The core follows from the rule of 52% of the area left by macros, halos and the keep-out:
+
+    core = macros + halos + keep-out + cell area / 0.52
+
+With the synthesized cell area of commit ``f761e8f`` (9,619 um2 by LEF area) this is 23,221 + 3,528 + 625 + 18,499 = 45,906 um2, so the core is 169.3 x 271.1 um (``runs/flow_first_rtl.rst`` has the first derivation). The outline is derived again at RTL freeze.
+
+From north to south the core holds:
+
+============== ======== ================================================================
+region         height   contents
+============== ======== ================================================================
+north band     33.5 um  engine port registers, front end, output queues; the 25 x 25 um keep-out at its east end
+tracker tier   84 um    8 tracker way macros in four mirrored pairs, per-way compare in the channels
+middle band    46.4 um  tracker decision logic, LRU, park and back-invalidation register files at the east end, hashes, invalidation engine
+TLB tier       84 um    8 TLB macros in four mirrored pairs, per-way compare in the channels
+south band     23.2 um  walkers, walk cache, AXI and host invalidation registers
+============== ======== ================================================================
+
+A tier needs 133.8 um of macros and four pin channels of at least 5 um, 153.8 um in all, and has 169.3 um, so each pin channel is 8.9 um wide (DR-10). The macros of a pair are placed back to back, one in R0 and one in MY, so that their pins (all on one long edge, on M4) face the channel on either side of the pair. The outer macros sit on the core edge. Macros are placed by ``flow/macros.tcl``, found by master and instance name, on the manufacturing grid.
+
+Pins are placed by side: the engine ports on the north edge (304 pins, clear of the keep-out's span), the AXI and host invalidation ports on the south edge (185), and the ring, scan, clock and reset ports on the west edge (138), with ``core_clk`` near mid-height. The keep-out has no rows, a placement blockage and a routing blockage on M1 to M4, so only M5 and above cross it.
+
+Power grid
+~~~~~~~~~~
+
+Rails on M1 and M2 follow the rows. Straps on M5 every 10.8 um tie the rails to M8 straps every 21.6 um and M9 straps every 9.6 um, which carry the supply from the top. Over each SRAM a macro grid on M5 and M6 joins its M4 supply pins to M9. The first layout used an M9 pitch of 21.6 um, which left the back-invalidation queue's register file without a VDD connection, so the pitch was halved. Static IR drop has not been analysed yet.
