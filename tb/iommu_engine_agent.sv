@@ -40,7 +40,7 @@ module iommu_engine_agent
   request_t lookup_queue [$];
   request_t check_queue [$];
   injected_ack_t injected_acks [$];
-  bit [7:0] check_tag [16];
+  bit [7:0] check_tag [16] = '{default: 0};
   int ack_turn = 0;
 
   // ready policies: 0 always, 1 random, 2 held low
@@ -59,7 +59,6 @@ module iommu_engine_agent
     eng_tcpl_ready = 1;
     eng_vrd_ready = 1;
     eng_binv_ready = 1;
-    foreach (check_tag[e]) check_tag[e] = 0;
   end
 
   function automatic bit ready_value(int mode);

@@ -109,7 +109,7 @@ package iommu_model_pkg;
 
   lookup_t lookups [bit [9:0]];
   int lookup_ids [bit [9:0]];
-  bit [63:0] tags_busy [16];
+  bit [63:0] tags_busy [16] = '{default: 0};
   lookup_result_t lookup_results [int];
   int next_request_id = 1;
   check_t issued_checks [$];
@@ -208,8 +208,8 @@ package iommu_model_pkg;
   } held_t;
 
   held_t held [16][$];
-  int checks_issued [16];
-  int verdicts_received [16];
+  int checks_issued [16] = '{default: 0};
+  int verdicts_received [16] = '{default: 0};
 
   // ------------------------------------------------------------------
   // Host invalidations
@@ -250,14 +250,14 @@ package iommu_model_pkg;
   int unsigned evictions_max = 0;
   int unsigned stray_min = 0;
   int unsigned stray_max = 0;
-  int unsigned timeouts_min [16];
-  int unsigned timeouts_max [16];
-  bit flush_owed [16];
+  int unsigned timeouts_min [16] = '{default: 0};
+  int unsigned timeouts_max [16] = '{default: 0};
+  bit flush_owed [16] = '{default: 0};
   bit expect_reset_flush = 0;
   longint reset_time = 0;
 
   // engines whose acknowledgments the bench holds back, and delay bounds
-  bit ack_never [16];
+  bit ack_never [16] = '{default: 0};
   int ack_delay_min = 2;
   int ack_delay_max = 12;
 
@@ -688,7 +688,7 @@ package iommu_model_pkg;
 
   int binv_drain_id = 0;
   int flush_sequence = 0;
-  bit [9:0] latest_flush [16];
+  bit [9:0] latest_flush [16] = '{default: 0};
 
   // first cycle a back-invalidation is offered: find what it drains
   function automatic void binv_offered(bit [63:0] data, bit completion_pending, bit [63:0] completion);

@@ -46,6 +46,7 @@ module iommu_ring_master
   longint rise_edge = 0;
   bit pin_was_low = 0;
   bit closed = 0;
+  bit reset_seen = 0;
   bit out_pending = 0;
   bit [47:0] out_held = 0;
   int packets_out = 0;
@@ -123,6 +124,7 @@ module iommu_ring_master
       pin_was_low = 1;
       if (ring_edge >= fall_edge + 3) begin
         closed = 1;
+        reset_seen = 1;
         out_pending = 0;
       end
     end else if (pin_was_low) begin
@@ -139,14 +141,14 @@ module iommu_ring_master
         closed = 0;
     end
 
-    if (!closed && ring_rst_n === 1'b1 && fall_edge + rise_edge > 0) begin
+    if (!closed && ring_rst_n === 1'b1 && reset_seen) begin
       if ($isunknown({ring_in_ready, ring_out_valid})) fail("unknown ring_in_ready or ring_out_valid");
       if (out_pending && (ring_out_valid !== 1'b1 || ring_out_data !== out_held))
         fail($sformatf("ring_out withdrawn or changed before its handshake (%h)", out_held));
     end
 
     // downstream packets, in the order their requests went in
-    if (!closed && out_fire) begin
+    if (!closed && reset_seen && out_fire) begin
       automatic bit matched = 0;
       packets_out++;
       while (expected.size() > 0 && !matched) begin
@@ -168,7 +170,7 @@ module iommu_ring_master
         fail($sformatf("ring_out packet %h, expected %h", ring_out_data,
                        expected.size() > 0 ? expected[0].packet : 48'd0));
     end
-    out_pending = !closed && ring_out_valid === 1'b1 && !ring_out_ready;
+    out_pending = !closed && reset_seen && ring_out_valid === 1'b1 && !ring_out_ready;
     out_held = ring_out_data;
 
     // upstream neighbour

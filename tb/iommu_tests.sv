@@ -15,6 +15,7 @@ module iommu_tests;
 
   page_t pool [$];
   bit traffic_on = 0;
+  bit workload_on = 0;
   int traffic_lookup_percent = 30;
   int traffic_check_percent = 30;
   int traffic_first_engine = 0;
@@ -548,7 +549,6 @@ module iommu_tests;
     int pair = 0;
     longint first;
     longint ops;
-    bit generate_on = 1;
     bring_up();
     for (int i = 0; i < PAGES; i++) pages[i] = add_page(1, 36'h0_0010_0000 + 36'(i), frame(i, 0));
 
@@ -571,8 +571,9 @@ module iommu_tests;
 
     // Engines 1 to 15 translate those pages in turn while all engines check pages they
     // hold; both ports are offered every cycle.
+    workload_on = 1;
     fork
-      while (generate_on) begin
+      while (workload_on) begin
         while (engines.lookup_queue.size() < 4) begin
           int engine = 1 + pair % 15;
           int page = (pair / 15) % PAGES;
@@ -590,7 +591,7 @@ module iommu_tests;
     first = scoreboard.treq_handshakes + scoreboard.chk_handshakes;
     cycles(int'(WINDOW));
     ops = scoreboard.treq_handshakes + scoreboard.chk_handshakes - first;
-    generate_on = 0;
+    workload_on = 0;
     $display("FIGURE ops_per_kcycle %0d", ops * 1000 / WINDOW);
     if (ops < WINDOW)
       fail($sformatf("warm traffic accepted %0d operations in %0d cycles, below one a cycle", ops, WINDOW));
@@ -1645,25 +1646,98 @@ module iommu_tests;
 
   // ------------------------------------------------------------------
 
+  // Each run is its own process, and the end-of-run checks another, so that each
+  // is elaborated once.
+  int selected_run = -1;
+  bit run_done = 0;
+
   initial begin
     string name;
+    string names [12] = '{"workload", "latency", "misses", "evict", "refuse", "alias", "hostinv", "rekey",
+                          "ring", "reset", "queue", "random"};
     if (!$value$plusargs("test=%s", name)) name = "workload";
     test_name = name;
-    case (name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "misses": run_misses();
-      "evict": run_evict();
-      "refuse": run_refuse();
-      "alias": run_alias();
-      "hostinv": run_hostinv();
-      "rekey": run_rekey();
-      "ring": run_ring();
-      "reset": run_reset();
-      "queue": run_queue();
-      "random": run_random();
-      default: fail($sformatf("no run named %s", name));
-    endcase
+    foreach (names[i]) if (names[i] == name) selected_run = i;
+    if (selected_run < 0) begin
+      fail($sformatf("no run named %s", name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected_run == 0);
+    run_workload();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 1);
+    run_latency();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 2);
+    run_misses();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 3);
+    run_evict();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 4);
+    run_refuse();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 5);
+    run_alias();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 6);
+    run_hostinv();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 7);
+    run_rekey();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 8);
+    run_ring();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 9);
+    run_reset();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 10);
+    run_queue();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 11);
+    run_random();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_done);
     final_checks();
     finish_run();
   end
