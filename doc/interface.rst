@@ -203,7 +203,7 @@ An acknowledgment echoes the tag and sequence fields of the back-invalidation it
 
 A page back-invalidation tells each engine in the mask to drop every translation of the VPN, in every context, after its in-flight accesses through them have finished. A full flush tells each engine in the mask to drop every translation. The fabric delivers one transfer to every engine in the mask, and it never holds ``eng_binv_ready`` low because one engine has not taken its copy. Each engine applies completions and back-invalidations in the order of their handshakes, and acknowledges back-invalidations in the order it received them, one acknowledgment for each.
 
-An entry of the tracker whose engines must be back-invalidated enters the draining state. It leaves the tracker when every engine owed has acknowledged, or when the acknowledgment timeout (register ``BINV_TIMEOUT``) expires, counted from the cycle the back-invalidation was queued. At the timeout every engine that still owes an acknowledgment is quarantined, and its per-engine timeout counter is incremented. A back-invalidation still unsent at its timeout is dropped, unless it is already being offered on the port, in which case it stays offered until taken.
+An entry of the tracker whose engines must be back-invalidated enters the draining state. It leaves the tracker when every engine owed has acknowledged, or when the acknowledgment timeout (register ``BINV_TIMEOUT``) expires, counted from the cycle the back-invalidation was queued. At the timeout every engine that still owes an acknowledgment is quarantined, and its per-engine timeout counter is incremented. The timeout is judged at the oldest entry still draining, in queue order, so an entry behind one that is held on a stalled port expires only after that one has (at most a few cycles later when both expire together). A back-invalidation still unsent at its timeout is dropped, unless it is already being offered on the port, in which case it stays offered until taken.
 
 A quarantined engine's checks are denied with reason QUARANTINED. The slice sends it a full flush, and its acknowledgments are ignored until it acknowledges that flush with ``flush = 1`` and the flush's sequence number. An engine's quarantine also releases it from every acknowledgment it owed: the flush covers them. An engine that times out again before it acknowledges its flush is sent a new one, and only the acknowledgment of the newest counts.
 
