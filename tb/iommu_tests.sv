@@ -1560,6 +1560,10 @@ module iommu_tests;
     bit [27:0] frames [$];
     longint stop_at;
     int change = 0;
+    // Host invalidations here follow each other about 1,000 cycles apart and hold
+    // lookups for 1,500 cycles each, and the specification bounds no lookup's wait
+    // for them, so only a hang is judged.
+    lookup_limit = 20000;
     bring_up();
     for (int c = 0; c < 3; c++)
       for (int i = 0; i < 40; i++) begin
