@@ -260,22 +260,22 @@ module iommu_walker
   // its walker back only after a round trip of some ten cycles.
   localparam int PROMISED = WALKERS + 2;
 
-  logic [ID_W:0]          free_count;
-  logic [ID_W:0]          woken_count;
-  logic [PROMISED-1:0]    promised_valid;
+  logic [ID_W:0]            free_count;
+  logic [ID_W:0]            woken_count;
+  logic [PROMISED-1:0]      promised_valid;
   logic [PROMISED-1:0][9:0] promised_id;
-  logic [PROMISED-1:0]    promised_match;
-  logic [PROMISED-1:0]    promised_first_free;
-  logic                   returning;
-  logic                   woken_taken;
-  logic                   walker_spare;
-  logic                   walker_room;
-  logic [ID_W+1:0]        promised_count;
-  logic                   walker_waiters;
-  logic                   walker_woken;
-  logic                   rp_woken;
-  logic                   rp_rewalk;
-  logic                   promise_taken;
+  logic [PROMISED-1:0]      promised_match;
+  logic [PROMISED-1:0]      promised_first_free;
+  logic                     returning;
+  logic                     woken_taken;
+  logic                     walker_spare;
+  logic                     walker_room;
+  logic [ID_W+1:0]          promised_count;
+  logic                     walker_waiters;
+  logic                     walker_woken;
+  logic                     rp_woken;
+  logic                     rp_rewalk;
+  logic                     promise_taken;
 
   always_comb begin
     free_count = '0;
@@ -312,11 +312,24 @@ module iommu_walker
         end
       end
     end
-    for (int p = 0; p < PROMISED; p++) begin
-      if (promise_taken && promised_first_free[p]) begin
-        promised_id[p] <= {rp_req.tag, rp_req.engine};
-      end
+  end
+
+  for (genvar p = 0; p < PROMISED; p++) begin : g_promised
+    logic       promised_clk;
+    logic [9:0] entry_id;
+
+    iommu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (promise_taken && promised_first_free[p]),
+      .test_enable (scan_en),
+      .gclk        (promised_clk)
+    );
+
+    always_ff @(posedge promised_clk) begin
+      entry_id <= {rp_req.tag, rp_req.engine};
     end
+
+    assign promised_id[p] = entry_id;
   end
 
   // Walk decision for a TLB miss. A new miss starts a walk only on a spare walker and when
