@@ -160,7 +160,7 @@ model:
 	bash model/murphi/run.sh
 
 ci: tools-present test-model xcheck xcheck-fails
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) ci-flow check-floorplan check-floorplan-fails equivalence early
 
 # The README's picture of the placement, drawn from the placed DEF
