@@ -20,6 +20,7 @@ signal                 dir  meaning
 ``hold_lookups``       in   issue no lookup and no replay (host invalidation)
 ``hold_all``           in   accept and issue nothing, all port ``ready`` low, ``eng_ack_ready`` included (reset sweep)
 ``sweep_active``       in   a tracker sweep runs: issue at most one check every other cycle
+``tlb_write_waiting``  in   issue no lookup and no replay, so that a TLB write starved by lookups of its bank can go
 ``lk_done_valid``      in   a lookup left the tracker's decision register (``lk_done``); when ``lk_done.action`` is ``ACT_COMPLETE`` its completion enters the completion queue at the next edge
 ``vrd_done_valid``     in   a check left the decision register with verdict ``vrd_done``; it enters the verdict queue at the next edge
 ``lookups_busy``       out  registered; some lookup is between issue and decision
@@ -44,6 +45,7 @@ signal              dir  meaning
 ``hint_valid``      in   rewrite the entry at (``hint.tlb_way``, ``tlb_bank``, ``tlb_row``) with ``hint.entry`` and the new hint; may be dropped when the fill queue is full, since a hint only saves tracker reads
 ``sweep_valid``     in   start a sweep (``sweep_t``): ``SWEEP_CLEAR`` writes every row of every macro to zero, ``SWEEP_INVALIDATE`` invalidates the entries that match (kinds as in :doc:`interface`), ``SWEEP_FLUSH_WAY`` invalidates both banks of ``sweep.way``
 ``sweep_done``      out  one-cycle pulse when the sweep's last write is queued
+``write_waiting``   out  registered; the oldest queued write has waited eight cycles for its bank, and the front end issues no lookup or replay until it has gone
 ==================  ===  ==================================================================
 
 A queued fill counts as written: a lookup that compares after the fill was queued sees it (fill queue bypass at the compare stage). During ``SWEEP_FLUSH_WAY`` lookups treat that way as missing. Lookups are held by the front end during the other two sweeps.

@@ -37,6 +37,7 @@ module iommu_frontend
   input  logic        ctl_check_en,
   input  logic        hold_lookups,
   input  logic        hold_all,
+  input  logic        tlb_write_waiting,
   input  logic        sweep_active,
   input  logic        trk_room_lookup,
   input  logic        trk_room_check,
@@ -137,7 +138,7 @@ module iommu_frontend
 
   // A replay frees its park slot as it issues, so only new lookups wait for park room.
   // Gating replays on it too deadlocks once the parked lookups fill the queue.
-  assign replay_allowed = !hold_all && !hold_lookups && trk_room_lookup && completion_room;
+  assign replay_allowed = !hold_all && !hold_lookups && !tlb_write_waiting && trk_room_lookup && completion_room;
   assign lookup_allowed = replay_allowed && park_room;
   assign check_allowed  = !hold_all && trk_room_check && verdict_room
                           && !(sweep_active && issue_valid && issue.check);

@@ -105,6 +105,7 @@ module iommu_slice
   fill_t      fill;
   logic       hint_valid;
   hint_t      hint;
+  logic       tlb_write_waiting;
 
   // Drains and back-invalidations
   logic       drain_valid;
@@ -198,6 +199,7 @@ module iommu_slice
     .ctl_check_en     (ctl_check_en),
     .hold_lookups     (hold_lookups),
     .hold_all         (hold_all),
+    .tlb_write_waiting (tlb_write_waiting),
     .sweep_active     (sweep_active),
     .trk_room_lookup  (trk_room_lookup),
     .trk_room_check   (trk_room_check),
@@ -239,7 +241,8 @@ module iommu_slice
     .hint         (hint),
     .sweep_valid  (tlb_sweep_valid),
     .sweep        (tlb_sweep),
-    .sweep_done   (tlb_sweep_done)
+    .sweep_done   (tlb_sweep_done),
+    .write_waiting (tlb_write_waiting)
   );
 
   iommu_tracker u_tracker (

@@ -25,7 +25,9 @@ module iommu_tlb
 
   input  logic             sweep_valid,
   input  sweep_t           sweep,
-  output logic             sweep_done
+  output logic             sweep_done,
+
+  output logic             write_waiting
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -263,6 +265,21 @@ module iommu_tlb
   end
 
   assign head_taken = |queue_write;
+
+  // Starved write
+  // Lookups that keep reading the head write's bank would hold it off for good, so after
+  // eight cycles the front end is asked to leave out lookups until the write has gone.
+  logic [3:0] head_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst || !head_valid || head_taken) begin
+      head_wait <= '0;
+    end else if (head_wait != 4'd8) begin
+      head_wait <= head_wait + 1'b1;
+    end
+  end
+
+  assign write_waiting = head_wait == 4'd8;
 
   // Way select and permission check, edge 5
   logic [3:0] first_hit;
