@@ -41,6 +41,9 @@ module iommu_ring_master
   // ready policy of the downstream neighbour: 0 always, 1 random, 2 held low
   int out_ready_mode = 0;
 
+  // set while the slice is in scan mode, where the node leaves reset as the pin rises
+  bit scan_mode = 0;
+
   longint ring_edge = 0;
   longint fall_edge = 0;
   longint rise_edge = 0;
@@ -133,7 +136,7 @@ module iommu_ring_master
     end
     if (closed) begin
       if (ring_in_ready === 1'b1 || ring_out_valid === 1'b1 || $isunknown({ring_in_ready, ring_out_valid})) begin
-        if (ring_rst_n !== 1'b1 || ring_edge <= rise_edge + 1)
+        if (ring_rst_n !== 1'b1 || (!scan_mode && ring_edge <= rise_edge + 1))
           fail("ring_in_ready or ring_out_valid high during ring reset");
         else
           closed = 0;

@@ -552,8 +552,10 @@ module iommu_tests;
     bring_up();
     for (int i = 0; i < PAGES; i++) pages[i] = add_page(1, 36'h0_0010_0000 + 36'(i), frame(i, 0));
 
-    // engine 0 brings every page in, again until a pass walks nothing
-    for (int pass = 0; pass < 4; pass++) begin
+    // Engine 0 brings every page in. Only a fill replaces a TLB entry and the pages take
+    // an eighth of the TLB, so the second pass, whose hits write back tracker hints, must
+    // walk nothing.
+    for (int pass = 0; pass < 2; pass++) begin
       int reads = memory.ar_reads_total();
       ids.delete();
       for (int i = 0; i < PAGES; i++) begin
@@ -566,7 +568,9 @@ module iommu_tests;
       end
       foreach (ids[i]) while (!lookup_results[ids[i]].done) cycles(1);
       settle();
-      if (memory.ar_reads_total() == reads) break;
+      if (pass == 1 && memory.ar_reads_total() != reads)
+        fail($sformatf("a second pass over %0d warm pages read %0d page-table entries", PAGES,
+                       memory.ar_reads_total() - reads));
     end
 
     // Engines 1 to 15 translate those pages in turn while all engines check pages they
@@ -688,7 +692,7 @@ module iommu_tests;
     bit [27:0] huge1g_ppn = 28'h040_0000;
     bit [39:0] faulty [3];
     page_t faulty_pages [3];
-    page_t parked [24];
+    page_t parked [60];
     int ids [$];
     page_t merged;
     int first_id;
@@ -749,12 +753,13 @@ module iommu_tests;
     expect_translation(0, 11, 36'h0_0005_0000, 2'b01, STATUS_OK, frame(8'h43, 1), 2'b11);
     settle();
 
-    // more concurrent misses than walkers, with long and reordered AXI latencies
-    memory.latency_min = 100;
-    memory.latency_max = 250;
+    // More concurrent misses than walkers, with long and reordered AXI latencies. Most of
+    // the 60 wait in the park queue at once, so its upper slots are used too.
+    memory.latency_min = 60;
+    memory.latency_max = 180;
     memory.max_outstanding = 0;
-    for (int i = 0; i < 24; i++) parked[i] = add_page(5, 36'h0_0007_0000 + 36'(i) * 36'h200, frame(8'h50 + i, 1));
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 60; i++) parked[i] = add_page(5, 36'h0_0007_0000 + 36'(i) * 36'h200, frame(8'h50 + i, 1));
+    for (int i = 0; i < 60; i++) begin
       int id = engines.lookup(i % 16, 5, parked[i].vpn, 2'b01);
       ids.push_back(id);
     end
@@ -782,6 +787,17 @@ module iommu_tests;
       fail($sformatf("two misses on one page read its leaf %0d times", memory.reads_of[merged.leaf]));
     memory.latency_min = 4;
     memory.latency_max = 12;
+
+    // Walk cache entries at every position hold a root or a first-level table. Each round
+    // walks three pages of a new context: the first reads all four levels, the second
+    // starts from the cached first-level table and the third from the cached root. A
+    // round adds nine entries, so over 16 rounds each entry takes every level.
+    for (int round = 0; round < 16; round++) begin
+      bit [35:0] base = 36'h0_4000_0000 + 36'(round) * 36'h1000;
+      bit [35:0] spots [3] = '{base, base + 36'h4_0000, base + 36'h800_0000};
+      foreach (spots[i])
+        expect_page(round, add_page(16'(40 + round), spots[i], frame(8'hA0 + round, 1 + i)), 2'b01);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -809,6 +825,13 @@ module iommu_tests;
     int waiting_id;
     bit [63:0] data;
     longint release_time;
+    page_t ranked [11];
+    int rehit_first [7] = '{0, 1, 2, 4, 5, 6, 7};
+    int rehit_second [7] = '{1, 2, 4, 5, 6, 7, 8};
+    bit [27:0] oldest [3];
+    page_t other;
+    int check_ids [$];
+    int parked_ids [$];
     bring_up();
 
     // victim is the lowest LRU rank plus mask population
@@ -898,15 +921,62 @@ module iommu_tests;
     log_start = binv_log.size();
     waiting_id = engines.lookup(10, 6, filler.vpn, 2'b01);
     wait_binv(log_start, BINV_PAGE, parked_page.vpn, "eviction of the page that engine 6 holds");
-    id = engines.lookup(11, 6, parked_page.vpn, 2'b01);
+    // four engines park on the draining entry at once
+    parked_ids.delete();
+    for (int e = 11; e < 15; e++) parked_ids.push_back(engines.lookup(e, 6, parked_page.vpn, 2'b01));
     cycles(150);
-    if (lookup_results[id].valid_time != 0) fail("lookup of a draining entry completed before the drain ended");
+    foreach (parked_ids[i])
+      if (lookup_results[parked_ids[i]].valid_time != 0) fail("lookup of a draining entry completed before the drain ended");
     release_time = now;
     ack_never[6] = 0;
-    engines.wait_lookup(id, data);
-    if (data[42:40] != STATUS_OK || lookup_results[id].valid_time <= release_time)
-      fail($sformatf("lookup parked on a draining entry returned %h", data));
+    foreach (parked_ids[i]) begin
+      engines.wait_lookup(parked_ids[i], data);
+      if (data[42:40] != STATUS_OK || lookup_results[parked_ids[i]].valid_time <= release_time)
+        fail($sformatf("lookup parked on a draining entry returned %h", data));
+    end
     engines.wait_lookup(waiting_id, data);
+    settle();
+
+    // Ranks set by lookup hits alone. Engine 0 holds every page of set 00, so the masks
+    // stay equal and the ranks decide each victim.
+    for (int i = 0; i < 11; i++) ranked[i] = set_page(8'h00, i);
+    for (int i = 0; i < 8; i++) install(0, ranked[i]);
+    foreach (rehit_first[i]) install(0, ranked[rehit_first[i]]);
+    if (way_at(8'h00, choose_way(ranked[8].ppn, evicts)).ppn != ranked[3].ppn)
+      fail("lookup ranks: the model does not evict page 3");
+    install(0, ranked[8]);
+    foreach (rehit_second[i]) install(0, ranked[rehit_second[i]]);
+
+    // a host invalidation that matches nothing leaves the ranks alone
+    host.invalidate(HINV_BY_VA, 1, 16'h0FFF, 36'h0_0FFF_0000);
+    host.wait_done();
+    if (way_at(8'h00, choose_way(ranked[9].ppn, evicts)).ppn != ranked[0].ppn)
+      fail("lookup ranks: the model does not evict page 0");
+    install(0, ranked[9]);
+
+    // Checks on set 00 with two checks of another set between each, all one cycle apart,
+    // so that each rank update meets the write of the one three operations ahead. They
+    // touch the three oldest ways.
+    for (int rank = 0; rank < 3; rank++)
+      for (int w = 0; w < 8; w++)
+        if (way_at(8'h00, w).rank == rank) oldest[rank] = way_at(8'h00, w).ppn;
+    other = set_page(8'h52, 0);
+    check_ids.delete();
+    for (int k = 0; k < 3; k++) begin
+      check_ids.push_back(engines.check(0, oldest[k], 2'b01, 1));
+      repeat (2) check_ids.push_back(engines.check(0, other.ppn, 2'b01, 1));
+    end
+    foreach (check_ids[i]) begin
+      bit [15:0] verdict;
+      engines.wait_check(check_ids[i], verdict);
+      if (verdict[15:13] != REASON_ALLOWED)
+        fail($sformatf("back-to-back check %0d got %s", i, reason_name(verdict[15:13])));
+    end
+    for (int k = 0; k < 3; k++) begin
+      touch(oldest[k], 0, other, 0);
+      repeat (2) touch(other.ppn, 0, other, 0);
+    end
+    install(0, ranked[10]);
   endtask
 
   // ------------------------------------------------------------------
@@ -1015,6 +1085,8 @@ module iommu_tests;
     page_t second;
     page_t third;
     page_t heavy [8];
+    page_t narrow [8];
+    page_t wide [8];
     way_t victim;
     int log_start;
     bit evicts;
@@ -1075,6 +1147,18 @@ module iommu_tests;
     expect_verdict(4, shared_ppn, 2'b01, REASON_MISS);
     install(3, first, 1);
     expect_verdict(4, shared_ppn, 2'b01, REASON_NO_PERM);
+
+    // Permissions merged into an entry in each way of set 62. Engine 6 is already in the
+    // mask and the alias flag is already set, so the wider permission is the only change.
+    for (int i = 0; i < 8; i++) begin
+      narrow[i] = add_page(8, 36'h0_0080_0200 + 36'(i), frame(8'h62, i), with_engine(0, 6, 2'b01), 1);
+      wide[i] = add_page(9, 36'h0_0090_0200 + 36'(i), frame(8'h62, i), with_engine(0, 6, 2'b11), 1);
+      install(6, narrow[i], 1);
+    end
+    for (int i = 0; i < 8; i++) begin
+      install(6, wide[i], 1, 2'b10);
+      expect_verdict(6, wide[i].ppn, 2'b10, REASON_ALLOWED, 1);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1443,6 +1527,20 @@ module iommu_tests;
     if (packet[31:0] != 32'h3) fail($sformatf("first register read after the ring reset returned %h", packet[31:0]));
     cycles(300);
     stop_traffic();
+    settle();
+
+    // ring reset alone in scan mode, where the pin drives the node's reset directly
+    iommu_slice_tb.scan_mode = 1;
+    ring.scan_mode = 1;
+    repeat (2) @(posedge iommu_slice_tb.ring_clk);
+    iommu_slice_tb.ring_rst_n = 0;
+    ring.forgive_pending();
+    repeat (6) @(posedge iommu_slice_tb.ring_clk);
+    iommu_slice_tb.ring_rst_n = 1;
+    expect_register(REG_CONTROL, 32'h3, "CONTROL after a ring reset in scan mode");
+    expect_page(7, pool[40], 2'b01);
+    iommu_slice_tb.scan_mode = 0;
+    ring.scan_mode = 0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1450,6 +1548,9 @@ module iommu_tests;
 
   task automatic run_queue();
     page_t crowd [8];
+    page_t near [2];
+    page_t far [2];
+    page_t steady [8];
     page_t parked_page;
     page_t page;
     bit [63:0] data;
@@ -1495,6 +1596,41 @@ module iommu_tests;
                      lookup_results[ids[59]].accept_time - lookup_results[ids[0]].accept_time + 1));
     settle();
 
+    // Checks one a cycle, alternating between sets E2, EA and F2, whose frames sit in the
+    // same two ways. Those of E2 and EA set new mask bits, so writes of both sets wait in
+    // the write queue together while every check reads all eight ways. Engine 0 is already
+    // in the masks of F2, whose checks write nothing and read past the waiting writes.
+    for (int i = 0; i < 8; i++) steady[i] = add_page(16, 36'h0_0100_0400 + 36'(i), frame(8'hF2, 16 + i));
+    for (int i = 0; i < 2; i++) begin
+      near[i] = add_page(16, 36'h0_0100_0200 + 36'(i), frame(8'hE2, i));
+      far[i] = add_page(16, 36'h0_0100_0300 + 36'(i), frame(8'hEA, 8 + i));
+      install(0, near[i]);
+      install(0, far[i]);
+    end
+    for (int i = 0; i < 8; i++) install(0, steady[i]);
+    check_ids.delete();
+    for (int e = 1; e < 16; e++)
+      for (int i = 0; i < 2; i++) begin
+        check_ids.push_back(engines.check(e, near[i].ppn, 2'b01));
+        check_ids.push_back(engines.check(e, far[i].ppn, 2'b01));
+        check_ids.push_back(engines.check(0, steady[i].ppn, 2'b01, 1));
+      end
+    foreach (check_ids[i]) begin
+      engines.wait_check(check_ids[i], verdict);
+      if (verdict[15:13] != REASON_ALLOWED)
+        fail($sformatf("check %0d of the alternating burst got %s", i, reason_name(verdict[15:13])));
+    end
+    settle();
+
+    // the burst left ways 2 and 3 of set F2 most recent
+    for (int e = 1; e < 16; e++)
+      for (int i = 0; i < 2; i++) begin
+        touch(near[i].ppn, e, near[i], 0);
+        touch(far[i].ppn, e, far[i], 0);
+        touch(steady[i].ppn, 0, steady[i], 0);
+      end
+    install(0, add_page(16, 36'h0_0100_0408, frame(8'hF2, 24)));
+
     // DR-6: a lookup reads a draining entry just before the drain ends
     for (int offset = -10; offset <= 4; offset += 2) begin
       int set = 8'hC2 + (offset + 10) / 2;
@@ -1532,7 +1668,7 @@ module iommu_tests;
       settle();
     end
 
-    // DR-6: a miss races the end of a walk to the same page
+    // DR-6: a miss races the end of a walk to the same page. The leaf must be read once.
     memory.latency_min = 40;
     memory.latency_max = 40;
     for (int offset = -8; offset <= 4; offset++) begin
@@ -1548,6 +1684,31 @@ module iommu_tests;
       if (data[37:10] != page.ppn) fail($sformatf("DR-6 walk race: first lookup returned %h", data));
       engines.wait_lookup(id, data);
       if (data[37:10] != page.ppn) fail($sformatf("DR-6 walk race: second lookup returned %h", data));
+      if (memory.reads_of[page.leaf] != 1)
+        fail($sformatf("DR-6 walk race at offset %0d: the leaf was read %0d times", offset, memory.reads_of[page.leaf]));
+    end
+
+    // The same with a stream of lookups of the page across the end of its walk, on about
+    // 70% of cycles. They often hold the fill's bank, so the fill waits in the write queue
+    // while later lookups of the page read past it.
+    for (int race = 0; race < 120; race++) begin
+      longint read_time;
+      page = add_page(16, 36'h0_0103_0000 + 36'(race) * 36'h200, frame(8'h10 + race, 1));
+      ids.delete();
+      ids.push_back(engines.lookup(12, 16, page.vpn, 2'b01));
+      while (!memory.reads_of.exists(page.leaf)) cycles(1);
+      read_time = memory.read_time[page.leaf];
+      while (now < read_time + 36) cycles(1);
+      for (int step = 0; step < 20; step++) begin
+        if ($urandom_range(99) < 70) ids.push_back(engines.lookup(13 + step % 3, 16, page.vpn, 2'b01));
+        cycles(1);
+      end
+      foreach (ids[i]) begin
+        engines.wait_lookup(ids[i], data);
+        if (data[37:10] != page.ppn) fail($sformatf("lookup stream on vpn %0h: lookup %0d returned %h", page.vpn, i, data));
+      end
+      if (memory.reads_of[page.leaf] != 1)
+        fail($sformatf("lookup stream on vpn %0h: the leaf was read %0d times", page.vpn, memory.reads_of[page.leaf]));
     end
     memory.latency_min = 4;
     memory.latency_max = 12;
