@@ -789,14 +789,20 @@ module iommu_tests;
     memory.latency_max = 12;
 
     // Walk cache entries at every position hold a root or a first-level table. Each round
-    // walks three pages of a new context: the first reads all four levels, the second
-    // starts from the cached first-level table and the third from the cached root. A
-    // round adds nine entries, so over 16 rounds each entry takes every level.
+    // walks three pages of a new context: the first reads the context entry and all four
+    // levels, the second starts from the cached first-level table and the third from the
+    // cached root. A round adds nine entries, so over 16 rounds each entry takes every level.
     for (int round = 0; round < 16; round++) begin
       bit [35:0] base = 36'h0_4000_0000 + 36'(round) * 36'h1000;
       bit [35:0] spots [3] = '{base, base + 36'h4_0000, base + 36'h800_0000};
-      foreach (spots[i])
+      int expected_reads [3] = '{5, 3, 4};
+      foreach (spots[i]) begin
+        int reads_before = memory.total_reads;
         expect_page(round, add_page(16'(40 + round), spots[i], frame(8'hA0 + round, 1 + i)), 2'b01);
+        if (memory.total_reads - reads_before != expected_reads[i])
+          fail($sformatf("walk cache round %0d: walk %0d read %0d page-table entries, expected %0d",
+                         round, i, memory.total_reads - reads_before, expected_reads[i]));
+      end
     end
   endtask
 
@@ -1548,8 +1554,8 @@ module iommu_tests;
 
   task automatic run_queue();
     page_t crowd [8];
-    page_t near [2];
-    page_t far [2];
+    page_t near [8];
+    page_t far [8];
     page_t steady [8];
     page_t parked_page;
     page_t page;
@@ -1596,12 +1602,13 @@ module iommu_tests;
                      lookup_results[ids[59]].accept_time - lookup_results[ids[0]].accept_time + 1));
     settle();
 
-    // Checks one a cycle, alternating between sets E2, EA and F2, whose frames sit in the
-    // same two ways. Those of E2 and EA set new mask bits, so writes of both sets wait in
-    // the write queue together while every check reads all eight ways. Engine 0 is already
-    // in the masks of F2, whose checks write nothing and read past the waiting writes.
+    // Checks one a cycle, alternating between sets E2, EA and F2, which fill all eight ways.
+    // Those of E2 and EA set new mask bits, so writes of both sets to one way wait in the
+    // write queue together, one of them in a spare, while every check reads all eight ways.
+    // Engine 0 is already in the masks of F2, whose checks write nothing and read past the
+    // waiting writes.
     for (int i = 0; i < 8; i++) steady[i] = add_page(16, 36'h0_0100_0400 + 36'(i), frame(8'hF2, 16 + i));
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 8; i++) begin
       near[i] = add_page(16, 36'h0_0100_0200 + 36'(i), frame(8'hE2, i));
       far[i] = add_page(16, 36'h0_0100_0300 + 36'(i), frame(8'hEA, 8 + i));
       install(0, near[i]);
@@ -1610,7 +1617,7 @@ module iommu_tests;
     for (int i = 0; i < 8; i++) install(0, steady[i]);
     check_ids.delete();
     for (int e = 1; e < 16; e++)
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 8; i++) begin
         check_ids.push_back(engines.check(e, near[i].ppn, 2'b01));
         check_ids.push_back(engines.check(e, far[i].ppn, 2'b01));
         check_ids.push_back(engines.check(0, steady[i].ppn, 2'b01, 1));
@@ -1622,9 +1629,9 @@ module iommu_tests;
     end
     settle();
 
-    // the burst left ways 2 and 3 of set F2 most recent
+    // the burst leaves the ranks of F2 in the order of its last checks
     for (int e = 1; e < 16; e++)
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 8; i++) begin
         touch(near[i].ppn, e, near[i], 0);
         touch(far[i].ppn, e, far[i], 0);
         touch(steady[i].ppn, 0, steady[i], 0);
@@ -1688,9 +1695,9 @@ module iommu_tests;
         fail($sformatf("DR-6 walk race at offset %0d: the leaf was read %0d times", offset, memory.reads_of[page.leaf]));
     end
 
-    // The same with a stream of lookups of the page across the end of its walk, on about
-    // 70% of cycles. They often hold the fill's bank, so the fill waits in the write queue
-    // while later lookups of the page read past it.
+    // The same with a stream of lookups of the page across the end of its walk, one every
+    // cycle for 40 cycles. They hold the fill's bank, so the fill waits in the write queue
+    // until the stream ends while later lookups of the page read past it.
     for (int race = 0; race < 120; race++) begin
       longint read_time;
       page = add_page(16, 36'h0_0103_0000 + 36'(race) * 36'h200, frame(8'h10 + race, 1));
@@ -1699,8 +1706,8 @@ module iommu_tests;
       while (!memory.reads_of.exists(page.leaf)) cycles(1);
       read_time = memory.read_time[page.leaf];
       while (now < read_time + 36) cycles(1);
-      for (int step = 0; step < 20; step++) begin
-        if ($urandom_range(99) < 70) ids.push_back(engines.lookup(13 + step % 3, 16, page.vpn, 2'b01));
+      for (int step = 0; step < 40; step++) begin
+        ids.push_back(engines.lookup(13 + step % 3, 16, page.vpn, 2'b01));
         cycles(1);
       end
       foreach (ids[i]) begin
