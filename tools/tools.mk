@@ -22,6 +22,9 @@ synthesize = TOP=$(TOP) RTL_FILES="$(1)" STD_LIBS="$(STD_LIBS)" MACRO_LIBS="$(MA
 # layout(script)
 layout = laypnr -threads $(THREADS) -exit $(1)
 
+# Options of the layout tool's own, which the layout steps source where they are given
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # reference(rtl files, output): the RTL as a word-level reference, without the scan outputs
 reference = gatesyn ref --top $(TOP) $(foreach lib,$(STD_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	--remove-port scan_out -o $(2) $(1)
