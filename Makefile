@@ -24,7 +24,8 @@ RTL_LIST := $(FLOW)/synth/rtl_files.txt
 RTL_COPY := $(FLOW)/synth/rtl
 RTL_COPY_FILES = $$(sed 's|\([^ ]*\)|$(RTL_COPY)/\1|g' $(RTL_LIST))
 LOGS := $(FLOW)/logs
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC)
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) \
+	$(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(LAYOUT_HOOKS))
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -116,7 +117,35 @@ picture: $(FLOW)/3_4_place_detail.odb
 		|| { tail -20 $(LOGS)/picture.log; exit 1; }
 
 flow-clean:
-	rm -rf $(FLOW)/synth $(FLOW)/equivalence $(FLOW)/logs $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.inputs
+	rm -rf $(FLOW)/synth $(FLOW)/equivalence $(FLOW)/logs $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.inputs \
+		$(FLOW)/*.guide $(FLOW)/*.spef $(FLOW)/*.gds
+
+# ---------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# ---------------------------------------------------------------------------
+
+.PHONY: cts route gds
+
+GDS := $(FLOW)/final.gds
+CELL_GDS := $(foreach flavour,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(eval $(call stage,4_1_cts,cts,$(FLOW)/3_4_place_detail.odb $(LAYOUT_HOOKS)))
+$(eval $(call stage,5_1_global_route,route,$(FLOW)/4_1_cts.odb,ROUTE_STEP=global))
+$(eval $(call stage,5_2_route,route,$(FLOW)/5_1_global_route.odb,ROUTE_STEP=detail))
+$(eval $(call stage,6_final,route,$(FLOW)/5_2_route.odb,ROUTE_STEP=final))
+
+cts: $(FLOW)/4_1_cts.odb
+
+route: $(FLOW)/6_final.odb
+
+# The SRAM macros have no layout in the kit, so they stay empty cells in the GDS.
+gds: $(GDS)
+
+$(GDS): $(FLOW)/6_final.odb scripts/merge_gds.py
+	$(or $(PYTHON_EXE),python3) scripts/merge_gds.py --def $(FLOW)/6_final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(PLATFORM_LEFS) --gds $(CELL_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
+		--output $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -3 $(LOGS)/gds.log
 
 # ---------------------------------------------------------------------------
 # Tests of function, and the CI entry point

@@ -19,19 +19,30 @@ proc read_physical_libraries {} {
     }
 }
 
-# Slow corner, standard cells ahead of the macros so that ps and fF are the units
-proc read_timing_libraries {} {
+# Slow corner by default, standard cells ahead of the macros so that ps and fF are the
+# units. From the clock tree on the stages load SS and FF as two corners. The macros have
+# a typical view only, which serves at both.
+proc read_timing_libraries {{corners SS}} {
     global platform threshold_flavours macro_masters
     set lib_dir $platform/lib/NLDM
-    foreach flavour $threshold_flavours {
-        foreach group {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz
-                       OA_%sVT_SS_nldm_211120.lib.gz SIMPLE_%sVT_SS_nldm_211120.lib.gz
-                       SEQ_%sVT_SS_nldm_220123.lib} {
-            read_liberty $lib_dir/asap7sc7p5t_[format $group $flavour]
-        }
+    if {[llength $corners] > 1} {
+        define_corners {*}[string tolower $corners]
     }
-    foreach master $macro_masters {
-        read_liberty $lib_dir/$master.lib
+    foreach corner $corners {
+        set scene {}
+        if {[llength $corners] > 1} {
+            set scene [list -corner [string tolower $corner]]
+        }
+        foreach flavour $threshold_flavours {
+            foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                           OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                           SEQ_%sVT_%s_nldm_220123.lib} {
+                read_liberty {*}$scene $lib_dir/asap7sc7p5t_[format $group $flavour $corner]
+            }
+        }
+        foreach master $macro_masters {
+            read_liberty {*}$scene $lib_dir/$master.lib
+        }
     }
 }
 
@@ -56,10 +67,10 @@ proc set_layout_rules {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners SS}} {
     global flow_dir
     read_db $flow_dir/$name.odb
-    read_timing_libraries
+    read_timing_libraries $corners
     read_constraints
     set_layout_rules
 }

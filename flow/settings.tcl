@@ -35,6 +35,7 @@ set keepout_blocked_layers {M1 M2 M3 M4}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set routing_adjustment 0.25
 
 # Power grid
 set rail_width 0.018
@@ -55,3 +56,14 @@ set scan_balance 0.05
 # Placement
 set placement_density 0.62
 set setup_margin 50
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_sink_slew 60
+set hold_margin 20
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

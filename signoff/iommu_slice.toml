@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/iommu_slice.v"
-def = "build/flow/3_4_place_detail.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/final.gds"
 
 # Modes
 [[mode]]

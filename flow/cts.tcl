@@ -1,0 +1,195 @@
+# Clock trees, then setup and hold repair against the built trees
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_4_place_detail {SS FF}
+
+set block [ord::get_db_block]
+
+# The platform's clock wire values (51 ohm/um) are far above those of the clock layers, so
+# the tree is estimated on M5, where its long wires will be.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Macro clock pins off the tree
+# The tree builder would put the 19 SRAMs on a tree of their own, balanced apart from the
+# registers. Their clock pins are taken off here and hung on the register tree below.
+set macro_clock_pins {}
+foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        lappend macro_clock_pins $iterm [$net getName]
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off the clock nets"
+
+# Trunk rule
+# Double spacing takes most of the coupling off the trunk's long wires. The rule keeps the
+# default width, because the kit's width tables have no double widths on M4 to M7 and the
+# router would draw such wires at the least width anyway. The leaf nets keep the default
+# rule, since they are short and many.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
+
+# Bounds on skew and sink slew come from the layout tool's hooks, where it has them.
+set cts_tool_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$cts_tool_options
+
+# Buffer levels of a clock tree, from its port: {net level ...}
+proc tree_levels {port} {
+    set levels {}
+    set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set level 0
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            dict set levels $net $level
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+        incr level
+    }
+    return $levels
+}
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Trunk nets: every net of the tree that drives other tree buffers only
+set trunk 0
+foreach port {core_clk ring_clk} {
+    set levels [tree_levels $port]
+    dict for {net level} $levels {
+        if {$level == 0 || [drives_registers $net]} continue
+        $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+        incr trunk
+    }
+}
+puts "cts: $trunk trunk nets on the double spacing rule"
+
+# Macro clock buffers
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the net that feeds
+# the nearest leaf buffer. It sits at the leaves' depth, so the SRAM is clocked with the
+# registers around it and adds no load to their leaf nets. The buffer is the leaf's own
+# cell, so that it has the leaf's delay.
+set leaves {}
+dict for {net level} [tree_levels core_clk] {
+    if {![drives_registers $net]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend leaves [$iterm getInst]
+        }
+    }
+}
+set macro_pins {}
+foreach {iterm original} $macro_clock_pins {
+    if {$original ne "core_clk"} {
+        error "cts: [[$iterm getInst] getName] is clocked by $original, not core_clk"
+    }
+    dict lappend macro_pins [$iterm getInst] $iterm
+}
+set index 0
+dict for {macro pins} $macro_pins {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set best Inf
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    set master [$nearest getMaster]
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+    set box [$macro getBBox]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - [dbu $macro_halo] - [$master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + [dbu $macro_halo]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    puts [format "cts: %s clocked by %s (%s) beside %s" [$macro getName] [$buffer getName] \
+              [$master getName] [$nearest getName]]
+    incr index
+}
+global_connect
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A buffer on every data port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
+puts "cts: clock trees before repair"
+report_clock_latency -digits 1
+foreach corner {ss ff} {
+    report_clock_skew -setup -corner $corner -digits 1
+    report_clock_skew -hold -corner $corner -digits 1
+}
+
+# Repair
+# Hold is repaired at both corners at once, SRAM inputs included. The macros' one typical
+# view serves at both corners, with twice the cells' derate.
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "cts: after repair"
+report_clock_latency -digits 1
+foreach corner {ss ff} {
+    report_clock_skew -setup -corner $corner -digits 1
+    report_clock_skew -hold -corner $corner -digits 1
+}
+report_checks -path_delay max -corner ss -group_path_count 5 -format end
+report_checks -path_delay min -corner ff -group_path_count 5 -format end
+report_checks -path_delay max -corner ss -digits 1
+report_checks -path_delay min -corner ff -digits 1
+foreach corner {ss ff} {
+    puts "cts: worst setup slack at $corner"
+    report_checks -path_delay max -corner $corner -format slack_only
+    puts "cts: worst hold slack at $corner"
+    report_checks -path_delay min -corner $corner -format slack_only
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+
+save_stage 4_1_cts
+write_verilog $flow_dir/4_1_cts.v

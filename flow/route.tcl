@@ -1,0 +1,109 @@
+# Global route, detailed route, fill and the final database
+
+source [file join [file dirname [info script]] common.tcl]
+
+# The clocks are built, so the port budgets count from the trees' mean arrival.
+set ::clock_tree_built 1
+
+proc load_routing_stage {name} {
+    global clock_wire_layer
+    load_stage $name {SS FF}
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_propagated_clock [all_clocks]
+}
+
+proc report_stage_timing {} {
+    foreach corner {ss ff} {
+        puts "route: worst setup slack at $corner"
+        report_checks -path_delay max -corner $corner -format slack_only
+        puts "route: worst hold slack at $corner"
+        report_checks -path_delay min -corner $corner -format slack_only
+    }
+    report_checks -path_delay max -corner ss -group_path_count 5 -format end
+    report_checks -path_delay min -corner ff -group_path_count 5 -format end
+    report_checks -path_delay max -corner ss -digits 1
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_tns -min
+    report_design_area
+}
+
+set step $::env(ROUTE_STEP)
+
+if {$step eq "global"} {
+    load_routing_stage 4_1_cts
+
+    set_global_routing_layer_adjustment M2-$top_signal_layer $routing_adjustment
+    global_route -congestion_report_file $flow_dir/logs/5_1_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    report_stage_timing
+
+    # Repair on the global routes, then route the changed nets again
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $flow_dir/logs/5_1_congestion_repaired.rpt
+
+    estimate_parasitics -global_routing
+    puts "route: after repair on the global routes"
+    report_stage_timing
+    puts "route: [check_antennas] antenna violations on the global routes"
+
+    # Detailed routing starts only from a global route that meets timing within 5% of the
+    # core period. Overflow has already stopped the router, which may not leave congestion.
+    set worst [sta::worst_slack -max]
+    set limit [expr {-0.05 * [get_property [get_clocks core_clk] period]}]
+    if {$worst < $limit} {
+        error "route: setup slack of [format %.1f $worst] ps on the global routes, under $limit ps"
+    }
+
+    write_guides $flow_dir/5_1_global_route.guide
+    save_stage 5_1_global_route
+
+} elseif {$step eq "detail"} {
+    load_routing_stage 5_1_global_route
+    read_guides $flow_dir/5_1_global_route.guide
+
+    detailed_route -output_drc $flow_dir/logs/5_2_route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $flow_dir/logs/5_2_antennas.rpt]
+    puts "route: $antennas antenna violations after detailed routing"
+
+    save_stage 5_2_route
+
+} else {
+    load_routing_stage 5_2_route
+
+    # Fill
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+
+    # Routing rules once more, with the fillers in
+    set report $flow_dir/logs/6_final_drc.rpt
+    drt::check_drc -output_file $report
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "route: $markers routing violations with the fillers in"
+
+    save_stage 6_final
+    write_verilog $flow_dir/6_final.v
+
+    # Timing on extracted wires, once the database is written, since extraction drops
+    # the router's patches.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $flow_dir/6_final.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $flow_dir/6_final.spef
+    }
+    puts "route: clock trees on extracted wires"
+    report_clock_latency -digits 1
+    foreach corner {ss ff} {
+        report_clock_skew -setup -corner $corner -digits 1
+        report_clock_skew -hold -corner $corner -digits 1
+    }
+    report_stage_timing
+}
