@@ -33,9 +33,9 @@ An access of type ``a`` is permitted by a permission ``p`` when ``p != 00`` and 
 Ports
 -----
 
-=====================  =====  =====  ===========  =========================================
+=====================  =====  =====  ===========  =============================================
 port                   dir    width  clock        function
-=====================  =====  =====  ===========  =========================================
+=====================  =====  =====  ===========  =============================================
 ``core_clk``           in     1      --           core clock, 900 MHz
 ``ring_clk``           in     1      --           ring clock, 200 MHz, asynchronous to the core
 ``core_rst_n``         in     1      async        core domain reset, active low
@@ -81,7 +81,7 @@ port                   dir    width  clock        function
 ``scan_mode``          in     1      --           scan test mode, 0 in functional mode
 ``scan_in``            in     16     --           scan chain inputs
 ``scan_out``           out    16     --           scan chain outputs
-=====================  =====  =====  ===========  =========================================
+=====================  =====  =====  ===========  =============================================
 
 The engine ports are shared by the 16 engines through the SoC fabric, which carries the engine number in each transfer. Every engine-side input and output is registered at the block edge.
 
@@ -90,38 +90,38 @@ Translation request and completion
 
 ``eng_treq_data``:
 
-=========  ========  ==============================================
-bits       field     meaning
-=========  ========  ==============================================
-``[3:0]``  engine    requesting engine
-``[9:4]``  tag       returned unchanged in the completion
-``[11:10]``  access  access type the engine intends
-``[27:12]``  context address-space identifier
-``[63:28]``  vpn     virtual page number
-=========  ========  ==============================================
+===========  ========  ==============================================
+bits         field     meaning
+===========  ========  ==============================================
+``[3:0]``    engine    requesting engine
+``[9:4]``    tag       returned unchanged in the completion
+``[11:10]``  access    access type the engine intends
+``[27:12]``  context   address-space identifier
+``[63:28]``  vpn       virtual page number
+===========  ========  ==============================================
 
 ``eng_tcpl_data``:
 
-===========  ==========  ==============================================
+===========  ==========  ========================================================
 bits         field       meaning
-===========  ==========  ==============================================
+===========  ==========  ========================================================
 ``[3:0]``    engine      engine of the request
 ``[9:4]``    tag         tag of the request
 ``[37:10]``  ppn         4 KiB frame number (0 unless status is OK)
 ``[39:38]``  permission  the engine's permission from the TLB entry (0 unless OK)
 ``[42:40]``  status      see below
 ``[63:43]``  reserved
-===========  ==========  ==============================================
+===========  ==========  ========================================================
 
-======  ===========  ========================================================================
+======  ===========  ==============================================================================
 status  name         cause
-======  ===========  ========================================================================
+======  ===========  ==============================================================================
 0       OK           translation returned and recorded in the permission tracker
 1       PAGE_FAULT   invalid context entry, invalid PTE at any level, or a leaf at level 0
 2       PERM_FAULT   the leaf's permission for this engine does not permit the access type
 3       BUS_ERROR    a page-table read returned ``axi_rresp`` other than OKAY, or ``axi_rlast`` low
 4       DISABLED     translation is disabled in ``CONTROL``
-======  ===========  ========================================================================
+======  ===========  ==============================================================================
 
 Only an OK completion enters the tracker. Every accepted request gets exactly one completion, unless a core reset intervenes. Completions are not ordered among themselves: a hit can overtake an earlier miss. Completions with the same engine and tag are not allowed to be outstanding together, and the slice does not check this.
 
@@ -151,15 +151,15 @@ bits         field     meaning
 ``[15:13]``  reason    see below
 ===========  ========  =========================================
 
-======  ============  =========================================================================
+======  ============  ==========================================================================
 reason  name          cause
-======  ============  =========================================================================
+======  ============  ==========================================================================
 0       ALLOWED       the tracker holds the frame and the engine's permission permits the access
 1       MISS          the tracker does not hold the frame
 2       NO_PERM       the frame is held, but the engine's permission does not permit the access
 3       QUARANTINED   the engine owes a full-flush acknowledgment (see back-invalidation)
 4       DISABLED      checking is disabled in ``CONTROL``
-======  ============  =========================================================================
+======  ============  ==========================================================================
 
 Verdicts leave in the order the checks were accepted. A check that hits an entry in the draining state is judged like one that hits a valid entry, so an engine can finish its in-flight accesses while the back-invalidation is on its way. An allowed check sets the engine's bit in the entry's access mask.
 
@@ -177,27 +177,27 @@ Back-invalidation and acknowledgment
 
 ``eng_binv_data``:
 
-===========  ===========  =======================================================
+===========  ===========  ===============================================================================================
 bits         field        meaning
-===========  ===========  =======================================================
+===========  ===========  ===============================================================================================
 ``[15:0]``   engine mask  engines that must act on it (bit ``e`` for engine ``e``)
 ``[51:16]``  vpn          virtual page to drop, in every context (page and alias kinds; 0 in a full flush)
 ``[53:52]``  kind         ``00`` page, ``01`` full flush, ``10`` alias flush, ``11`` reserved
 ``[59:54]``  tag          queue tag of a page or alias back-invalidation, low bits of the sequence number of a full flush
 ``[63:60]``  sequence     high bits of the sequence number of a full flush (0 otherwise)
-===========  ===========  =======================================================
+===========  ===========  ===============================================================================================
 
 ``eng_ack_data``:
 
-==========  ========  ===============================================
-bits        field     meaning
-==========  ========  ===============================================
-``[3:0]``   engine    acknowledging engine
-``[9:4]``   tag       tag of the back-invalidation acknowledged
-``[10]``    flush     1 when it acknowledges a full flush
-``[14:11]`` sequence  high bits of the full flush's sequence number (``tag`` holds the low bits)
-``[19:15]`` reserved
-==========  ========  ===============================================
+===========  ========  ==========================================================================
+bits         field     meaning
+===========  ========  ==========================================================================
+``[3:0]``    engine    acknowledging engine
+``[9:4]``    tag       tag of the back-invalidation acknowledged
+``[10]``     flush     1 when it acknowledges a full flush
+``[14:11]``  sequence  high bits of the full flush's sequence number (``tag`` holds the low bits)
+``[19:15]``  reserved
+===========  ========  ==========================================================================
 
 An acknowledgment echoes the tag and sequence fields of the back-invalidation it answers. A page or alias back-invalidation is owed by every engine in the tracker entry's access mask when it is queued, except those whose full flush is then still waiting to be offered. A quarantined engine whose flush has already been offered does owe it, because it may have looked up the frame after that flush. The engine mask sent is the engines that still owe it when it is offered: a quarantine before that releases an engine, whose full flush then goes out first and covers it, and leaving it out means it can never answer late under a reused tag. The mask of a full flush is every engine owed one when it is offered. A back-invalidation whose mask ends up empty may still be offered.
 
@@ -220,16 +220,16 @@ Host invalidation
 
 ``hinv_data``:
 
-===========  ========  ================================================
+===========  ========  =================================================================================
 bits         field     meaning
-===========  ========  ================================================
+===========  ========  =================================================================================
 ``[1:0]``    kind      ``00`` by virtual address, ``01`` by context, ``10`` by physical page, ``11`` all
 ``[7:2]``    tag       reported in ``HINV_STATUS`` when done
 ``[23:8]``   context   for kinds 00 and 01
 ``[59:24]``  vpn       for kind 00
 ``[35:8]``   ppn       for kind 10 (overlays context and the low VPN bits)
 ``[63:60]``  reserved
-===========  ========  ================================================
+===========  ========  =================================================================================
 
 An invalidation applies to the TLB, the walk cache and the tracker:
 
@@ -260,16 +260,16 @@ The context table starts at ``CTX_BASE`` and holds one 8-byte entry for each of 
 
 Each table level is a 4 KiB page of 512 entries, indexed by nine VPN bits: level 0 by ``vpn[35:27]``, level 1 by ``vpn[26:18]``, level 2 by ``vpn[17:9]`` and level 3 by ``vpn[8:0]``. A PTE is laid out as follows.
 
-===========  ===========  ==============================================
+===========  ===========  ===========================================================
 bits         field        meaning
-===========  ===========  ==============================================
+===========  ===========  ===========================================================
 ``[0]``      valid
 ``[1]``      leaf         1 for a leaf, 0 for a pointer to the next table
 ``[2]``      alias        the frame is mapped by more than one VPN
 ``[3]``      reserved
 ``[31:4]``   ppn          next table, or the first frame of the page
 ``[63:32]``  permissions  two bits for each engine, engine ``e`` in ``[33+2e:32+2e]``
-===========  ===========  ==============================================
+===========  ===========  ===========================================================
 
 A leaf at level 1 maps a 1 GiB page, at level 2 a 2 MiB page and at level 3 a 4 KiB page; a leaf at level 0 is a PAGE_FAULT. A huge page's PPN must be aligned to its size, and the low PPN bits of a huge leaf are ignored. Huge pages are fractured: the completion, the TLB entry and the tracker entry hold the 4 KiB frame ``leaf.ppn + (vpn mod page size)``, and the TLB entry keeps the page size for invalidation matching.
 
@@ -280,14 +280,14 @@ Register ring
 
 The ring carries 48-bit packets from node to node through ``ring_in`` and ``ring_out``, in the ``ring_clk`` domain.
 
-===========  ========  =========================================================
+===========  ========  ======================================================================
 bits         field     meaning
-===========  ========  =========================================================
+===========  ========  ======================================================================
 ``[47:42]``  hops      nodes still to pass before the addressed one
 ``[41:40]``  opcode    ``00`` read, ``01`` write, ``10`` read response, ``11`` write response
 ``[39:32]``  address   register word address
 ``[31:0]``   data      write data, or read data in a read response
-===========  ========  =========================================================
+===========  ========  ======================================================================
 
 A request whose hops field is not zero is forwarded with hops decreased by one. A request with hops zero is for this node: the node performs the access on the core's registers and sends the response downstream in place of the request, with hops set to 63, the address copied, and the data field holding the read data or, for a write, the write data. Responses are forwarded unchanged. The node handles one packet at a time, so ``ring_in_ready`` is low while a register access is in progress. A read of an unmapped address returns 0 and a write to one is dropped; both get a response.
 

@@ -10,19 +10,19 @@ setting before the integration fixes, which added the TLB fill's free-way
 vector and a longer recent-fill record). After scan, taps and repair the
 placement holds 72,226 cells.
 
-=================================== =========== ============================
-Figure                              Value       Target
-=================================== =========== ============================
-core                                169.3 x 271.1 um, 1.600  1.6
-starting utilization                51.9%       52%
-utilization after placement         61.9%
-worst setup slack, SS, OCV          +34.7 ps    no worse than -56 ps
-TNS                                 0
-worst setup slack, M2-M7 cap +12%   +11.4 ps    (margin for the kit update)
-hold, ideal clocks                  -7.8 ps     repaired after the clock tree
-SLVT / LVT / RVT                    0% / 24.3% / 75.7%  SLVT at most 25%
-scan chains                         16 of 926 to 927 flops
-=================================== =========== ============================
+===================================  =======================  =============================
+Figure                               Value                    Target
+===================================  =======================  =============================
+core                                 169.3 x 271.1 um, 1.600  1.6
+starting utilization                 51.9%                    52%
+utilization after placement          61.9%
+worst setup slack, SS, OCV           +34.7 ps                 no worse than -56 ps
+TNS                                  0
+worst setup slack, M2-M7 cap +12%    +11.4 ps                 (margin for the kit update)
+hold, ideal clocks                   -7.8 ps                  repaired after the clock tree
+SLVT / LVT / RVT                     0% / 24.3% / 75.7%       SLVT at most 25%
+scan chains                          16 of 926 to 927 flops
+===================================  =======================  =============================
 
 The worst path runs in the park queue's replay pick, from the round-robin
 pointer through the 64-slot ready search to the registered status of the
