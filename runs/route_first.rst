@@ -113,6 +113,21 @@ TT     +221.5 ps     +13.6 ps
 FF     +298.7 ps     +5.9 ps
 ====== ============= ============
 
+The ``clocks`` check passed all 16 items. It measures the mean clock arrival
+at the registers for each corner and mode, the spread of the registers on
+port paths about that mean, and the clock-pin slew at TT:
+
+================================== ========================= ===========
+Figure                             Value                     Limit
+================================== ========================= ===========
+mean ``core_clk`` arrival          272 / 202 / 163 ps
+                                   (SS / TT / FF)
+mean ``ring_clk`` arrival          54 / 40 / 32 ps
+clock skew                         35.9 ps
+port register skew                 16.0 ps                   30 ps
+clock-pin slew at TT               30.1 ps                   60 ps
+================================== ========================= ===========
+
 The worst setup path runs from ``axi_arready`` (556 ps budget) through its
 port buffer and a hold buffer into a walker's state register. The worst hold
 path at FF, from ``u_tlb.read_index[12]`` into the tracker request queue, now
@@ -131,13 +146,23 @@ hold WNS at SS, flow extraction         +8.7 ps       +25.5 ps
 hold WNS at FF, flow extraction         -1.6 ps       +6.7 ps
 global route overflow                   0             0
 router violations after fill            0             0
+hold buffers (tree and global route)    9,198         12,947
 cell area (without fill)                35,911 um2    36,258 um2
 ======================================= ============= =============
+
+The final database holds 87,054 standard cells besides 7,279 taps and the
+fillers: 78.5% RVT, 21.5% LVT and no SLVT. Cells and macros cover 79% of the
+core.
 
 Not checked
 -----------
 
-Only the sign-off groups ``slack``, ``electrical`` and ``clocks`` were run.
-DRC and LVS on the GDS, the power grid, IR drop and equivalence of the routed
-netlist were not run. The SRAM figures rest on their typical-only Liberty and
-are estimates.
+Only the sign-off groups ``slack``, ``electrical`` and ``clocks`` were run
+(37 minutes, 33 of them in ``clocks``). DRC and LVS on the GDS, the power
+grid, IR drop and equivalence of the routed netlist were not run. The SRAM
+figures rest on their typical-only Liberty and are estimates.
+
+The shift-mode setup misses stay until the shift SDC is changed. Most hold
+buffers sit on scan paths between neighbouring flops, and the 20 ps margin
+added about 3,700 of them. A hold repair on the extracted routes would let
+the margin at global route come down again.
