@@ -124,6 +124,8 @@ Each reset pin goes through a two-flop synchronizer in its own domain, for asser
 
 Clock gates (``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``) gate register banks that load rarely: keys, walk cache entries, the park and back-invalidation queues' flop state, and the counters.
 
+The clock trees are built after placement (``flow/cts.tcl``) of LVT buffers, with clock wires estimated on M5 and a skew bound of 40 ps. The SRAMs' clock pins are taken off the net while the tree is built, since the tree builder would otherwise give the macros a tree of their own, and each SRAM then gets a buffer of its own at the depth of the register leaves, beside its pins. The trunk nets are routed at double spacing. On the first routed layout ``core_clk`` has 8 levels, an insertion delay of 275 to 299 ps at SS by the tree builder's estimate, and a skew of 36 ps in sign-off's measure, and the port registers lie within 16 ps of each other (``runs/route_first.rst``).
+
 Scan has 16 chains, balanced to within 5% in length and stitched by location after a first global placement. A chain that passes between the two clock domains does so through a lockup latch, and no chain ends on a synchronizer's first stage.
 
 Floorplan
