@@ -20,6 +20,9 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # Test controls
 # Shift mode: every scan flop takes SI and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_mode high through shift, so the reset pins reach the logic directly
+# and scan_mode itself starts no path.
+set_case_analysis 1 [get_ports scan_mode]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
