@@ -68,5 +68,8 @@ picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1
 # fourstate(file list, top, plusargs): the four-state simulator, without cell timing
 fourstate = poppy sim -f $(1) --top $(2) -nospecify $(3)
 
+# fourstate_threads(file list, top, plusargs, threads): the same, on at most that many threads
+fourstate_threads = $(call fourstate,$(1),$(2),$(3)) --threads $(4)
+
 # Commands that the flow and the tests need on this machine
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator signoff python3
