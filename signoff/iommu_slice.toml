@@ -41,6 +41,25 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
 reason = "page-table reads are 8-byte aligned, so the low address bits are always 0"
 
 [[allow]]
+what = "constant_output"
+names = [
+    "eng_tcpl_data[43]", "eng_tcpl_data[44]", "eng_tcpl_data[45]", "eng_tcpl_data[46]", "eng_tcpl_data[47]",
+    "eng_tcpl_data[48]", "eng_tcpl_data[49]", "eng_tcpl_data[50]", "eng_tcpl_data[51]", "eng_tcpl_data[52]",
+    "eng_tcpl_data[53]", "eng_tcpl_data[54]", "eng_tcpl_data[55]", "eng_tcpl_data[56]", "eng_tcpl_data[57]",
+    "eng_tcpl_data[58]", "eng_tcpl_data[59]", "eng_tcpl_data[60]", "eng_tcpl_data[61]", "eng_tcpl_data[62]",
+    "eng_tcpl_data[63]",
+]
+reason = "completion bits 63 to 43 are reserved and driven 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "eng_ack_data[15]", "eng_ack_data[16]", "eng_ack_data[17]", "eng_ack_data[18]", "eng_ack_data[19]",
+    "hinv_data[60]", "hinv_data[61]", "hinv_data[62]", "hinv_data[63]", "axi_rdata[3]",
+]
+reason = "reserved fields of the acknowledgment, the host invalidation and the page-table entry are ignored"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between core_clk and ring_clk"
