@@ -42,6 +42,13 @@ def main():
     # from the DEF's folder, and a missing LEF loses every via with only a warning.
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
+
+    # The DEF is read at the cells' database unit. Reading the cells into a layout of
+    # another unit changes the unit without scaling what is already there, which shrank
+    # the routed design to a quarter of its size.
+    cells = db.Layout()
+    cells.read(args.gds[0])
+    config.dbu = cells.dbu
     config.lef_files = args.lef
     config.read_lef_with_def = False
     config.layer_map = lefdef_layer_map(args.layer_map)
@@ -82,6 +89,14 @@ def main():
             print(f"merge_gds: {name} has no layout and stays an empty cell")
     if missing:
         sys.exit(f"merge_gds: no layout for {len(missing)} cells: {', '.join(missing[:10])}")
+
+    for path in args.gds[1:]:
+        other = db.Layout()
+        other.read(path)
+        if abs(other.dbu - layout.dbu) > 1e-12:
+            sys.exit(f"merge_gds: {path} has a database unit of {other.dbu} um, the layout {layout.dbu} um")
+    die = top.dbbox()
+    print(f"merge_gds: top cell spans {die.width():.3f} x {die.height():.3f} um at a unit of {layout.dbu} um")
 
     layout.write(args.output)
     print(f"merge_gds: wrote {args.output}, {len(placed)} cell masters, {vias} vias")
