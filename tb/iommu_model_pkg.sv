@@ -1007,4 +1007,31 @@ package iommu_model_pkg;
     return value;
   endfunction
 
+  // ------------------------------------------------------------------
+  // TLB index of one way, as model/iommu_hash.py computes it. Directed runs use it to
+  // aim pages at one row or bank.
+
+  localparam bit [51:0] WAY_CONSTANTS [4] = '{52'h243F6A8885A30, 52'h8D313198A2E03,
+                                              52'h707344A409382, 52'h2299F31D0082E};
+
+  function automatic bit [3:0] present_sbox(bit [3:0] x);
+    bit [3:0] table_values [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
+                                    4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
+    return table_values[x];
+  endfunction
+
+  // bank in bit 8, row in bits 7:0
+  function automatic bit [8:0] tlb_index(bit [15:0] context_id, bit [35:0] vpn, bit [63:0] key, int way);
+    bit [51:0] whitened = {context_id, vpn} ^ key[51:0] ^ WAY_CONSTANTS[way];
+    bit [51:0] first = 0;
+    bit [51:0] permuted = 0;
+    bit [51:0] second = 0;
+    bit [8:0] folded = 0;
+    for (int n = 0; n < 13; n++) first[4*n +: 4] = present_sbox(whitened[4*n +: 4]);
+    for (int i = 0; i < 52; i++) permuted[13*(i%4) + i/4] = first[i];
+    for (int n = 0; n < 13; n++) second[4*n +: 4] = present_sbox(permuted[4*n +: 4] ^ key[52 + 4*(n%3) +: 4]);
+    for (int j = 0; j < 52; j++) folded[j%9] ^= second[j];
+    return folded;
+  endfunction
+
 endpackage

@@ -48,6 +48,7 @@ module iommu_scoreboard
   bit in_reset = 0;
   longint sweep_end = 0;
   int resets_seen = 0;
+  longint shift_edge = -100;
 
   // valid/ready state at the previous edge
   bit tcpl_pending = 0;
@@ -104,8 +105,12 @@ module iommu_scoreboard
       rise_edge = now;
     end
 
+    // A shift with scan_en high moves test data through the output flops, and the
+    // synchronizers need their usual edges to bring reset back after it.
+    if (iommu_slice_tb.scan_en !== 1'b0) shift_edge = now;
+
     // ports closed from the fourth edge of reset until the sweep ends
-    if (in_reset) begin
+    if (in_reset && now > shift_edge + 4) begin
       automatic bit [8:0] high = outputs_high();
       automatic bit release_window = core_rst_n === 1'b1 && !pin_was_low && now > rise_edge + 256;
       if (release_window && eng_ack_ready === 1'b1) begin

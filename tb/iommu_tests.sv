@@ -16,6 +16,8 @@ module iommu_tests;
   page_t pool [$];
   bit traffic_on = 0;
   bit workload_on = 0;
+  bit bank_stream_on = 0;
+  int bank_stream_issued = 0;
   int traffic_lookup_percent = 30;
   int traffic_check_percent = 30;
   int traffic_first_engine = 0;
@@ -66,9 +68,18 @@ module iommu_tests;
     while (scoreboard.in_reset && now < start + 400) cycles(1);
   endtask
 
-  task automatic bring_up(bit enable = 1);
+  task automatic bring_up(bit enable = 1, bit after_shift = 0);
     iommu_slice_tb.core_rst_n = 0;
     iommu_slice_tb.ring_rst_n = 0;
+
+    // A tester leaves scan_en high into the power-up reset, which clocks every gated
+    // register while reset is applied. The reset then goes on in functional mode.
+    if (after_shift) begin
+      cycles(6);
+      iommu_slice_tb.scan_en = 1;
+      cycles(8);
+      iommu_slice_tb.scan_en = 0;
+    end
     cycles(30);
     random_phase();
     iommu_slice_tb.ring_rst_n = 1;
@@ -699,7 +710,7 @@ module iommu_tests;
     int second_id;
     bit [63:0] first_data;
     bit [63:0] second_data;
-    bring_up();
+    bring_up(1, 1);
 
     // 4 KiB, 2 MiB and 1 GiB leaves; low PPN bits of huge leaves are ignored
     perms = 32'h0;
@@ -1338,6 +1349,138 @@ module iommu_tests;
       if (!memory.reads_of.exists(pool[i].leaf) || memory.reads_of[pool[i].leaf] != reads_before + 1)
         fail($sformatf("lookup of vpn %0h hit the TLB after every way was rekeyed", pool[i].vpn));
     end
+
+    // Keys that cancel each way's own constant give all four ways one index function, so
+    // pages that share a row in one way share it in all four.
+    for (int way = 0; way < 4; way++) begin
+      start_rekey(way);
+      wait_rekey();
+    end
+    rekey_fills();
+    bank_starvation();
+  endtask
+
+  function automatic bit [63:0] common_key(int way);
+    return {12'd0, WAY_CONSTANTS[way]};
+  endfunction
+
+  task automatic start_rekey(int way);
+    reg_write(REG_KEY_LO, common_key(way)[31:0]);
+    reg_write(REG_KEY_HI, common_key(way)[63:32]);
+    reg_write(REG_REKEY, 32'h8000_0000 | 32'(way));
+  endtask
+
+  task automatic wait_rekey();
+    bit [31:0] data;
+    longint start = now;
+    do begin
+      reg_read(REG_REKEY, data);
+    end while (data[31] && now < start + 5000);
+    if (data[31]) fail("REKEY still busy 5000 cycles after it started");
+  endtask
+
+  // A miss whose row is taken in every other way while way w is flushed must still fill
+  // around it, so that its replay and the next lookup hit and the leaf is read once. Each
+  // flush rewrites the same key, so the group's row stays where it was.
+  task automatic rekey_fills();
+    page_t group [$];
+    bit [8:0] row;
+    int next_member = 0;
+    longint start;
+    int filled = 0;
+    for (int n = 0; group.size() < 72; n++) begin
+      bit [35:0] vpn = 36'h0_00D4_0000 + 36'(n);
+      if (n == 0) row = tlb_index(13, vpn, common_key(0), 0);
+      if (tlb_index(13, vpn, common_key(0), 0) == row)
+        group.push_back(add_page(13, vpn, frame(8'hC0 + group.size() % 32, 10 + group.size() / 32)));
+    end
+    for (int i = 0; i < 4; i++) expect_page(i, group[next_member++], 2'b01);
+    for (int round = 0; round < 8; round++) begin
+      int way = round % 4;
+      start_rekey(way);
+      start = now;
+      while (now < start + 240 && next_member < group.size() - 2) begin
+        page_t page = group[next_member++];
+        int reads_before = memory.reads_of.exists(page.leaf) ? memory.reads_of[page.leaf] : 0;
+        expect_page(round, page, 2'b01);
+        expect_page(round + 8, page, 2'b01);
+        if (memory.reads_of[page.leaf] != reads_before + 1)
+          fail($sformatf("vpn %0h missed while way %0d was flushed and read its leaf %0d times", page.vpn, way,
+                         memory.reads_of[page.leaf] - reads_before));
+        filled++;
+      end
+      wait_rekey();
+
+      // the flushed way's row is empty again
+      repeat (2) if (next_member < group.size()) expect_page(0, group[next_member++], 2'b01);
+    end
+    note($sformatf("%0d fills checked while a way was flushed", filled));
+  endtask
+
+  // Lookups of one TLB bank on every cycle must not hold off the fills of that bank. Six
+  // misses of the bank join the stream, so that their fills fill the TLB write queue. Each
+  // write waits at most eight cycles before lookups are held, and then for the lookups
+  // already past issue, so each miss may take 16 cycles more for every fill ahead of it and
+  // its own, over the same miss without the stream.
+  task automatic bank_starvation();
+    localparam int MISSES = 6;
+    page_t stream [$];
+    page_t misses [$];
+    bit [63:0] data;
+    int ids [$];
+    int id;
+    int reference;
+    int latency;
+    int worst = 0;
+    bit waiting;
+    longint start;
+    for (int n = 0; stream.size() < 16 || misses.size() < MISSES + 1; n++) begin
+      bit [35:0] vpn = 36'h0_00D6_0000 + 36'(n);
+      if (tlb_index(13, vpn, common_key(0), 0) < 9'h100) begin
+        page_t page = add_page(13, vpn, frame(8'hE0 + n % 16, 12 + n / 16));
+        if (stream.size() < 16) stream.push_back(page);
+        else misses.push_back(page);
+      end
+    end
+    memory.latency_min = 8;
+    memory.latency_max = 8;
+    foreach (stream[i]) expect_page(0, stream[i], 2'b01);
+    settle();
+
+    engines.translate(0, misses[0].context_id, misses[0].vpn, 2'b01, data, id);
+    reference = int'(lookup_results[id].valid_time - lookup_results[id].accept_time);
+    settle();
+
+    bank_stream_on = 1;
+    fork
+      while (bank_stream_on) begin
+        while (engines.lookup_queue.size() < 4) begin
+          void'(engines.lookup(1 + bank_stream_issued % 15, 13, stream[bank_stream_issued % 16].vpn, 2'b01));
+          bank_stream_issued++;
+        end
+        cycles(1);
+      end
+    join_none
+    cycles(100);
+    for (int i = 1; i <= MISSES; i++) ids.push_back(engines.lookup(0, 13, misses[i].vpn, 2'b01));
+    start = now;
+    do begin
+      cycles(1);
+      waiting = 0;
+      foreach (ids[i]) if (lookup_results[ids[i]].valid_time == 0) waiting = 1;
+    end while (waiting && now < start + 3000);
+    bank_stream_on = 0;
+    foreach (ids[i]) begin
+      engines.wait_lookup(ids[i], data);
+      latency = int'(lookup_results[ids[i]].valid_time - lookup_results[ids[i]].accept_time);
+      if (latency > worst) worst = latency;
+    end
+    note($sformatf("bank stream: slowest miss %0d cycles, %0d without the stream, %0d lookups streamed", worst,
+                   reference, bank_stream_issued));
+    if (waiting || worst > reference + 16 * (MISSES + 1))
+      fail($sformatf("misses under lookups of their TLB bank took up to %0d cycles, %0d without them", worst, reference));
+    memory.latency_min = 4;
+    memory.latency_max = 12;
   endtask
 
   // ------------------------------------------------------------------
@@ -1557,6 +1700,9 @@ module iommu_tests;
     page_t near [8];
     page_t far [8];
     page_t steady [8];
+    page_t first_set [8];
+    page_t second_set [8];
+    page_t third_set [8];
     page_t parked_page;
     page_t page;
     bit [63:0] data;
@@ -1637,6 +1783,67 @@ module iommu_tests;
         touch(steady[i].ppn, 0, steady[i], 0);
       end
     install(0, add_page(16, 36'h0_0100_0408, frame(8'hF2, 24)));
+
+    // A write held in a spare must not show in the compare of another set. For each way, a
+    // check by a new engine on set 90 waits in that way's register while the next one, on
+    // set 98, takes a spare. The checks of set A0 that follow read the same way of their
+    // own set as long as the spare waits, and must find their frame there.
+    for (int i = 0; i < 8; i++) begin
+      first_set[i] = add_page(16, 36'h0_0100_0500 + 36'(i), frame(8'h90, 32 + i));
+      second_set[i] = add_page(16, 36'h0_0100_0600 + 36'(i), frame(8'h98, 40 + i));
+      third_set[i] = add_page(16, 36'h0_0100_0700 + 36'(i), frame(8'hA0, 48 + i));
+      install(0, first_set[i]);
+      install(0, second_set[i]);
+      install(0, third_set[i]);
+    end
+    for (int round = 0; round < 16; round++) begin
+      int way = round % 8;
+      int engine = 1 + round;
+      bit [27:0] first_frame;
+      bit [27:0] second_frame;
+      bit [27:0] third_frame;
+      for (int i = 0; i < 8; i++) begin
+        if (way_of(first_set[i].ppn) == way) first_frame = first_set[i].ppn;
+        if (way_of(second_set[i].ppn) == way) second_frame = second_set[i].ppn;
+        if (way_of(third_set[i].ppn) == way) third_frame = third_set[i].ppn;
+      end
+      check_ids.delete();
+      repeat (2) check_ids.push_back(engines.check(0, third_frame, 2'b01, 1));
+      check_ids.push_back(engines.check(engine % 16, first_frame, 2'b01));
+      check_ids.push_back(engines.check(engine % 16, second_frame, 2'b01));
+      repeat (6) check_ids.push_back(engines.check(0, third_frame, 2'b01, 1));
+      foreach (check_ids[i]) begin
+        engines.wait_check(check_ids[i], verdict);
+        if (verdict[15:13] != REASON_ALLOWED)
+          fail($sformatf("spare write round %0d (way %0d): check %0d got %s", round, way, i,
+                         reason_name(verdict[15:13])));
+      end
+      touch(first_frame, engine % 16, first_set[0], 0);
+      touch(second_frame, engine % 16, second_set[0], 0);
+      for (int k = 0; k < 8; k++) touch(third_frame, 0, third_set[0], 0);
+      settle();
+    end
+
+    // C-5: lookups that set new mask bits in one set, each followed by checks of that set
+    // by engine 0, all back to back, so that every way is read in every cycle while the
+    // writes wait. Each completion and verdict must be that of the operations one at a time.
+    ids.delete();
+    check_ids.delete();
+    for (int e = 1; e < 16; e++)
+      for (int i = 0; i < 8; i++) begin
+        ids.push_back(engines.lookup(e, 16, third_set[(i + e) % 8].vpn, 2'b01));
+        repeat (2) check_ids.push_back(engines.check(0, third_set[(i + 3) % 8].ppn, 2'b01, 1));
+      end
+    foreach (ids[i]) begin
+      engines.wait_lookup(ids[i], data);
+      if (data[42:40] != STATUS_OK || data[37:10] != third_set[(i % 8 + i / 8 + 1) % 8].ppn)
+        fail($sformatf("C-5: lookup %0d completed %h", i, data));
+    end
+    foreach (check_ids[i]) begin
+      engines.wait_check(check_ids[i], verdict);
+      if (verdict[15:13] != REASON_ALLOWED) fail($sformatf("C-5: check %0d got %s", i, reason_name(verdict[15:13])));
+    end
+    settle();
 
     // DR-6: a lookup reads a draining entry just before the drain ends
     for (int offset = -10; offset <= 4; offset += 2) begin
