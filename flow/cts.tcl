@@ -87,10 +87,11 @@ foreach port {core_clk ring_clk} {
 puts "cts: $trunk trunk nets on the double spacing rule"
 
 # Macro clock buffers
-# Each SRAM gets a buffer of its own beside its clock pins, driven from the net that feeds
-# the nearest leaf buffer. It sits at the leaves' depth, so the SRAM is clocked with the
+# Each SRAM clock pin gets a buffer of its own beside it, driven from the net that feeds the
+# nearest leaf buffer. It sits at the leaves' depth, so the SRAM is clocked with the
 # registers around it and adds no load to their leaf nets. The buffer is the leaf's own
-# cell, so that it has the leaf's delay.
+# cell, so that it has the leaf's delay. A register file's read and write clocks get one
+# each, since one buffer driving both came out 14 ps slower than the rest.
 set leaves {}
 dict for {net level} [tree_levels core_clk] {
     if {![drives_registers $net]} continue
@@ -105,11 +106,12 @@ foreach {iterm original} $macro_clock_pins {
     if {$original ne "core_clk"} {
         error "cts: [[$iterm getInst] getName] is clocked by $original, not core_clk"
     }
-    dict lappend macro_pins [$iterm getInst] $iterm
+    lappend macro_pins $iterm
 }
 set index 0
-dict for {macro pins} $macro_pins {
-    lassign [[lindex $pins 0] getAvgXY] found x y
+foreach pin $macro_pins {
+    set macro [$pin getInst]
+    lassign [$pin getAvgXY] found x y
     set best Inf
     foreach leaf $leaves {
         lassign [$leaf getLocation] leaf_x leaf_y
@@ -133,11 +135,9 @@ dict for {macro pins} $macro_pins {
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    puts [format "cts: %s clocked by %s (%s) beside %s" [$macro getName] [$buffer getName] \
-              [$master getName] [$nearest getName]]
+    $pin connect $net
+    puts [format "cts: %s/%s clocked by %s (%s) beside %s" [$macro getName] [[$pin getMTerm] getName] \
+              [$buffer getName] [$master getName] [$nearest getName]]
     incr index
 }
 global_connect

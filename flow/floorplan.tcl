@@ -32,6 +32,16 @@ set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($aspect_ratio * $core_width / $row_height) * $row_height}]
 
+# Frozen outline
+# From RTL freeze the core keeps the size that the frozen netlist gave, so a later netlist
+# changes only the utilization. The derived size is still printed, for comparison.
+if {[info exists frozen_core_width]} {
+    puts [format "floorplan: derived core %.3f x %.3f um, frozen %.3f x %.3f um" \
+              $core_width $core_height $frozen_core_width $frozen_core_height]
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
+}
+
 # Tier and stack fit
 # Each tier holds eight 256x128 macros in four pairs, with one pin channel a pair.
 set ram [[ord::get_db] findMaster fakeram_256x128]

@@ -1,7 +1,7 @@
 # Scan chains stitched by location
 #
-# The scan flops are put in one serpentine order over strips of the core, and the order is
-# cut into equal chains, so each chain covers one patch of the die. The ring node's flops
+# The scan flops are put in one order, a clock gate's flops at a time and each in a
+# serpentine over strips of the core, and the order is cut into equal chains. The ring node's flops
 # are ordered apart and go as one block into the chain nearest to them, behind a lockup
 # latch at each change of clock. Every chain begins and ends on core_clk flops.
 
@@ -99,7 +99,35 @@ foreach inst [$block getInsts] {
         default { error "scan_stitch: [$inst getName] has no clock port behind it" }
     }
 }
-set core_order [serpentine $core_flops]
+# Core flops by clock gate
+# Neighbours in a chain that sit behind one clock gate share its subtree and are clocked
+# within a few ps of each other. Neighbours behind different gates were up to 30 ps apart,
+# and their shift paths took most of the hold buffers (6,700 of 7,300 SI endpoints so
+# fixed). So the chains run through one gate's flops at a time, the gates in the order of
+# their centres and each gate's flops by location.
+set gated {}
+foreach inst $core_flops {
+    dict lappend gated [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set keyed {}
+dict for {clock_net members} $gated {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set strip [expr {int($y / $strip_height)}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $clock_net]
+}
+set core_order {}
+foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend core_order {*}[serpentine [dict get $gated [lindex $item 2]]]
+}
+puts "scan_stitch: core_clk flops behind [dict size $gated] clock nets"
 set ring_order [serpentine $ring_flops]
 set total [expr {[llength $core_order] + [llength $ring_order]}]
 puts "scan_stitch: [llength $core_order] core_clk and [llength $ring_order] ring_clk scan flops"

@@ -3,6 +3,7 @@
 
 # Libraries
 set threshold_flavours {R L}
+set max_slvt_share 0.25
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -11,6 +12,9 @@ set site_width 0.054
 set utilization 0.52
 set aspect_ratio 1.6
 set core_margin 1.62
+# Outline of the frozen netlist at 52%: die 172.584 x 274.320 um (47,343 um2)
+set frozen_core_width 169.344
+set frozen_core_height 271.080
 set macro_halo 1.0
 set min_channel 5.0
 set north_band_share 0.325
@@ -62,6 +66,8 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
+# The 5% derates cost up to a tenth of the insertion delay, so it is held to ten times the skew bound.
+set clock_max_insertion 400
 set clock_max_sink_slew 60
 set hold_margin 20
 
