@@ -148,6 +148,77 @@ $(GDS): $(FLOW)/6_final.odb scripts/merge_gds.py
 	@tail -3 $(LOGS)/gds.log
 
 # ---------------------------------------------------------------------------
+# Own checks of the routed design, and the whole sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-ss clock-report-ff \
+	clock-report-fails signoff-own signoff signoff-run
+
+OWN := build/own
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# The floorplan and scan targets on the routed design. The router's vias are defined in the
+# technology LEF.
+check-routed: $(FLOW)/6_final.odb
+	python3 scripts/check_floorplan.py --def $(FLOW)/6_final.def --start $(FLOW)/2_1_floorplan.def \
+		--settings flow/settings.tcl --lef $(TECH_LEF) $(PLATFORM_LEFS)
+
+# The check must fail on routed wires in the keep-out and above M7, and pass a wire beside it.
+check-routed-fails:
+	@mkdir -p $(OWN)
+	@if python3 scripts/check_floorplan.py --def tests/cases/routed_bad.def --settings flow/settings.tcl \
+		--lef $(TECH_LEF) $(PLATFORM_LEFS) > $(OWN)/check_routed_bad.log 2>&1; then \
+		echo "the routed check passed a bad layout"; exit 1; fi
+	@grep -q "3 nets have wiring on M1/M2/M3/M4 in the keep-out" $(OWN)/check_routed_bad.log
+	@grep -q "1 signal nets wired on M8 or M9" $(OWN)/check_routed_bad.log
+	@echo "the routed check caught the bad layout"
+
+check-vt: $(FLOW)/6_final.odb
+	python3 scripts/check_vt.py --def $(FLOW)/6_final.def --settings flow/settings.tcl --lef $(PLATFORM_LEFS)
+
+check-vt-fails:
+	@mkdir -p $(OWN)
+	@if python3 scripts/check_vt.py --def tests/cases/vt_bad.def --settings flow/settings.tcl \
+		--lef $(PLATFORM_LEFS) > $(OWN)/check_vt_bad.log 2>&1; then \
+		echo "the threshold check passed a layout with too many SLVT cells"; exit 1; fi
+	@grep -q "SLVT share 40.0% of the standard cells, above 25%" $(OWN)/check_vt_bad.log
+	@echo "the threshold check caught the SLVT cells"
+
+# clock_report(stage, corner, SPEF or nothing, report)
+clock_report = $(LAYOUT_ENV) CLOCK_STAGE=$(1) CLOCK_CORNER=$(2) $(if $(3),CLOCK_SPEF=$(3)) CLOCK_REPORT=$(4) \
+	$(call layout,flow/clock_report.tcl)
+
+# Clock arrival at every register and SRAM clock pin, one corner a run. The kit has one set of
+# extraction rules, so the flow's SPEF serves at FF as it does at SS.
+clock-report: clock-report-ss clock-report-ff
+
+clock-report-ss clock-report-ff: clock-report-%: $(FLOW)/6_final.odb
+	@mkdir -p $(OWN)
+	$(call clock_report,6_final,$(subst ss,SS,$(subst ff,FF,$*)),$(FLOW)/6_final.spef,$(OWN)/clock_report_$*.txt) \
+		> $(OWN)/clock_report_$*.log 2>&1 || { cat $(OWN)/clock_report_$*.txt; tail -3 $(OWN)/clock_report_$*.log; exit 1; }
+	@cat $(OWN)/clock_report_$*.txt
+
+# The report must fail on the placement, which has no clock tree yet.
+clock-report-fails: $(FLOW)/3_4_place_detail.odb
+	@mkdir -p $(OWN)
+	@if $(call clock_report,3_4_place_detail,SS,,$(OWN)/clock_report_placed.txt) \
+		> $(OWN)/clock_report_placed.log 2>&1; then \
+		echo "the clock report passed a design without clock trees"; exit 1; fi
+	@grep -q "sinks of core_clk have no clock buffer between the port and their clock pin" $(OWN)/clock_report_placed.txt
+	@grep -q "sinks of ring_clk have no clock buffer between the port and their clock pin" $(OWN)/clock_report_placed.txt
+	@echo "the clock report caught the missing clock trees"
+
+signoff-own: check-routed check-vt clock-report scan-shift
+
+# From a clean checkout through GDS, then the sign-off command and the project's own checks.
+# Both run where one of them fails, so that one run gives every result.
+signoff: gds
+	$(MAKE) -k signoff-run signoff-own
+
+signoff-run:
+	signoff run signoff/$(TOP).toml --out build/signoff/whole
+
+# ---------------------------------------------------------------------------
 # Tests of function, and the CI entry point
 # ---------------------------------------------------------------------------
 
@@ -197,3 +268,37 @@ doc/images/placement.png: $(FLOW)/3_4_place_detail.odb flow/picture.tcl
 	@mkdir -p doc/images
 	PICTURE_WIDTH=360 $(call picture,$(FLOW)/3_4_place_detail.def,$@) > $(LOGS)/readme_picture.log 2>&1 \
 		|| { tail -20 $(LOGS)/readme_picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+# Every chain of the routed netlist shifts in scan mode, with the lengths and polarities that
+# its own connections give. The check must fail on a copy with one chain's stitch broken.
+
+.PHONY: scan-shift scan-shift-fails
+
+SCAN := build/scan
+SCAN_THREADS := 4
+SCAN_BROKEN_CHAIN := 5
+SCAN_CELLS := $(foreach group,INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101,\
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
+
+# scan_copy(folder, options): the traced chains, the netlist copy and the file list in that folder
+scan_copy = mkdir -p $(1) && python3 scripts/scan_chains.py $(FLOW)/6_final.v --settings flow/settings.tcl \
+	--package $(1)/scan_chains_pkg.sv --simulation-netlist $(1)/$(TOP).v $(2) > $(1)/chains.log \
+	&& printf '%s\n' $(SCAN_CELLS) rtl/models/*.sv $(1)/$(TOP).v $(1)/scan_chains_pkg.sv tests/scan_shift_tb.sv > $(1)/files.f
+
+scan-shift: $(FLOW)/6_final.odb
+	@$(call scan_copy,$(SCAN)/final,)
+	$(call fourstate_threads,$(SCAN)/final/files.f,scan_shift_tb,,$(SCAN_THREADS)) > $(SCAN)/final/run.log 2>&1 \
+		|| { tail -25 $(SCAN)/final/run.log; exit 1; }
+	@grep "^chain" $(SCAN)/final/run.log
+	@grep "SCAN SHIFT PASS" $(SCAN)/final/run.log
+
+scan-shift-fails: $(FLOW)/6_final.odb
+	@$(call scan_copy,$(SCAN)/broken,--swap $(SCAN_BROKEN_CHAIN))
+	@grep swapped $(SCAN)/broken/chains.log
+	@if $(call fourstate_threads,$(SCAN)/broken/files.f,scan_shift_tb,,$(SCAN_THREADS)) > $(SCAN)/broken/run.log 2>&1; then \
+		echo "the scan shift passed a netlist with a broken chain"; exit 1; fi
+	@grep "^chain  *$(SCAN_BROKEN_CHAIN) .* FAIL" $(SCAN)/broken/run.log
+	@echo "the scan shift caught the broken chain"

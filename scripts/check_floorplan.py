@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the layout settings to the floorplan and scan targets."""
+"""Hold a placed or routed DEF and the layout settings to the floorplan and scan targets."""
 import argparse
 import collections
 import math
 import pathlib
 import re
 import sys
+import types
 
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = {"A": "Y", "D": "Q"}
+ROUTE_STARTS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -21,23 +23,40 @@ def read_settings(path):
     return settings
 
 
-def read_sizes(lef_files):
-    sizes, kinds = {}, {}
+def read_library(lef_files):
+    """Sizes and classes of the masters, layers of the vias and the routing layers."""
+    library = types.SimpleNamespace(sizes={}, kinds={}, physical=set(), vias={}, metals=set())
     for path in lef_files:
-        master = None
+        block = master = None
         for line in pathlib.Path(path).read_text().splitlines():
             words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) >= 2:
                 master = words[1]
+                block = ("MACRO", master)
+            elif block is None and words[0] in ("VIA", "LAYER") and len(words) >= 2 and ";" not in words:
+                block = (words[0], words[1])
+                if words[0] == "VIA":
+                    library.vias[words[1]] = set()
+            elif block and words[0] == "END" and len(words) >= 2 and words[1] == block[1]:
+                block = None
+            elif block and block[0] == "VIA" and words[0] == "LAYER" and len(words) >= 2:
+                library.vias[block[1]].add(words[1])
+            elif block and block[0] == "LAYER" and words[:2] == ["TYPE", "ROUTING"]:
+                library.metals.add(block[1])
             elif master and len(words) >= 4 and words[0] == "SIZE":
-                sizes[master] = (float(words[1]), float(words[3]))
+                library.sizes[master] = (float(words[1]), float(words[3]))
             elif master and len(words) >= 2 and words[0] == "CLASS":
-                kinds[master] = words[1]
-    return sizes, kinds
+                library.kinds[master] = words[1]
+                # Fillers, decaps and taps
+                if words[1:3] in (["CORE", "SPACER"], ["CORE", "WELLTAP"]):
+                    library.physical.add(master)
+    return library
 
 
 class Def:
-    def __init__(self, path):
+    def __init__(self, path, library):
         text = pathlib.Path(path).read_text()
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -75,12 +94,25 @@ class Def:
             self.nets[name] = pins
             for inst, pin in pins:
                 self.net_of[(inst, pin)] = name
+        self.vias = {}
+        for record in self.section(text, "VIAS"):
+            words = record.split()
+            layers = set()
+            for index, word in enumerate(words):
+                if word == "LAYERS":
+                    layers.update(words[index + 1:index + 4])
+                elif word in ("RECT", "POLYGON"):
+                    layers.add(words[index + 1])
+            self.vias[words[1]] = layers
         self.routing = []
+        self.unread = collections.Counter()
         for section in ("SPECIALNETS", "NETS"):
             for record in self.section(text, section):
                 name = record.split(None, 2)[1]
-                for layer, body in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+([^N+;]*)", record):
-                    self.routing.append((section, name, layer, body))
+                shapes, unread = wiring(record.split(), section == "SPECIALNETS", self.vias, library)
+                self.unread.update(unread)
+                for layer, box in shapes:
+                    self.routing.append((section, name, layer, [v / self.units for v in box]))
 
     @staticmethod
     def section(text, name):
@@ -88,6 +120,89 @@ class Def:
         if not match:
             return []
         return [r.strip() for r in match.group(1).split(";") if r.strip().startswith("-")]
+
+
+def wiring(words, special, def_vias, library):
+    """Shapes of one net's routing as (layer, box) in DEF units, and what could not be read."""
+    shapes, unread = [], []
+    layer, half, last, virtual, after_via = None, 0, None, False, False
+    count = len(words)
+    index = 0
+
+    # A wire counts as its centre line, widened by half the width that a special net gives.
+    def begin(position):
+        nonlocal layer, half, last, virtual
+        layer, half, last, virtual = words[position], 0, None, False
+        position += 1
+        if special and position < count and words[position].lstrip("-").isdigit():
+            half = int(words[position]) / 2
+            position += 1
+        return position
+
+    while index < count:
+        word = words[index]
+        via = after_via
+        after_via = False
+        if word == "+":
+            key = words[index + 1] if index + 1 < count else ""
+            if key in ROUTE_STARTS:
+                index = begin(index + (3 if key == "SHIELD" else 2))
+            elif key in ("SHAPE", "STYLE", "MASK") and layer:
+                index += 3
+            elif key in ("RECT", "POLYGON") and index + 2 < count:
+                stop = next((i for i in range(index + 3, count) if words[i] in ("+", "NEW")), count)
+                numbers = [int(w) for w in words[index + 3:stop] if w.lstrip("-").isdigit()]
+                if len(numbers) < 4:
+                    unread.append(key)
+                else:
+                    shapes.append((words[index + 2], (min(numbers[0::2]), min(numbers[1::2]),
+                                                      max(numbers[0::2]), max(numbers[1::2]))))
+                layer = None
+                index = stop
+            else:
+                layer = None
+                index += 2
+        elif layer is None:
+            index += 1
+        elif word == "NEW":
+            index = begin(index + 1)
+        elif word == "(":
+            x, y = words[index + 1:index + 3]
+            if last is None and "*" in (x, y):
+                unread.append("( * )")
+                return shapes, unread
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            if last is not None and not virtual:
+                shapes.append((layer, (min(last[0], point[0]) - half, min(last[1], point[1]) - half,
+                                       max(last[0], point[0]) + half, max(last[1], point[1]) + half)))
+            last, virtual = point, False
+            index = words.index(")", index) + 1
+        elif word == "VIRTUAL":
+            virtual = True
+            index += 1
+        elif word == "RECT" and last is not None:
+            dx1, dy1, dx2, dy2 = (int(w) for w in words[index + 2:index + 6])
+            shapes.append((layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)))
+            index += 7
+        elif word in ("MASK", "TAPERRULE", "STYLE"):
+            index += 2
+        elif word == "TAPER" or (via and word in ORIENTATIONS):
+            index += 1
+        else:
+            # A via is a point on each of its layers, and a regular net's wire goes on
+            # from it on the via's other metal.
+            layers = def_vias.get(word, library.vias.get(word))
+            if layers is None or last is None:
+                unread.append(word)
+            else:
+                for via_layer in layers:
+                    shapes.append((via_layer, (last[0], last[1], last[0], last[1])))
+                others = [name for name in layers if name in library.metals and name != layer]
+                if len(others) == 1:
+                    layer = others[0]
+                after_via = True
+            index += 1
+    return shapes, unread
 
 
 def overlaps(a, b):
@@ -132,15 +247,16 @@ def trace_chain(design, kinds, start_net, end_pin):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed design")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed design")
     parser.add_argument("--start", help="DEF of the first floorplan, for the starting utilization")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    sizes, kinds = read_sizes(args.lef)
-    design = Def(args.def_file)
+    library = read_library(args.lef)
+    sizes, kinds = library.sizes, library.kinds
+    design = Def(args.def_file, library)
     faults = []
     units = design.units
 
@@ -166,6 +282,15 @@ def main():
     else:
         good(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, aspect ratio {aspect:.3f}")
 
+    # Frozen outline
+    if "frozen_core_width" in settings:
+        frozen = (float(settings["frozen_core_width"]), float(settings["frozen_core_height"]))
+        size = (core[2] - core[0], core[3] - core[1])
+        if max(abs(a - b) for a, b in zip(size, frozen)) > 1e-3:
+            fault(f"core {size[0]:.3f} x {size[1]:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        else:
+            good(f"core on the frozen outline, die {size[0] + 2 * margin:.3f} x {size[1] + 2 * margin:.3f} um")
+
     # Macros: orientation and grid
     macro_area = halo_area = 0.0
     macros = 0
@@ -188,12 +313,12 @@ def main():
 
     def cell_area(components):
         return sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values()
-                   if kinds.get(m) != "BLOCK" and not m.startswith("TAPCELL"))
+                   if kinds.get(m) != "BLOCK" and not m.startswith("TAPCELL") and m not in library.physical)
 
     placed_share = cell_area(design.components) / free_area
     good(f"placed cells fill {100 * placed_share:.1f}% of the free area")
     if args.start:
-        start_share = cell_area(Def(args.start).components) / free_area
+        start_share = cell_area(Def(args.start, library).components) / free_area
         target = float(settings["utilization"])
         if abs(start_share - target) > 0.02:
             fault(f"starting utilization {100 * start_share:.1f}%, target {100 * target:.0f}%")
@@ -223,15 +348,17 @@ def main():
         if kind not in blocked:
             fault(f"keep-out has no {kind} blockage")
     low_layers = set(settings["keepout_blocked_layers"].split())
-    for section, net, layer, body in design.routing:
-        points = [int(v) / units for v in re.findall(r"-?\d+", body)]
-        if layer in low_layers and points:
-            xs, ys = points[0::2] or [0], points[1::2] or [0]
-            if overlaps([min(xs), min(ys), max(xs) + 1e-3, max(ys) + 1e-3], keepout_box):
-                fault(f"{net} has {layer} wiring in the keep-out")
-                break
+    wired = {}
+    for section, net, layer, box in design.routing:
+        if layer in low_layers and overlaps([box[0], box[1], box[2] + 1e-3, box[3] + 1e-3], keepout_box):
+            wired.setdefault(net, layer)
+    if wired:
+        net, layer = next(iter(wired.items()))
+        fault(f"{len(wired)} nets have wiring on {'/'.join(sorted(low_layers))} in the keep-out, such as {net} on {layer}")
     if not inside and not rows:
         good(f"keep-out {keepout_box} holds no cells or rows")
+    if design.routing and not wired:
+        good(f"no wiring on {'/'.join(sorted(low_layers))} in the keep-out, of {len(design.routing)} shapes")
 
     # Pin sides
     sides = collections.Counter()
@@ -276,10 +403,13 @@ def main():
         highest = settings[key].split("-")[-1]
         if int(highest[1:]) > int(top[1:]) or int(top[1:]) > 7:
             fault(f"{key} {settings[key]} reach above M7")
-    signal_high = [net for section, net, layer, body in design.routing
-                   if section == "NETS" and layer in ("M8", "M9")]
+    if design.unread:
+        item, _ = design.unread.most_common(1)[0]
+        fault(f"{sum(design.unread.values())} routing items could not be read, such as {item}")
+    signal_high = sorted({net for section, net, layer, box in design.routing
+                          if section == "NETS" and layer in ("M8", "M9")})
     if signal_high:
-        fault(f"{len(signal_high)} signal wires on M8 or M9, such as {signal_high[0]}")
+        fault(f"{len(signal_high)} signal nets wired on M8 or M9, such as {signal_high[0]}")
     else:
         good(f"signals on M1 to {top}")
 
