@@ -187,7 +187,7 @@ Each scenario below is the shortest trace that the model found for a mutation, w
      - One set. Lookups are offered in four consecutive cycles and checks in the next four, all hitting.
      - No request is lost, and the next uncontended check has a latency of at most 7 (DR-1).
 
-Of these, the bench covers C-3 in its ``evict`` run, C-4 and C-7 in ``hostinv``, and C-5 and C-8 in ``queue``. C-1, C-2 and C-6 are not yet written as bench tests, because they need an engine that takes its full flush late while a completion to it waits, which no run arranges yet.
+Of these, the bench covers C-1 and C-2 in its ``refuse`` run, C-3 in ``evict``, C-4 and C-7 in ``hostinv``, C-5 and C-8 in ``queue``, and C-6 in ``alias``.
 
 Mutations
 ---------

@@ -243,10 +243,11 @@ module iommu_engine_agent
       end
       for (int step = 0; step < 16 && !sent; step++) begin
         automatic int e = (ack_turn + step) % 16;
-        if (!ack_never[e] && ack_due[e].size() > 0 && ack_due[e][0].earliest <= now &&
+        if ((!ack_never[e] || ack_through_flush[e]) && ack_due[e].size() > 0 && ack_due[e][0].earliest <= now &&
             verdicts_received[e] >= ack_due[e][0].checks_before) begin
           automatic ack_due_t due = ack_due[e].pop_front();
           automatic ack_sent_t record;
+          if (due.flush) ack_through_flush[e] = 0;
           record.drain_id = due.drain_id;
           record.injected = 0;
           acks_in_flight.push_back(record);

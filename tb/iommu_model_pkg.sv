@@ -14,6 +14,10 @@ package iommu_model_pkg;
   localparam longint HINV_APPLY_MAX = 1200;
   localparam longint TIMEOUT_SLACK = 96;
 
+  // BINV_TIMEOUT counts ticks of 16 cycles from a queue time known to the tick, so a
+  // timeout can fire up to one tick before the full period.
+  localparam longint TIMEOUT_TICK = 16;
+
   // timelines of single bits whose change time is known within a window
   localparam int TL_CHECK_ENABLE = 16;
   localparam int TL_TRANSLATE_ENABLE = 17;
@@ -256,8 +260,10 @@ package iommu_model_pkg;
   bit expect_reset_flush = 0;
   longint reset_time = 0;
 
-  // engines whose acknowledgments the bench holds back, and delay bounds
+  // Engines whose acknowledgments the bench holds back, and delay bounds. An engine in
+  // ack_through_flush still sends what it owes up to and including its next full flush.
   bit ack_never [16] = '{default: 0};
+  bit ack_through_flush [16] = '{default: 0};
   int ack_delay_min = 2;
   int ack_delay_max = 12;
 
@@ -451,6 +457,8 @@ package iommu_model_pkg;
     judged = judge_completion(item, data);
     if (!judged.matched || data[42:40] != STATUS_OK) return;
     if (is_live(ppn)) begin
+      if (live[ppn].draining && drains.exists(live[ppn].drain_id) && !drains[live[ppn].drain_id].ended)
+        infer_timeouts(drains[live[ppn].drain_id].owed);
       if (live[ppn].draining && drains.exists(live[ppn].drain_id) && !drains[live[ppn].drain_id].ended) begin
         fail($sformatf("%s completed OK on frame %0h while its entry drains", describe_lookup(item), ppn));
         return;
@@ -635,7 +643,7 @@ package iommu_model_pkg;
     drain.flush = kind == BINV_FLUSH;
     drain.tag = tag;
     drain.mask = mask;
-    drain.owed = mask;
+    drain.owed = mask & ~flushes_owed();
     drain.has_frame = has_frame;
     drain.ppn = ppn;
     drain.quarantine_flush = kind == BINV_FLUSH;
@@ -706,6 +714,7 @@ package iommu_model_pkg;
     if (kind == BINV_FLUSH) begin
       bit [9:0] sequence_number = {data[63:60], data[59:54]};
       bit [15:0] may_owe = 0;
+      bit [15:0] unexplained = 0;
       if (vpn != 0) fail($sformatf("full flush with vpn %0h", vpn));
       if (sequence_number != 10'(flush_sequence))
         fail($sformatf("full flush with sequence number %0d, expected %0d", sequence_number, flush_sequence));
@@ -713,6 +722,8 @@ package iommu_model_pkg;
         expect_reset_flush = 0;
         if (mask != 16'hFFFF) fail($sformatf("first full flush after core reset goes to engines %h, not all 16", mask));
       end
+      for (int e = 0; e < 16; e++) unexplained[e] = mask[e] && !flush_owed[e];
+      infer_timeouts(unexplained);
       for (int e = 0; e < 16; e++) may_owe[e] = flush_owed[e] || quarantine_range(e, now - 4096, now)[1];
       if ((mask & ~may_owe) != 0) fail($sformatf("full flush to engines %h that owe none", mask & ~may_owe));
       flush_sequence = flush_sequence == 1023 ? 1 : flush_sequence + 1;
@@ -791,7 +802,7 @@ package iommu_model_pkg;
         if (!drains[d].ended && drains[d].owed[engine] && drains[d].tag == tag && !flush) id = d;
     end
     if (flush) begin
-      if (quarantined[1] && sequence_number == latest_flush[engine])
+      if (quarantined[1] && sequence_number == latest_flush[engine] && !flush_owed[engine])
         set_timeline(engine, 0, now, now + RELEASE_SLACK);
       else
         stray(1);
@@ -812,6 +823,46 @@ package iommu_model_pkg;
   // ------------------------------------------------------------------
   // Timeouts, evaluated once a cycle
 
+  function automatic bit [15:0] flushes_owed();
+    bit [15:0] engines = 0;
+    for (int e = 0; e < 16; e++) engines[e] = flush_owed[e];
+    return engines;
+  endfunction
+
+  // A quarantine releases the engine from every drain queued before it
+  function automatic void quarantine_engine(int engine, longint early, longint late);
+    set_timeline(engine, 1, early, late);
+    timeouts_min[engine]++;
+    timeouts_max[engine]++;
+    flush_owed[engine] = 1;
+    foreach (drains[id])
+      if (!drains[id].ended && drains[id].owed[engine] && drains[id].queued_late < early) begin
+        drains[id].owed[engine] = 0;
+        if (drains[id].owed == 0) end_drain(id, early, late);
+      end
+  endfunction
+
+  function automatic void time_out_drain(int id, longint early, longint late);
+    bit [15:0] owed = drains[id].owed;
+    for (int e = 0; e < 16; e++) if (owed[e]) quarantine_engine(e, early, late);
+    end_drain(id, early, late);
+  endfunction
+
+  // A full flush to an engine, a completion on its draining frame or the end of a host
+  // invalidation can show a timeout before the model's own deadline for that drain.
+  function automatic void infer_timeouts(bit [15:0] engines);
+    longint period = 16 * longint'(binv_timeout);
+    foreach (drains[id])
+      if (!drains[id].ended && (drains[id].owed & engines) != 0 &&
+          now >= drains[id].queued_early + period - TIMEOUT_TICK)
+        time_out_drain(id, drains[id].queued_early + period - TIMEOUT_TICK, now);
+  endfunction
+
+  // A timeout that the bench saw only in TIMEOUTS, of an entry that never reached the port
+  function automatic void timeout_seen(int engine, longint early, longint late);
+    quarantine_engine(engine, early, late);
+  endfunction
+
   function automatic void drain_tick();
     longint period = 16 * longint'(binv_timeout);
     int finished [$];
@@ -825,18 +876,8 @@ package iommu_model_pkg;
         else drains[id].ended = 1;
         continue;
       end
-      if (now >= drains[id].queued_late + period + TIMEOUT_SLACK) begin
-        longint early = drains[id].queued_early + period;
-        longint late = now;
-        for (int e = 0; e < 16; e++)
-          if (drains[id].owed[e]) begin
-            set_timeline(e, 1, early, late);
-            timeouts_min[e]++;
-            timeouts_max[e]++;
-            flush_owed[e] = 1;
-          end
-        end_drain(id, early, late);
-      end
+      if (now >= drains[id].queued_late + period + TIMEOUT_SLACK)
+        time_out_drain(id, drains[id].queued_early + period - TIMEOUT_TICK, now);
     end
     foreach (finished[i]) drains.delete(finished[i]);
   endfunction
@@ -897,6 +938,10 @@ package iommu_model_pkg;
     hinvs_done++;
     last_hinv_tag = h.tag;
     hinv_busy = 0;
+    foreach (drains[id])
+      if (!drains[id].ended && drains[id].queued_late <= now && drains[id].owed != 0 &&
+          (drains[id].queued_early < h.accept_time || drains[id].hinv_id == h.id))
+        infer_timeouts(drains[id].owed);
     foreach (drains[id])
       if (!drains[id].ended && drains[id].queued_late <= now && drains[id].owed != 0 &&
           (drains[id].queued_early < h.accept_time || drains[id].hinv_id == h.id))

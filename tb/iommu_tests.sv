@@ -184,6 +184,29 @@ module iommu_tests;
     if (count_binv(from, kind, vpn) == 0) fail($sformatf("no back-invalidation: %s", what));
   endtask
 
+  task automatic wait_flush_offered(int engine, string what, int limit = 3000);
+    longint start = now;
+    while (!(iommu_slice_tb.eng_binv_valid === 1'b1 && iommu_slice_tb.eng_binv_data[53:52] == BINV_FLUSH &&
+             iommu_slice_tb.eng_binv_data[engine]) && now < start + limit)
+      cycles(1);
+    if (now >= start + limit) fail($sformatf("no full flush to engine %0d offered: %s", engine, what));
+  endtask
+
+  // the engine has sent every acknowledgment up to and including its next full flush
+  task automatic wait_flush_acknowledged(int engine, string what, int limit = 1000);
+    longint start = now;
+    ack_through_flush[engine] = 1;
+    while ((ack_through_flush[engine] || iommu_slice_tb.eng_ack_valid) && now < start + limit) cycles(1);
+    if (ack_through_flush[engine]) fail($sformatf("engine %0d did not acknowledge its full flush: %s", engine, what));
+    cycles(2);
+  endtask
+
+  task automatic read_timeouts(int engine, output int count);
+    bit [31:0] data;
+    reg_read(REG_TIMEOUTS0 + 8'(engine / 4), data);
+    count = data[8 * (engine % 4) +: 8];
+  endtask
+
   task automatic traffic();
     while (traffic_on) begin
       cycles(1);
@@ -1089,6 +1112,209 @@ module iommu_tests;
     settle();
     expect_register(REG_QUARANTINE, 0, "QUARANTINE after the flushes");
     expect_verdict(5, moved.ppn, 2'b10, REASON_ALLOWED);
+
+    refill_behind_flush();
+    second_timeout();
+  endtask
+
+  // C-1: a frame evicted while its engine's full flush waits in the port. The flush
+  // reaches engine 1 ahead of the completion that refilled the frame, so engine 1 must
+  // still owe the eviction.
+  task automatic refill_behind_flush();
+    page_t held;
+    page_t spare;
+    page_t first_miss;
+    page_t second_miss;
+    page_t heavy [6];
+    bit [63:0] data;
+    bit [31:0] value;
+    bit [31:0] evictions;
+    bit evicts;
+    int log_start;
+    int flush_index;
+    int first_id;
+    int refill_id;
+    int second_id;
+    int sharer_id;
+    int found;
+    longint start;
+
+    // Set 90 holds P (page V) and R for engine 1 and six frames that ten engines share,
+    // so that P, the older of the light entries, is the victim.
+    reg_write(REG_BINV_TIMEOUT, 32'h20);
+    held = add_page(7, 36'h0_0070_0400, frame(8'h90, 0));
+    spare = add_page(7, 36'h0_0070_0401, frame(8'h90, 1));
+    first_miss = add_page(7, 36'h0_0070_0402, frame(8'h90, 2));
+    second_miss = add_page(7, 36'h0_0070_0403, frame(8'h90, 3));
+    install(1, held);
+    install(1, spare);
+    for (int i = 0; i < 6; i++) begin
+      heavy[i] = add_page(7, 36'h0_0070_0410 + 36'(i), frame(8'h90, 4 + i));
+      for (int e = 2; e < 12; e++) install(e, heavy[i]);
+    end
+    if (way_at(8'h90, choose_way(first_miss.ppn, evicts)).ppn != held.ppn) fail("C-1: the model does not evict P");
+    settle();
+
+    // engine 0 evicts P, and engine 1 takes the back-invalidation and asks for V again
+    ack_never[1] = 1;
+    log_start = binv_log.size();
+    first_id = engines.lookup(0, 7, first_miss.vpn, 2'b01);
+    wait_binv(log_start, BINV_PAGE, held.vpn, "C-1 eviction of P");
+    refill_id = engines.lookup(1, 7, held.vpn, 2'b01);
+
+    // R's drain is released by the same timeout, which leaves a second way free for V
+    host.invalidate(HINV_BY_PPN, 8, 0, 0, spare.ppn);
+    wait_binv(log_start, BINV_PAGE, spare.vpn, "C-1 drain of R");
+    engines.binv_ready_mode = 2;
+    engines.tcpl_ready_mode = 2;
+
+    // timeout: the flush waits on eng_binv_ready while Q and V fill behind it
+    wait_flush_offered(1, "C-1 flush after the timeout");
+    host.wait_done(2000);
+    start = now;
+    while (lookup_results[first_id].valid_time == 0 && lookup_results[refill_id].valid_time == 0 && now < start + 500)
+      cycles(1);
+    if (lookup_results[first_id].valid_time == 0 && lookup_results[refill_id].valid_time == 0)
+      fail("C-1: neither lookup completes after the timeout");
+    cycles(100);
+    reg_write(REG_BINV_TIMEOUT, 32'h100);
+
+    // a hit by engine 3 makes Q more recent and heavier than P
+    sharer_id = engines.lookup(3, 7, first_miss.vpn, 2'b01);
+    cycles(60);
+    drop_frame(held.ppn);
+    drop_frame(spare.ppn);
+    fill_way(choose_way(first_miss.ppn, evicts), first_miss, 0, 0);
+    fill_way(choose_way(held.ppn, evicts), held, 1, 0);
+    touch(first_miss.ppn, 3, first_miss, 1);
+    if (way_at(8'h90, choose_way(second_miss.ppn, evicts)).ppn != held.ppn)
+      fail("C-1: the model does not evict the refilled P");
+
+    // engine 0 evicts P again while the flush is still in the port
+    reg_read(REG_EVICTIONS, evictions);
+    second_id = engines.lookup(0, 7, second_miss.vpn, 2'b01);
+    start = now;
+    value = evictions;
+    while (value == evictions && now < start + 2000) reg_read(REG_EVICTIONS, value);
+    if (value == evictions) fail("C-1: the second miss evicts nothing");
+    if (iommu_slice_tb.eng_binv_valid !== 1'b1 || iommu_slice_tb.eng_binv_data[53:52] != BINV_FLUSH)
+      fail("C-1: the full flush is no longer waiting in the port");
+
+    // engine 1 takes the flush, then the completion of V, and acknowledges the flush
+    flush_index = binv_log.size();
+    engines.binv_ready_mode = 0;
+    start = now;
+    while (binv_log.size() == flush_index && now < start + 100) cycles(1);
+    engines.binv_ready_mode = 2;
+    if (binv_log.size() == flush_index || binv_log[flush_index].data[53:52] != BINV_FLUSH ||
+        !binv_log[flush_index].data[1])
+      fail("C-1: the first back-invalidation taken is not the full flush to engine 1");
+    engines.tcpl_ready_mode = 0;
+    engines.wait_lookup(refill_id, data);
+    if (data[42:40] != STATUS_OK || data[37:10] != held.ppn) fail($sformatf("C-1: the refill of V returned %h", data));
+    engines.wait_lookup(first_id, data);
+    engines.wait_lookup(sharer_id, data);
+    wait_flush_acknowledged(1, "C-1");
+
+    // Out of quarantine, engine 1 holds V to P, so P must stay in the tracker until it
+    // acknowledges a back-invalidation of V.
+    expect_verdict(1, held.ppn, 2'b01, REASON_ALLOWED, 1);
+    engines.binv_ready_mode = 0;
+    wait_binv(flush_index + 1, BINV_PAGE, held.vpn, "C-1 eviction of the refilled P");
+    found = 0;
+    for (int i = flush_index + 1; i < binv_log.size(); i++)
+      if (binv_log[i].data[53:52] != BINV_FLUSH && binv_log[i].data[51:16] == held.vpn && binv_log[i].data[1] &&
+          binv_log[i].time_seen > lookup_results[refill_id].handshake_time)
+        found = 1;
+    if (!found) fail("C-1: engine 1 is not sent a back-invalidation of V after the completion that refilled P");
+    cycles(20);
+    expect_verdict(1, held.ppn, 2'b01, REASON_ALLOWED);
+    ack_never[1] = 0;
+    engines.wait_lookup(second_id, data);
+    settle();
+    expect_verdict(1, held.ppn, 2'b01, REASON_MISS);
+  endtask
+
+  // C-2: engine 1 times out again while its first full flush is sent but unanswered, so
+  // the answer to that flush must not end its quarantine.
+  task automatic second_timeout();
+    page_t held;
+    page_t miss;
+    page_t heavy [7];
+    bit [63:0] data;
+    bit evicts;
+    int way;
+    int log_start;
+    int miss_id;
+    int evict_id;
+    int timeouts_before;
+    int timeouts;
+    int flushes;
+    longint start;
+
+    // set 91 holds P for engine 1 and seven frames that ten engines share
+    reg_write(REG_BINV_TIMEOUT, 32'h4);
+    held = add_page(7, 36'h0_0070_0500, frame(8'h91, 0));
+    miss = add_page(7, 36'h0_0070_0501, frame(8'h91, 1));
+    install(1, held);
+    for (int i = 0; i < 7; i++) begin
+      heavy[i] = add_page(7, 36'h0_0070_0510 + 36'(i), frame(8'h91, 2 + i));
+      for (int e = 2; e < 12; e++) install(e, heavy[i]);
+    end
+    way = choose_way(miss.ppn, evicts);
+    if (way_at(8'h91, way).ppn != held.ppn) fail("C-2: the model does not evict P");
+    settle();
+    read_timeouts(1, timeouts_before);
+
+    // engine 1's miss on Q evicts P, and the timeout sends engine 1 its first flush
+    ack_never[1] = 1;
+    log_start = binv_log.size();
+    miss_id = engines.lookup(1, 7, miss.vpn, 2'b01);
+    wait_binv(log_start, BINV_PAGE, held.vpn, "C-2 eviction of P");
+    engines.tcpl_ready_mode = 2;
+    wait_binv(log_start, BINV_FLUSH, 0, "C-2 first full flush");
+    start = now;
+    while (lookup_results[miss_id].valid_time == 0 && now < start + 500) cycles(1);
+    if (lookup_results[miss_id].valid_time == 0) fail("C-2: the replayed miss on Q does not complete");
+    fill_way(way, miss, 1, 0);
+    if (way_at(8'h91, choose_way(held.ppn, evicts)).ppn != miss.ppn) fail("C-2: the model does not evict Q");
+
+    // Engine 0's miss on P evicts Q. The back-invalidation waits behind the held
+    // completion of Q and times out there, out of sight of the bench.
+    evict_id = engines.lookup(0, 7, held.vpn, 2'b01);
+    start = now;
+    timeouts = timeouts_before;
+    while (timeouts < timeouts_before + 2 && now < start + 3000) read_timeouts(1, timeouts);
+    if (timeouts != timeouts_before + 2)
+      fail($sformatf("C-2: engine 1 timed out %0d times, expected 2", timeouts - timeouts_before));
+    timeout_seen(1, lookup_results[evict_id].accept_time, now);
+
+    // the answer to the first flush, then the completion of Q
+    wait_flush_acknowledged(1, "C-2 first flush");
+    expect_verdict(1, miss.ppn, 2'b01, REASON_QUARANTINED);
+    engines.tcpl_ready_mode = 0;
+    engines.wait_lookup(miss_id, data);
+    if (data[42:40] != STATUS_OK || data[37:10] != miss.ppn) fail($sformatf("C-2: the miss on Q returned %h", data));
+    expect_verdict(1, miss.ppn, 2'b01, REASON_QUARANTINED);
+    expect_register(REG_QUARANTINE, 32'h2, "QUARANTINE after engine 1 answered its first flush");
+
+    // only the answer to the second flush ends the quarantine
+    start = now;
+    flushes = 0;
+    while (flushes < 2 && now < start + 2000) begin
+      cycles(1);
+      flushes = 0;
+      for (int i = log_start; i < binv_log.size(); i++)
+        if (binv_log[i].data[53:52] == BINV_FLUSH && binv_log[i].data[1]) flushes++;
+    end
+    if (flushes < 2) fail("C-2: engine 1 is not sent a second full flush");
+    cycles(20);
+    expect_verdict(1, miss.ppn, 2'b01, REASON_QUARANTINED);
+    ack_never[1] = 0;
+    engines.wait_lookup(evict_id, data);
+    settle();
+    expect_register(REG_QUARANTINE, 0, "QUARANTINE after engine 1 answered its second flush");
+    expect_verdict(1, miss.ppn, 2'b01, REASON_MISS);
   endtask
 
   // ------------------------------------------------------------------
@@ -1176,6 +1402,53 @@ module iommu_tests;
       install(6, wide[i], 1, 2'b10);
       expect_verdict(6, wide[i].ppn, 2'b10, REASON_ALLOWED, 1);
     end
+
+    quarantined_alias();
+  endtask
+
+  // C-6: engine 0 never answers the alias flush of P and times out. Its own lookup of V
+  // then puts it back into P's mask before its full flush has gone out, and a check
+  // through its old mapping of W must still be refused.
+  task automatic quarantined_alias();
+    bit [27:0] shared_ppn = frame(8'h63, 0);
+    bit [27:0] moved_ppn = frame(8'h64, 0);
+    page_t old_mapping;
+    page_t other_mapping;
+    bit [63:0] data;
+    int log_start;
+    int refill_id;
+
+    // engine 0 fills P through W, and engine 1's hit through V sets the alias flag
+    reg_write(REG_BINV_TIMEOUT, 32'h4);
+    old_mapping = add_page(8, 36'h0_0080_0300, shared_ppn);
+    other_mapping = add_page(8, 36'h0_0080_0301, shared_ppn);
+    install(0, old_mapping);
+    install(1, other_mapping);
+    settle();
+
+    // the host moves W to Q, and engine 0 takes the alias flush but does not answer
+    ack_never[0] = 1;
+    log_start = binv_log.size();
+    void'(map_page(8, old_mapping.vpn, 3, moved_ppn, 32'hFFFF_FFFF));
+    host.invalidate(HINV_BY_VA, 12, 8, old_mapping.vpn);
+    wait_binv(log_start, BINV_ALIAS, old_mapping.vpn, "C-6 alias flush of P");
+    engines.binv_ready_mode = 2;
+
+    // the timeout ends the drain, and engine 0's lookup of V refills P
+    refill_id = engines.lookup(0, 8, other_mapping.vpn, 2'b01);
+    host.wait_done(3000);
+    engines.wait_lookup(refill_id, data);
+    if (data[42:40] != STATUS_OK || data[37:10] != shared_ppn) fail($sformatf("C-6: the refill of V returned %h", data));
+    expect_register(REG_QUARANTINE, 32'h1, "QUARANTINE after the timeout of engine 0");
+    if (count_binv(log_start, BINV_FLUSH, 0) != 0) fail("C-6: engine 0 took its full flush before the check");
+    expect_verdict(0, shared_ppn, 2'b11, REASON_QUARANTINED);
+
+    engines.binv_ready_mode = 0;
+    ack_never[0] = 0;
+    settle();
+    expect_register(REG_QUARANTINE, 0, "QUARANTINE after engine 0 answered its flush");
+    expect_verdict(0, shared_ppn, 2'b01, REASON_ALLOWED);
+    reg_write(REG_BINV_TIMEOUT, 32'h100);
   endtask
 
   // ------------------------------------------------------------------
