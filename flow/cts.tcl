@@ -149,6 +149,51 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Macro clock balance
+# The nearest leaf's net can itself be one of the latest, and a first run clocked a tracker
+# way 41 ps after the registers' mean. So each macro buffer takes, of the nets that feed
+# the eight leaves nearest to it, the one that brings its own arrival nearest that mean.
+# A level higher would be some 40 ps earlier, which is too coarse.
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set register_mean [expr {$sum / $count}]
+set retargets {}
+foreach buffer [$block getInsts] {
+    set name [$buffer getName]
+    if {![string match macro_clock_buffer_* $name]} continue
+    set input_arrival [get_property [get_pins $name/A] arrival_max_rise]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - $input_arrival}]
+    set best_late [expr {$input_arrival + $delay - $register_mean}]
+    set best_net [[$buffer findITerm A] getNet]
+    lassign [$buffer getLocation] x y
+    set nearby [lsort -integer -index 0 [lmap leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf
+    }]]
+    foreach entry [lrange $nearby 0 7] {
+        set leaf [lindex $entry 1]
+        set late [expr {[get_property [get_pins [$leaf getName]/A] arrival_max_rise] + $delay - $register_mean}]
+        if {abs($late) + 3.0 < abs($best_late)} {
+            set best_late $late
+            set best_net [[$leaf findITerm A] getNet]
+        }
+    }
+    if {$best_net ne [[$buffer findITerm A] getNet]} {
+        lappend retargets $buffer $best_net
+        puts [format "cts: %s moves to %s, %.1f ps from the registers' mean of %.1f ps" \
+                  $name [$best_net getName] $best_late $register_mean]
+    }
+}
+foreach {buffer net} $retargets {
+    [$buffer findITerm A] connect $net
+}
+estimate_parasitics -placement
+
 # A buffer on every data port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 

@@ -23,7 +23,7 @@ set rams [lsort -real -unique [lmap inst [macro_instances] {
 set period [expr {[lindex $rams 1] - [lindex $rams 0]}]
 set ram_width [microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
 set channel [expr {$period - 2 * $ram_width}]
-set strap_width 0.12
+set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch [expr {$period / 3}]
 set channel_centre [expr {[lindex $rams 0] + $ram_width + $channel / 2 - $core_left}]
@@ -46,15 +46,23 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grid over the macros' M4 supply pins
-# Its halo is narrower than the rows' one, so the core straps still reach the rows next to a macro.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} \
-    -halo [expr {$macro_halo / 4}] -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width $strap_width -spacing $strap_spacing -pitch $macro_strap_pitch -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {2 * $macro_strap_pitch}] -offset 2.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M9} -cut_pitch 0.114
+# SRAM grids over the macros' M4 supply pins
+# A macro grid reaches M9 only where an M9 strap of its net crosses it. The large macros
+# are crossed by several, and their grid's halo stays narrower than the rows' one, so the
+# core straps still reach the rows next to them. A register file is narrower than the M9
+# pitch, and the walker's park file was crossed only by the VDD strap, with the VSS straps
+# just beyond its edges (4.7% of drop at sign-off). Its grid spans the whole halo instead,
+# so that it reaches the M9 straps on both sides.
+foreach {grid cells halo} [list \
+        sram {fakeram_256x128} [expr {$macro_halo / 4}] \
+        regfile {fakeregfile_128x64 fakeregfile_64x64} $macro_halo] {
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cells -halo $halo -grid_over_boundary
+    add_pdn_stripe -grid $grid -layer M5 -width $strap_width -spacing $strap_spacing -pitch $macro_strap_pitch -offset 1.0
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_strap_pitch -offset 2.0
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114
+}
 
 pdngen
 

@@ -46,7 +46,7 @@ set rail_width 0.018
 set core_strap_pitch 10.8
 set macro_strap_pitch 4.32
 set top_strap_width 1.6
-set m8_strap_pitch 21.6
+set m8_strap_pitch 10.8
 set m9_strap_pitch 9.6
 
 # Taps
