@@ -151,7 +151,7 @@ $(GDS): $(FLOW)/6_final.odb scripts/merge_gds.py
 # Own checks of the routed design, and the whole sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-ss clock-report-ff \
+.PHONY: ir-estimate check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-ss clock-report-ff \
 	clock-report-fails signoff-own signoff signoff-run
 
 OWN := build/own
@@ -208,7 +208,14 @@ clock-report-fails: $(FLOW)/3_4_place_detail.odb
 	@grep -q "sinks of ring_clk have no clock buffer between the port and their clock pin" $(OWN)/clock_report_placed.txt
 	@echo "the clock report caught the missing clock trees"
 
-signoff-own: check-routed check-vt clock-report scan-shift
+# A static drop estimate with a flat activity, quicker than sign-off's workload run
+ir-estimate: $(FLOW)/6_final.odb
+	$(LAYOUT_ENV) IR_STAGE=6_final $(call layout,flow/ir_estimate.tcl) > $(LOGS)/ir_estimate.log 2>&1 \
+		|| { tail -20 $(LOGS)/ir_estimate.log; exit 1; }
+	@grep "Net  \|Percentage drop" $(LOGS)/ir_estimate.log
+
+signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-fails \
+	scan-shift scan-shift-fails
 
 # From a clean checkout through GDS, then the sign-off command and the project's own checks.
 # Both run where one of them fails, so that one run gives every result.
@@ -260,8 +267,14 @@ model:
 	bash model/murphi/run.sh
 
 ci: tools-present test-model xcheck xcheck-fails
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) ci-flow check-floorplan check-floorplan-fails equivalence early
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails equivalence early
+
+# The README's picture of the routed layout, without the supply grid
+doc/images/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
+	@mkdir -p doc/images
+	PICTURE_WIDTH=480 $(call picture,$(FLOW)/6_final.def,$@) > $(LOGS)/layout_picture.log 2>&1 \
+		|| { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
 # The README's picture of the placement, drawn from the placed DEF
 doc/images/placement.png: $(FLOW)/3_4_place_detail.odb flow/picture.tcl

@@ -10,6 +10,20 @@ foreach master {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(PICTURE_DEF)
 
+# The supply grid covers the die on M8 and M9, so its wires are left out of the picture.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
+    }
+}
+
 set width 900
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)

@@ -1,10 +1,14 @@
 include = "signoff/iommu_slice.limits.toml"
 design = "design.json"
 
+# The layout's build folder; another can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/iommu_slice.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/iommu_slice.v"
+def = "$flow/6_final.def"
+gds = "$flow/final.gds"
 
 # Modes
 [[mode]]
