@@ -132,7 +132,8 @@ CELL_GDS := $(foreach flavour,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_
 $(eval $(call stage,4_1_cts,cts,$(FLOW)/3_4_place_detail.odb $(LAYOUT_HOOKS)))
 $(eval $(call stage,5_1_global_route,route,$(FLOW)/4_1_cts.odb,ROUTE_STEP=global))
 $(eval $(call stage,5_2_route,route,$(FLOW)/5_1_global_route.odb,ROUTE_STEP=detail))
-$(eval $(call stage,6_final,route,$(FLOW)/5_2_route.odb,ROUTE_STEP=final))
+$(eval $(call stage,5_3_eco,route,$(FLOW)/5_2_route.odb,ROUTE_STEP=eco))
+$(eval $(call stage,6_final,route,$(FLOW)/5_3_eco.odb,ROUTE_STEP=final))
 
 cts: $(FLOW)/4_1_cts.odb
 

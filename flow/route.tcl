@@ -73,8 +73,77 @@ if {$step eq "global"} {
 
     save_stage 5_2_route
 
-} else {
+} elseif {$step eq "eco"} {
     load_routing_stage 5_2_route
+    set block [ord::get_db_block]
+
+    # Hold on extracted wires
+    # Sign-off's hold at FF came out up to 7 ps below the flow's estimate after global
+    # routing, which the 20 ps margin there did not always cover (scan_in[14] into a queue
+    # entry missed by 1.2 ps). So every endpoint within the ECO margin on the routed and
+    # extracted design gets a hold buffer in front of it. The resizer would estimate the
+    # wires afresh from the placement, so the buffers are put in by hand.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $flow_dir/5_2_route.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $flow_dir/5_2_route.spef
+    }
+
+    # Existing cells stay where they are.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    global_route -start_incremental
+    set added 0
+    for {set round 0} {$round < 3} {incr round} {
+        set endpoints {}
+        foreach corner {ff ss} {
+            foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                             -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+                dict set endpoints [get_full_name [get_property $end endpoint]] [get_property $end slack]
+            }
+        }
+        puts "route: ECO round $round, [dict size $endpoints] endpoints within $eco_hold_margin ps of a hold miss"
+        if {![dict size $endpoints]} break
+        dict for {pin slack} $endpoints {
+            puts [format "route: %s at %.1f ps" $pin $slack]
+            insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
+                -buffer_name eco_hold -net_name eco_hold
+            incr added
+        }
+        detailed_placement
+        estimate_parasitics -global_routing
+    }
+    puts "route: $added hold buffers added by the ECO"
+
+    # The new buffers' nets and the nets they split are routed again.
+    foreach net [$block getNets] {
+        if {![string match eco_hold* [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            foreach other [$inst getITerms] {
+                set wired [$other getNet]
+                if {$wired ne "NULL" && ![$wired isSpecial] && [$wired getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$wired getWire]
+                }
+            }
+        }
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $flow_dir/logs/5_3_eco_drc.rpt -verbose 1
+
+    save_stage 5_3_eco
+
+} else {
+    load_routing_stage 5_3_eco
 
     # Fill
     filler_placement $filler_cells

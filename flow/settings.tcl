@@ -70,6 +70,8 @@ set clock_max_skew 40
 set clock_max_insertion 400
 set clock_max_sink_slew 60
 set hold_margin 20
+set eco_hold_margin 10
+set eco_hold_buffer BUFx2_ASAP7_75t_R
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
