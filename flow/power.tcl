@@ -43,7 +43,7 @@ add_pdn_stripe -grid core -layer M9 -width $top_strap_width -pitch $m9_strap_pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Wider cut pitches than pdngen's default keep the via arrays inside the cut spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6 M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grids over the macros' M4 supply pins
@@ -61,7 +61,7 @@ foreach {grid cells halo} [list \
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_strap_pitch -offset 2.0
     add_pdn_connect -grid $grid -layers {M4 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
-    add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114
+    add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114 -min_width_layers {M7 M8}
 }
 
 pdngen
