@@ -47,6 +47,7 @@ module iommu_ring_master
   longint ring_edge = 0;
   longint fall_edge = 0;
   longint rise_edge = 0;
+  longint shift_edge = -100;
   bit pin_was_low = 0;
   bit closed = 0;
   bit reset_seen = 0;
@@ -134,7 +135,11 @@ module iommu_ring_master
       pin_was_low = 0;
       rise_edge = ring_edge;
     end
-    if (closed) begin
+    // A shift with scan_en high moves test data through the port flops of a scanned
+    // netlist, and the synchronous reset needs its usual edges to clear them again.
+    if (iommu_slice_tb.scan_en !== 1'b0) shift_edge = ring_edge;
+
+    if (closed && ring_edge > shift_edge + 4) begin
       if (ring_in_ready === 1'b1 || ring_out_valid === 1'b1 || $isunknown({ring_in_ready, ring_out_valid})) begin
         if (ring_rst_n !== 1'b1 || (!scan_mode && ring_edge <= rise_edge + 1))
           fail("ring_in_ready or ring_out_valid high during ring reset");
