@@ -32,11 +32,12 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_
 
 synth: $(NETLIST)
 
-# RTL_FILES on the command line replaces the design's own file list.
+# RTL_FILES on the command line replaces the design's own file list. The thread count is
+# left out of the hash, since the netlist came out the same at 3 and at 8 threads.
 $(FLOW)/synth/inputs: FORCE
 	@mkdir -p $(FLOW)/synth $(LOGS)
 	@$(if $(RTL_FILES),echo $(RTL_FILES),python3 scripts/rtl_files.py) > $(RTL_LIST)
-	@python3 scripts/stage_hash.py $@ $$(cat $(RTL_LIST)) tools/synth.tcl $(FUNC_SDC) '$(call synthesize,,)'
+	@python3 scripts/stage_hash.py $@ $$(cat $(RTL_LIST)) tools/synth.tcl $(FUNC_SDC) '$(subst THREADS=$(THREADS),,$(call synthesize,,))'
 
 # Synthesis and the equivalence reference both read a copy of the RTL taken here, so that
 # they see the same text while the sources change.
