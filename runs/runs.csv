@@ -10,3 +10,9 @@ route_first (own SRAM clock buffers),4_1_cts,0.0257,0.0,0.0100,,,35374
 route_first (hold margin 10 ps),6_final,0.0627,0.0,-0.0016,0,0,35911
 route_first (hold margin 20 ps and port buffers),6_final,0.0598,0.0,0.0067,0,0,36258
 route_first (sign-off subset, functional mode),6_final,0.0765,0.0,0.0059,0,,36258
+signoff_first (whole sign-off run; stopped in drc and clocks),6_final,0.0765,0.0,0.0059,0,,36258
+signoff_second (scan order by clock gate; flow extraction),6_final,0.0533,0.0,0.0136,0,0,35460
+signoff_second (grid for the drop limit; flow extraction),6_final,0.0598,0.0,0.0043,0,0,35548
+signoff_second (SRAM clock nets by arrival; flow extraction),6_final,0.0862,0.0,0.0041,0,0,35508
+signoff_second (hold ECO; whole run stopped in clocks; sign-off DRC markers),6_final,0.0994,0.0,0.0090,0,1181,35508
+signoff_second (stacked vias at minimum width; whole run; sign-off DRC markers),6_final,0.0557,0.0,0.0137,0,20,35548
