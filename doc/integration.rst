@@ -48,6 +48,6 @@ Budgets count from the mean clock arrival at the slice's registers. Each port is
 Physical
 --------
 
-The outline is 1.6 times as tall as it is wide (currently 169.3 x 271.1 um of core, to be fixed at RTL freeze). Engine ports are on the north edge, AXI and host invalidation on the south edge, and the ring, scan, clocks and resets on the west edge. A 25 x 25 um region at the north-east corner is kept free of cells, macros and of routing below M5 for the SoC's process and thermal monitor. Signals use M1 to M7, and M8 and M9 carry power. The SRAM macros are counted at 3 mW for each 256 x 128 and 1.5 mW for each smaller one in the IR-drop analysis, and the slice's own static drop limit of 2% per rail is a share that the SoC grid must leave for it, since the drops of the levels add.
+The die is 172.584 x 274.320 um (47,343 um2), 1.6 times as tall as it is wide, with the core 1.62 um inside each edge. This outline is frozen with the RTL. Engine ports are on the north edge, AXI and host invalidation on the south edge, and the ring, scan, clocks and resets on the west edge. A 25 x 25 um region at the north-east corner is kept free of cells, macros and of routing below M5 for the SoC's process and thermal monitor. Signals use M1 to M7, and M8 and M9 carry power. The supply pins are the full-height M9 straps, 1.6 um wide, each net every 9.6 um, and the SoC grid must reach every one of them. The SRAM macros are counted at 3 mW for each 256 x 128 and 1.5 mW for each smaller one in the IR-drop analysis, and the slice's own static drop limit of 2% per rail is a share that the SoC grid must leave for it, since the drops of the levels add. Fed over all its M9 straps, the slice's drop is still over its 2% (3.5% at the register files on the present layout, ``runs/signoff_second.rst``).
 
 Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet.

@@ -124,9 +124,24 @@ Each reset pin goes through a two-flop synchronizer in its own domain, for asser
 
 Clock gates (``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``) gate register banks that load rarely: keys, walk cache entries, the park and back-invalidation queues' flop state, and the counters.
 
-The clock trees are built after placement (``flow/cts.tcl``) of LVT buffers, with clock wires estimated on M5 and a skew bound of 40 ps. The SRAMs' clock pins are taken off the net while the tree is built, since the tree builder would otherwise give the macros a tree of their own, and each SRAM then gets a buffer of its own at the depth of the register leaves, beside its pins. The trunk nets are routed at double spacing. On the first routed layout ``core_clk`` has 8 levels, an insertion delay of 275 to 299 ps at SS by the tree builder's estimate, and a skew of 36 ps in sign-off's measure, and the port registers lie within 16 ps of each other (``runs/route_first.rst``).
+The clock trees are built after placement (``flow/cts.tcl``) of LVT buffers, with clock wires estimated on M5 and a skew bound of 40 ps. The SRAMs' clock pins are taken off the net while the tree is built, since the tree builder would otherwise give the macros a tree of their own. Each SRAM clock pin then gets a buffer of its own beside it, of the leaf buffers' cell, driven from whichever of the nets feeding the eight nearest leaf buffers brings its arrival nearest the registers' mean. The trunk nets are routed at double spacing. The tree's figures are measured by ``make clock-report``: the late arrival of the rising edge at every register and SRAM clock pin, from the routed design's extracted wires, one corner a run and without the OCV derates. On the layout of ``runs/signoff_second.rst`` they are:
 
-Scan has 16 chains, balanced to within 5% in length and stitched by location after a first global placement. A chain that passes between the two clock domains does so through a lockup latch, and no chain ends on a synchronizer's first stage.
+=====================  ===============  ===============  ===========
+figure                 SS               FF               bound
+=====================  ===============  ===============  ===========
+core_clk insertion     248 to 294 ps    144 to 177 ps    400 ps
+core_clk skew          45.9 ps          33.2 ps          40 ps
+SRAM clock pins        262 to 286 ps    160 to 170 ps
+port registers spread  23.9 ps          17.4 ps
+ring_clk insertion     50 to 57 ps      30 to 34 ps      400 ps
+buffer levels          5 to 8
+=====================  ===============  ===============  ===========
+
+The skew at SS misses the plan's 40 ps on this layout. The registers behind the clock gates of the walker's promised-entry records arrive last (293 ps) and the walker's slot-service registers first (248 ps). The tree builder itself reported 34.9 ps on this placement, against 22.8 ps on the one before, where the skew over all sinks came to 32.5 ps, so its balance of gated against free branches moves with the placement. This is listed in ``signoff/pending``.
+
+The insertion bound is ten times the skew bound, since the 5% derates cost up to a tenth of the insertion delay.
+
+Scan has 16 chains, balanced to within 5% in length and stitched after a first global placement. A chain runs through the flops of one clock gate at a time, the gates in the order of their centres and each gate's flops by location. Flops behind one gate share its subtree, so neighbours in a chain are clocked within a few ps of each other and their shift paths need few hold buffers. Ordered by location alone, 6,700 of the 7,300 shift paths that took hold buffers ran between flops of different gates, whose subtrees arrive up to 30 ps apart, and the design took 13,200 hold buffers instead of 3,800 (``runs/signoff_second.rst``). A chain that passes between the two clock domains does so through a lockup latch, and no chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
@@ -135,7 +150,7 @@ The outline is a rectangle 1.6 times as tall as it is wide. A landscape outline 
 
     core = macros + halos + keep-out + cell area / 0.52
 
-With the synthesized cell area of commit ``f761e8f`` (9,619 um2 by LEF area) this is 23,221 + 3,528 + 625 + 18,499 = 45,906 um2, so the core is 169.3 x 271.1 um (``runs/flow_first_rtl.rst`` has the first derivation). The outline is derived again at RTL freeze.
+With the synthesized cell area of the frozen RTL (commit ``9ed4648``, 9,622.5 um2 by LEF area) this is 23,221 + 3,528 + 625 + 18,505 = 45,879 um2. At the aspect ratio, on whole sites and rows, the core is 169.344 x 271.080 um (45,906 um2). With the 1.62 um margin on each side the die is 172.584 x 274.320 um, or 47,343 um2. This outline is frozen in ``flow/settings.tcl``: the floorplan step still prints the size it would derive, but keeps the frozen one, and the floorplan check fails on any other.
 
 From north to south the core holds:
 
@@ -153,7 +168,14 @@ A tier needs 133.8 um of macros and four pin channels of at least 5 um, 153.8 um
 
 Pins are placed by side: the engine ports on the north edge (304 pins, clear of the keep-out's span), the AXI and host invalidation ports on the south edge (185), and the ring, scan, clock and reset ports on the west edge (138), with ``core_clk`` near mid-height. The keep-out has no rows, a placement blockage and a routing blockage on M1 to M4, so only M5 and above cross it.
 
+Timing repair and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is repaired with a 50 ps margin at placement, after the tree and on the global routes, and hold with a 20 ps margin after the tree and on the global routes, at SS and FF together. Signals route on M2 to M7 with a global routing adjustment of 0.25. Sign-off's hold at FF came out up to 7 ps below the flow's estimate on the global routes, so the routed design is extracted once more and a hold ECO (``flow/route.tcl``, step ``eco``) puts a hold buffer in front of every endpoint within 10 ps of a miss, with the other cells locked, and routes only the nets it touched again. Fill follows.
+
 Power grid
 ~~~~~~~~~~
 
-Rails on M1 and M2 follow the rows. Straps on M5 every 10.8 um tie the rails to M8 straps every 21.6 um and M9 straps every 9.6 um, which carry the supply from the top. Over each SRAM a macro grid on M5 and M6 joins its M4 supply pins to M9. The first layout used an M9 pitch of 21.6 um, which left the back-invalidation queue's register file without a VDD connection, so the pitch was halved. Static IR drop has not been analysed yet.
+Rails on M1 and M2 follow the rows. M5 straps 0.216 um wide, one pair every 14.1 um and one pair centred in each macro channel, tie the rails to M8 straps every 10.8 um for each net, and M9 straps every 9.6 um for each net carry the supply from the top. The M9 straps are the block's supply pins. Over each SRAM a macro grid on M5 (every 4.32 um) and M6 (each net every 4.32 um) joins its M4 supply pins to M9. The register files are narrower than the M9 pitch, so their grids span the whole 1 um halo to reach the M9 straps on both sides. The stacked vias from M5 to M8 and from M6 to M9 keep their middle layers at minimum width, because full-size pads there break the kit's maximum widths of M6 and M7 and the spacing of their V6 cuts.
+
+Sign-off feeds each net over its M9 pins and takes the power of its own workload run at TT (125.6 mW, of which the SRAMs take 108.3 mW, with 3 mW for each 256 x 128 macro and 1.5 mW for each smaller one). With full via stacks the drop was 0.89% on VDD and 1.04% on VSS against the limit of 2%, but the stacks broke three DRC rules. With their middle layers at minimum width the drop is 3.51% and 3.26%, at the register files, which are fed only through those stacks (``runs/signoff_second.rst``). The first grid, with M8 straps every 21.6 um, 0.12 um M5 straps and the register files' grids inside a 0.25 um halo, dropped 2.58% and 3.93% (``runs/signoff_first.rst``). A grid that meets both the drop limit and the DRC rules is open.
