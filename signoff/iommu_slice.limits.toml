@@ -105,3 +105,10 @@ max = 10
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 52% starting utilization of the area left by macros,
+# halos and the keep-out, aspect ratio 1.6, die 172.584 x 274.320 um
+[[goal]]
+figure = "die_area_um2"
+min = 47300
+max = 47350
