@@ -200,6 +200,31 @@ clock-report-ss clock-report-ff: clock-report-%: $(FLOW)/6_final.odb
 		> $(OWN)/clock_report_$*.log 2>&1 || { cat $(OWN)/clock_report_$*.txt; tail -3 $(OWN)/clock_report_$*.log; exit 1; }
 	@cat $(OWN)/clock_report_$*.txt
 
+# Worst setup and hold of the routed design for each mode and corner, one session each, to
+# hold the flow's timer against sign-off's
+TIMING_PAIRS := func-SS func-FF shift-SS shift-FF
+timing_report = $(LAYOUT_ENV) TIMING_STAGE=6_final TIMING_CORNER=$(2) TIMING_SDC=constraints/$(TOP).$(1).sdc \
+	TIMING_SPEF=$(FLOW)/6_final.spef $(call layout,flow/timing_report.tcl)
+
+
+.PHONY: timing-report timing-report-fails $(addprefix timing-report-,$(TIMING_PAIRS))
+timing-report: $(addprefix timing-report-,$(TIMING_PAIRS))
+	@grep -h '^timing_report:' $(addprefix $(OWN)/timing_report_,$(addsuffix .log,$(TIMING_PAIRS)))
+
+$(addprefix timing-report-,$(TIMING_PAIRS)): timing-report-%: $(FLOW)/6_final.odb
+	@mkdir -p $(OWN)
+	$(call timing_report,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > $(OWN)/timing_report_$*.log 2>&1 \
+		|| { tail -5 $(OWN)/timing_report_$*.log; exit 1; }
+
+# The report must fail on the shift constraints that left the two clocks asynchronous.
+timing-report-fails: $(FLOW)/6_final.odb
+	@mkdir -p $(OWN)
+	@if $(LAYOUT_ENV) TIMING_STAGE=6_final TIMING_CORNER=FF TIMING_SDC=tests/cases/shift_asynchronous.sdc \
+		TIMING_SPEF=$(FLOW)/6_final.spef $(call layout,flow/timing_report.tcl) > $(OWN)/timing_report_bad.log 2>&1; then \
+		echo "the timing report passed untimed chain crossings"; exit 1; fi
+	@grep -q "FAIL no hold check on the chain crossing" $(OWN)/timing_report_bad.log
+	@echo "the timing report caught the untimed chain crossings"
+
 # The report must fail on the placement, which has no clock tree yet.
 clock-report-fails: $(FLOW)/3_4_place_detail.odb
 	@mkdir -p $(OWN)
@@ -217,7 +242,7 @@ ir-estimate: $(FLOW)/6_final.odb
 	@grep "Net  \|Percentage drop" $(LOGS)/ir_estimate.log
 
 signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-fails \
-	scan-shift scan-shift-fails
+	scan-shift scan-shift-fails timing-report timing-report-fails
 
 # From a clean checkout through GDS, then the sign-off command and the project's own checks.
 # Both run where one of them fails, so that one run gives every result.

@@ -2,18 +2,18 @@
 
 source /opt/signoff/sdc.tcl
 
-# The tester drives both clock ports at 100 MHz.
-set core_period 10000
-set ring_period 10000
-set crossing_bound 1111
+# The tester drives both clock ports from one source at 100 MHz, so in shift the two clocks
+# are synchronous, with one period and waveform. Every path between them is timed on its
+# real edges, the chain crossings through the lockup latches among them.
+set shift_period 10000
 
 # core_clk
-create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name core_clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # ring_clk
-create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+create_clock -name ring_clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
@@ -64,25 +64,21 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max $shift_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Clock crossings
-# The two clocks stay asynchronous in shift, as they are in capture. A chain passes between
-# them through a lockup latch, and functional crossings keep their bound of one core period.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Held data and handshakes from the ring node settle within one core period.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Paths between the clocks
+# No exception: the register handshake and its held data, which cross asynchronously in
+# capture, are plain single-cycle paths of the common shift clock here, and scan_en keeps
+# every scan flop on its scan input, so they capture nothing in shift.
 
-# Asynchronous resets
-# A reset has no relation to either clock. Its input delay of zero only anchors the crossing
-# bound, which then holds the whole path from the pin to one core period. A reset is
-# released through a synchronizer in its own domain, so that is all it needs.
+# Resets
+# With scan_mode high the reset pins reach the logic without their synchronizers. The
+# tester holds both resets inactive for the whole shift and changes them only with the
+# clocks stopped, between loads, so they have no hold relation to a shift edge. Their paths
+# keep the crossing bound of one core period from the pin.
+set crossing_bound 1111
 set resets [get_ports {core_rst_n ring_rst_n}]
 set_input_delay {*}$core_outside -max 0 $resets
 set_input_delay {*}$core_outside -min 0 $resets
-# Asynchronous reset, bounded by one core period from the pin
+# Resets held static through shift, bounded by one core period from the pin
 set_max_delay $crossing_bound -ignore_clock_latency -from $resets
-# An asynchronous reset has no hold relation to either clock.
+# Resets held static through shift: no hold relation to a shift edge
 set_false_path -hold -from $resets
