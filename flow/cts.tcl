@@ -194,6 +194,47 @@ foreach {buffer net} $retargets {
 }
 estimate_parasitics -placement
 
+# Ring clock balance
+# In shift the tester drives both clock ports from one source, so every path between the
+# two domains is timed on common edges. The ring tree has a few hundred sinks and is some
+# 250 ps shallower than the core tree, which left 125 of those paths short of hold by up
+# to 157 ps. A chain of clock buffers at the ring tree's root brings its mean insertion to
+# the core tree's, so the domains meet as if they were one.
+proc mean_register_arrival {clock} {
+    global macro_masters
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+set ring_port [$block findBTerm ring_clk]
+set ring_root [lindex [lmap iterm [[$ring_port getNet] getITerms] {$iterm getInst}] 0]
+lassign [$ring_root getLocation] root_x root_y
+set core_mean [mean_register_arrival core_clk]
+set ring_mean [mean_register_arrival ring_clk]
+set balance_buffer [lindex $clock_buffers 0]
+set added 0
+set step 0.0
+while {$core_mean - $ring_mean > $step / 2} {
+    set before $ring_mean
+    insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$ring_port getNet] getName]] \
+        -location [list [microns $root_x] [microns $root_y]] \
+        -buffer_name ring_clk_balance_$added -net_name ring_clk_balance_$added
+    estimate_parasitics -placement
+    set ring_mean [mean_register_arrival ring_clk]
+    set step [expr {$ring_mean - $before}]
+    incr added
+    if {$step <= 0 || $added > 40} {
+        error "cts: ring_clk still [format %.1f [expr {$core_mean - $ring_mean}]] ps early after $added buffers"
+    }
+}
+puts [format "cts: %d buffers at the ring_clk root, mean insertion %.1f ps against core_clk's %.1f ps" \
+          $added $ring_mean $core_mean]
+
 # A buffer on every data port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
