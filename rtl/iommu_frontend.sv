@@ -367,15 +367,28 @@ module iommu_frontend
     end
   end
 
+`ifndef SYNTHESIS
   // Checks
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) $onehot0({take_replay, take_lookup, take_check}));
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) lk_done_valid |-> lookups_in_flight != '0);
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) completion_reserved == completion_count + lookups_in_flight);
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) completion_reserved <= COMPLETION_W'(COMPLETION_DEPTH));
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) verdict_reserved <= VERDICT_W'(VERDICT_DEPTH));
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) verdict_count <= verdict_reserved);
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) rp_valid && !rp_ready |=> rp_valid);
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) eng_binv_valid && !eng_binv_ready |=> eng_binv_valid && $stable(eng_binv_data));
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) eng_binv_valid |-> completions_ahead == '0);
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) $onehot0({take_replay, take_lookup, take_check}));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) lk_done_valid |-> lookups_in_flight != '0);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) completion_reserved == completion_count + lookups_in_flight);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) completion_reserved <= COMPLETION_W'(COMPLETION_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) verdict_reserved <= VERDICT_W'(VERDICT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) verdict_count <= verdict_reserved);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) rp_valid && !rp_ready |=> rp_valid);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) eng_binv_valid && !eng_binv_ready |=> eng_binv_valid && $stable(eng_binv_data));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) eng_binv_valid |-> completions_ahead == '0);
+`endif
 
 endmodule

@@ -386,25 +386,38 @@ module iommu_inval
 
   assign key_commit_way = rekey_target;
 
+`ifndef SYNTHESIS
   // Invariants
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
   property one_tlb_sweep;
-    @(posedge clk) disable iff (rst !== 1'b0) tlb_sweep_valid |-> !tlb_sweep_done;
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) tlb_sweep_valid |-> !tlb_sweep_done;
   endproperty
   assert property (one_tlb_sweep);
 
   property accept_when_idle;
-    @(posedge clk) disable iff (rst !== 1'b0) hinv_accept |-> (hinv_state == HINV_IDLE) && !clearing;
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) hinv_accept |-> (hinv_state == HINV_IDLE) && !clearing;
   endproperty
   assert property (accept_when_idle);
 
   property hold_during_sweeps;
-    @(posedge clk) disable iff (rst !== 1'b0) (hinv_state == HINV_SWEEP) |-> hold_lookups;
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (hinv_state == HINV_SWEEP) |-> hold_lookups;
   endproperty
   assert property (hold_during_sweeps);
 
   property done_when_busy;
-    @(posedge clk) disable iff (rst !== 1'b0) tlb_sweep_done |-> tlb_busy;
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) tlb_sweep_done |-> tlb_busy;
   endproperty
   assert property (done_when_busy);
+`endif
 
 endmodule

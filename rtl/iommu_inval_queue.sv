@@ -434,32 +434,45 @@ module iommu_inval_queue
     end
   end
 
+`ifndef SYNTHESIS
   // Invariants
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
   property no_overflow;
-    @(posedge clk) disable iff (rst !== 1'b0) allocate |-> (count != 7'(ENTRIES));
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) allocate |-> (count != 7'(ENTRIES));
   endproperty
   assert property (no_overflow);
 
   property offer_held;
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       (binv_valid && !binv_ready) |=> (binv_valid && $stable(binv));
   endproperty
   assert property (offer_held);
 
   property drain_end_held;
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       (drain_end_valid && !drain_end_ready) |=> (drain_end_valid && $stable(drain_end_set) && $stable(drain_end_way));
   endproperty
   assert property (drain_end_held);
 
   property pending_quarantined;
-    @(posedge clk) disable iff (rst !== 1'b0) (flush_pending & ~quarantine) == 16'd0;
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (flush_pending & ~quarantine) == 16'd0;
   endproperty
   assert property (pending_quarantined);
 
   property count_matches_live;
-    @(posedge clk) disable iff (rst !== 1'b0) count == 7'($countones(live));
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) count == 7'($countones(live));
   endproperty
   assert property (count_matches_live);
+`endif
 
 endmodule

@@ -324,17 +324,30 @@ module iommu_regs
     reg_rdata <= read_word;
   end
 
+`ifndef SYNTHESIS
   // Invariants
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
   // A request held across a core reset is performed in every reset cycle and once more after
   // it, so the antecedent leaves out the last reset cycle, whose sampled rst is still high.
   property one_access_per_request;
-    @(posedge clk) disable iff (rst !== 1'b0) access && !rst |=> !access;
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) access && !rst |=> !access;
   endproperty
   assert property (one_access_per_request);
 
   property key_commit_in_rekey;
-    @(posedge clk) disable iff (rst !== 1'b0) key_commit |-> rekey_busy;
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) key_commit |-> rekey_busy;
   endproperty
   assert property (key_commit_in_rekey);
+`endif
 
 endmodule

@@ -136,17 +136,30 @@ module iommu_ring_node (
 
   assign ring_out_data = packet;
 
+`ifndef SYNTHESIS
   // Invariants
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
   property request_held;
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       (reg_req && !ack_seen) |=> (reg_req && $stable(reg_write) && $stable(reg_addr) && $stable(reg_wdata));
   endproperty
   assert property (request_held);
 
   property output_held;
-    @(posedge clk) disable iff (rst_port !== 1'b0)
+    @(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen)
       (ring_out_valid && !ring_out_ready) |=> (ring_out_valid && $stable(ring_out_data));
   endproperty
   assert property (output_held);
+`endif
 
 endmodule

@@ -196,7 +196,20 @@ module iommu_tlb_sweep
     end
   end
 
+`ifndef SYNTHESIS
   // Checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_valid |-> state == IDLE);
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) sweep_valid |-> state == IDLE);
+`endif
 
 endmodule

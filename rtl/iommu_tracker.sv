@@ -539,7 +539,19 @@ module iommu_tracker
   assign set_free_way       = d.way;
   assign cnt_tlb_miss       = d_flags.walk;
 
+`ifndef SYNTHESIS
   // Checks
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
   function automatic logic is_permutation(input logic [7:0][2:0] ranks);
     logic [7:0] seen;
     seen = 8'd0;
@@ -549,13 +561,14 @@ module iommu_tracker
     return seen == 8'hff;
   endfunction
 
-  credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) issued <= 3'(QUEUE_DEPTH) && queue_count <= issued);
-  one_slot_user: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({op_take, drain_take, sweep_take, clear_take}));
-  lookup_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) lk_valid |-> issued != 3'd0);
-  one_hit: assert property (@(posedge clk) disable iff (rst !== 1'b0) c_valid |-> $onehot0(u_decide.hit));
-  one_way_written: assert property (@(posedge clk) disable iff (rst !== 1'b0) d_flags.write |-> $onehot(d.way_select));
-  drain_with_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) d_flags.drain |-> $past(binvq_room));
-  ranks_stay_permutation: assert property (@(posedge clk) disable iff (rst !== 1'b0) d_flags.rank_write |-> is_permutation(d.ranks));
-  clear_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) clear_take |-> pipeline_idle && !d_flags.rank_write);
+  credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) issued <= 3'(QUEUE_DEPTH) && queue_count <= issued);
+  one_slot_user: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0({op_take, drain_take, sweep_take, clear_take}));
+  lookup_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) lk_valid |-> issued != 3'd0);
+  one_hit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) c_valid |-> $onehot0(u_decide.hit));
+  one_way_written: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) d_flags.write |-> $onehot(d.way_select));
+  drain_with_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) d_flags.drain |-> $past(binvq_room));
+  ranks_stay_permutation: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) d_flags.rank_write |-> is_permutation(d.ranks));
+  clear_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) clear_take |-> pipeline_idle && !d_flags.rank_write);
+`endif
 
 endmodule

@@ -84,8 +84,21 @@ module iommu_tracker_queue
     end
   end
 
+`ifndef SYNTHESIS
   // Checks
-  pop_from_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> count != 3'd0);
-  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) {1'b0, count} + {1'b0, pushes} - {3'd0, pop} <= 4'(QUEUE_DEPTH));
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
+  pop_from_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) pop |-> count != 3'd0);
+  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) {1'b0, count} + {1'b0, pushes} - {3'd0, pop} <= 4'(QUEUE_DEPTH));
+`endif
 
 endmodule

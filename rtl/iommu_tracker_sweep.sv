@@ -110,8 +110,21 @@ module iommu_tracker_sweep
     end
   end
 
+`ifndef SYNTHESIS
   // Checks
-  start_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_valid |-> state == IDLE);
-  tracker_kinds: assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_valid |-> sweep.op != SWEEP_FLUSH_WAY);
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
+  start_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) sweep_valid |-> state == IDLE);
+  tracker_kinds: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) sweep_valid |-> sweep.op != SWEEP_FLUSH_WAY);
+`endif
 
 endmodule

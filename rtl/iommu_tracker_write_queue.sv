@@ -309,9 +309,22 @@ module iommu_tracker_write_queue
     end
   end
 
+`ifndef SYNTHESIS
   // Checks
-  placed: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_valid |-> load_way != 8'd0 || load_spare != '0);
-  free_macro: assert property (@(posedge clk) disable iff (rst !== 1'b0) (macro_write & slot_read & {8{!stall}}) == 8'd0);
-  one_place: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({load_way, load_spare}));
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
+  placed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) write_valid |-> load_way != 8'd0 || load_spare != '0);
+  free_macro: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (macro_write & slot_read & {8{!stall}}) == 8'd0);
+  one_place: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0({load_way, load_spare}));
+`endif
 
 endmodule

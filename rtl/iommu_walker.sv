@@ -605,13 +605,26 @@ module iommu_walker
     .wmask ({64{1'b1}})
   );
 
+`ifndef SYNTHESIS
   // Assertions
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) arrive_valid |-> free_slot_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(walker_same_page));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(walker_insert));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> |(walker_beat & walker_reading));
-  assert property (@(posedge clk) disable iff (rst_port !== 1'b0) axi_arvalid && !axi_arready |=> axi_arvalid && $stable(axi_araddr) && $stable(axi_arid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) fill_valid && !fill_ready |=> fill_valid || offer_marked);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(promised_match));
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) arrive_valid |-> free_slot_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(walker_same_page));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(walker_insert));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) beat_valid |-> |(walker_beat & walker_reading));
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) axi_arvalid && !axi_arready |=> axi_arvalid && $stable(axi_araddr) && $stable(axi_arid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) fill_valid && !fill_ready |=> fill_valid || offer_marked);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(promised_match));
+`endif
 
 endmodule

@@ -180,8 +180,21 @@ module iommu_walker_cache (
 
   assign hit = |current;
 
+`ifndef SYNTHESIS
   // Assertions
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(insert && invalidate));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(chosen));
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(insert && invalidate));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(chosen));
+`endif
 
 endmodule

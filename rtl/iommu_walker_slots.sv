@@ -400,13 +400,26 @@ module iommu_walker_slots
   assign rp_woken  = queue_status[head][3];
   assign rp_rewalk = queue_status[head][4];
 
+`ifndef SYNTHESIS
   // Assertions
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) park_valid |-> free_slot_valid && free[free_slot]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) free_count == 7'($countones(free)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) 7'($countones(waiting_any)) == any_next - any_serve);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_valid |-> queue_count < 2'd2);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_enable |-> state[read_slot] == SENT);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) taken |-> state[taken_slot] == SENT);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) rp_valid && !rp_ready |=> rp_valid && $stable(rp_req) && $stable(rp_status));
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) park_valid |-> free_slot_valid && free[free_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) free_count == 7'($countones(free)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) 7'($countones(waiting_any)) == any_next - any_serve);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) read_valid |-> queue_count < 2'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) read_enable |-> state[read_slot] == SENT);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) taken |-> state[taken_slot] == SENT);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) rp_valid && !rp_ready |=> rp_valid && $stable(rp_req) && $stable(rp_status));
+`endif
 
 endmodule

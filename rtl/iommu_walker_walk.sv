@@ -225,10 +225,23 @@ module iommu_walker_walk
   assign insert       = state == READING && beat_valid && !marked && !fault && !leaf;
   assign insert_level = next_level;
 
+`ifndef SYNTHESIS
   // Assertions
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> state == IDLE);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) grant |-> request);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) offer |-> leaf_ready);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) finish |-> state == OFFERED || state == ENDING);
+  // Two-state simulation starts every flop at random, the reset synchronizer's included, so rst
+  // can pulse for a cycle or two before the pin's level arrives. The checks begin once rst has
+  // been high at three edges in a row.
+  logic [1:0] reset_history = 2'b00;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) start |-> state == IDLE);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) grant |-> request);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) offer |-> leaf_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) finish |-> state == OFFERED || state == ENDING);
+`endif
 
 endmodule
