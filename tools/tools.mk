@@ -71,5 +71,15 @@ fourstate = poppy sim -f $(1) --top $(2) -nospecify $(3)
 # fourstate_threads(file list, top, plusargs, threads): the same, on at most that many threads
 fourstate_threads = $(call fourstate,$(1),$(2),$(3)) --threads $(4)
 
+# two_state(file list, top, module, start, seed, plusargs): that module's flops start at 0, 1 or
+# random:SEED in two states, the rest of the bench in four; one thread, assertions on
+two_state = poppy sim -f $(1) --top $(2) -nospecify --two-state=$(4) --two-state-module $(3) \
+	--seed $(5) --threads 1 $(6)
+
+# failed_assertions(log): the scope of each failed assertion, which the simulator names on the line
+# after its report
+assertion_failed := concurrent assertion failed
+failed_assertions = grep -A1 "$(assertion_failed)" $(1) | sed -n 's/.*Scope: //p'
+
 # Commands that the flow and the tests need on this machine
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator signoff python3
