@@ -265,10 +265,61 @@ xcheck-fails: $(XCHECK)/files.f
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/bench
 
+# Bench runs with the RTL's assertions, each from a random start of the slice's flops, the reset
+# synchronizers' included. A run fails on a failed assertion, an error of the simulator, a time-out
+# or a last line other than BENCH PASS.
+.PHONY: bench-assert bench-assert-fails
+
+BENCH_ASSERT := build/bench_assert
+BENCH_ASSERT_RUNS := queue refuse reset misses hostinv
+BENCH_ASSERT_SEEDS := 1 2
+BENCH_ASSERT_JOBS := 4
+BENCH_ASSERT_SECONDS := 600
+BENCH_ASSERT_LOGS := $(foreach seed,$(BENCH_ASSERT_SEEDS),$(foreach run,$(BENCH_ASSERT_RUNS),$(BENCH_ASSERT)/$(run).$(seed).log))
+
+$(BENCH_ASSERT)/files.f: FORCE
+	@mkdir -p $(BENCH_ASSERT)
+	@printf '%s\n' $(KIT_CELLS) rtl/models/*.sv $$(python3 scripts/rtl_files.py) $$(python3 scripts/rtl_files.py --bench) > $@
+
+# assert_run(file list, start, seed, run, log)
+assert_run = timeout $(BENCH_ASSERT_SECONDS) $(call two_state,$(1),iommu_slice_tb,$(TOP),$(2),$(3),+test=$(4)) > $(5) 2>&1 \
+	&& ! grep -q "$(assertion_failed)\|BENCH FAIL" $(5) && test "$$(tail -1 $(5))" = "BENCH PASS"
+
+bench-assert: $(BENCH_ASSERT)/files.f
+	@$(MAKE) --no-print-directory -k -j $(BENCH_ASSERT_JOBS) $(BENCH_ASSERT_LOGS)
+
+# A log is named RUN.SEED.log
+log_run = $(basename $(1))
+log_seed = $(subst .,,$(suffix $(1)))
+
+$(BENCH_ASSERT)/%.log: $(BENCH_ASSERT)/files.f FORCE
+	@$(call assert_run,$<,random:$(call log_seed,$*),$(call log_seed,$*),$(call log_run,$*),$@) \
+		|| { $(call failed_assertions,$@) | sort | uniq -c; tail -3 $@; echo "$(call log_run,$*), seed $(call log_seed,$*): FAIL"; exit 1; }
+	@echo "$(call log_run,$*), seed $(call log_seed,$*): BENCH PASS, no assertion failed"
+
+# The check must fail on a copy of the RTL whose tracker request queue count has lost its reset.
+# From a start of all ones the count comes out of reset at 7 with nothing issued, which the
+# tracker's credit assertion must report.
+BENCH_FAULT := $(BENCH_ASSERT)/fault
+BENCH_FAULT_RTL := rtl/iommu_tracker_queue.sv
+
+bench-assert-fails: $(BENCH_ASSERT)/files.f
+	@rm -rf $(BENCH_FAULT) && mkdir -p $(BENCH_FAULT)
+	@cp $(BENCH_FAULT_RTL) $(BENCH_FAULT)/
+	@patch -s $(BENCH_FAULT)/$(notdir $(BENCH_FAULT_RTL)) tests/cases/tracker_queue_count_unreset.patch
+	@sed 's|^$(BENCH_FAULT_RTL)$$|$(BENCH_FAULT)/$(notdir $(BENCH_FAULT_RTL))|' $< > $(BENCH_FAULT)/files.f
+	@grep -qx "$(BENCH_FAULT)/$(notdir $(BENCH_FAULT_RTL))" $(BENCH_FAULT)/files.f \
+		|| { echo "the file list does not name the patched copy"; exit 1; }
+	@if $(call assert_run,$(BENCH_FAULT)/files.f,1,1,reset,$(BENCH_FAULT)/reset.log); then \
+		echo "the assertion run passed a request queue count without reset"; exit 1; fi
+	@$(call failed_assertions,$(BENCH_FAULT)/reset.log) | grep -qx "iommu_slice_tb.dut.u_tracker.credit_bound" \
+		|| { echo "the run failed, but not on the tracker's credit assertion"; tail -3 $(BENCH_FAULT)/reset.log; exit 1; }
+	@echo "the assertion run caught the request queue count without reset"
+
 model:
 	bash model/murphi/run.sh
 
-ci: tools-present test-model xcheck xcheck-fails
+ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails equivalence early
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Print the RTL file list, from design.json if it has one, else from rtl/files.f."""
+"""Print the RTL file list, from design.json if it has one, else from rtl/files.f.
+With --bench, print the bench's file list from design.json."""
 import json
 import pathlib
 import sys
@@ -7,7 +8,11 @@ import sys
 
 def main():
     design = pathlib.Path("design.json")
-    if design.exists():
+    if "--bench" in sys.argv[1:]:
+        if not design.exists():
+            sys.exit("rtl_files: the bench's files are listed only in design.json")
+        files = json.loads(design.read_text())["bench"]["files"]
+    elif design.exists():
         files = json.loads(design.read_text())["files"]
     else:
         listing = pathlib.Path("rtl/files.f")
