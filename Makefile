@@ -228,6 +228,84 @@ signoff-run:
 	signoff run signoff/$(TOP).toml --out build/signoff/whole
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# One recipe builds the views of the frozen database (build/handoff/frozen) and of the
+# ECO's (build/handoff/eco). A view is made from a database folder, the name of its last
+# stage, its GDS, a Liberty folder and the extraction rules, so the ECO's can be given on
+# the command line.
+
+.PHONY: handoff handoff-frozen handoff-eco
+
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(HANDOFF)/$(TOP).func.model.sdc
+
+HANDOFF_ECO_FLOW ?= build/eco
+HANDOFF_ECO_STAGE ?= 6_final
+HANDOFF_ECO_GDS ?= $(HANDOFF_ECO_FLOW)/final.gds
+HANDOFF_ECO_LIB_DIR ?= build/kit_update/lib
+HANDOFF_ECO_RULES ?= build/kit_update/rcx_patterns.rules
+
+# The models are written without the inputs' driving cell, which would be counted into
+# every arc, clock ports included.
+$(HANDOFF_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@grep -q '^set_driving_cell' $< || { echo "$< has no set_driving_cell to take out"; exit 1; }
+	grep -v '^set_driving_cell' $< > $@
+
+# handoff_env(view folder, database folder, stage, Liberty folder, corner)
+handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(2) HANDOFF_DIR=$(1) HANDOFF_STAGE=$(3) \
+	HANDOFF_LIB_DIR=$(4) HANDOFF_CORNER=$(5) HANDOFF_SDC=$(HANDOFF_SDC)
+
+# handoff_views(view, database folder, stage, GDS, Liberty folder, extraction rules)
+define handoff_views
+$(HANDOFF)/$(1)/$(TOP).gds: $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(TOP).lef $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP).lvs.v &: $(2)/$(3).odb \
+		flow/handoff_physical.tcl scripts/abstract_keepout.py
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$$(call handoff_env,$(HANDOFF)/$(1),$(2),$(3),,) $$(call layout,flow/handoff_physical.tcl) \
+		> $(HANDOFF)/$(1)/logs/physical.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/logs/physical.log; exit 1; }
+	python3 scripts/abstract_keepout.py $(HANDOFF)/$(1)/$(TOP).lef.part $(HANDOFF)/$(1)/keepout_blockages.txt \
+		--output $(HANDOFF)/$(1)/$(TOP).lef
+	@rm $(HANDOFF)/$(1)/$(TOP).lef.part
+
+# The kit has one set of extraction rules, so one extraction serves every corner.
+$(HANDOFF)/$(1)/$(TOP).spef: $(2)/$(3).odb $(6) flow/handoff_extract.tcl
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$$(call handoff_env,$(HANDOFF)/$(1),$(2),$(3),,) HANDOFF_RULES=$(6) $$(call layout,flow/handoff_extract.tcl) \
+		> $(HANDOFF)/$(1)/logs/extract.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/logs/extract.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(TOP).%.spef: $(HANDOFF)/$(1)/$(TOP).spef
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(TOP).%.lib: $(2)/$(3).odb $(HANDOFF)/$(1)/$(TOP).%.spef $(5) $(HANDOFF_SDC) \
+		flow/handoff_common.tcl flow/handoff_timing.tcl
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$$(call handoff_env,$(HANDOFF)/$(1),$(2),$(3),$(5),$$*) $$(call layout,flow/handoff_timing.tcl) \
+		> $(HANDOFF)/$(1)/logs/timing.$$*.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/logs/timing.$$*.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF)/$(1)/logs/timing.$$*.log
+
+$(HANDOFF)/$(1)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+handoff-$(1): $(HANDOFF)/$(1)/$(TOP).gds $(HANDOFF)/$(1)/$(TOP).lef \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP).$(corner).lib $(HANDOFF)/$(1)/$(TOP).$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP).$(mode).sdc)
+	@ls -l $(HANDOFF)/$(1)/$(TOP).*
+endef
+
+$(eval $(call handoff_views,frozen,$(FLOW),6_final,$(GDS),$(LIB_DIR),$(PLATFORM_DIR)/rcx_patterns.rules))
+$(eval $(call handoff_views,eco,$(HANDOFF_ECO_FLOW),$(HANDOFF_ECO_STAGE),$(HANDOFF_ECO_GDS),$(HANDOFF_ECO_LIB_DIR),$(HANDOFF_ECO_RULES)))
+
+handoff: handoff-frozen handoff-eco
+
+# ---------------------------------------------------------------------------
 # Tests of function, and the CI entry point
 # ---------------------------------------------------------------------------
 
