@@ -235,7 +235,7 @@ signoff-run:
 # stage, its GDS, a Liberty folder and the extraction rules, so the ECO's can be given on
 # the command line.
 
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco handoff-check-fails
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -247,6 +247,15 @@ HANDOFF_ECO_STAGE ?= 6_final
 HANDOFF_ECO_GDS ?= $(HANDOFF_ECO_FLOW)/final.gds
 HANDOFF_ECO_LIB_DIR ?= build/kit_update/lib
 HANDOFF_ECO_RULES ?= build/kit_update/rcx_patterns.rules
+
+# The check compares the models with the block at the SDC's output load. Clock-to-output is
+# then read between table points at 2.88 and 23.04 fF, and linear interpolation over that
+# span comes out up to about 2 ps short of the timer's own figure, so 3 ps is allowed.
+# Setup and hold are read at a table point. The resets are bounded by a path delay from
+# the pin, which a setup arc of the model can't carry, so they are listed and not compared.
+HANDOFF_LOAD := 4
+HANDOFF_TOLERANCE := 3
+HANDOFF_ASYNC_PORTS := core_rst_n ring_rst_n
 
 # The models are written without the inputs' driving cell, which would be counted into
 # every arc, clock ports included.
@@ -294,9 +303,24 @@ $(HANDOFF)/$(1)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+$(HANDOFF)/$(1)/check/ports.%.csv: $(HANDOFF)/$(1)/$(TOP).%.lib flow/handoff_port_timing.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_env,$(HANDOFF)/$(1),$(2),$(3),$(5),$$*) HANDOFF_PORT_TIMING=$$@ \
+		$$(call layout,flow/handoff_port_timing.tcl) > $(HANDOFF)/$(1)/logs/ports.$$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/$(1)/logs/ports.$$*.log; exit 1; }
+
+handoff-check-$(1): $(HANDOFF)/$(1)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/check/ports.$(corner).csv) \
+		scripts/check_handoff.py
+	python3 scripts/check_handoff.py --top $(TOP) --def $(2)/$(3).def --lef $(HANDOFF)/$(1)/$(TOP).lef \
+		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF)/$(1)/$(TOP).$(corner).lib \
+		$(HANDOFF)/$(1)/check/ports.$(corner).csv) --load $(HANDOFF_LOAD) --tolerance-ps $(HANDOFF_TOLERANCE) \
+		--asynchronous $(HANDOFF_ASYNC_PORTS) > $(HANDOFF)/$(1)/check/report.txt \
+		|| { cat $(HANDOFF)/$(1)/check/report.txt; exit 1; }
+	@cat $(HANDOFF)/$(1)/check/report.txt
+
 handoff-$(1): $(HANDOFF)/$(1)/$(TOP).gds $(HANDOFF)/$(1)/$(TOP).lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP).$(corner).lib $(HANDOFF)/$(1)/$(TOP).$(corner).spef) \
-		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP).$(mode).sdc)
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP).$(mode).sdc) handoff-check-$(1)
 	@ls -l $(HANDOFF)/$(1)/$(TOP).*
 endef
 
@@ -304,6 +328,20 @@ $(eval $(call handoff_views,frozen,$(FLOW),6_final,$(GDS),$(LIB_DIR),$(PLATFORM_
 $(eval $(call handoff_views,eco,$(HANDOFF_ECO_FLOW),$(HANDOFF_ECO_STAGE),$(HANDOFF_ECO_GDS),$(HANDOFF_ECO_LIB_DIR),$(HANDOFF_ECO_RULES)))
 
 handoff: handoff-frozen handoff-eco
+
+# The check must fail on a LEF with a pin moved, the wrong size and a keep-out layer left
+# open, and on a model with one clock-to-output scaled by 1.2.
+handoff-check-fails:
+	@mkdir -p $(HANDOFF)
+	@if python3 scripts/check_handoff.py --top handoff_bad --def tests/cases/handoff_bad.def --lef tests/cases/handoff_bad.lef \
+		--corner SS tests/cases/handoff_bad.lib tests/cases/handoff_bad_ports.csv --load $(HANDOFF_LOAD) \
+		--tolerance-ps $(HANDOFF_TOLERANCE) > $(HANDOFF)/check_bad.log 2>&1; then \
+		echo "the hand-off check passed bad views"; exit 1; fi
+	@grep -q "LEF size 20.0 x 30.5 at (0.0, 0.0), DEF die 20.0000 x 30.0000" $(HANDOFF)/check_bad.log
+	@grep -q "pin data_in on M5 is 0.200 um from its DEF place" $(HANDOFF)/check_bad.log
+	@grep -q "M4 blockage .* is not obstructed in the LEF" $(HANDOFF)/check_bad.log
+	@grep -q "SS: data_out late is 72.0 ps in the model and 60.0 ps in the block" $(HANDOFF)/check_bad.log
+	@echo "the hand-off check caught the bad views"
 
 # ---------------------------------------------------------------------------
 # Tests of function, and the CI entry point
@@ -348,7 +386,7 @@ model:
 
 ci: tools-present test-model xcheck xcheck-fails
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails equivalence early
+	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails handoff-check-fails equivalence early
 
 # The README's picture of the routed layout, without the supply grid
 doc/images/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
