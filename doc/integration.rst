@@ -6,7 +6,9 @@ This page lists what the SoC must provide around ``iommu_slice`` and what it can
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 900 MHz and ``ring_clk`` at 200 MHz, and the two are asynchronous. Every port but the ring ports is timed on ``core_clk``, the AXI and host invalidation ports included. In scan shift both clock ports are driven at 100 MHz by the tester.
+``core_clk`` runs at 900 MHz and ``ring_clk`` at 200 MHz, and the two are asynchronous. Every port but the ring ports is timed on ``core_clk``, the AXI and host invalidation ports included. The SoC provides both clocks at the slice's pins. The clock trees inside the slice add the insertion delay listed under Timing models below, which the SoC's own tree must allow for.
+
+In scan shift (``scan_mode`` and ``scan_en`` high) the tester drives ``core_clk`` and ``ring_clk`` at 100 MHz from one source, so the two are synchronous. Scan chains that pass from one domain to the other do so through a lockup latch, which holds the bit for half a shift period and relies on both pins seeing the same edge. The SoC's test clocking must therefore feed both pins from that one source, with no divider or gate between them that could shift one edge against the other.
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and must stay low for at least four cycles of their own clock, with the clock running. Both must be applied at power-up. The slice synchronizes assertion and release in each domain, so transfers can still complete during the first two or three cycles after a pin falls.
 
@@ -29,7 +31,7 @@ The walker issues single-beat 8-byte reads with ``axi_arid`` equal to the walker
 Register ring
 -------------
 
-The four slices sit in one ring and are addressed by hop count, so they need no identity strap. Software programs ``CTX_BASE``, ``BINV_TIMEOUT`` and the keys, then sets ``CONTROL``. Translation and checking are off after a core reset, so every completion is DISABLED and every verdict a denial until ``CONTROL`` is written.
+The four slices sit in one ring and are addressed by hop count, so they need no identity strap. Software programs ``CTX_BASE``, ``BINV_TIMEOUT`` and the keys, then sets ``CONTROL``. Translation and checking are off after a core reset, so every completion is DISABLED and every verdict a denial until ``CONTROL`` is written. The register map is in :doc:`registers`.
 
 Timing budgets
 --------------
@@ -48,6 +50,69 @@ Budgets count from the mean clock arrival at the slice's registers. Each port is
 Physical
 --------
 
-The die is 172.584 x 274.320 um (47,343 um2), 1.6 times as tall as it is wide, with the core 1.62 um inside each edge. This outline is frozen with the RTL. Engine ports are on the north edge, AXI and host invalidation on the south edge, and the ring, scan, clocks and resets on the west edge. A 25 x 25 um region at the north-east corner is kept free of cells, macros and of routing below M5 for the SoC's process and thermal monitor. Signals use M1 to M7, and M8 and M9 carry power. The supply pins are the full-height M9 straps, 1.6 um wide, each net every 9.6 um, and the SoC grid must reach every one of them. The SRAM macros are counted at 3 mW for each 256 x 128 and 1.5 mW for each smaller one in the IR-drop analysis, and the slice's own static drop limit of 2% per rail is a share that the SoC grid must leave for it, since the drops of the levels add. Fed over all its M9 straps, the slice's drop is still over its 2% (3.5% at the register files on the present layout, ``runs/signoff_second.rst``).
+The die is 172.584 x 274.320 um (47,343 um2), 1.6 times as tall as it is wide, with the core 1.62 um inside each edge. This outline is frozen with the RTL. Engine ports are on the north edge, AXI and host invalidation on the south edge, and the ring, scan, clocks and resets on the west edge. A 25 x 25 um region at the north-east corner is kept free of cells, macros and of routing below M5 for the SoC's process and thermal monitor. Signals use M1 to M7, and M8 and M9 carry power.
 
-Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet.
+The keep-out spans x = 145.964 to 170.964 um and y = 247.700 to 272.700 um from the slice's origin, with the routing blockage on M1 to M4 carried on to the north and east die edges. The slice has no cells there and no wiring below M5, and its M5 to M9 wiring and straps pass over it. The SoC places the monitor in the region and wires it on M1 to M4 from the north or east edge. The LEF abstract obstructs M1 to M4 over the whole region, so the SoC's router keeps its own wires out of it.
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the full-height M9 straps, 1.6 um wide, each net every 9.6 um (17 straps of ``VDD`` and 18 of ``VSS``), and the SoC grid must reach every one of them. The slice is signed off for static drop with ideal sources on all of its M9 straps, with the power of its own workload run at TT (125.6 mW, about 180 mA at 0.7 V, of which the SRAMs take 108.3 mW). Its limit is 2% per rail, 14 mV.
+
+The drops of the two levels add. The SoC grid sees the slice as a load on its M9 straps, and its own drop from the bumps to those straps comes on top of the slice's. So the SoC's drop budget per rail must hold the slice's 2% plus the drop of the SoC grid down to the straps, with all four slices drawing their current at once. As an example, a SoC budget of 5% leaves 3% for the SoC grid from bump to strap. On the present layout the slice itself is over its share (3.51% on ``VDD`` and 3.26% on ``VSS``, at the register files, ``runs/signoff_second.rst``). Until that is closed, the SoC must plan for 3.5% inside the slice.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the frozen layout into ``build/handoff/frozen`` (``make handoff-frozen``) and those of the kit-update ECO into ``build/handoff/eco`` (``make handoff-eco``), and checks each set. The ECO's changes and figures are reported in ``runs/eco.rst``. The views are never committed.
+
+==================  =======================================  =========================================================================
+view                file                                     contents
+==================  =======================================  =========================================================================
+layout              ``iommu_slice.gds``                      the merged GDS of ``make gds``, with the SRAMs as empty cells
+abstract            ``iommu_slice.lef``                      size, pins, obstructions grown from the routed shapes, and the keep-out's M1 to M4 blockage
+timing models       ``iommu_slice.SS.lib``, ``TT``, ``FF``   one cell of functional-mode timing for each corner
+netlist             ``iommu_slice.v``                        the routed netlist without fill, tap and decap cells, for simulation and integration
+LVS netlist         ``iommu_slice.lvs.v``                    the routed netlist with every cell and the supply connections
+parasitics          ``iommu_slice.SS.spef``, ``TT``, ``FF``  the routed design's extraction
+constraints         ``iommu_slice.func.sdc``, ``shift``      the committed constraints of each mode
+==================  =======================================  =========================================================================
+
+The ECO's views are built by the same recipe from its own database, with the kit update's Liberty and extraction rules. Their folders are parameters of the Makefile (``HANDOFF_ECO_FLOW``, ``HANDOFF_ECO_LIB_DIR``, ``HANDOFF_ECO_RULES``).
+
+The kit has one set of extraction rules, so the three SPEF files are one extraction, written under each corner's name. A chip-level timer needs one of them for each corner it runs.
+
+The SDC files are the committed constraints, as sign-off reads them for the slice, and not a constraint file written back by the timer. Their port budgets are set against the mean clock arrival at the slice's registers by the sign-off tool's ``at_mean_arrival`` helper, which picks a reference register on the database that it reads. A written-back file would freeze that register's name for one database, and the ECO may move it.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads only its own corner, so that the fast model carries the fast clock-to-output. It is read with the SPEF and the functional constraints, in which ``scan_en`` and ``scan_mode`` are held at 0 and have no arcs. The run-time copy of the constraints leaves out ``set_driving_cell``, because the timer counts the driving cell into every arc of the model, the clock ports' arcs included. The SDC's 4 fF output load is left in.
+
+The setup and hold arcs carry the slice's 5% derates (10% on the SRAMs), since the chip's cell derates apply to delays and not to checks. The clock-to-output arcs carry no derate, and the chip's own derates apply to them. No arc carries clock uncertainty, which the chip adds for itself. The resets' arcs are setup arcs against ``core_clk``, and they do not express the slice's own bound on them, which is one core period (1.111 ns) from the pin with no clock latency. The SoC must bound ``core_rst_n`` and ``ring_rst_n`` to that itself.
+
+The clock tree's insertion delay stands in each model as ``min_clock_tree_path`` and ``max_clock_tree_path``. These are the earliest and the latest arrival at the registers, with no slew at the clock pin and no derates:
+
+=========  ===============  ===============  ===============
+clock      SS               TT               FF
+=========  ===============  ===============  ===============
+core_clk   212 to 272 ps    162 to 204 ps    129 to 169 ps
+ring_clk   40 to 48 ps      31 to 36 ps      25 to 30 ps
+=========  ===============  ===============  ===============
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check-frozen`` (and ``handoff-check-eco``) holds the abstract to the routed DEF and each model to the slice's own timing at that corner, from a session on the same database, SPEF and constraints. The die size must match exactly, and every pin must have the same layer and shapes within 1 nm, which is one step of either file. The keep-out's blockage on each of M1 to M4 must be covered by the LEF's obstructions. Each model's worst setup and hold arc at an input, and its worst late and early clock-to-output, must lie within 3 ps of the slice's own figure. Clock-to-output is read from the model's tables at 4 fF, between table points at 2.88 and 23.04 fF, and linear interpolation there comes out up to about 2 ps short of the timer's figure. ``make handoff-check-fails`` runs the check on a LEF with a moved pin, the wrong height and an open M4 keep-out, and on a model with one clock-to-output scaled by 1.2, and passes only if the check fails on each.
+
+On the frozen layout of commit ``3ad5d4d`` the check passed with these largest differences, model minus slice:
+
+========  ==========  ==========  ==========  ==========
+corner    setup       hold        late        early
+========  ==========  ==========  ==========  ==========
+SS        +0.51 ps    -0.01 ps    -2.16 ps    -2.21 ps
+TT        +0.38 ps    +0.01 ps    -1.16 ps    -1.45 ps
+FF        +0.22 ps    +0.01 ps    -0.81 ps    -1.07 ps
+========  ==========  ==========  ==========  ==========
+
+These cover 348 inputs and 239 outputs at each corner. The 72 port checks that are untimed in the slice and the model alike (the constant outputs, the unread inputs, ``scan_en`` and ``scan_mode``) are listed and not compared, and so are the two resets.
