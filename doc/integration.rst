@@ -84,6 +84,22 @@ The kit has one set of extraction rules, so the three SPEF files are one extract
 
 The SDC files are the committed constraints, as sign-off reads them for the slice, and not a constraint file written back by the timer. Their port budgets are set against the mean clock arrival at the slice's registers by the sign-off tool's ``at_mean_arrival`` helper, which picks a reference register on the database that it reads. A written-back file would freeze that register's name for one database, and the ECO may move it.
 
+In the SoC's sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The SoC's sign-off takes the slice as a hardened block. The slice's RTL stays among the SoC's RTL files, instantiated without parameter overrides, and the views are named in one ``[[macro]]`` entry, with each model under its corner's name. The SRAM and register file macros inside the slice need their own ``[[macro]]`` entries at the SoC level too, as they have here. For example, with the views copied to ``views/iommu_slice``:
+
+.. code-block:: toml
+
+    [[macro]]
+    name = "iommu_slice"
+    lef = "views/iommu_slice/iommu_slice.lef"
+    gds = "views/iommu_slice/iommu_slice.gds"
+    lib = { SS = "views/iommu_slice/iommu_slice.SS.lib", TT = "views/iommu_slice/iommu_slice.TT.lib", FF = "views/iommu_slice/iommu_slice.FF.lib" }
+    report = "views/iommu_slice/report.json"
+
+The ``report`` is the ``report.json`` of the slice's whole sign-off run on the same GDS and RTL. The SoC's ``levels`` check needs that run to say PASS, and the slice's present run is open on IR drop and DRC (``signoff/pending``), so the SoC stays open until they are closed.
+
 Timing models
 ~~~~~~~~~~~~~
 
