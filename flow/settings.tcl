@@ -43,9 +43,12 @@ set routing_adjustment 0.25
 
 # Power grid
 set rail_width 0.018
-set core_strap_pitch 10.8
+set core_straps_per_period 6
 set macro_strap_pitch 4.32
 set top_strap_width 1.6
+set top_strap_offset 2.0
+set middle_strap_width 0.288
+set middle_strap_spacing 0.072
 set m8_strap_pitch 10.8
 set m9_strap_pitch 9.6
 
