@@ -207,7 +207,7 @@ timing_report = $(LAYOUT_ENV) TIMING_STAGE=6_final TIMING_CORNER=$(2) TIMING_SDC
 	TIMING_SPEF=$(FLOW)/6_final.spef $(call layout,flow/timing_report.tcl)
 
 
-.PHONY: timing-report timing-report-fails $(addprefix timing-report-,$(TIMING_PAIRS))
+.PHONY: drop-map timing-report timing-report-fails $(addprefix timing-report-,$(TIMING_PAIRS))
 timing-report: $(addprefix timing-report-,$(TIMING_PAIRS))
 	@grep -h '^timing_report:' $(addprefix $(OWN)/timing_report_,$(addsuffix .log,$(TIMING_PAIRS)))
 
@@ -215,6 +215,12 @@ $(addprefix timing-report-,$(TIMING_PAIRS)): timing-report-%: $(FLOW)/6_final.od
 	@mkdir -p $(OWN)
 	$(call timing_report,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > $(OWN)/timing_report_$*.log 2>&1 \
 		|| { tail -5 $(OWN)/timing_report_$*.log; exit 1; }
+
+# The static drop of each net from a sign-off run's node voltages (SIGNOFF_OUT), as a map
+SIGNOFF_OUT ?= build/signoff/whole
+drop-map:
+	python3 scripts/drop_map.py --vdd $(SIGNOFF_OUT)/ir/VDD.voltage.csv --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv \
+		--supply 0.7 --limit-pct 2 --die 172.584 274.320 --output $(SIGNOFF_OUT)/drop_map.png
 
 # The report must fail on the shift constraints that left the two clocks asynchronous.
 timing-report-fails: $(FLOW)/6_final.odb
