@@ -171,7 +171,7 @@ Pins are placed by side: the engine ports on the north edge (304 pins, clear of 
 Timing repair and routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setup is repaired with a 50 ps margin at placement, after the tree and on the global routes, and hold with a 20 ps margin after the tree and on the global routes, at SS and FF together. Signals route on M2 to M7 with a global routing adjustment of 0.25. Sign-off's hold at FF came out up to 7 ps below the flow's estimate on the global routes, so the routed design is extracted once more and a hold ECO (``flow/route.tcl``, step ``eco``) puts a hold buffer in front of every endpoint within 10 ps of a miss, with the other cells locked, and routes only the nets it touched again. Fill follows.
+Setup is repaired with a 50 ps margin at placement, after the tree and on the global routes, and hold with a 20 ps margin after the tree and on the global routes, at SS and FF together. Signals route on M2 to M7 with a global routing adjustment of 0.25. Sign-off's hold at FF came out up to 7 ps below the flow's estimate on the global routes, so the routed design is extracted once more and a hold ECO (``flow/route.tcl``, step ``eco``) puts a hold buffer in front of every endpoint within 10 ps of a miss, with the other cells locked, and routes only the nets it touched again. Fill follows. Read from the flow's own extraction one corner a session with each mode's constraints (``make timing-report``), the routed design's worst setup and hold agree with sign-off's within 5 ps, and the flow never read hold more than 3.3 ps better than sign-off (``runs/shift_clocks.rst``). The ECO's 10 ps margin is three times that. The ECO reads the functional constraints with the test controls free, so the paths between the clock domains in shift are checked by ``make timing-report`` and sign-off but not repaired by the flow.
 
 Power grid
 ~~~~~~~~~~
