@@ -73,3 +73,6 @@ fourstate_threads = $(call fourstate,$(1),$(2),$(3)) --threads $(4)
 
 # Commands that the flow and the tests need on this machine
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator signoff python3
+
+# Options of the layout tool's own for the kit-update ECO, which flow/eco.tcl sources when given
+ECO_HOOKS := tools/eco_hooks.tcl
