@@ -249,6 +249,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed design")
     parser.add_argument("--start", help="DEF of the first floorplan, for the starting utilization")
+    parser.add_argument("--frozen", help="DEF of the frozen layout, whose die, macros, rows, blockages and pins must stay")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
@@ -412,6 +413,29 @@ def main():
         fault(f"{len(signal_high)} signal nets wired on M8 or M9, such as {signal_high[0]}")
     else:
         good(f"signals on M1 to {top}")
+
+    # Against the frozen layout
+    if args.frozen:
+        frozen = Def(args.frozen, library)
+        if frozen.die != design.die:
+            fault(f"die {design.die} differs from the frozen {frozen.die}")
+        frozen_macros = {name: record for name, record in frozen.components.items() if kinds.get(record[0]) == "BLOCK"}
+        macros = {name: record for name, record in design.components.items() if kinds.get(record[0]) == "BLOCK"}
+        changed = sorted(name for name in frozen_macros.keys() | macros.keys()
+                         if frozen_macros.get(name) != macros.get(name))
+        for name in changed:
+            fault(f"macro {name} is {macros.get(name)}, frozen {frozen_macros.get(name)}")
+        if sorted(frozen.rows) != sorted(design.rows):
+            fault(f"{len(set(frozen.rows) ^ set(design.rows))} rows differ from the frozen layout")
+        if sorted(map(str, frozen.blockages)) != sorted(map(str, design.blockages)):
+            fault(f"blockages differ from the frozen layout ({len(design.blockages)} against {len(frozen.blockages)})")
+        moved = sorted(name for name in frozen.pins.keys() | design.pins.keys() if frozen.pins.get(name) != design.pins.get(name))
+        if moved:
+            fault(f"{len(moved)} pins differ from the frozen layout, such as {moved[0]}")
+        if (not changed and sorted(frozen.rows) == sorted(design.rows) and not moved
+                and sorted(map(str, frozen.blockages)) == sorted(map(str, design.blockages))):
+            good(f"die, {len(macros)} macros, {len(design.rows)} rows, {len(design.blockages)} blockages and "
+                 f"{len(design.pins)} pins as frozen")
 
     print(f"{len(faults)} failed" if faults else "floorplan and scan targets met")
     return 1 if faults else 0
