@@ -219,10 +219,11 @@ ir-estimate: $(FLOW)/6_final.odb
 signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-fails \
 	scan-shift scan-shift-fails
 
-# From a clean checkout through GDS, then the sign-off command and the project's own checks.
-# Both run where one of them fails, so that one run gives every result.
+# From a clean checkout through GDS, then the sign-off command and the project's own checks,
+# for the routed design and for its kit-update ECO. All run where one of them fails, so that
+# one run gives every result.
 signoff: gds
-	$(MAKE) -k signoff-run signoff-own
+	$(MAKE) -k signoff-run signoff-own eco-signoff-run eco-own
 
 signoff-run:
 	signoff run signoff/$(TOP).toml --out build/signoff/whole
@@ -317,3 +318,141 @@ scan-shift-fails: $(FLOW)/6_final.odb
 		echo "the scan shift passed a netlist with a broken chain"; exit 1; fi
 	@grep "^chain  *$(SCAN_BROKEN_CHAIN) .* FAIL" $(SCAN)/broken/run.log
 	@echo "the scan shift caught the broken chain"
+
+# ---------------------------------------------------------------------------
+# Kit-update ECO
+# ---------------------------------------------------------------------------
+# The ECO starts from the frozen routed design in FROZEN and never rebuilds it, so that it can
+# start from a copy of another build. Its stages are redone when the content of the frozen
+# database, the updated kit or the ECO's scripts changes.
+
+.PHONY: kit-update eco eco-own eco-signoff-run eco-slack-frozen check-withdrawn check-withdrawn-fails eco-changes \
+	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report
+
+FROZEN ?= build/flow
+ECO := build/eco
+KIT := build/kit_update
+ECO_LOGS := $(ECO)/logs
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FROZEN) FROZEN_DIR=$(FROZEN) ECO_DIR=$(ECO) KIT_DIR=$(KIT) \
+	FLOW_SDC=$(FUNC_SDC) $(if $(ECO_HOOKS),ECO_HOOKS=$(ECO_HOOKS))
+ECO_SCRIPTS := flow/eco.tcl flow/eco_split.tcl $(LAYOUT_COMMON) $(ECO_HOOKS)
+
+# The updated kit: Liberty without the withdrawn cells, layer RC and extraction rules
+kit-update: $(KIT)/withdrawn.txt
+
+$(KIT)/withdrawn.txt: scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT) --list $(KIT)/withdrawn.rst \
+		> $(KIT).log 2>&1 || { tail -5 $(KIT).log; exit 1; }
+	@tail -1 $(KIT).log
+
+# The table of doc/eco.rst, as the script finds the withdrawn cells
+doc/eco_withdrawn.rst: $(KIT)/withdrawn.txt
+	cp $(KIT)/withdrawn.rst $@
+
+# eco_stage(output, inputs, environment): one run of flow/eco.tcl
+define eco_stage
+$(ECO)/$(1): $(ECO)/$(1).inputs
+	$(ECO_ENV) $(3) $$(call layout,flow/eco.tcl) > $(ECO_LOGS)/$(subst .,_,$(1)).log 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/$(subst .,_,$(1)).log; exit 1; }
+	@grep -h "^eco: " $(ECO_LOGS)/$(subst .,_,$(1)).log | grep -v "^eco: swapped" | tail -6 || true
+
+$(ECO)/$(1).inputs: $(KIT)/withdrawn.txt $(addprefix $(ECO)/,$(2)) FORCE
+	@test -f $(FROZEN)/6_final.odb || { echo "no frozen routed database in $(FROZEN)"; exit 1; }
+	@mkdir -p $(ECO_LOGS)
+	@python3 scripts/stage_hash.py $$@ $(FROZEN)/6_final.odb $(KIT)/withdrawn.txt $(KIT)/rcx_patterns.rules \
+		$(KIT)/setRC.tcl $(addprefix $(ECO)/,$(2)) $(ECO_SCRIPTS) $(3)
+endef
+
+$(eval $(call eco_stage,0_frozen.spef,,ECO_STEP=extract ECO_STAGE=0_frozen))
+$(eval $(call eco_stage,1_swap.odb,0_frozen.spef,ECO_STEP=swap))
+$(eval $(call eco_stage,1_swap.spef,1_swap.odb,ECO_STEP=extract ECO_STAGE=1_swap))
+$(eval $(call eco_stage,2_repair.odb,1_swap.spef,ECO_STEP=repair ECO_FROM=1_swap ECO_STAGE=2_repair))
+$(eval $(call eco_stage,2_repair.spef,2_repair.odb,ECO_STEP=extract ECO_STAGE=2_repair))
+$(eval $(call eco_stage,3_repair.odb,2_repair.spef,ECO_STEP=repair ECO_FROM=2_repair ECO_STAGE=3_repair))
+$(eval $(call eco_stage,6_final.odb,3_repair.odb,ECO_STEP=final ECO_FROM=3_repair))
+
+eco: $(ECO)/final.gds
+
+$(ECO)/final.gds: $(ECO)/6_final.odb scripts/merge_gds.py
+	$(or $(PYTHON_EXE),python3) scripts/merge_gds.py --def $(ECO)/6_final.def --lef $(TECH_LEF) \
+		$(PLATFORM_LEFS) --gds $(CELL_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
+		--output $@ > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@tail -3 $(ECO_LOGS)/gds.log
+
+# Sign-off of the ECO database under its own configuration, and of the frozen one under the
+# updated extraction (slack only, since it still holds withdrawn cells)
+ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -D flow=$(FROZEN) -D eco=$(ECO) -D kit=$(KIT)
+
+eco-signoff-run: eco
+	$(ECO_SIGNOFF) --out build/signoff/eco_whole
+
+eco-slack-frozen: $(KIT)/withdrawn.txt
+	$(ECO_SIGNOFF) -D eco=$(FROZEN) -D libs=$(PLATFORM_DIR)/lib/NLDM --only slack -j 4 --out build/signoff/eco_pre
+
+eco-own: check-withdrawn check-withdrawn-fails eco-changes eco-changes-fails eco-floorplan eco-floorplan-fails \
+	eco-equivalence eco-clock-report
+
+# No instance of a withdrawn cell in the ECO database
+check-withdrawn: $(ECO)/6_final.odb
+	python3 scripts/check_withdrawn.py --def $(ECO)/6_final.def --withdrawn $(KIT)/withdrawn.txt
+
+check-withdrawn-fails: $(KIT)/withdrawn.txt
+	@mkdir -p $(ECO_LOGS)
+	@if python3 scripts/check_withdrawn.py --def tests/cases/withdrawn_bad.def --withdrawn $(KIT)/withdrawn.txt \
+		> $(ECO_LOGS)/check_withdrawn_bad.log 2>&1; then \
+		echo "the withdrawn-cell check passed a layout with withdrawn cells"; exit 1; fi
+	@grep -q "FAIL  2 instances of 2 withdrawn cells" $(ECO_LOGS)/check_withdrawn_bad.log
+	@echo "the withdrawn-cell check caught the withdrawn cells"
+
+# Swaps, sizes, additions and moves, counted from the two DEFs
+eco-changes: $(ECO)/6_final.odb
+	python3 scripts/eco_changes.py --frozen $(FROZEN)/6_final.def --eco $(ECO)/6_final.def \
+		--withdrawn $(KIT)/withdrawn.txt | tee $(ECO)/changes.txt
+
+eco-changes-fails: $(KIT)/withdrawn.txt
+	@mkdir -p $(ECO_LOGS)
+	@if python3 scripts/eco_changes.py --frozen tests/cases/eco_changes_frozen.def --eco tests/cases/eco_changes_bad.def \
+		--withdrawn $(KIT)/withdrawn.txt > $(ECO_LOGS)/eco_changes_bad.log 2>&1; then \
+		echo "the swap count passed an ECO that left a withdrawn cell"; exit 1; fi
+	@grep -q "FAIL  1 instances of withdrawn cells left" $(ECO_LOGS)/eco_changes_bad.log
+	@grep -q "FAIL  1 withdrawn instances missing from the ECO" $(ECO_LOGS)/eco_changes_bad.log
+	@echo "the swap count caught the unswapped and the missing cell"
+
+# Floorplan targets on the ECO database, with die, macros, rows, blockages and pins as frozen
+eco-floorplan: $(ECO)/6_final.odb
+	python3 scripts/check_floorplan.py --def $(ECO)/6_final.def --start $(FROZEN)/2_1_floorplan.def \
+		--frozen $(FROZEN)/6_final.def --settings flow/settings.tcl --lef $(TECH_LEF) $(PLATFORM_LEFS)
+
+eco-floorplan-fails:
+	@mkdir -p $(ECO_LOGS)
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --frozen tests/cases/eco_frozen.def \
+		--settings flow/settings.tcl --lef $(PLATFORM_LEFS) > $(ECO_LOGS)/eco_floorplan_bad.log 2>&1; then \
+		echo "the floorplan check passed a layout that left the frozen one"; exit 1; fi
+	@grep -q "macro u_bad_ram is ('fakeram_256x128', 1620, 20000, 'FS'), frozen" $(ECO_LOGS)/eco_floorplan_bad.log
+	@grep -q "2 rows differ from the frozen layout" $(ECO_LOGS)/eco_floorplan_bad.log
+	@grep -q "1 pins differ from the frozen layout" $(ECO_LOGS)/eco_floorplan_bad.log
+	@echo "the floorplan check caught the moved macro, rows and pin"
+
+# Equivalence of the ECO netlist with the frozen RTL, as for the flow's netlist
+ECO_EQUIV := $(abspath $(shell realpath -m $(ECO)))/equivalence
+FROZEN_RTL_FILES = $$(sed 's|\([^ ]*\)|$(FROZEN)/synth/rtl/\1|g' $(FROZEN)/synth/rtl_files.txt)
+
+eco-equivalence: $(ECO)/6_final.odb
+	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/reference $(ECO_EQUIV)/netlist
+	$(call reference,$(FROZEN_RTL_FILES),$(ECO_EQUIV)/reference/$(TOP).v) > $(ECO_LOGS)/equivalence_reference.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/equivalence_reference.log; exit 1; }
+	python3 scripts/remove_scan_outputs.py $(ECO)/6_final_logic.v > $(ECO_EQUIV)/netlist/$(TOP).v
+	cp -r $(FROZEN)/synth/stages $(ECO_EQUIV)/stages
+	$(call equivalence_job,$(ECO_EQUIV)/job.yaml)
+	$(call equivalence,$(ECO_EQUIV)/job.yaml) > $(abspath $(ECO_LOGS))/equivalence.log 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/equivalence.log; exit 1; }
+	@tail -5 $(ECO_LOGS)/equivalence.log
+
+# Clock arrival at every register and SRAM clock pin of the ECO database, on its extraction
+eco-clock-report: $(ECO)/6_final.odb
+	@mkdir -p $(ECO)/own
+	for corner in SS FF; do \
+		$(ECO_ENV) FLOW_DIR=$(ECO) CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_SPEF=$(ECO)/6_final.spef \
+		CLOCK_REPORT=$(ECO)/own/clock_report_$$corner.txt $(call layout,flow/clock_report.tcl) \
+		> $(ECO)/own/clock_report_$$corner.log 2>&1 || { cat $(ECO)/own/clock_report_$$corner.txt; exit 1; }; \
+		cat $(ECO)/own/clock_report_$$corner.txt; done
