@@ -327,7 +327,7 @@ scan-shift-fails: $(FLOW)/6_final.odb
 # database, the updated kit or the ECO's scripts changes.
 
 .PHONY: kit-update eco eco-own eco-signoff-run eco-slack-frozen check-withdrawn check-withdrawn-fails eco-changes \
-	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report
+	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report eco-gate-balance
 
 FROZEN ?= build/flow
 ECO := build/eco
@@ -354,7 +354,7 @@ define eco_stage
 $(ECO)/$(1): $(ECO)/$(1).inputs
 	$(ECO_ENV) $(3) $$(call layout,flow/eco.tcl) > $(ECO_LOGS)/$(subst .,_,$(1)).log 2>&1 \
 		|| { tail -30 $(ECO_LOGS)/$(subst .,_,$(1)).log; exit 1; }
-	@grep -h "^eco: " $(ECO_LOGS)/$(subst .,_,$(1)).log | grep -v "^eco: swapped" | tail -6 || true
+	@grep -h "^eco: [0-9]\|^eco: .* ps" $(ECO_LOGS)/$(subst .,_,$(1)).log | grep -v "^eco: swapped" | tail -6 || true
 
 $(ECO)/$(1).inputs: $(KIT)/withdrawn.txt $(addprefix $(ECO)/,$(2)) FORCE
 	@test -f $(FROZEN)/6_final.odb || { echo "no frozen routed database in $(FROZEN)"; exit 1; }
@@ -390,7 +390,7 @@ eco-slack-frozen: $(KIT)/withdrawn.txt
 	$(ECO_SIGNOFF) -D eco=$(FROZEN) -D libs=$(PLATFORM_DIR)/lib/NLDM --only slack -j 4 --out build/signoff/eco_pre
 
 eco-own: check-withdrawn check-withdrawn-fails eco-changes eco-changes-fails eco-floorplan eco-floorplan-fails \
-	eco-equivalence eco-clock-report
+	eco-equivalence eco-clock-report eco-gate-balance
 
 # No instance of a withdrawn cell in the ECO database
 check-withdrawn: $(ECO)/6_final.odb
@@ -448,11 +448,27 @@ eco-equivalence: $(ECO)/6_final.odb
 		|| { tail -30 $(ECO_LOGS)/equivalence.log; exit 1; }
 	@tail -5 $(ECO_LOGS)/equivalence.log
 
-# Clock arrival at every register and SRAM clock pin of the ECO database, on its extraction
+# Clock arrival at every register and SRAM clock pin, on the ECO database and on the frozen one,
+# each on its extraction with the updated rules. Every run is made before the target fails.
 eco-clock-report: $(ECO)/6_final.odb
 	@mkdir -p $(ECO)/own
-	for corner in SS FF; do \
-		$(ECO_ENV) FLOW_DIR=$(ECO) CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_SPEF=$(ECO)/6_final.spef \
-		CLOCK_REPORT=$(ECO)/own/clock_report_$$corner.txt $(call layout,flow/clock_report.tcl) \
-		> $(ECO)/own/clock_report_$$corner.log 2>&1 || { cat $(ECO)/own/clock_report_$$corner.txt; exit 1; }; \
-		cat $(ECO)/own/clock_report_$$corner.txt; done
+	@status=0; for corner in SS FF; do for database in frozen eco; do \
+		if [ $$database = frozen ]; then folder=$(FROZEN); spef=$(ECO)/0_frozen.spef; \
+		else folder=$(ECO); spef=$(ECO)/6_final.spef; fi; \
+		report=$(ECO)/own/clock_report_$${database}_$$corner; \
+		$(ECO_ENV) FLOW_DIR=$$folder CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+		CLOCK_REPORT=$$report.txt $(call layout,flow/clock_report.tcl) > $$report.log 2>&1 \
+		|| { [ $$database = frozen ] || status=1; }; \
+		test -s $$report.txt || { echo "no clock report in $$report.txt"; status=1; }; \
+		cat $$report.txt; done; done; exit $$status
+
+# Registers behind clock gates against the free ones, on the frozen and the ECO database
+eco-gate-balance: $(ECO)/6_final.odb
+	@mkdir -p $(ECO)/own
+	for corner in SS FF; do for database in frozen eco; do \
+		if [ $$database = frozen ]; then db=$(FROZEN)/6_final.odb; spef=$(ECO)/0_frozen.spef; \
+		else db=$(ECO)/6_final.odb; spef=$(ECO)/6_final.spef; fi; \
+		$(ECO_ENV) CLOCK_CORNER=$$corner BALANCE_DB=$$db BALANCE_SPEF=$$spef $(call layout,flow/gate_balance.tcl) \
+		> $(ECO)/own/gate_balance_$${database}_$$corner.log 2>&1 \
+		|| { tail -5 $(ECO)/own/gate_balance_$${database}_$$corner.log; exit 1; }; \
+		grep "^gate_balance:" $(ECO)/own/gate_balance_$${database}_$$corner.log; done; done
