@@ -327,7 +327,7 @@ scan-shift-fails: $(FLOW)/6_final.odb
 # database, the updated kit or the ECO's scripts changes.
 
 .PHONY: kit-update eco eco-own eco-signoff-run eco-slack-frozen check-withdrawn check-withdrawn-fails eco-changes \
-	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report eco-gate-balance
+	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report eco-gate-balance eco-ir-estimate
 
 FROZEN ?= build/flow
 ECO := build/eco
@@ -472,3 +472,9 @@ eco-gate-balance: $(ECO)/6_final.odb
 		> $(ECO)/own/gate_balance_$${database}_$$corner.log 2>&1 \
 		|| { tail -5 $(ECO)/own/gate_balance_$${database}_$$corner.log; exit 1; }; \
 		grep "^gate_balance:" $(ECO)/own/gate_balance_$${database}_$$corner.log; done; done
+
+# The quick static drop estimate of the ECO database, for comparison with ir-estimate
+eco-ir-estimate: $(ECO)/6_final.odb
+	$(ECO_ENV) FLOW_DIR=$(ECO) IR_STAGE=6_final $(call layout,flow/ir_estimate.tcl) > $(ECO_LOGS)/ir_estimate.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/ir_estimate.log; exit 1; }
+	@grep "Net  \|Percentage drop" $(ECO_LOGS)/ir_estimate.log

@@ -83,7 +83,7 @@ Swaps
 
 A clock gate or an SLVT cell becomes the next drive of its family in the same flavour, which has the same pins. Every ``ICGx1`` thus becomes ``ICGx2``.
 
-An AND-OR or OR-AND cell is split into allowed cells of at most four inputs by ``flow/eco_split.tcl``. Its inputs form one term for each pin letter (``A1 A2 A3`` and ``B1 B2`` for ``AO32``). A subset of the terms goes to an inner, non-inverting cell whose output becomes a term of the rest, until the rest fits one allowed cell. Of all such trees the split takes the one with the fewest cells and then the least area. For example ``AO32x1`` (Y = A1·A2·A3 + B1·B2) becomes ``AND3x1`` on the A pins driving the B input of an ``AO21x1`` on B1 and B2. Five- and six-input cells take two cells, seven-input cells two (``AO331`` as two ``AO31x2``), and eight-input cells three (``AO332`` as two ``AND3x1`` and an ``AO211x2``). Where the setup slack through the cell on the frozen layout under the updated extraction is below 50 ps, the term with the least slack must reach the output cell directly, at the price of area. The output cell keeps the instance name of the withdrawn one, and the inner cells and their nets are named ``eco_split_N``.
+An AND-OR or OR-AND cell is split into allowed cells of at most four inputs by ``flow/eco_split.tcl``. Its inputs form one term for each pin letter (``A1 A2 A3`` and ``B1 B2`` for ``AO32``). A subset of the terms goes to an inner, non-inverting cell whose output becomes a term of the rest, until the rest fits one allowed cell. Of all such trees the split takes the one with the fewest cells and then the least area. For example ``AO32x1`` (Y = A1·A2·A3 + B1·B2) becomes ``AND3x1`` on the A pins driving the B input of an ``AO21x1`` on B1 and B2. Five- and six-input cells take two cells, seven-input cells two (``AO331`` as two ``AO31x2``), and eight-input cells three (``AO332`` as two ``AND3x1`` and an ``AO211x2``). Where the setup slack through the cell on the frozen layout under the updated extraction is below 50 ps, the term with the least slack must reach the output cell directly, at the price of area. The output cell keeps the instance name of the withdrawn one and, where it is no wider, its place. The inner cells are named ``eco_split_N`` and their nets ``eco_split_net_N``, since sign-off's netlist reader refuses a cell and a net of one name.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
@@ -93,7 +93,7 @@ Repair uses the flow's limits: setup at SS with the constraints' 5% derates and 
 What stays frozen
 ~~~~~~~~~~~~~~~~~
 
-The die, the macros' places and orientations, the rows, the keep-out's blockages and every pin stay exactly as in the frozen DEF, which ``make eco-floorplan`` checks with ``scripts/check_floorplan.py --frozen``. Sign-off's ``frozen`` check holds ports, pins, pin order and outline, and lists under ``except`` what the swaps must change.
+The die, the macros' places and orientations, the rows, the keep-out's blockages and every pin stay exactly as in the frozen DEF, which ``make eco-floorplan`` checks with ``scripts/check_floorplan.py --frozen``. Sign-off's ``frozen`` check holds ports, pins, pin order, outline and the clock tree, with the clock gates under ``except``, since each is swapped and placed again. Logic and placement cannot be held: the splits change 19,492 cells and move the output cells that are wider than the old ones, so the function is proved by the equivalence check instead.
 
 Checks
 ------
@@ -105,7 +105,9 @@ target                     checks
 ``eco-changes``            swaps (withdrawn master to allowed cells), resizes, additions by purpose, removals and moves, from the frozen and the ECO DEF; fails when a withdrawn instance is left or missing
 ``eco-floorplan``          the floorplan targets, with die, macros, rows, blockages and pins as frozen
 ``eco-equivalence``        the ECO netlist against the frozen RTL, as ``make equivalence`` does for the flow
-``eco-clock-report``       clock arrival at every register and SRAM clock pin at SS and FF, on the ECO's extraction
+``eco-clock-report``       clock arrival at every register and SRAM clock pin at SS and FF, on the frozen and the ECO database, each on its extraction with the updated rules; fails on the ECO's figures alone
+``eco-gate-balance``       arrival at registers behind clock gates against the free ones, on both databases
+``eco-ir-estimate``        the quick static drop estimate of ``make ir-estimate`` on the ECO database
 ``eco-slack-frozen``       sign-off's slack check of the frozen layout under the updated extraction
 ``eco-signoff-run``        the whole sign-off of the ECO database
 =========================  ================================================================

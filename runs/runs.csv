@@ -17,3 +17,4 @@ signoff_second (SRAM clock nets by arrival; flow extraction),6_final,0.0862,0.0,
 signoff_second (hold ECO; whole run stopped in clocks; sign-off DRC markers),6_final,0.0994,0.0,0.0090,0,1181,35508
 signoff_second (stacked vias at minimum width; whole run; sign-off DRC markers),6_final,0.0557,0.0,0.0137,0,20,35548
 eco_precheck (frozen layout; updated extraction; sign-off slack),6_final,0.0452,0.0,0.0147,,,35548
+eco (kit update ECO database; sign-off slack; updated extraction),6_final,0.0170,0.0,0.0150,,,37633
