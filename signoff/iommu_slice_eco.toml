@@ -65,9 +65,14 @@ lib = [
 ]
 rcx = "$kit/rcx_patterns.rules"
 
+# The splits replace 19,492 cells by two or three each, so logic and placement are not kept
+# (34,858 logic changes, 4,118 cells moved): make eco-equivalence and the rtl check prove the
+# function, and make eco-floorplan holds macros, rows and blockages to the frozen DEF.
 [frozen]
 start = "$flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["*.u_icg"]
+reason = "every clock gate is an ICGx1, which the kit update withdraws; each becomes an ICGx2, one site wider, and is placed again beside its old place"
 
 # Modes
 [[mode]]
