@@ -416,7 +416,8 @@ eco-changes-fails: $(KIT)/withdrawn.txt
 		echo "the swap count passed an ECO that left a withdrawn cell"; exit 1; fi
 	@grep -q "FAIL  1 instances of withdrawn cells left" $(ECO_LOGS)/eco_changes_bad.log
 	@grep -q "FAIL  1 withdrawn instances missing from the ECO" $(ECO_LOGS)/eco_changes_bad.log
-	@echo "the swap count caught the unswapped and the missing cell"
+	@grep -q "FAIL  1 clock buffers resized, moved or removed" $(ECO_LOGS)/eco_changes_bad.log
+	@echo "the swap count caught the unswapped and the missing cell and the moved clock buffer"
 
 # Floorplan targets on the ECO database, with die, macros, rows, blockages and pins as frozen
 eco-floorplan: $(ECO)/6_final.odb

@@ -7,6 +7,7 @@ import sys
 
 CELL = re.compile(r"^(?P<stem>.+?)x(?P<drive>\d+(?:p\d+)?|p\d+)(?P<tail>[A-Za-z]*)_ASAP7_75t_(?P<flavour>SL|L|R)$")
 PHYSICAL = ("FILLER", "DECAP")
+CLOCK_BUFFERS = ("clkbuf_", "macro_clock_buffer_")
 PURPOSES = [
     ("eco_split_", "second cell of a split"),
     ("hold", "hold buffer"),
@@ -126,6 +127,10 @@ def main():
             purpose = next((text for prefix, text in PURPOSES if name.startswith(prefix)), "other")
             added[purpose] += 1
 
+    # The clock trees' buffers stay as they are; only their clock gates are swapped.
+    clock_buffers = [name for name in frozen if name.startswith(CLOCK_BUFFERS)]
+    clock_changed = [name for name in clock_buffers if eco.get(name) != frozen[name]]
+
     left = collections.Counter(record[0] for record in eco.values() if record[0] in withdrawn)
     in_frozen = sum(1 for record in frozen.values() if record[0] in withdrawn)
 
@@ -140,11 +145,14 @@ def main():
     print(f"  removed  {len(removed):6}" + (f"  such as {removed[0]}" if removed else ""))
     for kind, count in sorted(moved.items()):
         print(f"  moved    {count:6}  {kind} cells")
+    print(f"{len(clock_changed)} of {len(clock_buffers)} clock buffers changed")
 
     if left:
         faults.append(f"{sum(left.values())} instances of withdrawn cells left, such as {next(iter(left))}")
     if missing:
         faults.append(f"{len(missing)} withdrawn instances missing from the ECO, such as {missing[0]}")
+    if clock_changed:
+        faults.append(f"{len(clock_changed)} clock buffers resized, moved or removed, such as {clock_changed[0]}")
     if sum(swapped.values()) + sum(left.values()) + len(missing) != in_frozen:
         faults.append("swaps, leftovers and missing instances do not add up to the frozen count")
     for text in faults:

@@ -4,8 +4,9 @@ BUSBITCHARS "[]" ;
 DESIGN iommu_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-COMPONENTS 2 ;
+COMPONENTS 3 ;
     - _1_ AO32x1_ASAP7_75t_R + PLACED ( 5000 5000 ) N ;
     - _3_ BUFx2_ASAP7_75t_R + PLACED ( 11000 5000 ) N ;
+    - clkbuf_leaf_0_core_clk BUFx12f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 14054 5000 ) N ;
 END COMPONENTS
 END DESIGN
