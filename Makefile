@@ -271,7 +271,8 @@ model:
 
 ci: tools-present test-model xcheck xcheck-fails
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails equivalence early
+	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails equivalence early \
+		check-withdrawn-fails eco-changes-fails eco-floorplan-fails
 
 # The README's picture of the routed layout, without the supply grid
 doc/images/layout.png: $(FLOW)/6_final.odb flow/picture.tcl

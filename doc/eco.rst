@@ -8,15 +8,15 @@ The updated kit
 
 ``make kit-update`` runs ``scripts/kit_update.py`` on the installed platform and writes run-time copies to ``build/kit_update``. Nothing from the kit is committed.
 
-=========================  ==================================================================
-file                       contents
-=========================  ==================================================================
-``lib/*.lib(.gz)``         the AO, INVBUF, OA, SIMPLE and SEQ Liberty of RVT, LVT and SLVT at SS, TT and FF, under the kit's file names, without the withdrawn cells
-``setRC.tcl``              the platform's layer RC, with the capacitance of M2 to M7 and of the signal and clock wire averages times 1.12
-``rcx_patterns.rules``     the extraction rules, with the coupling and fringe capacitance of every table of metal levels 2 to 7 times 1.12
-``withdrawn.txt``          every withdrawn cell with its group, one a line
-``withdrawn.rst``          the table below
-=========================  ==================================================================
+======================  =========================================================================================================================================
+file                    contents
+======================  =========================================================================================================================================
+``lib/*.lib(.gz)``      the AO, INVBUF, OA, SIMPLE and SEQ Liberty of RVT, LVT and SLVT at SS, TT and FF, under the kit's file names, without the withdrawn cells
+``setRC.tcl``           the platform's layer RC, with the capacitance of M2 to M7 and of the signal and clock wire averages times 1.12
+``rcx_patterns.rules``  the extraction rules, with the coupling and fringe capacitance of every table of metal levels 2 to 7 times 1.12
+``withdrawn.txt``       every withdrawn cell with its group, one a line
+``withdrawn.rst``       the table below
+======================  =========================================================================================================================================
 
 The flow reads RVT and LVT only, and sign-off reads the flavours that the netlist uses, so the SLVT files are written for completeness. The wire averages (``set_wire_rc``) are scaled with the layers, because they stand for signal and clock wires on M2 to M7 wherever no layer is known. In the extraction rules the resistance column and the ``RESOVER`` tables are left alone. The capacitance between M7 and M8 appears in M7's tables (as M7 over or under M8), so it is raised, while M8's own tables are not. The script fails when a group of withdrawn cells, a Liberty file of a group that must lose cells, a layer of ``setRC.tcl`` or a capacitance table of a level comes out empty.
 
@@ -35,29 +35,29 @@ A cell that falls in two groups (``AO221x1`` in SLVT, ``ICGx1`` in SLVT) is list
 
 The frozen netlist (``build/flow/6_final.def`` of commit ``3ad5d4d``) holds 19,734 instances of withdrawn cells among its 79,000 placed cells, counted by ``scripts/check_withdrawn.py --count-only``. None is SLVT, since synthesis and repair use RVT and LVT only.
 
-==============  ======  =====  ======
-cell            RVT     LVT    all
-==============  ======  =====  ======
-AO32x1          5,894   1,832  7,726
-OA332x1         3,123   445    3,568
-AO221x1         2,366   577    2,943
-AO332x1         1,847   296    2,143
-OA331x1         871     171    1,042
-AO221x2         612     244    856
-AO33x2          229     85     314
-OA33x2          226     26     252
-ICGx1           13      229    242
-AO331x1         106     75     181
-OA222x2         117     15     132
-AO222x2         70      14     84
-AO332x2         63      21     84
-OA331x2         45      24     69
-AO32x2          14      38     52
-OA332x2         12      18     30
-AO331x2         2       11     13
-AOI221x1        0       3      3
-all             16,210  3,524  19,734
-==============  ======  =====  ======
+========  ======  =====  ======
+cell      RVT     LVT    all
+========  ======  =====  ======
+AO32x1    5,894   1,832  7,726
+OA332x1   3,123   445    3,568
+AO221x1   2,366   577    2,943
+AO332x1   1,847   296    2,143
+OA331x1   871     171    1,042
+AO221x2   612     244    856
+AO33x2    229     85     314
+OA33x2    226     26     252
+ICGx1     13      229    242
+AO331x1   106     75     181
+OA222x2   117     15     132
+AO222x2   70      14     84
+AO332x2   63      21     84
+OA331x2   45      24     69
+AO32x2    14      38     52
+OA332x2   12      18     30
+AO331x2   2       11     13
+AOI221x1  0       3      3
+all       16,210  3,524  19,734
+========  ======  =====  ======
 
 Synthesis maps every RTL clock gate to ``ICGx1`` and uses five- to eight-input AND-OR cells throughout, the worst paths included, so every clock gate and about a quarter of the logic cells are swapped.
 
@@ -66,15 +66,15 @@ The ECO stage
 
 ``flow/eco.tcl`` runs in steps, each a session of the layout tool on OpenROAD commands, from the frozen flow folder ``FROZEN`` (default ``build/flow``). Make redoes a step when the content of the frozen database, the updated kit or the ECO scripts changes, and never rebuilds the frozen folder itself.
 
-============  ====================================================================================
-step          what it does
-============  ====================================================================================
-``extract``   extracts the frozen database with the updated rules (``0_frozen.spef``) and reports its timing
-``swap``      replaces every withdrawn instance, legalizes the changed cells with all others locked, and routes the touched nets (``1_swap``)
-``extract``   extracts ``1_swap`` with the updated rules
-``repair``    repairs slew, capacitance, setup and hold against that extraction, and routes what the repair touched (``2_repair``); a second extraction and repair give ``3_repair``
-``final``     fills, checks the routing rules, writes ``6_final.odb``, ``.def``, ``.v`` and ``6_final_logic.v`` (without fillers), extracts and reports
-============  ====================================================================================
+===========  ======================================================================================================================================================================
+step         what it does
+===========  ======================================================================================================================================================================
+``extract``  extracts the frozen database with the updated rules (``0_frozen.spef``) and reports its timing
+``swap``     replaces every withdrawn instance, legalizes the changed cells with all others locked, and routes the touched nets (``1_swap``)
+``extract``  extracts ``1_swap`` with the updated rules
+``repair``   repairs slew, capacitance, setup and hold against that extraction, and routes what the repair touched (``2_repair``); a second extraction and repair give ``3_repair``
+``final``    fills, checks the routing rules, writes ``6_final.odb``, ``.def``, ``.v`` and ``6_final_logic.v`` (without fillers), extracts and reports
+===========  ======================================================================================================================================================================
 
 ``make eco`` ends with ``build/eco/final.gds``, merged by ``scripts/merge_gds.py`` as for the flow. Extraction drops the router's patches, so no step that extracts before its edits writes a database; the SPEF goes to the next step instead.
 
@@ -98,18 +98,18 @@ The die, the macros' places and orientations, the rows, the keep-out's blockages
 Checks
 ------
 
-=========================  ================================================================
-target                     checks
-=========================  ================================================================
-``check-withdrawn``        no instance of a withdrawn cell in the ECO DEF
-``eco-changes``            swaps (withdrawn master to allowed cells), resizes, additions by purpose, removals and moves, from the frozen and the ECO DEF; fails when a withdrawn instance is left or missing
-``eco-floorplan``          the floorplan targets, with die, macros, rows, blockages and pins as frozen
-``eco-equivalence``        the ECO netlist against the frozen RTL, as ``make equivalence`` does for the flow
-``eco-clock-report``       clock arrival at every register and SRAM clock pin at SS and FF, on the frozen and the ECO database, each on its extraction with the updated rules; fails on the ECO's figures alone
-``eco-gate-balance``       arrival at registers behind clock gates against the free ones, on both databases
-``eco-ir-estimate``        the quick static drop estimate of ``make ir-estimate`` on the ECO database
-``eco-slack-frozen``       sign-off's slack check of the frozen layout under the updated extraction
-``eco-signoff-run``        the whole sign-off of the ECO database
-=========================  ================================================================
+====================  =================================================================================================================================================================================================================================
+target                checks
+====================  =================================================================================================================================================================================================================================
+``check-withdrawn``   no instance of a withdrawn cell in the ECO DEF
+``eco-changes``       swaps (withdrawn master to allowed cells), resizes, additions by purpose, removals and moves, from the frozen and the ECO DEF; fails when a withdrawn instance is left or missing, or a clock buffer is resized, moved or removed
+``eco-floorplan``     the floorplan targets, with die, macros, rows, blockages and pins as frozen
+``eco-equivalence``   the ECO netlist against the frozen RTL, as ``make equivalence`` does for the flow
+``eco-clock-report``  clock arrival at every register and SRAM clock pin at SS and FF, on the frozen and the ECO database, each on its extraction with the updated rules; fails on the ECO's figures alone
+``eco-gate-balance``  arrival at registers behind clock gates against the free ones, on both databases
+``eco-ir-estimate``   the quick static drop estimate of ``make ir-estimate`` on the ECO database
+``eco-slack-frozen``  sign-off's slack check of the frozen layout under the updated extraction
+``eco-signoff-run``   the whole sign-off of the ECO database
+====================  =================================================================================================================================================================================================================================
 
 The first three have failing cases (``check-withdrawn-fails``, ``eco-changes-fails``, ``eco-floorplan-fails``) on inputs in ``tests/cases``. ``make eco-own`` runs the project's checks, and ``make signoff`` runs both the flow's and the ECO's sign-off. Results are in ``runs/eco_precheck.rst`` and ``runs/eco.rst``.
