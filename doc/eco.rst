@@ -88,7 +88,7 @@ An AND-OR or OR-AND cell is split into allowed cells of at most four inputs by `
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-Repair uses the flow's limits: setup at SS with the constraints' 5% derates and 33 ps of uncertainty, aimed 10 ps past zero, and hold at SS and FF with the 8 ps uncertainty, aimed at the flow's ECO hold margin of 10 ps. Unchanged cells are locked around legalization and repair moves no cell that it leaves as it was, so only swapped, resized and new cells move. The wires of every net on a new, resized or moved cell, and of every net whose pins changed, are taken off inside an incremental global route, and the detailed router draws them again.
+Repair uses the flow's limits: setup at SS with the constraints' 5% derates and 33 ps of uncertainty, aimed 10 ps past zero, and hold at SS and FF with the 8 ps uncertainty, aimed at the flow's ECO hold margin of 10 ps. Unchanged cells are locked around legalization and repair moves no cell that it leaves as it was, so only swapped, resized and new cells move, apart from a few neighbours that a hold buffer pushes aside by one to three sites (12 in the run of ``runs/eco.rst``). The wires of every net on a new, resized or moved cell, and of every net whose pins changed, are taken off inside an incremental global route, and the detailed router draws them again.
 
 What stays frozen
 ~~~~~~~~~~~~~~~~~
