@@ -327,7 +327,7 @@ scan-shift-fails: $(FLOW)/6_final.odb
 # start from a copy of another build. Its stages are redone when the content of the frozen
 # database, the updated kit or the ECO's scripts changes.
 
-.PHONY: kit-update eco eco-own eco-signoff-run eco-slack-frozen check-withdrawn check-withdrawn-fails eco-changes \
+.PHONY: kit-update eco-rtl eco eco-own eco-signoff-run eco-slack-frozen check-withdrawn check-withdrawn-fails eco-changes \
 	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report eco-gate-balance eco-ir-estimate
 
 FROZEN ?= build/flow
@@ -349,6 +349,20 @@ $(KIT)/withdrawn.txt: scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM
 # The table of doc/eco.rst, as the script finds the withdrawn cells
 doc/eco_withdrawn.rst: $(KIT)/withdrawn.txt
 	cp $(KIT)/withdrawn.rst $@
+
+# The RTL of the ECO: a copy of the frozen RTL with the patches in eco/, and a design
+# description that names the copy
+ECO_RTL := $(ECO)/rtl
+ECO_PATCHES := $(wildcard eco/*.patch)
+
+eco-rtl: $(ECO)/design.json
+
+$(ECO)/design.json: design.json $(wildcard rtl/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO) && cp -r rtl $(ECO_RTL)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
+	python3 -c 'import json; design = json.load(open("design.json")); \
+		design["files"] = ["$(ECO)/" + name for name in design["files"]]; \
+		json.dump(design, open("$@", "w"), indent=2)'
 
 # eco_stage(output, inputs, environment): one run of flow/eco.tcl
 define eco_stage
@@ -372,7 +386,7 @@ $(eval $(call eco_stage,2_repair.spef,2_repair.odb,ECO_STEP=extract ECO_STAGE=2_
 $(eval $(call eco_stage,3_repair.odb,2_repair.spef,ECO_STEP=repair ECO_FROM=2_repair ECO_STAGE=3_repair))
 $(eval $(call eco_stage,6_final.odb,3_repair.odb,ECO_STEP=final ECO_FROM=3_repair))
 
-eco: $(ECO)/final.gds
+eco: $(ECO)/final.gds $(ECO)/design.json
 
 $(ECO)/final.gds: $(ECO)/6_final.odb scripts/merge_gds.py
 	$(or $(PYTHON_EXE),python3) scripts/merge_gds.py --def $(ECO)/6_final.def --lef $(TECH_LEF) \
@@ -382,12 +396,12 @@ $(ECO)/final.gds: $(ECO)/6_final.odb scripts/merge_gds.py
 
 # Sign-off of the ECO database under its own configuration, and of the frozen one under the
 # updated extraction (slack only, since it still holds withdrawn cells)
-ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -D flow=$(FROZEN) -D eco=$(ECO) -D kit=$(KIT)
+ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -D flow=$(FROZEN) -D eco=$(ECO) -D eco_rtl=$(ECO) -D kit=$(KIT)
 
 eco-signoff-run: eco
 	$(ECO_SIGNOFF) --out build/signoff/eco_whole
 
-eco-slack-frozen: $(KIT)/withdrawn.txt
+eco-slack-frozen: $(KIT)/withdrawn.txt $(ECO)/design.json
 	$(ECO_SIGNOFF) -D eco=$(FROZEN) -D libs=$(PLATFORM_DIR)/lib/NLDM --only slack -j 4 --out build/signoff/eco_pre
 
 eco-own: check-withdrawn check-withdrawn-fails eco-changes eco-changes-fails eco-floorplan eco-floorplan-fails \
@@ -435,13 +449,13 @@ eco-floorplan-fails:
 	@grep -q "1 pins differ from the frozen layout" $(ECO_LOGS)/eco_floorplan_bad.log
 	@echo "the floorplan check caught the moved macro, rows and pin"
 
-# Equivalence of the ECO netlist with the frozen RTL, as for the flow's netlist
+# Equivalence of the ECO netlist with the ECO's RTL, as for the flow's netlist
 ECO_EQUIV := $(abspath $(shell realpath -m $(ECO)))/equivalence
-FROZEN_RTL_FILES = $$(sed 's|\([^ ]*\)|$(FROZEN)/synth/rtl/\1|g' $(FROZEN)/synth/rtl_files.txt)
+ECO_RTL_FILES = $$(sed 's|\([^ ]*\)|$(ECO)/\1|g' $(FROZEN)/synth/rtl_files.txt)
 
-eco-equivalence: $(ECO)/6_final.odb
+eco-equivalence: $(ECO)/6_final.odb $(ECO)/design.json
 	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/reference $(ECO_EQUIV)/netlist
-	$(call reference,$(FROZEN_RTL_FILES),$(ECO_EQUIV)/reference/$(TOP).v) > $(ECO_LOGS)/equivalence_reference.log 2>&1 \
+	$(call reference,$(ECO_RTL_FILES),$(ECO_EQUIV)/reference/$(TOP).v) > $(ECO_LOGS)/equivalence_reference.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/equivalence_reference.log; exit 1; }
 	python3 scripts/remove_scan_outputs.py $(ECO)/6_final_logic.v > $(ECO_EQUIV)/netlist/$(TOP).v
 	cp -r $(FROZEN)/synth/stages $(ECO_EQUIV)/stages

@@ -1,5 +1,7 @@
 include = "signoff/iommu_slice.limits.toml"
-design = "design.json"
+
+# The RTL of the ECO: the frozen RTL with the patches in eco/, copied by make eco-rtl
+design = "$eco_rtl/design.json"
 
 # The frozen routed design ($flow), the ECO database built from it ($eco) and the updated kit
 # ($kit, from make kit-update). The frozen layout is judged under the new extraction with
@@ -7,6 +9,7 @@ design = "design.json"
 [vars]
 flow = "build/flow"
 eco = "build/eco"
+eco_rtl = "build/eco"
 kit = "build/kit_update"
 libs = "build/kit_update/lib"
 
