@@ -59,7 +59,7 @@ AOI221x1  0       3      3
 all       16,210  3,524  19,734
 ========  ======  =====  ======
 
-Synthesis maps every RTL clock gate to ``ICGx1`` and uses five- to eight-input AND-OR cells throughout, the worst paths included, so every clock gate and about a quarter of the logic cells are swapped.
+Every clock gate comes from the RTL's wrapper ``iommu_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_R``, and synthesis uses five- to eight-input AND-OR cells throughout, the worst paths included, so every clock gate and about a quarter of the logic cells are swapped.
 
 The ECO stage
 -------------
@@ -90,6 +90,11 @@ Repair and routing
 
 Repair uses the flow's limits: setup at SS with the constraints' 5% derates and 33 ps of uncertainty, aimed 10 ps past zero, and hold at SS and FF with the 8 ps uncertainty, aimed at the flow's ECO hold margin of 10 ps. Unchanged cells are locked around legalization and repair moves no cell that it leaves as it was, so only swapped, resized and new cells move, apart from a few neighbours that a hold buffer pushes aside by one to three sites (12 in the run of ``runs/eco.rst``). The wires of every net on a new, resized or moved cell, and of every net whose pins changed, are taken off inside an incremental global route, and the detailed router draws them again.
 
+The RTL
+~~~~~~~
+
+The clock gate wrapper names a withdrawn cell, so the RTL of the ECO differs from the frozen RTL in that one line: ``eco/iommu_clock_gate.patch`` makes it ``ICGx2_ASAP7_75t_R``. ``make eco-rtl`` copies ``rtl/`` to ``build/eco/rtl``, applies every patch in ``eco/`` there, and writes ``build/eco/design.json``, which names the copy and which the ECO's sign-off configuration reads. The committed RTL stays as frozen, so ``make gds`` still builds the frozen layout.
+
 What stays frozen
 ~~~~~~~~~~~~~~~~~
 
@@ -104,7 +109,7 @@ target                checks
 ``check-withdrawn``   no instance of a withdrawn cell in the ECO DEF
 ``eco-changes``       swaps (withdrawn master to allowed cells), resizes, additions by purpose, removals and moves, from the frozen and the ECO DEF; fails when a withdrawn instance is left or missing, or a clock buffer is resized, moved or removed
 ``eco-floorplan``     the floorplan targets, with die, macros, rows, blockages and pins as frozen
-``eco-equivalence``   the ECO netlist against the frozen RTL, as ``make equivalence`` does for the flow
+``eco-equivalence``   the ECO netlist against the ECO's RTL, as ``make equivalence`` does for the flow
 ``eco-clock-report``  clock arrival at every register and SRAM clock pin at SS and FF, on the frozen and the ECO database, each on its extraction with the updated rules; fails on the ECO's figures alone
 ``eco-gate-balance``  arrival at registers behind clock gates against the free ones, on both databases
 ``eco-ir-estimate``   the quick static drop estimate of ``make ir-estimate`` on the ECO database

@@ -85,9 +85,9 @@ The clock gates' swap to ``ICGx2`` brings the 9,165 gated registers about 5 ps e
 Checks
 ------
 
-=====================  ====================================================================================================
+=====================  =========================================================================================================
 check                  result
-=====================  ====================================================================================================
+=====================  =========================================================================================================
 slack                  passed, 36 of 36
 clocks                 passed, 16 of 16
 electrical             passed, 13 of 13
@@ -96,14 +96,14 @@ lvs                    passed, 7 of 7 (SRAMs as black boxes)
 placement              passed, 4 of 4
 frozen                 5 of 6 (ports, pins, pin order, outline), clock_tree failed (below)
 equiv                  could not run: the frozen synthesized netlist holds withdrawn cells, which the updated Liberty lacks
-make eco-equivalence   equivalent to the frozen RTL, with scan_en held at 0
+make eco-equivalence   equivalent to the ECO's RTL (the frozen RTL with ICGx2 in the clock gate wrapper), with scan_en held at 0
 make check-withdrawn   passed, 0 of 311,572 instances
 make eco-floorplan     passed: die, 19 macros, 3,143 rows, 5 blockages and 627 pins as frozen
 make eco-changes       passed: no withdrawn instance left or missing, no clock buffer changed
 make eco-clock-report  failed: core_clk skew 40.3 ps at SS against 40 ps
-=====================  ====================================================================================================
+=====================  =========================================================================================================
 
 Open and not checked
 --------------------
 
-Sign-off's ``equiv`` cannot compare the ECO netlist with the frozen synthesized netlist under the updated Liberty, so the ECO's function rests on the equivalence checker's proof against the RTL (``make eco-equivalence``). The first ``frozen`` run held logic and placement too and failed them on 34,858 logic changes and 4,118 moved cells, as the splits must, so the configuration now keeps ports, pins, pin order, outline and the clock tree, with the clock gates excepted. Its clock_tree item still fails on 142 buffers that both DEFs hold unchanged, which stands in ``signoff/pending``. Not run on the ECO database: DRC of the GDS (45 minutes), power and static drop, the bench on the netlist, the scan shift simulation, and the whole sign-off, which ``make signoff`` now includes.
+Sign-off's ``equiv`` cannot compare the ECO netlist with the frozen synthesized netlist under the updated Liberty, so the ECO's function rests on the equivalence checker's proof against the ECO's RTL (``make eco-equivalence``). Sign-off's ``rtl`` check first failed to elaborate the frozen RTL, whose clock gate wrapper instantiates the withdrawn ``ICGx1``; the ECO's RTL now takes ``ICGx2`` by ``eco/iommu_clock_gate.patch``. The first ``frozen`` run held logic and placement too and failed them on 34,858 logic changes and 4,118 moved cells, as the splits must, so the configuration now keeps ports, pins, pin order, outline and the clock tree, with the clock gates excepted. Its clock_tree item still fails on 142 buffers that both DEFs hold unchanged, which stands in ``signoff/pending``. Not run on the ECO database: DRC of the GDS (45 minutes), power and static drop, the bench on the netlist, the scan shift simulation, and the whole sign-off, which ``make signoff`` now includes.
