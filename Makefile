@@ -396,10 +396,10 @@ $(ECO)/final.gds: $(ECO)/6_final.odb scripts/merge_gds.py
 
 # Sign-off of the ECO database under its own configuration, and of the frozen one under the
 # updated extraction (slack only, since it still holds withdrawn cells)
-ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -D flow=$(FROZEN) -D eco=$(ECO) -D eco_rtl=$(ECO) -D kit=$(KIT)
+ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -D flow=$(FROZEN) -D eco_rtl=$(ECO) -D kit=$(KIT)
 
 eco-signoff-run: eco
-	$(ECO_SIGNOFF) --out build/signoff/eco_whole
+	$(ECO_SIGNOFF) -D eco=$(ECO) --out build/signoff/eco_whole
 
 eco-slack-frozen: $(KIT)/withdrawn.txt $(ECO)/design.json
 	$(ECO_SIGNOFF) -D eco=$(FROZEN) -D libs=$(PLATFORM_DIR)/lib/NLDM --only slack -j 4 --out build/signoff/eco_pre
