@@ -38,7 +38,7 @@ The two repair rounds resized 392 cells of the frozen layout, all from RVT to LV
 Before and after
 ----------------
 
-Sign-off figures come from ``signoff run signoff/iommu_slice_eco.toml --only slack,electrical,clocks,routing,frozen,lvs,placement,equiv -j 4 --out build/signoff/eco_post``, and for the frozen layout from ``make eco-slack-frozen``. Clock figures are from ``make eco-clock-report`` and ``make eco-gate-balance`` (late arrival without derates, each database on its own extraction with the updated rules), and the drop from ``make ir-estimate`` and ``make eco-ir-estimate``.
+Sign-off figures come from ``signoff run signoff/iommu_slice_eco.toml --only slack,electrical,clocks,routing,frozen,lvs,placement,equiv -j 4 --out build/signoff/eco_post`` (and later subsets for ``frozen``, ``rtl`` and ``structure``), and for the frozen layout from ``make eco-slack-frozen``. Clock figures are from ``make eco-clock-report`` and ``make eco-gate-balance`` (late arrival without derates, each database on its own extraction with the updated rules), and the drop from ``make ir-estimate`` and ``make eco-ir-estimate``.
 
 ============================================  ========================  ========================
 figure                                        frozen                    ECO
@@ -96,6 +96,8 @@ lvs                    passed, 7 of 7 (SRAMs as black boxes)
 placement              passed, 4 of 4
 frozen                 5 of 6 (ports, pins, pin order, outline), clock_tree failed (below)
 equiv                  could not run: the frozen synthesized netlist holds withdrawn cells, which the updated Liberty lacks
+rtl                    passed, 7 of 7, against the ECO's RTL (31 of 47,948 compare points on 20,000 random cycles)
+structure              passed, 7 of 7
 make eco-equivalence   equivalent to the ECO's RTL (the frozen RTL with ICGx2 in the clock gate wrapper), with scan_en held at 0
 make check-withdrawn   passed, 0 of 311,572 instances
 make eco-floorplan     passed: die, 19 macros, 3,143 rows, 5 blockages and 627 pins as frozen
@@ -106,4 +108,4 @@ make eco-clock-report  failed: core_clk skew 40.3 ps at SS against 40 ps
 Open and not checked
 --------------------
 
-Sign-off's ``equiv`` cannot compare the ECO netlist with the frozen synthesized netlist under the updated Liberty, so the ECO's function rests on the equivalence checker's proof against the ECO's RTL (``make eco-equivalence``). Sign-off's ``rtl`` check first failed to elaborate the frozen RTL, whose clock gate wrapper instantiates the withdrawn ``ICGx1``; the ECO's RTL now takes ``ICGx2`` by ``eco/iommu_clock_gate.patch``. The first ``frozen`` run held logic and placement too and failed them on 34,858 logic changes and 4,118 moved cells, as the splits must, so the configuration now keeps ports, pins, pin order, outline and the clock tree, with the clock gates excepted. Its clock_tree item still fails on 142 buffers that both DEFs hold unchanged, which stands in ``signoff/pending``. Not run on the ECO database: DRC of the GDS (45 minutes), power and static drop, the bench on the netlist, the scan shift simulation, and the whole sign-off, which ``make signoff`` now includes.
+Sign-off's ``equiv`` cannot compare the ECO netlist with the frozen synthesized netlist under the updated Liberty, so the ECO's function rests on the equivalence checker's proof against the ECO's RTL (``make eco-equivalence``). Sign-off's ``rtl`` check first failed to elaborate the frozen RTL, whose clock gate wrapper instantiates the withdrawn ``ICGx1``. With the ECO's RTL, which takes ``ICGx2`` by ``eco/iommu_clock_gate.patch``, it passed (``--only rtl --out build/signoff/eco_rtl``), with 31 compare points in the tracker's counters resting on random cycles rather than proof. The first ``frozen`` run held logic and placement too and failed them on 34,858 logic changes and 4,118 moved cells, as the splits must, so the configuration now keeps ports, pins, pin order, outline and the clock tree, with the clock gates excepted. Its clock_tree item still fails on 142 buffers that both DEFs hold unchanged, which stands in ``signoff/pending``. Not run on the ECO database: DRC of the GDS (45 minutes), power and static drop, the bench on the netlist, the scan shift simulation, and the whole sign-off, which ``make signoff`` now includes.
