@@ -1,7 +1,7 @@
 Kit-update ECO on the frozen layout
 ===================================
 
-This run applied the kit update (``doc/eco.rst``) to the frozen routed layout of commit ``3ad5d4d``, copied from the main build folder, with ``make kit-update eco`` at 4 threads. The seven runs of the ECO stage (three extractions, the swap, two repair rounds and the final step) took about 8 minutes in all. The figures before the ECO are those of the frozen layout under the updated extraction (``runs/eco_precheck.rst``).
+This run applied the kit update (``doc/eco.rst``) to the frozen routed layout built at commit ``3ad5d4d``, with ``make kit-update eco`` at 4 threads. The seven runs of the ECO stage (three extractions, the swap, two repair rounds and the final step) took about 8 minutes in all. The figures before the ECO are those of the frozen layout under the updated extraction (``runs/eco_precheck.rst``).
 
 Swaps, resizes and additions
 ----------------------------
