@@ -272,7 +272,7 @@ model:
 ci: tools-present test-model xcheck xcheck-fails
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails equivalence early \
-		check-withdrawn-fails eco-changes-fails eco-floorplan-fails
+		kit-update-fails check-withdrawn-fails eco-changes-fails eco-floorplan-fails
 
 # The README's picture of the routed layout, without the supply grid
 doc/images/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
@@ -327,7 +327,7 @@ scan-shift-fails: $(FLOW)/6_final.odb
 # start from a copy of another build. Its stages are redone when the content of the frozen
 # database, the updated kit or the ECO's scripts changes.
 
-.PHONY: kit-update eco-rtl eco eco-own eco-signoff-run eco-slack-frozen check-withdrawn check-withdrawn-fails eco-changes \
+.PHONY: kit-update kit-update-fails eco-rtl eco eco-own eco-signoff-run eco-slack-frozen check-withdrawn check-withdrawn-fails eco-changes \
 	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report eco-gate-balance eco-ir-estimate
 
 FROZEN ?= build/flow
@@ -345,6 +345,17 @@ $(KIT)/withdrawn.txt: scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM
 	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT) --list $(KIT)/withdrawn.rst \
 		> $(KIT).log 2>&1 || { tail -5 $(KIT).log; exit 1; }
 	@tail -1 $(KIT).log
+
+# The update must stop on a kit in which it finds nothing to change: here extraction rules
+# cut to their header.
+kit-update-fails:
+	@rm -rf $(KIT)_bad && mkdir -p $(KIT)_bad
+	@ln -s $(PLATFORM_DIR)/lib $(KIT)_bad/lib && cp $(PLATFORM_DIR)/setRC.tcl $(KIT)_bad/
+	@head -8 $(PLATFORM_DIR)/rcx_patterns.rules > $(KIT)_bad/rcx_patterns.rules
+	@if python3 scripts/kit_update.py --platform $(KIT)_bad --out $(KIT)_bad/out > $(KIT)_bad/run.log 2>&1; then \
+		echo "the kit update passed extraction rules without capacitance tables"; exit 1; fi
+	@grep -q "no capacitance table found for metal levels \[2, 3, 4, 5, 6, 7\]" $(KIT)_bad/run.log
+	@echo "the kit update stopped on the rules without tables"
 
 # The table of doc/eco.rst, as the script finds the withdrawn cells
 doc/eco_withdrawn.rst: $(KIT)/withdrawn.txt

@@ -18,7 +18,7 @@ file                    contents
 ``withdrawn.rst``       the table below
 ======================  =========================================================================================================================================
 
-The flow reads RVT and LVT only, and sign-off reads the flavours that the netlist uses, so the SLVT files are written for completeness. The wire averages (``set_wire_rc``) are scaled with the layers, because they stand for signal and clock wires on M2 to M7 wherever no layer is known. In the extraction rules the resistance column and the ``RESOVER`` tables are left alone. The capacitance between M7 and M8 appears in M7's tables (as M7 over or under M8), so it is raised, while M8's own tables are not. The script fails when a group of withdrawn cells, a Liberty file of a group that must lose cells, a layer of ``setRC.tcl`` or a capacitance table of a level comes out empty.
+The flow reads RVT and LVT only, and sign-off reads the flavours that the netlist uses, so the SLVT files are written for completeness. The wire averages (``set_wire_rc``) are scaled with the layers, because they stand for signal and clock wires on M2 to M7 wherever no layer is known. In the extraction rules the resistance column and the ``RESOVER`` tables are left alone. The capacitance between M7 and M8 appears in M7's tables (as M7 over or under M8), so it is raised, while M8's own tables are not. The script fails when a group of withdrawn cells, a Liberty file of a group that must lose cells, a layer of ``setRC.tcl`` or a capacitance table of a level comes out empty, and ``make kit-update-fails`` shows it stop on extraction rules cut to their header.
 
 Withdrawn cells
 ---------------

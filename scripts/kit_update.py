@@ -201,6 +201,11 @@ def main():
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
+    # Layer RC and extraction rules, the quick part, first
+    levels = [int(layer[1:]) for layer in args.layers]
+    update_layer_rc(platform, out, args.layers, args.factor)
+    update_rules(platform, out, levels, args.factor)
+
     # Liberty of every group, flavour and corner
     libraries = {}
     for path in sorted((platform / "lib" / "NLDM").iterdir()):
@@ -226,9 +231,6 @@ def main():
             if not removed[(group, flavour)]:
                 fail(f"nothing withdrawn from the {group} {flavour} Liberty")
 
-    levels = [int(layer[1:]) for layer in args.layers]
-    update_layer_rc(platform, out, args.layers, args.factor)
-    update_rules(platform, out, levels, args.factor)
     write_lists(out, withdrawn, args.list_file)
 
     counts = collections.Counter(withdrawn.values())
