@@ -250,10 +250,11 @@ ir-estimate: $(FLOW)/6_final.odb
 signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-fails \
 	scan-shift scan-shift-fails timing-report timing-report-fails
 
-# From a clean checkout through GDS, then the sign-off command and the project's own checks.
-# Both run where one of them fails, so that one run gives every result.
+# From a clean checkout through GDS, then the sign-off command and the project's own checks,
+# for the routed design and for its kit-update ECO. All run where one of them fails, so that
+# one run gives every result.
 signoff: gds
-	$(MAKE) -k signoff-run signoff-own
+	$(MAKE) -k signoff-run signoff-own eco-signoff-run eco-own
 
 signoff-run:
 	signoff run signoff/$(TOP).toml --out build/signoff/whole
@@ -468,7 +469,8 @@ model:
 
 ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails handoff-check-fails equivalence early
+	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails handoff-check-fails equivalence early \
+		kit-update-fails check-withdrawn-fails eco-changes-fails eco-floorplan-fails
 
 # The README's picture of the routed layout, without the supply grid
 doc/images/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
@@ -515,3 +517,189 @@ scan-shift-fails: $(FLOW)/6_final.odb
 		echo "the scan shift passed a netlist with a broken chain"; exit 1; fi
 	@grep "^chain  *$(SCAN_BROKEN_CHAIN) .* FAIL" $(SCAN)/broken/run.log
 	@echo "the scan shift caught the broken chain"
+
+# ---------------------------------------------------------------------------
+# Kit-update ECO
+# ---------------------------------------------------------------------------
+# The ECO starts from the frozen routed design in FROZEN and never rebuilds it, so that it can
+# start from a copy of another build. Its stages are redone when the content of the frozen
+# database, the updated kit or the ECO's scripts changes.
+
+.PHONY: kit-update kit-update-fails eco-rtl eco eco-own eco-signoff-run eco-slack-frozen check-withdrawn check-withdrawn-fails eco-changes \
+	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report eco-gate-balance eco-ir-estimate
+
+FROZEN ?= build/flow
+ECO := build/eco
+KIT := build/kit_update
+ECO_LOGS := $(ECO)/logs
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FROZEN) FROZEN_DIR=$(FROZEN) ECO_DIR=$(ECO) KIT_DIR=$(KIT) \
+	FLOW_SDC=$(FUNC_SDC) $(if $(ECO_HOOKS),ECO_HOOKS=$(ECO_HOOKS))
+ECO_SCRIPTS := flow/eco.tcl flow/eco_split.tcl $(LAYOUT_COMMON) $(ECO_HOOKS)
+
+# The updated kit: Liberty without the withdrawn cells, layer RC and extraction rules
+kit-update: $(KIT)/withdrawn.txt
+
+$(KIT)/withdrawn.txt: scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT) --list $(KIT)/withdrawn.rst \
+		> $(KIT).log 2>&1 || { tail -5 $(KIT).log; exit 1; }
+	@tail -1 $(KIT).log
+
+# The update must stop on a kit in which it finds nothing to change: here extraction rules
+# cut to their header.
+kit-update-fails:
+	@rm -rf $(KIT)_bad && mkdir -p $(KIT)_bad
+	@ln -s $(PLATFORM_DIR)/lib $(KIT)_bad/lib && cp $(PLATFORM_DIR)/setRC.tcl $(KIT)_bad/
+	@head -8 $(PLATFORM_DIR)/rcx_patterns.rules > $(KIT)_bad/rcx_patterns.rules
+	@if python3 scripts/kit_update.py --platform $(KIT)_bad --out $(KIT)_bad/out > $(KIT)_bad/run.log 2>&1; then \
+		echo "the kit update passed extraction rules without capacitance tables"; exit 1; fi
+	@grep -q "no capacitance table found for metal levels \[2, 3, 4, 5, 6, 7\]" $(KIT)_bad/run.log
+	@echo "the kit update stopped on the rules without tables"
+
+# The table of doc/eco.rst, as the script finds the withdrawn cells
+doc/eco_withdrawn.rst: $(KIT)/withdrawn.txt
+	cp $(KIT)/withdrawn.rst $@
+
+# The RTL of the ECO: a copy of the frozen RTL with the patches in eco/, and a design
+# description that names the copy
+ECO_RTL := $(ECO)/rtl
+ECO_PATCHES := $(wildcard eco/*.patch)
+
+eco-rtl: $(ECO)/design.json
+
+$(ECO)/design.json: design.json $(wildcard rtl/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO) && cp -r rtl $(ECO_RTL)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
+	python3 -c 'import json; design = json.load(open("design.json")); \
+		design["files"] = ["$(ECO)/" + name for name in design["files"]]; \
+		json.dump(design, open("$@", "w"), indent=2)'
+
+# eco_stage(output, inputs, environment): one run of flow/eco.tcl
+define eco_stage
+$(ECO)/$(1): $(ECO)/$(1).inputs
+	$(ECO_ENV) $(3) $$(call layout,flow/eco.tcl) > $(ECO_LOGS)/$(subst .,_,$(1)).log 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/$(subst .,_,$(1)).log; exit 1; }
+	@grep -h "^eco: [0-9]\|^eco: .* ps" $(ECO_LOGS)/$(subst .,_,$(1)).log | grep -v "^eco: swapped" | tail -6 || true
+
+$(ECO)/$(1).inputs: $(KIT)/withdrawn.txt $(addprefix $(ECO)/,$(2)) FORCE
+	@test -f $(FROZEN)/6_final.odb || { echo "no frozen routed database in $(FROZEN)"; exit 1; }
+	@mkdir -p $(ECO_LOGS)
+	@python3 scripts/stage_hash.py $$@ $(FROZEN)/6_final.odb $(KIT)/withdrawn.txt $(KIT)/rcx_patterns.rules \
+		$(KIT)/setRC.tcl $(addprefix $(ECO)/,$(2)) $(ECO_SCRIPTS) $(3)
+endef
+
+$(eval $(call eco_stage,0_frozen.spef,,ECO_STEP=extract ECO_STAGE=0_frozen))
+$(eval $(call eco_stage,1_swap.odb,0_frozen.spef,ECO_STEP=swap))
+$(eval $(call eco_stage,1_swap.spef,1_swap.odb,ECO_STEP=extract ECO_STAGE=1_swap))
+$(eval $(call eco_stage,2_repair.odb,1_swap.spef,ECO_STEP=repair ECO_FROM=1_swap ECO_STAGE=2_repair))
+$(eval $(call eco_stage,2_repair.spef,2_repair.odb,ECO_STEP=extract ECO_STAGE=2_repair))
+$(eval $(call eco_stage,3_repair.odb,2_repair.spef,ECO_STEP=repair ECO_FROM=2_repair ECO_STAGE=3_repair))
+$(eval $(call eco_stage,6_final.odb,3_repair.odb,ECO_STEP=final ECO_FROM=3_repair))
+
+eco: $(ECO)/final.gds $(ECO)/design.json
+
+$(ECO)/final.gds: $(ECO)/6_final.odb scripts/merge_gds.py
+	$(or $(PYTHON_EXE),python3) scripts/merge_gds.py --def $(ECO)/6_final.def --lef $(TECH_LEF) \
+		$(PLATFORM_LEFS) --gds $(CELL_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
+		--output $@ > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@tail -3 $(ECO_LOGS)/gds.log
+
+# Sign-off of the ECO database under its own configuration, and of the frozen one under the
+# updated extraction (slack only, since it still holds withdrawn cells)
+ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -D flow=$(FROZEN) -D eco_rtl=$(ECO) -D kit=$(KIT)
+
+eco-signoff-run: eco
+	$(ECO_SIGNOFF) -D eco=$(ECO) --out build/signoff/eco_whole
+
+eco-slack-frozen: $(KIT)/withdrawn.txt $(ECO)/design.json
+	$(ECO_SIGNOFF) -D eco=$(FROZEN) -D libs=$(PLATFORM_DIR)/lib/NLDM --only slack -j 4 --out build/signoff/eco_pre
+
+eco-own: check-withdrawn check-withdrawn-fails eco-changes eco-changes-fails eco-floorplan eco-floorplan-fails \
+	eco-equivalence eco-clock-report eco-gate-balance
+
+# No instance of a withdrawn cell in the ECO database
+check-withdrawn: $(ECO)/6_final.odb
+	python3 scripts/check_withdrawn.py --def $(ECO)/6_final.def --withdrawn $(KIT)/withdrawn.txt
+
+check-withdrawn-fails: $(KIT)/withdrawn.txt
+	@mkdir -p $(ECO_LOGS)
+	@if python3 scripts/check_withdrawn.py --def tests/cases/withdrawn_bad.def --withdrawn $(KIT)/withdrawn.txt \
+		> $(ECO_LOGS)/check_withdrawn_bad.log 2>&1; then \
+		echo "the withdrawn-cell check passed a layout with withdrawn cells"; exit 1; fi
+	@grep -q "FAIL  2 instances of 2 withdrawn cells" $(ECO_LOGS)/check_withdrawn_bad.log
+	@echo "the withdrawn-cell check caught the withdrawn cells"
+
+# Swaps, sizes, additions and moves, counted from the two DEFs
+eco-changes: $(ECO)/6_final.odb
+	python3 scripts/eco_changes.py --frozen $(FROZEN)/6_final.def --eco $(ECO)/6_final.def \
+		--withdrawn $(KIT)/withdrawn.txt | tee $(ECO)/changes.txt
+
+eco-changes-fails: $(KIT)/withdrawn.txt
+	@mkdir -p $(ECO_LOGS)
+	@if python3 scripts/eco_changes.py --frozen tests/cases/eco_changes_frozen.def --eco tests/cases/eco_changes_bad.def \
+		--withdrawn $(KIT)/withdrawn.txt > $(ECO_LOGS)/eco_changes_bad.log 2>&1; then \
+		echo "the swap count passed an ECO that left a withdrawn cell"; exit 1; fi
+	@grep -q "FAIL  1 instances of withdrawn cells left" $(ECO_LOGS)/eco_changes_bad.log
+	@grep -q "FAIL  1 withdrawn instances missing from the ECO" $(ECO_LOGS)/eco_changes_bad.log
+	@grep -q "FAIL  1 clock buffers resized, moved or removed" $(ECO_LOGS)/eco_changes_bad.log
+	@echo "the swap count caught the unswapped and the missing cell and the moved clock buffer"
+
+# Floorplan targets on the ECO database, with die, macros, rows, blockages and pins as frozen
+eco-floorplan: $(ECO)/6_final.odb
+	python3 scripts/check_floorplan.py --def $(ECO)/6_final.def --start $(FROZEN)/2_1_floorplan.def \
+		--frozen $(FROZEN)/6_final.def --settings flow/settings.tcl --lef $(TECH_LEF) $(PLATFORM_LEFS)
+
+eco-floorplan-fails:
+	@mkdir -p $(ECO_LOGS)
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --frozen tests/cases/eco_frozen.def \
+		--settings flow/settings.tcl --lef $(PLATFORM_LEFS) > $(ECO_LOGS)/eco_floorplan_bad.log 2>&1; then \
+		echo "the floorplan check passed a layout that left the frozen one"; exit 1; fi
+	@grep -q "macro u_bad_ram is ('fakeram_256x128', 1620, 20000, 'FS'), frozen" $(ECO_LOGS)/eco_floorplan_bad.log
+	@grep -q "2 rows differ from the frozen layout" $(ECO_LOGS)/eco_floorplan_bad.log
+	@grep -q "1 pins differ from the frozen layout" $(ECO_LOGS)/eco_floorplan_bad.log
+	@echo "the floorplan check caught the moved macro, rows and pin"
+
+# Equivalence of the ECO netlist with the ECO's RTL, as for the flow's netlist
+ECO_EQUIV := $(abspath $(shell realpath -m $(ECO)))/equivalence
+ECO_RTL_FILES = $$(sed 's|\([^ ]*\)|$(ECO)/\1|g' $(FROZEN)/synth/rtl_files.txt)
+
+eco-equivalence: $(ECO)/6_final.odb $(ECO)/design.json
+	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/reference $(ECO_EQUIV)/netlist
+	$(call reference,$(ECO_RTL_FILES),$(ECO_EQUIV)/reference/$(TOP).v) > $(ECO_LOGS)/equivalence_reference.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/equivalence_reference.log; exit 1; }
+	python3 scripts/remove_scan_outputs.py $(ECO)/6_final_logic.v > $(ECO_EQUIV)/netlist/$(TOP).v
+	cp -r $(FROZEN)/synth/stages $(ECO_EQUIV)/stages
+	$(call equivalence_job,$(ECO_EQUIV)/job.yaml)
+	$(call equivalence,$(ECO_EQUIV)/job.yaml) > $(abspath $(ECO_LOGS))/equivalence.log 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/equivalence.log; exit 1; }
+	@tail -5 $(ECO_LOGS)/equivalence.log
+
+# Clock arrival at every register and SRAM clock pin, on the ECO database and on the frozen one,
+# each on its extraction with the updated rules. Every run is made before the target fails.
+eco-clock-report: $(ECO)/6_final.odb
+	@mkdir -p $(ECO)/own
+	@status=0; for corner in SS FF; do for database in frozen eco; do \
+		if [ $$database = frozen ]; then folder=$(FROZEN); spef=$(ECO)/0_frozen.spef; \
+		else folder=$(ECO); spef=$(ECO)/6_final.spef; fi; \
+		report=$(ECO)/own/clock_report_$${database}_$$corner; \
+		$(ECO_ENV) FLOW_DIR=$$folder CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+		CLOCK_REPORT=$$report.txt $(call layout,flow/clock_report.tcl) > $$report.log 2>&1 \
+		|| { [ $$database = frozen ] || status=1; }; \
+		test -s $$report.txt || { echo "no clock report in $$report.txt"; status=1; }; \
+		cat $$report.txt; done; done; exit $$status
+
+# Registers behind clock gates against the free ones, on the frozen and the ECO database
+eco-gate-balance: $(ECO)/6_final.odb
+	@mkdir -p $(ECO)/own
+	for corner in SS FF; do for database in frozen eco; do \
+		if [ $$database = frozen ]; then db=$(FROZEN)/6_final.odb; spef=$(ECO)/0_frozen.spef; \
+		else db=$(ECO)/6_final.odb; spef=$(ECO)/6_final.spef; fi; \
+		$(ECO_ENV) CLOCK_CORNER=$$corner BALANCE_DB=$$db BALANCE_SPEF=$$spef $(call layout,flow/gate_balance.tcl) \
+		> $(ECO)/own/gate_balance_$${database}_$$corner.log 2>&1 \
+		|| { tail -5 $(ECO)/own/gate_balance_$${database}_$$corner.log; exit 1; }; \
+		grep "^gate_balance:" $(ECO)/own/gate_balance_$${database}_$$corner.log; done; done
+
+# The quick static drop estimate of the ECO database, for comparison with ir-estimate
+eco-ir-estimate: $(ECO)/6_final.odb
+	$(ECO_ENV) FLOW_DIR=$(ECO) IR_STAGE=6_final $(call layout,flow/ir_estimate.tcl) > $(ECO_LOGS)/ir_estimate.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/ir_estimate.log; exit 1; }
+	@grep "Net  \|Percentage drop" $(ECO_LOGS)/ir_estimate.log

@@ -83,3 +83,6 @@ failed_assertions = grep -A1 "$(assertion_failed)" $(1) | sed -n 's/.*Scope: //p
 
 # Commands that the flow and the tests need on this machine
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator signoff python3
+
+# Options of the layout tool's own for the kit-update ECO, which flow/eco.tcl sources when given
+ECO_HOOKS := tools/eco_hooks.tcl
