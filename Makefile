@@ -607,11 +607,20 @@ $(ECO)/final.gds: $(ECO)/6_final.odb scripts/merge_gds.py
 # updated extraction (slack only, since it still holds withdrawn cells)
 ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -D flow=$(FROZEN) -D eco_rtl=$(ECO) -D kit=$(KIT)
 
-eco-signoff-run: eco
+eco-signoff-run: eco $(ECO)/synth/$(TOP).v
 	$(ECO_SIGNOFF) -D eco=$(ECO) --out build/signoff/eco_whole
 
+# The ECO's RTL synthesized with the updated kit, for sign-off's comparison of the final
+# netlist with a synthesized one: the frozen netlist holds cells that the updated Liberty
+# lacks. The layout does not use it.
+$(ECO)/synth/$(TOP).v: STD_LIBS := $(subst $(LIB_DIR)/,$(KIT)/lib/,$(STD_LIBS))
+$(ECO)/synth/$(TOP).v: $(ECO)/design.json $(KIT)/withdrawn.txt tools/synth.tcl $(FUNC_SDC)
+	@mkdir -p $(ECO_LOGS) $(@D)
+	$(call synthesize,$(ECO_RTL_FILES),$(@D)) > $(ECO_LOGS)/synth.log 2>&1 || { tail -30 $(ECO_LOGS)/synth.log; exit 1; }
+	@grep -h "cells, .* registers" $(ECO_LOGS)/synth.log
+
 eco-slack-frozen: $(KIT)/withdrawn.txt $(ECO)/design.json
-	$(ECO_SIGNOFF) -D eco=$(FROZEN) -D libs=$(PLATFORM_DIR)/lib/NLDM --only slack -j 4 --out build/signoff/eco_pre
+	$(ECO_SIGNOFF) -D eco=$(FROZEN) -D eco_synth=$(FROZEN)/synth -D libs=$(PLATFORM_DIR)/lib/NLDM --only slack -j 4 --out build/signoff/eco_pre
 
 eco-own: check-withdrawn check-withdrawn-fails eco-changes eco-changes-fails eco-floorplan eco-floorplan-fails \
 	eco-equivalence eco-clock-report eco-gate-balance

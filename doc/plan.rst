@@ -216,7 +216,7 @@ full M5-to-M8 and M6-to-M9 stacks                 0.89%           1.04%         
                                                                                   (broke M6.W.2, M7.W.2, V6.S)
 stacks at minimum width                           3.51%           3.26%           ``runs/signoff_second.rst``
 straps on every layer, three M5 pairs a period    1.41%           1.85%           ``runs/power_grid.rst``
-straps on every layer, six M5 pairs a period      see below       see below       ``runs/power_grid.rst``
+straps on every layer, six M5 pairs a period      1.10%           1.14%           ``runs/power_grid.rst``
 ================================================  ==============  ==============  ===========================
 
-With three M5 pairs a period the worst VSS drop sat in the rows just west of ``u_inval.u_binvq``, where the file's grid had cut the strap and the rails ran 13.8 um to the next one. Doubling the M5 straps took the flow's own drop estimate (``make ir-estimate``, flat activity, which reads two to three times sign-off's figure) from 3.05% and 3.22% to 1.28% and 1.16%.
+With three M5 pairs a period the worst VSS drop sat in the rows just west of ``u_inval.u_binvq``, where the file's grid had cut the strap and the rails ran 13.8 um to the next one. Doubling the M5 straps took the flow's own drop estimate (``make ir-estimate``, flat activity, which reads two to three times sign-off's figure) from 3.05% and 3.22% to 1.28% and 1.16%, and sign-off's to 1.10% and 1.14%, both worst at the pins of ``u_inval.u_binvq``, with no DRC marker beyond the stock rules.

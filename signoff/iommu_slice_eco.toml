@@ -10,11 +10,13 @@ design = "$eco_rtl/design.json"
 flow = "build/flow"
 eco = "build/eco"
 eco_rtl = "build/eco"
+# The ECO's RTL synthesized with the updated kit (make eco-signoff-run builds it)
+eco_synth = "build/eco/synth"
 kit = "build/kit_update"
 libs = "build/kit_update/lib"
 
 [files]
-synth = "$flow/synth/iommu_slice.v"
+synth = "$eco_synth/iommu_slice.v"
 def = "$eco/6_final.def"
 gds = "$eco/final.gds"
 
