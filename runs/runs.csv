@@ -20,4 +20,4 @@ eco_precheck (frozen layout; updated extraction; sign-off slack),6_final,0.0452,
 eco (kit update ECO database; sign-off slack; updated extraction),6_final,0.0170,0.0,0.0150,,,37633
 shift_clocks (synchronous shift clocks on the old trees; sign-off slack),6_final,0.0557,0.0,-0.1600,0,,35548
 power_grid (straps on every layer, three M5 a period; drop 1.41%/1.85%),6_final,0.0376,0.0,0.0150,0,,35548
-power_grid (six M5 a period, ring tree balanced; whole run; drop 1.10%/1.14%),6_final,0.0626,0.0,0.0116,0,0,35548
+power_grid (six M5 a period, ring tree balanced; whole run; drop 1.10%/1.14%),6_final,0.0626,0.0,0.0116,0,0,35553
