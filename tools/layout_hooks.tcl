@@ -2,3 +2,11 @@
 
 # Clock tree: a bound on all skew, and on the slew at register clock pins
 set cts_tool_options [list -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew]
+
+# Branch balance after the tree: estimates that foretell extraction from the kit's rules,
+# and plain estimates again for repair
+set clock_balance_wires {
+    set_estimate_model forecast
+    set_extraction_rules_file $platform/rcx_patterns.rules
+}
+set estimate_wires {set_estimate_model openroad}
