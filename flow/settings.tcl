@@ -69,6 +69,14 @@ set clock_max_skew 40
 # The 5% derates cost up to a tenth of the insertion delay, so it is held to ten times the skew bound.
 set clock_max_insertion 400
 set clock_max_sink_slew 60
+# Branch balance after the tree (ps, um). The smallest buffers are left out, since their
+# delay falls far more from SS to FF than that of the tree's own cells.
+set clock_balance_window 10
+set clock_balance_tolerance 2
+set clock_balance_radius 10
+set clock_balance_rounds 3
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set hold_margin 20
 set eco_hold_margin 10
 set eco_hold_buffer BUFx2_ASAP7_75t_R
