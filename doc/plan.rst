@@ -124,20 +124,25 @@ Each reset pin goes through a two-flop synchronizer in its own domain, for asser
 
 Clock gates (``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``) gate register banks that load rarely: keys, walk cache entries, the park and back-invalidation queues' flop state, and the counters.
 
-The clock trees are built after placement (``flow/cts.tcl``) of LVT buffers, with clock wires estimated on M5 and a skew bound of 40 ps. The SRAMs' clock pins are taken off the net while the tree is built, since the tree builder would otherwise give the macros a tree of their own. Each SRAM clock pin then gets a buffer of its own beside it, of the leaf buffers' cell, driven from whichever of the nets feeding the eight nearest leaf buffers brings its arrival nearest the registers' mean. The trunk nets are routed at double spacing. The tree's figures are measured by ``make clock-report``: the late arrival of the rising edge at every register and SRAM clock pin, from the routed design's extracted wires, one corner a run and without the OCV derates. On the layout of ``runs/signoff_second.rst`` they are:
+The clock trees are built after placement (``flow/cts.tcl``) of LVT buffers, with clock wires estimated on M5 and a skew bound of 40 ps. Each clock gate is first moved to the centre of the registers it clocks, since placement leaves it beside its enable logic, up to 35 um away, and the tree builder would start the gate's subtree there. The SRAMs' clock pins are taken off the net while the tree is built, since the tree builder would otherwise give the macros a tree of their own. Each SRAM clock pin then gets a buffer of its own beside it, of the nearest leaf buffer's cell and on that leaf's input net. The trunk nets are routed at double spacing.
+
+The tree builder balances gated against free branches coarsely, and the result moves with the placement. So the tree is balanced again after it is built, branch by branch, by measured arrival. A branch is a clock gate with its whole subtree, or a leaf buffer or SRAM clock buffer with its own sinks. The branches are held in a window 10 ps wide, whose top is the 99th percentile of all sink arrivals at SS as the tree comes out. A branch outside it gets the size of its buffer (for a gate, the buffer behind it) that brings its mean arrival nearest the window's middle, from ``BUFx4`` to ``BUFx16f`` and within 48 ps of sink slew. A branch that is still early gets a delay buffer in front of it, sized the same way, and one that is still late is driven from an earlier net of its own clock domain within 10 um. This is done for the gates and then the leaves, three rounds in all, before repair, and repair leaves the delay buffers alone. The balance reads the wires from the layout tool's estimate that foretells extraction, which came within 7 ps of each leaf's routed arrival against 16 ps for the M5 values (``tools/README.rst``). For example, the walker's promised-entry gates, each with 10 registers and a buffer behind the gate, came out of the tree builder about 25 ps after the free leaves' mean. The settings are in the clock tree section of ``flow/settings.tcl``, and ``runs/clock_skew.rst`` has the runs behind this structure.
+
+The tree's figures are measured by ``make clock-report``: the late arrival of the rising edge at every register and SRAM clock pin, from the routed design's extracted wires, one corner a run and without the OCV derates. On the main placement of the flow's scripts (``runs/clock_skew.rst``) they are:
 
 =====================  ===============  ===============  ===========
 figure                 SS               FF               bound
 =====================  ===============  ===============  ===========
-core_clk insertion     248 to 294 ps    144 to 177 ps    400 ps
-core_clk skew          45.9 ps          33.2 ps          40 ps
-SRAM clock pins        262 to 286 ps    160 to 170 ps
-port registers spread  23.9 ps          17.4 ps
-ring_clk insertion     50 to 57 ps      30 to 34 ps      400 ps
+core_clk insertion     265 to 286 ps    150 to 174 ps    400 ps
+core_clk skew          21.7 ps          24.5 ps          40 ps
+SRAM clock pins        271 to 282 ps    161 to 166 ps
+port registers spread  15.4 ps          15.7 ps
+ring_clk insertion     45 to 53 ps      27 to 32 ps      400 ps
 buffer levels          5 to 8
+clock delay buffers    437
 =====================  ===============  ===============  ===========
 
-The skew at SS misses the plan's 40 ps on this layout. The registers behind the clock gates of the walker's promised-entry records arrive last (293 ps) and the walker's slot-service registers first (248 ps). The tree builder itself reported 34.9 ps on this placement, against 22.8 ps on the one before, where the skew over all sinks came to 32.5 ps, so its balance of gated against free branches moves with the placement. This is listed in ``signoff/pending``.
+On a second placement, at a density of 0.58 instead of 0.62, the skew was 25.3 ps at SS and 22.2 ps at FF, where the tree without the balance gave 43.5 ps and 29.2 ps. Before the balance the main placement gave 45.9 ps at SS, with the promised-entry registers last (293 ps) and the walker's slot-service registers first (248 ps). At FF the gated branches come a few ps later, relative to the free ones, than at SS. We take this to be because the clock gates are RVT cells, whose delay grows less from FF to SS than that of the LVT buffers.
 
 The insertion bound is ten times the skew bound, since the 5% derates cost up to a tenth of the insertion delay.
 

@@ -16,3 +16,6 @@ signoff_second (grid for the drop limit; flow extraction),6_final,0.0598,0.0,0.0
 signoff_second (SRAM clock nets by arrival; flow extraction),6_final,0.0862,0.0,0.0041,0,0,35508
 signoff_second (hold ECO; whole run stopped in clocks; sign-off DRC markers),6_final,0.0994,0.0,0.0090,0,1181,35508
 signoff_second (stacked vias at minimum width; whole run; sign-off DRC markers),6_final,0.0557,0.0,0.0137,0,20,35548
+clock_skew (gates at their registers and branch balance; flow extraction),6_final,0.0546,0.0,0.0117,0,0,35532
+clock_skew (placement density 0.58; tree of 3ad5d4d; flow extraction),6_final,0.0687,0.0,0.0111,0,0,35626
+clock_skew (placement density 0.58; branch balance; flow extraction),6_final,0.0680,0.0,0.0117,0,0,35724
