@@ -142,7 +142,7 @@ buffer levels          5 to 8
 clock delay buffers    437
 =====================  ===============  ===============  ===========
 
-On a second placement, at a density of 0.58 instead of 0.62, the skew was 25.3 ps at SS and 22.2 ps at FF, where the tree without the balance gave 43.5 ps and 29.2 ps. Before the balance the main placement gave 45.9 ps at SS, with the promised-entry registers last (293 ps) and the walker's slot-service registers first (248 ps). At FF the gated branches come a few ps later, relative to the free ones, than at SS. We take this to be because the clock gates are RVT cells, whose delay grows less from FF to SS than that of the LVT buffers.
+On two other placements, at densities of 0.58 and 0.66 instead of 0.62, the skew was 25.3 and 22.7 ps at SS and 22.2 and 26.3 ps at FF, where the tree without the balance gave 43.5 and 44.2 ps at SS and 29.2 and 33.1 ps at FF. Before the balance the main placement gave 45.9 ps at SS, with the promised-entry registers last (293 ps) and the walker's slot-service registers first (248 ps). At FF the gated branches come a few ps later, relative to the free ones, than at SS. We take this to be because the clock gates are RVT cells, whose delay grows less from FF to SS than that of the LVT buffers.
 
 The insertion bound is ten times the skew bound, since the 5% derates cost up to a tenth of the insertion delay.
 

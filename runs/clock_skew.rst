@@ -6,7 +6,7 @@ pins at 40 ps. On the layout of commit ``3ad5d4d``, which gives the figures
 of ``runs/signoff_second.rst``, ``make clock-report`` gave 45.9 ps at SS and
 33.2 ps at FF. These
 runs found the cause and changed the clock tree step (``flow/cts.tcl``) so
-that the tree holds the bound on more than one placement. The RTL, the
+that the tree holds the bound on more than one placement (three were tried). The RTL, the
 constraints, the placement scripts and the power grid are unchanged.
 
 Cause
@@ -60,34 +60,38 @@ them. The settings are in the clock tree section of ``flow/settings.tcl``.
 Results
 -------
 
-Two placements were taken through routing: the main one (``make gds`` on the
-scripts of this change) and one at a placement density of 0.58 instead of
-0.62. The second was made in a separate flow folder with the setting changed
-for that run only, and its clock tree and routing stages were then run with
-the old and with the new scripts. Skew and insertion come from
-``flow/clock_report.tcl`` on the routed design's extraction. Setup and hold
-are the flow's own figures on the extracted wires (``6_final``). Hold buffers
-count the cells that repair and the hold ECO added.
+Three placements were taken through routing: the main one (``make gds`` on
+the scripts of this change) and two at a placement density of 0.58 and 0.66
+instead of 0.62. Each of the other two was made in a flow folder of its own,
+with the setting changed for that run only, and its clock tree and routing
+stages were then run with the old and with the new scripts. Skew and
+insertion come from ``flow/clock_report.tcl`` on the routed design's
+extraction. Setup and hold are the flow's own figures on the extracted wires
+(``6_final``). Hold buffers count the cells that repair and the hold ECO
+added.
 
+=========================  =============  =============  =============  =============  =============  =============
+placement                  main           main           0.58           0.58           0.66           0.66
+clock tree of              ``3ad5d4d``    this change    ``3ad5d4d``    this change    ``3ad5d4d``    this change
+=========================  =============  =============  =============  =============  =============  =============
+core_clk skew, SS          45.9 ps        21.7 ps        43.5 ps        25.3 ps        44.2 ps        22.7 ps
+core_clk insertion, SS     248 to 294 ps  265 to 286 ps  248 to 292 ps  268 to 294 ps  248 to 293 ps  257 to 280 ps
+core_clk skew, FF          33.2 ps        24.5 ps        29.2 ps        22.2 ps        33.1 ps        26.3 ps
+core_clk insertion, FF     144 to 177 ps  150 to 174 ps  145 to 174 ps  155 to 177 ps  146 to 179 ps  146 to 172 ps
+setup WNS, SS              +54.2 ps       +54.6 ps       +68.7 ps       +68.0 ps       +67.2 ps       +62.7 ps
+hold WNS, SS               +33.6 ps       +30.2 ps       +21.4 ps       +32.7 ps       +26.7 ps       +29.0 ps
+hold WNS, FF               +14.6 ps       +11.7 ps       +11.1 ps       +11.7 ps       +13.5 ps       +16.3 ps
+hold buffers               4,316          3,735          4,169          4,069          4,674          5,556
+clock delay buffers        0              437            0              564            0              474
+cell area                  35,548 um2     35,532 um2     35,626 um2     35,724 um2     35,570 um2     35,737 um2
+=========================  =============  =============  =============  =============  =============  =============
+
+Setup and hold stay within a few ps on each placement. The hold buffers fell
+on two placements and rose by 882 on the third, which was not looked into.
 At the clock tree stage itself the flow's setup WNS after repair fell from
 +54.3 to +13.6 ps on the main placement. That report uses the M5 wire values,
 which see the balanced tree up to 16 ps off, and repair on the global routes
 brought the routed figure back to +54.6 ps.
-
-=============================  ==============  ==============  ==============  ==============
-figure                         main, before    main, after     0.58, before    0.58, after
-=============================  ==============  ==============  ==============  ==============
-core_clk skew, SS              45.9 ps         21.7 ps         43.5 ps         25.3 ps
-core_clk insertion, SS         248 to 294 ps   265 to 286 ps   248 to 292 ps   268 to 294 ps
-core_clk skew, FF              33.2 ps         24.5 ps         29.2 ps         22.2 ps
-core_clk insertion, FF         144 to 177 ps   150 to 174 ps   145 to 174 ps   155 to 177 ps
-setup WNS, SS                  +54.2 ps        +54.6 ps        +68.7 ps        +68.0 ps
-hold WNS, SS                   +33.6 ps        +30.2 ps        +21.4 ps        +32.7 ps
-hold WNS, FF                   +14.6 ps        +11.7 ps        +11.1 ps        +11.7 ps
-hold buffers                   4,316           3,735           4,169           4,069
-clock delay buffers            0               437             0               564
-cell area                      35,548 um2      35,532 um2      35,626 um2      35,724 um2
-=============================  ==============  ==============  ==============  ==============
 
 On the estimate, with the 5% late derate that the flow's timing carries, the
 tree went as follows before repair (lines of ``logs/4_1_cts.log``)::
@@ -101,10 +105,11 @@ tree went as follows before repair (lines of ``logs/4_1_cts.log``)::
 
 The tree builder's own figure (CTS-0912) on the main placement was 28.6 ps
 with the gates at their registers, against 34.9 ps with the gates where
-placement left them. On the placement at 0.58 it was 32.5 ps against 30.4 ps,
-so moving the gates alone does not settle the skew; the balance does. There
-it took the estimate from 264.4 to 318.5 ps down to 288.3 to 309.1 ps, with
-564 delay buffers.
+placement left them. At 0.58 it was 32.5 ps against 30.4 ps, and at 0.66
+34.9 ps against 25.7 ps, so moving the gates alone does not settle the skew
+and can make the builder's tree worse. The balance took the estimate at 0.58
+from 264.4 to 318.5 ps down to 288.3 to 309.1 ps, and at 0.66 from 243.8 to
+302.5 ps down to 272.6 to 295.4 ps.
 
 The routed reports of the main placement (``make clock-report``)::
 
@@ -151,7 +156,7 @@ Not checked
 No sign-off run was made on the new layout. The figures above are the
 flow's and the project's clock report, and ``make check-routed``,
 ``scan-shift`` and ``equivalence`` were not run on it either. The power of the delay buffers was not
-measured. The placement at 0.58 was not taken through ``make`` and is not
-committed. The balance under OpenROAD alone, without the layout tool's hooks,
+measured. The placements at 0.58 and 0.66 were not taken through ``make``
+and are not committed. The balance under OpenROAD alone, without the layout tool's hooks,
 was not run. The window of 10 ps was not tuned, and a smaller one would need
 more delay buffers.

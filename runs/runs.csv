@@ -19,3 +19,5 @@ signoff_second (stacked vias at minimum width; whole run; sign-off DRC markers),
 clock_skew (gates at their registers and branch balance; flow extraction),6_final,0.0546,0.0,0.0117,0,0,35532
 clock_skew (placement density 0.58; tree of 3ad5d4d; flow extraction),6_final,0.0687,0.0,0.0111,0,0,35626
 clock_skew (placement density 0.58; branch balance; flow extraction),6_final,0.0680,0.0,0.0117,0,0,35724
+clock_skew (placement density 0.66; tree of 3ad5d4d; flow extraction),6_final,0.0672,0.0,0.0135,0,0,35570
+clock_skew (placement density 0.66; branch balance; flow extraction),6_final,0.0627,0.0,0.0163,0,0,35737
