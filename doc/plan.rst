@@ -144,6 +144,8 @@ clock delay buffers    437
 
 On two other placements, at densities of 0.58 and 0.66 instead of 0.62, the skew was 25.3 and 22.7 ps at SS and 22.2 and 26.3 ps at FF, where the tree without the balance gave 43.5 and 44.2 ps at SS and 29.2 and 33.1 ps at FF. Before the balance the main placement gave 45.9 ps at SS, with the promised-entry registers last (293 ps) and the walker's slot-service registers first (248 ps). At FF the gated branches come a few ps later, relative to the free ones, than at SS. We take this to be because the clock gates are RVT cells, whose delay grows less from FF to SS than that of the LVT buffers.
 
+The ring tree, with a few hundred sinks, comes out some 250 ps shallower than the core tree. A chain of clock buffers at its root then brings its mean insertion to the core tree's (nine buffers on the main placement), because in shift the two clocks come from one source and every ring-to-core path missed hold there by up to 160 ps without it (``runs/shift_clocks.rst``).
+
 The insertion bound is ten times the skew bound, since the 5% derates cost up to a tenth of the insertion delay.
 
 Scan has 16 chains, balanced to within 5% in length and stitched after a first global placement. A chain runs through the flops of one clock gate at a time, the gates in the order of their centres and each gate's flops by location. Flops behind one gate share its subtree, so neighbours in a chain are clocked within a few ps of each other and their shift paths need few hold buffers. Ordered by location alone, 6,700 of the 7,300 shift paths that took hold buffers ran between flops of different gates, whose subtrees arrive up to 30 ps apart, and the design took 13,200 hold buffers instead of 3,800 (``runs/signoff_second.rst``). A chain that passes between the two clock domains does so through a lockup latch, and no chain ends on a synchronizer's first stage.
