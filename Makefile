@@ -256,8 +256,9 @@ signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-
 signoff: gds
 	$(MAKE) -k signoff-run signoff-own eco-signoff-run eco-own
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff-run:
-	signoff run signoff/$(TOP).toml --out build/signoff/whole
+	signoff run signoff/$(TOP).toml --out build/signoff/whole $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -608,7 +609,7 @@ $(ECO)/final.gds: $(ECO)/6_final.odb scripts/merge_gds.py
 ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -D flow=$(FROZEN) -D eco_rtl=$(ECO) -D kit=$(KIT)
 
 eco-signoff-run: eco $(ECO)/synth/$(TOP).v
-	$(ECO_SIGNOFF) -D eco=$(ECO) --out build/signoff/eco_whole
+	$(ECO_SIGNOFF) -D eco=$(ECO) --out build/signoff/eco_whole $(SIGNOFF_FLAGS)
 
 # The ECO's RTL synthesized with the updated kit, for sign-off's comparison of the final
 # netlist with a synthesized one: the frozen netlist holds cells that the updated Liberty
