@@ -251,10 +251,10 @@ signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-
 	scan-shift scan-shift-fails timing-report timing-report-fails
 
 # From a clean checkout through GDS, then the sign-off command and the project's own checks,
-# for the routed design and for its kit-update ECO. All run where one of them fails, so that
-# one run gives every result.
+# for the routed design and for its kit-update ECO, and the hand-off views of both. All run
+# where one of them fails, so that one run gives every result.
 signoff: gds
-	$(MAKE) -k signoff-run signoff-own eco-signoff-run eco-own
+	$(MAKE) -k signoff-run signoff-own eco-signoff-run eco-own handoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff-run:
