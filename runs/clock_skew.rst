@@ -150,13 +150,17 @@ What did not work
   with ``report_arrival``, took over ten minutes for one round and was
   stopped.
 
-Not checked
------------
+Sign-off and what was not checked
+---------------------------------
 
-No sign-off run was made on the new layout. The figures above are the
-flow's and the project's clock report, and ``make check-routed``,
-``scan-shift`` and ``equivalence`` were not run on it either. The power of the delay buffers was not
-measured. The placements at 0.58 and 0.66 were not taken through ``make``
-and are not committed. The balance under OpenROAD alone, without the layout tool's hooks,
-was not run. The window of 10 ps was not tuned, and a smaller one would need
-more delay buffers.
+On the main placement's new layout, sign-off's ``slack`` check passed (36 of
+36 items, ``--only slack,clocks -j 4``), with a worst setup slack of
++65.2 ps at SS and a worst hold slack of +31.0 ps at SS and +12.8 ps at FF in
+functional mode. The run was started with a time-out of 25 minutes, which
+stopped it inside the ``clocks`` check, so that check gave no result. No
+other sign-off check was run, and ``make check-routed``, ``scan-shift`` and
+``equivalence`` were not run on the new layout either. The power of the delay
+buffers was not measured. The placements at 0.58 and 0.66 were not taken
+through ``make`` and are not committed. The balance under OpenROAD alone,
+without the layout tool's hooks, was not run. The window of 10 ps was not
+tuned, and a smaller one would need more delay buffers.
