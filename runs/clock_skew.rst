@@ -103,7 +103,7 @@ tree went as follows before repair (lines of ``logs/4_1_cts.log``)::
     cts: 437 delay buffers in the tree
     cts: core_clk sinks from 282.7 to 302.7 ps after repair
 
-The tree builder's own figure (CTS-0912) on the main placement was 28.6 ps
+The tree builder's own skew figure on the main placement was 28.6 ps
 with the gates at their registers, against 34.9 ps with the gates where
 placement left them. At 0.58 it was 32.5 ps against 30.4 ps, and at 0.66
 34.9 ps against 25.7 ps, so moving the gates alone does not settle the skew
