@@ -157,8 +157,9 @@ On the main placement's new layout, sign-off's ``slack`` check passed (36 of
 36 items, ``--only slack,clocks -j 4``), with a worst setup slack of
 +65.2 ps at SS and a worst hold slack of +31.0 ps at SS and +12.8 ps at FF in
 functional mode. The run was started with a time-out of 25 minutes, which
-stopped it inside the ``clocks`` check, so that check gave no result. No
-other sign-off check was run, and ``make check-routed``, ``scan-shift`` and
+stopped it inside the ``clocks`` check. A second run of ``clocks`` alone, with
+a time-out of 26 minutes, did not finish either, so sign-off's clock check
+has no result on this layout. No other sign-off check was run, and ``make check-routed``, ``scan-shift`` and
 ``equivalence`` were not run on the new layout either. The power of the delay
 buffers was not measured. The placements at 0.58 and 0.66 were not taken
 through ``make`` and are not committed. The balance under OpenROAD alone,
