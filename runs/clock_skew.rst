@@ -103,7 +103,7 @@ tree went as follows before repair (lines of ``logs/4_1_cts.log``)::
     cts: 437 delay buffers in the tree
     cts: core_clk sinks from 282.7 to 302.7 ps after repair
 
-The tree builder's own figure (CTS-0912) on the main placement was 28.6 ps
+The tree builder's own skew figure on the main placement was 28.6 ps
 with the gates at their registers, against 34.9 ps with the gates where
 placement left them. At 0.58 it was 32.5 ps against 30.4 ps, and at 0.66
 34.9 ps against 25.7 ps, so moving the gates alone does not settle the skew
@@ -150,13 +150,18 @@ What did not work
   with ``report_arrival``, took over ten minutes for one round and was
   stopped.
 
-Not checked
------------
+Sign-off and what was not checked
+---------------------------------
 
-No sign-off run was made on the new layout. The figures above are the
-flow's and the project's clock report, and ``make check-routed``,
-``scan-shift`` and ``equivalence`` were not run on it either. The power of the delay buffers was not
-measured. The placements at 0.58 and 0.66 were not taken through ``make``
-and are not committed. The balance under OpenROAD alone, without the layout tool's hooks,
-was not run. The window of 10 ps was not tuned, and a smaller one would need
-more delay buffers.
+On the main placement's new layout, sign-off's ``slack`` check passed (36 of
+36 items, ``--only slack,clocks -j 4``), with a worst setup slack of
++65.2 ps at SS and a worst hold slack of +31.0 ps at SS and +12.8 ps at FF in
+functional mode. The run was started with a time-out of 25 minutes, which
+stopped it inside the ``clocks`` check. A second run of ``clocks`` alone, with
+a time-out of 26 minutes, did not finish either, so sign-off's clock check
+has no result on this layout. No other sign-off check was run, and ``make check-routed``, ``scan-shift`` and
+``equivalence`` were not run on the new layout either. The power of the delay
+buffers was not measured. The placements at 0.58 and 0.66 were not taken
+through ``make`` and are not committed. The balance under OpenROAD alone,
+without the layout tool's hooks, was not run. The window of 10 ps was not
+tuned, and a smaller one would need more delay buffers.
