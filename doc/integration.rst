@@ -8,7 +8,7 @@ Clocks and resets
 
 ``core_clk`` runs at 900 MHz and ``ring_clk`` at 200 MHz, and the two are asynchronous. Every port but the ring ports is timed on ``core_clk``, the AXI and host invalidation ports included. The SoC provides both clocks at the slice's pins. The clock trees inside the slice add the insertion delay listed under Timing models below, which the SoC's own tree must allow for.
 
-In scan shift (``scan_mode`` and ``scan_en`` high) the tester drives ``core_clk`` and ``ring_clk`` at 100 MHz from one source, so the two are synchronous. Scan chains that pass from one domain to the other do so through a lockup latch, which holds the bit for half a shift period and relies on both pins seeing the same edge. The SoC's test clocking must therefore feed both pins from that one source, with no divider or gate between them that could shift one edge against the other.
+In scan shift (``scan_mode`` and ``scan_en`` high) the tester drives ``core_clk`` and ``ring_clk`` at 100 MHz from one source, so the two are synchronous. Scan chains that pass from one domain to the other do so through a lockup latch, which holds the bit for half a shift period and relies on both pins seeing the same edge. The slice's shift constraints time the two clocks as one, and its ring tree is delayed at its root to the core tree's mean insertion, so that the paths between the domains meet hold on common edges. The SoC's test clocking must therefore feed both pins from that one source, with no divider or gate between them that could shift one edge against the other, and with the two pins' arrivals within a few ps of each other. During shift the tester holds both resets inactive and changes them only with the clocks stopped.
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and must stay low for at least four cycles of their own clock, with the clock running. Both must be applied at power-up. The slice synchronizes assertion and release in each domain, so transfers can still complete during the first two or three cycles after a pin falls.
 
@@ -57,9 +57,9 @@ The keep-out spans x = 145.964 to 170.964 um and y = 247.700 to 272.700 um from 
 Supplies and IR drop
 --------------------
 
-The supply pins are the full-height M9 straps, 1.6 um wide, each net every 9.6 um (17 straps of ``VDD`` and 18 of ``VSS``), and the SoC grid must reach every one of them. The slice is signed off for static drop with ideal sources on all of its M9 straps, with the power of its own workload run at TT (125.6 mW, about 180 mA at 0.7 V, of which the SRAMs take 108.3 mW). Its limit is 2% per rail, 14 mV.
+The supply pins are the full-height M9 straps, 1.6 um wide, each net every 9.6 um (17 straps of ``VDD`` and 18 of ``VSS``), and the SoC grid must reach every one of them. The slice is signed off for static drop with ideal sources on all of its M9 straps, with the power of its own workload run at TT (125.8 mW, about 180 mA at 0.7 V, of which the SRAMs and register files take 108.3 mW). Its limit is 2% per rail, 14 mV.
 
-The drops of the two levels add. The SoC grid sees the slice as a load on its M9 straps, and its own drop from the bumps to those straps comes on top of the slice's. So the SoC's drop budget per rail must hold the slice's 2% plus the drop of the SoC grid down to the straps, with all four slices drawing their current at once. As an example, a SoC budget of 5% leaves 3% for the SoC grid from bump to strap. On the present layout the slice itself is over its share (3.51% on ``VDD`` and 3.26% on ``VSS``, at the register files, ``runs/signoff_second.rst``). Until that is closed, the SoC must plan for 3.5% inside the slice.
+The drops of the two levels add. The SoC grid sees the slice as a load on its M9 straps, and its own drop from the bumps to those straps comes on top of the slice's. So the SoC's drop budget per rail must hold the slice's 2% plus the drop of the SoC grid down to the straps, with all four slices drawing their current at once. As an example, a SoC budget of 5% leaves 3% for the SoC grid from bump to strap. The slice itself uses 1.10% on ``VDD`` and 1.14% on ``VSS`` of its 2%, worst at the pins of the back-invalidation queue's register file (``runs/power_grid.rst``).
 
 Hand-off views
 --------------
