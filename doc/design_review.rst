@@ -108,3 +108,33 @@ Second review
      - serious
      - A lookup reads all ways but those a queued write waits for, so without contention a stale hint costs nothing.
      - bench ``latency``
+
+Closure review
+--------------
+
+The committed constraints, run records, scripts and bench notes were read against the requirements after the first whole sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The shift constraints declared ``core_clk`` and ``ring_clk`` asynchronous, with hold false paths both ways, so the chain crossings through the lockup latches, which the tester clocks from one source, were checked for neither setup against their real edges nor hold.
+     - serious
+     - Both clocks share period and waveform in shift, with no exception between them. The ring tree's root is delayed to the core tree's mean insertion, since the 127 ring-to-core paths then missed hold by up to 160 ps. The resets keep a written reason for their bound and missing hold check.
+     - ``make timing-report`` (every chain crossing at SS and FF), sign-off ``slack``; ``runs/shift_clocks.rst``
+   * - R3-2
+     - The flow's routed hold at FF read up to 7 ps better than sign-off's, and a blanket hold ECO covered the difference.
+     - moderate
+     - Timing read from the flow's extraction one corner a session with each mode's constraints agrees with sign-off's within 5 ps, and within 3.3 ps on hold. The ECO's 10 ps margin is set against that.
+     - ``make timing-report``; ``runs/shift_clocks.rst``
+   * - R3-3
+     - Started from Verilator's random values with ``--assert``, the bench saw RTL assertions fire at 1 ns, before reset reached the logic, so the assertions named as coverage ran only in the four-state simulator.
+     - moderate
+     - Every assertion waits until its reset has been seen high at three edges in a row. CI runs five bench tests with assertions from two random starts each.
+     - ``make bench-assert``, ``make bench-assert-fails``

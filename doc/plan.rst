@@ -128,21 +128,21 @@ The clock trees are built after placement (``flow/cts.tcl``) of LVT buffers, wit
 
 The tree builder balances gated against free branches coarsely, and the result moves with the placement. So the tree is balanced again after it is built, branch by branch, by measured arrival. A branch is a clock gate with its whole subtree, or a leaf buffer or SRAM clock buffer with its own sinks. The branches are held in a window 10 ps wide, whose top is the 99th percentile of all sink arrivals at SS as the tree comes out. A branch outside it gets the size of its buffer (for a gate, the buffer behind it) that brings its mean arrival nearest the window's middle, from ``BUFx4`` to ``BUFx16f`` and within 48 ps of sink slew. A branch that is still early gets a delay buffer in front of it, sized the same way, and one that is still late is driven from an earlier net of its own clock domain within 10 um. This is done for the gates and then the leaves, three rounds in all, before repair, and repair leaves the delay buffers alone. The balance reads the wires from the layout tool's estimate that foretells extraction, which came within 7 ps of each leaf's routed arrival against 16 ps for the M5 values (``tools/README.rst``). For example, the walker's promised-entry gates, each with 10 registers and a buffer behind the gate, came out of the tree builder about 25 ps after the free leaves' mean. The settings are in the clock tree section of ``flow/settings.tcl``, and ``runs/clock_skew.rst`` has the runs behind this structure.
 
-The tree's figures are measured by ``make clock-report``: the late arrival of the rising edge at every register and SRAM clock pin, from the routed design's extracted wires, one corner a run and without the OCV derates. On the main placement of the flow's scripts (``runs/clock_skew.rst``) they are:
+The tree's figures are measured by ``make clock-report``: the late arrival of the rising edge at every register and SRAM clock pin, from the routed design's extracted wires, one corner a run and without the OCV derates. On the layout of the release run (commit ``1fe83cd``, ``make signoff``) they are:
 
 =====================  ===============  ===============  ===========
 figure                 SS               FF               bound
 =====================  ===============  ===============  ===========
-core_clk insertion     265 to 286 ps    150 to 174 ps    400 ps
-core_clk skew          21.7 ps          24.5 ps          40 ps
-SRAM clock pins        271 to 282 ps    161 to 166 ps
-port registers spread  15.4 ps          15.7 ps
-ring_clk insertion     45 to 53 ps      27 to 32 ps      400 ps
-buffer levels          5 to 8
-clock delay buffers    437
+core_clk insertion     269 to 294 ps    154 to 177 ps    400 ps
+core_clk skew          24.1 ps          23.6 ps          40 ps
+SRAM clock pins        274 to 285 ps    161 to 174 ps
+port registers spread  8.4 ps           11.8 ps
+ring_clk insertion     266 to 274 ps    155 to 160 ps    400 ps
+buffer levels          6 to 8 (core), 11 (ring, with the root delay)
+clock delay buffers    394
 =====================  ===============  ===============  ===========
 
-On two other placements, at densities of 0.58 and 0.66 instead of 0.62, the skew was 25.3 and 22.7 ps at SS and 22.2 and 26.3 ps at FF, where the tree without the balance gave 43.5 and 44.2 ps at SS and 29.2 and 33.1 ps at FF. Before the balance the main placement gave 45.9 ps at SS, with the promised-entry registers last (293 ps) and the walker's slot-service registers first (248 ps). At FF the gated branches come a few ps later, relative to the free ones, than at SS. We take this to be because the clock gates are RVT cells, whose delay grows less from FF to SS than that of the LVT buffers.
+The balance was first built and measured on the placement before the present power grid, where it gave 21.7 ps at SS and 24.5 ps at FF (``runs/clock_skew.rst``). On two other placements, at densities of 0.58 and 0.66 instead of 0.62, the skew was 25.3 and 22.7 ps at SS and 22.2 and 26.3 ps at FF, where the tree without the balance gave 43.5 and 44.2 ps at SS and 29.2 and 33.1 ps at FF. Before the balance the main placement gave 45.9 ps at SS, with the promised-entry registers last (293 ps) and the walker's slot-service registers first (248 ps). At FF the gated branches come a few ps later, relative to the free ones, than at SS. We take this to be because the clock gates are RVT cells, whose delay grows less from FF to SS than that of the LVT buffers.
 
 The ring tree, with a few hundred sinks, comes out some 250 ps shallower than the core tree. A chain of clock buffers at its root then brings its mean insertion to the core tree's (nine buffers on the main placement), because in shift the two clocks come from one source and every ring-to-core path missed hold there by up to 160 ps without it (``runs/shift_clocks.rst``).
 
