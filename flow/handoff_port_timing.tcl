@@ -33,7 +33,12 @@ set_clock_uncertainty -hold 0 [all_clocks]
 set inputs 0
 foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
     if {$port in $clock_ports} continue
+    # A reset's worst path can end on a gate under its path delay bound, with no clock
+    # there, which no setup arc can stand for: the port then has none.
     set setup [find_timing_paths -from [get_ports $port] -path_delay max]
+    if {$setup ne "" && [get_property $setup endpoint_clock] eq ""} {
+        set setup ""
+    }
     if {$setup eq ""} {
         record $port input setup "" ""
     } else {
@@ -42,6 +47,9 @@ foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
         record $port input setup $setup [expr {$period - ($arrival + [get_property $setup slack])}]
     }
     set hold [find_timing_paths -from [get_ports $port] -path_delay min]
+    if {$hold ne "" && [get_property $hold endpoint_clock] eq ""} {
+        set hold ""
+    }
     if {$hold eq ""} {
         record $port input hold "" ""
     } else {
