@@ -98,7 +98,7 @@ The SoC's sign-off takes the slice as a hardened block. The slice's RTL stays am
     lib = { SS = "views/iommu_slice/iommu_slice.SS.lib", TT = "views/iommu_slice/iommu_slice.TT.lib", FF = "views/iommu_slice/iommu_slice.FF.lib" }
     report = "views/iommu_slice/report.json"
 
-The ``report`` is the ``report.json`` of the slice's whole sign-off run on the same GDS and RTL. The SoC's ``levels`` check needs that run to say PASS, and the slice's present run is open on IR drop and DRC (``signoff/pending``), so the SoC stays open until they are closed.
+The ``report`` is the ``report.json`` of the slice's whole sign-off run on the same GDS and RTL. The SoC's ``levels`` check needs that run to say PASS. The frozen layout's run says PASS (release run, ``runs/release.rst``). The ECO database's run is open on one item of its comparison with the frozen layout (``signoff/pending``), so a SoC built on the ECO's views stays open until that is settled.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Kit-update ECO on the frozen layout
 ===================================
 
-This run applied the kit update (``doc/eco.rst``) to the frozen routed layout built at commit ``3ad5d4d``, with ``make kit-update eco`` at 4 threads. The seven runs of the ECO stage (three extractions, the swap, two repair rounds and the final step) took about 8 minutes in all. The figures before the ECO are those of the frozen layout under the updated extraction (``runs/eco_precheck.rst``).
+The first runs applied the kit update (``doc/eco.rst``) to the frozen routed layout built at commit ``3ad5d4d``, before the power grid and clock tree of the release were in, with ``make kit-update eco`` at 4 threads. The seven runs of the ECO stage (three extractions, the swap, two repair rounds and the final step) took about 8 minutes in all. The figures before the ECO are those of the frozen layout under the updated extraction (``runs/eco_precheck.rst``).
 
 Swaps, resizes and additions
 ----------------------------
@@ -109,3 +109,8 @@ Open and not checked
 --------------------
 
 Sign-off's ``equiv`` cannot compare the ECO netlist with the frozen synthesized netlist under the updated Liberty, so the ECO's function rests on the equivalence checker's proof against the ECO's RTL (``make eco-equivalence``). Sign-off's ``rtl`` check first failed to elaborate the frozen RTL, whose clock gate wrapper instantiates the withdrawn ``ICGx1``. With the ECO's RTL, which takes ``ICGx2`` by ``eco/iommu_clock_gate.patch``, it passed (``--only rtl --out build/signoff/eco_rtl``), with 31 compare points in the tracker's counters resting on random cycles rather than proof. The first ``frozen`` run held logic and placement too and failed them on 34,858 logic changes and 4,118 moved cells, as the splits must, so the configuration now keeps ports, pins, pin order, outline and the clock tree, with the clock gates excepted. Its clock_tree item still fails on 142 buffers that both DEFs hold unchanged, which stands in ``signoff/pending``. Not run on the ECO database: DRC of the GDS (45 minutes), power and static drop, the bench on the netlist, the scan shift simulation, and the whole sign-off, which ``make signoff`` now includes.
+
+Release run
+-----------
+
+The release run (``runs/release.rst``) applied the same ECO to the frozen layout of commit ``1fe83cd``, with the new power grid and the balanced clock tree. Its whole sign-off passed every check but the ``frozen`` item above, with setup +29.1 ps at SS, hold +2.8 ps at FF (shift), drop 1.10% and 1.14%, no DRC marker beyond the stock rules and 128.7 mW. ``equiv`` now compares the ECO netlist with the ECO's RTL synthesized on the updated kit and passes. The ECO's clock report gave 30.9 ps of skew at SS and 27.8 ps at FF, within the plan's 40 ps. 19,734 instances were swapped, 2,131 resized, 876 setup and 88 hold buffers and 25,322 split cells added, and 126 unchanged cells moved by a few sites; no clock buffer changed.

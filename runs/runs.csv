@@ -26,3 +26,5 @@ eco (kit update ECO database; sign-off slack; updated extraction),6_final,0.0170
 shift_clocks (synchronous shift clocks on the old trees; sign-off slack),6_final,0.0557,0.0,-0.1600,0,,35548
 power_grid (straps on every layer, three M5 a period; drop 1.41%/1.85%),6_final,0.0376,0.0,0.0150,0,,35548
 power_grid (six M5 a period, ring tree balanced; whole run; drop 1.10%/1.14%),6_final,0.0626,0.0,0.0116,0,0,35553
+release (commit 1fe83cd; frozen whole run; SIGNOFF PASS),6_final,0.0736,0.0,0.0065,0,0,35753
+release (commit 1fe83cd; ECO whole run; SIGNOFF OPEN on the frozen clock_tree tool row),eco 6_final,0.0291,0.0,0.0028,0,0,37936
