@@ -138,13 +138,14 @@ core_clk skew          24.1 ps          23.6 ps          40 ps
 SRAM clock pins        274 to 285 ps    161 to 174 ps
 port registers spread  8.4 ps           11.8 ps
 ring_clk insertion     266 to 274 ps    155 to 160 ps    400 ps
-buffer levels          6 to 8 (core), 11 (ring, with the root delay)
+core_clk levels        6 to 8
+ring_clk levels        11 (root delay)
 clock delay buffers    394
 =====================  ===============  ===============  ===========
 
 The balance was first built and measured on the placement before the present power grid, where it gave 21.7 ps at SS and 24.5 ps at FF (``runs/clock_skew.rst``). On two other placements, at densities of 0.58 and 0.66 instead of 0.62, the skew was 25.3 and 22.7 ps at SS and 22.2 and 26.3 ps at FF, where the tree without the balance gave 43.5 and 44.2 ps at SS and 29.2 and 33.1 ps at FF. Before the balance the main placement gave 45.9 ps at SS, with the promised-entry registers last (293 ps) and the walker's slot-service registers first (248 ps). At FF the gated branches come a few ps later, relative to the free ones, than at SS. We take this to be because the clock gates are RVT cells, whose delay grows less from FF to SS than that of the LVT buffers.
 
-The ring tree, with a few hundred sinks, comes out some 250 ps shallower than the core tree. A chain of clock buffers at its root then brings its mean insertion to the core tree's (nine buffers on the main placement), because in shift the two clocks come from one source and every ring-to-core path missed hold there by up to 160 ps without it (``runs/shift_clocks.rst``).
+The ring tree, with 59 sinks, comes out some 250 ps shallower than the core tree. A chain of clock buffers at its root then brings its mean insertion to the core tree's (nine buffers on the main placement), because in shift the two clocks come from one source and every ring-to-core path missed hold there by up to 160 ps without it (``runs/shift_clocks.rst``).
 
 The insertion bound is ten times the skew bound, since the 5% derates cost up to a tenth of the insertion delay.
 

@@ -479,7 +479,7 @@ puts "cts: $delays delay buffers in the tree"
 
 # Ring clock balance
 # In shift the tester drives both clock ports from one source, so every path between the
-# two domains is timed on common edges. The ring tree has a few hundred sinks and is some
+# two domains is timed on common edges. The ring tree has 59 sinks and is some
 # 250 ps shallower than the core tree, which left 125 of those paths short of hold by up
 # to 157 ps. A chain of clock buffers at the ring tree's root brings its mean insertion to
 # the core tree's, so the domains meet as if they were one.

@@ -53,14 +53,14 @@ other check of that whole run passed too, but for ``record``, which compares the
 with ``runs/signoff.csv`` and saw the four exceptions that the synchronous shift clocks
 removed; the last whole run is recorded anew.
 
-==========================================  =========  =========  ======  ================
-grid                                        VDD        VSS        DRC     run
-==========================================  =========  =========  ======  ================
-full stacks                                 0.89%      1.04%      1,181   commit 8b8e449
-stacks at minimum width                     3.51%      3.26%      20      commit 9b33794
-straps on every layer, three M5 a period    1.41%      1.85%      not run build/exp1
-straps on every layer, six M5 a period      1.10%      1.14%      0       build/exp3
-==========================================  =========  =========  ======  ================
+==========================================  =========  =========  ========  ================
+grid                                        VDD        VSS        DRC       run
+==========================================  =========  =========  ========  ================
+full stacks                                 0.89%      1.04%      1,181     commit 8b8e449
+stacks at minimum width                     3.51%      3.26%      20        commit 9b33794
+straps on every layer, three M5 a period    1.41%      1.85%      not run   build/exp1
+straps on every layer, six M5 a period      1.10%      1.14%      0         build/exp3
+==========================================  =========  =========  ========  ================
 
 Setup at SS on the flow's extraction went from +54.2 ps (old grid) to +37.6 ps with the
 first version and +46.3 ps with the second, since the M6 and M7 straps take about 7% of
