@@ -122,6 +122,30 @@ def update_libraries(platform, out, libraries, withdrawn):
     return removed
 
 
+def write_start_gates(out, libraries, withdrawn):
+    """The withdrawn clock gates alone, from the kit's own sequential Liberty, so that a
+    layout made before the update can still be read. Each file is a library of its own name."""
+    folder = out / "start"
+    folder.mkdir(parents=True, exist_ok=True)
+    written = 0
+    for (group, flavour, corner, _), (path, cells) in sorted(libraries.items()):
+        if group != "SEQ":
+            continue
+        text = read_text(path)
+        gates = [name for name, (_, _, _, gate) in cells.items() if gate and withdrawn.get(name) == "clock_gate"]
+        if not gates:
+            fail(f"{path.name}: no withdrawn clock gate to keep for the start")
+        first = min(start for start, _, _, _ in cells.values())
+        header = re.sub(r"^(\s*library\s*\(\s*\"?)(\w+)", rf"\g<1>asap7sc7p5t_start_gates_{flavour}_{corner}",
+                        text[:first], count=1, flags=re.M)
+        if header == text[:first]:
+            fail(f"{path.name}: no library name found")
+        body = "".join(text[cells[name][0]:cells[name][1]] + "\n" for name in sorted(gates))
+        (folder / f"asap7sc7p5t_start_gates_{flavour}_{corner}.lib").write_text(header + body + "}\n")
+        written += len(gates)
+    print(f"kit_update: {written} withdrawn clock gates kept for reading the start, in {folder}")
+
+
 def update_layer_rc(platform, out, layers, factor):
     lines, changed = [], []
     for line in (platform / "setRC.tcl").read_text().splitlines():
@@ -231,6 +255,7 @@ def main():
             if not removed[(group, flavour)]:
                 fail(f"nothing withdrawn from the {group} {flavour} Liberty")
 
+    write_start_gates(out, libraries, withdrawn)
     write_lists(out, withdrawn, args.list_file)
 
     counts = collections.Counter(withdrawn.values())

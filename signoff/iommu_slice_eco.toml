@@ -21,7 +21,11 @@ def = "$eco/6_final.def"
 gds = "$eco/final.gds"
 
 # Corners of the updated kit: Liberty without the withdrawn cells, extraction rules with
-# 12% more capacitance on M2 to M7
+# 12% more capacitance on M2 to M7. The frozen start's clock tree holds ICGx1 gates, which
+# the update withdraws, and [frozen] reads the start with these libraries, so the kit's own
+# views of the withdrawn clock gates alone are added (make kit-update writes them). Without
+# them the gates' clock pins have no direction, and every clock buffer above a gate reads as
+# changed. The ECO database holds no withdrawn cell (make check-withdrawn).
 [[corner]]
 name = "SS"
 lib = [
@@ -36,6 +40,7 @@ lib = [
     "$libs/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
     "$libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
 ]
+extra_lib = ["$kit/start/asap7sc7p5t_start_gates_RVT_SS.lib", "$kit/start/asap7sc7p5t_start_gates_LVT_SS.lib"]
 rcx = "$kit/rcx_patterns.rules"
 
 [[corner]]
@@ -52,6 +57,7 @@ lib = [
     "$libs/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
     "$libs/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
 ]
+extra_lib = ["$kit/start/asap7sc7p5t_start_gates_RVT_TT.lib", "$kit/start/asap7sc7p5t_start_gates_LVT_TT.lib"]
 rcx = "$kit/rcx_patterns.rules"
 
 [[corner]]
@@ -68,6 +74,7 @@ lib = [
     "$libs/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
     "$libs/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
 ]
+extra_lib = ["$kit/start/asap7sc7p5t_start_gates_RVT_FF.lib", "$kit/start/asap7sc7p5t_start_gates_LVT_FF.lib"]
 rcx = "$kit/rcx_patterns.rules"
 
 # The splits replace 19,492 cells by two or three each, so logic and placement are not kept
