@@ -5,6 +5,7 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 THREADS ?= 8
 FLOW := build/flow
 FUNC_SDC := constraints/iommu_slice.func.sdc
+SHIFT_SDC := constraints/iommu_slice.shift.sdc
 
 include tools/tools.mk
 
@@ -24,7 +25,7 @@ RTL_LIST := $(FLOW)/synth/rtl_files.txt
 RTL_COPY := $(FLOW)/synth/rtl
 RTL_COPY_FILES = $$(sed 's|\([^ ]*\)|$(RTL_COPY)/\1|g' $(RTL_LIST))
 LOGS := $(FLOW)/logs
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) \
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	$(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(LAYOUT_HOOKS))
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -133,7 +134,7 @@ CELL_GDS := $(foreach flavour,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_
 $(eval $(call stage,4_1_cts,cts,$(FLOW)/3_4_place_detail.odb $(LAYOUT_HOOKS)))
 $(eval $(call stage,5_1_global_route,route,$(FLOW)/4_1_cts.odb,ROUTE_STEP=global))
 $(eval $(call stage,5_2_route,route,$(FLOW)/5_1_global_route.odb,ROUTE_STEP=detail))
-$(eval $(call stage,5_3_eco,route,$(FLOW)/5_2_route.odb,ROUTE_STEP=eco))
+$(eval $(call stage,5_3_eco,route,$(FLOW)/5_2_route.odb flow/hold_eco.tcl $(SHIFT_SDC),ROUTE_STEP=eco))
 $(eval $(call stage,6_final,route,$(FLOW)/5_3_eco.odb,ROUTE_STEP=final))
 
 cts: $(FLOW)/4_1_cts.odb
@@ -499,8 +500,9 @@ SCAN_BROKEN_CHAIN := 5
 SCAN_CELLS := $(foreach group,INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101,\
 	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 
-# scan_copy(folder, options): the traced chains, the netlist copy and the file list in that folder
-scan_copy = mkdir -p $(1) && python3 scripts/scan_chains.py $(FLOW)/6_final.v --settings flow/settings.tcl \
+# scan_copy(folder, options, netlist): the traced chains, the netlist copy and the file list in that
+# folder, from the flow's final netlist unless another is given
+scan_copy = mkdir -p $(1) && python3 scripts/scan_chains.py $(or $(3),$(FLOW)/6_final.v) --settings flow/settings.tcl \
 	--package $(1)/scan_chains_pkg.sv --simulation-netlist $(1)/$(TOP).v $(2) > $(1)/chains.log \
 	&& printf '%s\n' $(SCAN_CELLS) rtl/models/*.sv $(1)/$(TOP).v $(1)/scan_chains_pkg.sv tests/scan_shift_tb.sv > $(1)/files.f
 
@@ -527,15 +529,16 @@ scan-shift-fails: $(FLOW)/6_final.odb
 # database, the updated kit or the ECO's scripts changes.
 
 .PHONY: kit-update kit-update-fails eco-rtl eco eco-own eco-signoff-run eco-slack-frozen check-withdrawn check-withdrawn-fails eco-changes \
-	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report eco-gate-balance eco-ir-estimate
+	eco-changes-fails eco-floorplan eco-floorplan-fails eco-equivalence eco-clock-report eco-gate-balance eco-ir-estimate \
+	eco-check-vt eco-scan-shift
 
 FROZEN ?= build/flow
 ECO := build/eco
 KIT := build/kit_update
 ECO_LOGS := $(ECO)/logs
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FROZEN) FROZEN_DIR=$(FROZEN) ECO_DIR=$(ECO) KIT_DIR=$(KIT) \
-	FLOW_SDC=$(FUNC_SDC) $(if $(ECO_HOOKS),ECO_HOOKS=$(ECO_HOOKS))
-ECO_SCRIPTS := flow/eco.tcl flow/eco_split.tcl $(LAYOUT_COMMON) $(ECO_HOOKS)
+	FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(if $(ECO_HOOKS),ECO_HOOKS=$(ECO_HOOKS))
+ECO_SCRIPTS := flow/eco.tcl flow/eco_split.tcl flow/hold_eco.tcl $(LAYOUT_COMMON) $(SHIFT_SDC) $(ECO_HOOKS)
 
 # The updated kit: Liberty without the withdrawn cells, layer RC and extraction rules
 kit-update: $(KIT)/withdrawn.txt
@@ -594,7 +597,9 @@ $(eval $(call eco_stage,1_swap.spef,1_swap.odb,ECO_STEP=extract ECO_STAGE=1_swap
 $(eval $(call eco_stage,2_repair.odb,1_swap.spef,ECO_STEP=repair ECO_FROM=1_swap ECO_STAGE=2_repair))
 $(eval $(call eco_stage,2_repair.spef,2_repair.odb,ECO_STEP=extract ECO_STAGE=2_repair))
 $(eval $(call eco_stage,3_repair.odb,2_repair.spef,ECO_STEP=repair ECO_FROM=2_repair ECO_STAGE=3_repair))
-$(eval $(call eco_stage,6_final.odb,3_repair.odb,ECO_STEP=final ECO_FROM=3_repair))
+$(eval $(call eco_stage,3_repair.spef,3_repair.odb,ECO_STEP=extract ECO_STAGE=3_repair))
+$(eval $(call eco_stage,4_hold.odb,3_repair.spef,ECO_STEP=hold ECO_FROM=3_repair ECO_STAGE=4_hold))
+$(eval $(call eco_stage,6_final.odb,4_hold.odb,ECO_STEP=final ECO_FROM=4_hold))
 
 eco: $(ECO)/final.gds $(ECO)/design.json
 
@@ -624,7 +629,7 @@ eco-slack-frozen: $(KIT)/withdrawn.txt $(ECO)/design.json
 	$(ECO_SIGNOFF) -D eco=$(FROZEN) -D eco_synth=$(FROZEN)/synth -D libs=$(PLATFORM_DIR)/lib/NLDM --only slack -j 4 --out build/signoff/eco_pre
 
 eco-own: check-withdrawn check-withdrawn-fails eco-changes eco-changes-fails eco-floorplan eco-floorplan-fails \
-	eco-equivalence eco-clock-report eco-gate-balance
+	eco-equivalence eco-clock-report eco-gate-balance eco-check-vt eco-scan-shift
 
 # No instance of a withdrawn cell in the ECO database
 check-withdrawn: $(ECO)/6_final.odb
@@ -637,6 +642,18 @@ check-withdrawn-fails: $(KIT)/withdrawn.txt
 		echo "the withdrawn-cell check passed a layout with withdrawn cells"; exit 1; fi
 	@grep -q "FAIL  2 instances of 2 withdrawn cells" $(ECO_LOGS)/check_withdrawn_bad.log
 	@echo "the withdrawn-cell check caught the withdrawn cells"
+
+# The ECO database's chains, through the split and resized cells
+eco-scan-shift: $(ECO)/6_final.odb
+	@$(call scan_copy,$(SCAN)/eco,,$(ECO)/6_final.v)
+	$(call fourstate_threads,$(SCAN)/eco/files.f,scan_shift_tb,,$(SCAN_THREADS)) > $(SCAN)/eco/run.log 2>&1 \
+		|| { tail -25 $(SCAN)/eco/run.log; exit 1; }
+	@grep "^chain" $(SCAN)/eco/run.log
+	@grep "SCAN SHIFT PASS" $(SCAN)/eco/run.log
+
+# The SLVT share of the ECO database
+eco-check-vt: $(ECO)/6_final.odb
+	python3 scripts/check_vt.py --def $(ECO)/6_final.def --settings flow/settings.tcl --lef $(PLATFORM_LEFS)
 
 # Swaps, sizes, additions and moves, counted from the two DEFs
 eco-changes: $(ECO)/6_final.odb

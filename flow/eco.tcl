@@ -327,6 +327,28 @@ if {$step eq "extract"} {
     route_touched $before $sizes $stage
     save_eco_stage $stage
 
+} elseif {$step eq "hold"} {
+    # Hold in both sign-off modes on the extracted repair, as in the routed flow's ECO. The
+    # repair above sees only the functional constraints with the test controls free.
+    source [file join $flow_scripts hold_eco.tcl]
+    set stage $::env(ECO_STAGE)
+    read_db $eco_dir/$::env(ECO_FROM).odb
+    set_layout_rules
+    load_mode_scenes $kit_dir/lib $eco_dir/$::env(ECO_FROM).spef
+    source $kit_dir/setRC.tcl
+    report_mode_scenes "$::env(ECO_FROM), updated extraction"
+
+    set before [snapshot]
+    set sizes [net_sizes]
+    global_route -start_incremental
+    repair_hold_by_buffers $hold_target $hold_setup_guard $eco_hold_buffer
+    report_mode_scenes "after the hold buffers, new nets unwired"
+    set moved [legalize_changed $before]
+    puts "eco: $moved unchanged cells moved by legalization"
+    global_connect
+    route_touched $before $sizes $stage
+    save_eco_stage $stage
+
 } else {
     load_eco_stage $eco_dir/$::env(ECO_FROM).odb updated
 

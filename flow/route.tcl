@@ -74,20 +74,22 @@ if {$step eq "global"} {
     save_stage 5_2_route
 
 } elseif {$step eq "eco"} {
-    load_routing_stage 5_2_route
-    set block [ord::get_db_block]
-
-    # Hold on extracted wires
+    # Hold on extracted wires, in both modes
     # Sign-off's hold at FF came out up to 7 ps below the flow's estimate after global
-    # routing, which the 20 ps margin there did not always cover (scan_in[14] into a queue
-    # entry missed by 1.2 ps). So every endpoint within the ECO margin on the routed and
-    # extracted design gets a hold buffer in front of it. The resizer would estimate the
-    # wires afresh from the placement, so the buffers are put in by hand.
+    # routing, and the global-route repair sees only the functional constraints with the
+    # test controls free. So the routed design is extracted and timed in sign-off's own
+    # modes, and every endpoint under the ECO's target at SS or FF gets a hold buffer in
+    # front of it. The resizer would estimate the wires afresh from the placement, so the
+    # buffers are put in by hand.
+    source [file join $flow_scripts hold_eco.tcl]
+    read_db $flow_dir/5_2_route.odb
+    set_layout_rules
+    set block [ord::get_db_block]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $flow_dir/5_2_route.spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $flow_dir/5_2_route.spef
-    }
+    load_mode_scenes $platform/lib/NLDM $flow_dir/5_2_route.spef
+    source $platform/setRC.tcl
+    report_mode_scenes "routed"
 
     # Existing cells stay where they are.
     set locked {}
@@ -99,31 +101,13 @@ if {$step eq "global"} {
     }
 
     global_route -start_incremental
-    set added 0
-    for {set round 0} {$round < 3} {incr round} {
-        set endpoints {}
-        foreach corner {ff ss} {
-            foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                             -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-                dict set endpoints [get_full_name [get_property $end endpoint]] [get_property $end slack]
-            }
-        }
-        puts "route: ECO round $round, [dict size $endpoints] endpoints within $eco_hold_margin ps of a hold miss"
-        if {![dict size $endpoints]} break
-        dict for {pin slack} $endpoints {
-            puts [format "route: %s at %.1f ps" $pin $slack]
-            insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
-                -buffer_name eco_hold -net_name eco_hold
-            incr added
-        }
-        detailed_placement
-        estimate_parasitics -global_routing
-    }
-    puts "route: $added hold buffers added by the ECO"
+    repair_hold_by_buffers $hold_target $hold_setup_guard $eco_hold_buffer
+    detailed_placement
+    report_mode_scenes "after the hold buffers, new nets unwired"
 
     # The new buffers' nets and the nets they split are routed again.
     foreach net [$block getNets] {
-        if {![string match eco_hold* [$net getName]]} continue
+        if {![string match hold_eco* [$net getName]]} continue
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             foreach other [$inst getITerms] {

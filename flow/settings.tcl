@@ -82,6 +82,10 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set hold_margin 20
 set eco_hold_margin 10
+# Hold ECO on the routed design in both modes: the target on the flow's extraction is the
+# sign-off margin plus the most that the flow has read hold better than sign-off.
+set hold_target 15
+set hold_setup_guard 30
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 
 # Fill
