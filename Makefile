@@ -308,13 +308,11 @@ $(HANDOFF)/$(1)/$(TOP).gds: $(4)
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(TOP).lef $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP).lvs.v &: $(2)/$(3).odb \
-		flow/handoff_physical.tcl scripts/abstract_keepout.py
+		flow/handoff_physical.tcl flow/common.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call handoff_env,$(HANDOFF)/$(1),$(2),$(3),,) $$(call layout,flow/handoff_physical.tcl) \
 		> $(HANDOFF)/$(1)/logs/physical.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/logs/physical.log; exit 1; }
-	python3 scripts/abstract_keepout.py $(HANDOFF)/$(1)/$(TOP).lef.part $(HANDOFF)/$(1)/keepout_blockages.txt \
-		--output $(HANDOFF)/$(1)/$(TOP).lef
-	@rm $(HANDOFF)/$(1)/$(TOP).lef.part
+	@grep "^handoff:" $(HANDOFF)/$(1)/logs/physical.log
 
 # The kit has one set of extraction rules, so one extraction serves every corner.
 $(HANDOFF)/$(1)/$(TOP).spef: $(2)/$(3).odb $(6) flow/handoff_extract.tcl
