@@ -290,6 +290,9 @@ HANDOFF_LOAD := 4
 HANDOFF_TOLERANCE := 3
 HANDOFF_ASYNC_PORTS := core_rst_n ring_rst_n
 
+# The abstract obstructs every signal layer whole, and carries the supply pins on M9.
+HANDOFF_LAYERS := --tech-lef $(TECH_LEF) --top-signal-layer M7 --supply-layer M9
+
 # The models are written without the inputs' driving cell, which would be counted into
 # every arc, clock ports included.
 $(HANDOFF_SDC): $(FUNC_SDC)
@@ -342,7 +345,7 @@ $(HANDOFF)/$(1)/check/ports.%.csv: $(HANDOFF)/$(1)/$(TOP).%.lib flow/handoff_por
 
 handoff-check-$(1): $(HANDOFF)/$(1)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/check/ports.$(corner).csv) \
 		scripts/check_handoff.py
-	python3 scripts/check_handoff.py --top $(TOP) --def $(2)/$(3).def --lef $(HANDOFF)/$(1)/$(TOP).lef \
+	python3 scripts/check_handoff.py --top $(TOP) --def $(2)/$(3).def --lef $(HANDOFF)/$(1)/$(TOP).lef $(HANDOFF_LAYERS) \
 		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF)/$(1)/$(TOP).$(corner).lib \
 		$(HANDOFF)/$(1)/check/ports.$(corner).csv) --load $(HANDOFF_LOAD) --tolerance-ps $(HANDOFF_TOLERANCE) \
 		--asynchronous $(HANDOFF_ASYNC_PORTS) > $(HANDOFF)/$(1)/check/report.txt \
@@ -360,17 +363,20 @@ $(eval $(call handoff_views,eco,$(HANDOFF_ECO_FLOW),$(HANDOFF_ECO_STAGE),$(HANDO
 
 handoff: handoff-frozen handoff-eco
 
-# The check must fail on a LEF with a pin moved, the wrong size and a keep-out layer left
-# open, and on a model with one clock-to-output scaled by 1.2.
+# The check must fail on a LEF with a pin moved, the wrong size, a keep-out layer left
+# open, a hole in the M3 obstruction and an implant layer, and on a model with one
+# clock-to-output scaled by 1.2.
 handoff-check-fails:
 	@mkdir -p $(HANDOFF)
 	@if python3 scripts/check_handoff.py --top handoff_bad --def tests/cases/handoff_bad.def --lef tests/cases/handoff_bad.lef \
-		--corner SS tests/cases/handoff_bad.lib tests/cases/handoff_bad_ports.csv --load $(HANDOFF_LOAD) \
+		$(HANDOFF_LAYERS) --corner SS tests/cases/handoff_bad.lib tests/cases/handoff_bad_ports.csv --load $(HANDOFF_LOAD) \
 		--tolerance-ps $(HANDOFF_TOLERANCE) > $(HANDOFF)/check_bad.log 2>&1; then \
 		echo "the hand-off check passed bad views"; exit 1; fi
 	@grep -q "LEF size 20.0 x 30.5 at (0.0, 0.0), DEF die 20.0000 x 30.0000" $(HANDOFF)/check_bad.log
 	@grep -q "pin data_in on M5 is 0.200 um from its DEF place" $(HANDOFF)/check_bad.log
 	@grep -q "M4 blockage .* is not obstructed in the LEF" $(HANDOFF)/check_bad.log
+	@grep -q "M3 is open at 9.000 9.000 10.000 10.000" $(HANDOFF)/check_bad.log
+	@grep -q "layer LVTN (IMPLANT) is in the LEF" $(HANDOFF)/check_bad.log
 	@grep -q "SS: data_out late is 72.0 ps in the model and 60.0 ps in the block" $(HANDOFF)/check_bad.log
 	@echo "the hand-off check caught the bad views"
 

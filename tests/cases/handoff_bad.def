@@ -29,4 +29,9 @@ BLOCKAGES 5 ;
     - LAYER M4 RECT ( 15000 25000 ) ( 20000 30000 ) ;
     - PLACEMENT RECT ( 15000 25000 ) ( 19000 29000 ) ;
 END BLOCKAGES
+SPECIALNETS 1 ;
+    - VDD ( PIN VDD ) + USE POWER
+      + ROUTED M9 1600 + SHAPE STRIPE ( 5000 2000 ) ( 5000 28000 )
+      NEW M8 1600 + SHAPE STRIPE ( 1000 10000 ) ( 19000 10000 ) ;
+END SPECIALNETS
 END DESIGN

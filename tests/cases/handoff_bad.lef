@@ -40,14 +40,33 @@ MACRO handoff_bad
   END data_out
   OBS
     LAYER M1 ;
-      RECT  1 1 20 30 ;
+      RECT  0 0 20 30 ;
     LAYER M2 ;
-      RECT  1 1 20 25 ;
-      RECT  12 25 20 30 ;
+      RECT  0 0 20 30 ;
     LAYER M3 ;
-      RECT  14 24 20 30 ;
+      RECT  0 0 20 9 ;
+      RECT  0 9 9 10 ;
+      RECT  10 9 20 10 ;
+      RECT  0 10 20 30 ;
     LAYER M4 ;
-      RECT  1 1 14 24 ;
+      RECT  0.156 0 20 25 ;
+      RECT  0.156 25 15 30 ;
+      RECT  0 0 0.156 14.928 ;
+      RECT  0 15.096 0.156 30 ;
+    LAYER M5 ;
+      RECT  0 0.156 20 29.844 ;
+      RECT  0 0 7.928 0.156 ;
+      RECT  8.096 0 20 0.156 ;
+      RECT  0 29.844 6.128 30 ;
+      RECT  6.296 29.844 20 30 ;
+    LAYER M6 ;
+      RECT  0 0 20 30 ;
+    LAYER M7 ;
+      RECT  0 0 20 30 ;
+    LAYER M8 ;
+      RECT  1 9.2 19 10.8 ;
+    LAYER LVTN ;
+      RECT  2 2 4 4 ;
   END
 END handoff_bad
 
