@@ -208,7 +208,7 @@ dict for {layer_name rectangles} $obstructions {
     foreach box $rectangles {
         puts $channel [lef_rect $box]
     }
-    puts "handoff: [llength $rectangles] obstruction rectangles on $layer_name"
+    puts "handoff: $layer_name obstructed in [llength $rectangles] [expr {[llength $rectangles] == 1 ? "rectangle" : "rectangles"}]"
 }
 puts $channel "  END\nEND $top\n\nEND LIBRARY"
 close $channel
