@@ -73,6 +73,7 @@ step         what it does
 ``swap``     replaces every withdrawn instance, legalizes the changed cells with all others locked, and routes the touched nets (``1_swap``)
 ``extract``  extracts ``1_swap`` with the updated rules
 ``repair``   repairs slew, capacitance, setup and hold against that extraction, and routes what the repair touched (``2_repair``); a second extraction and repair give ``3_repair``
+``hold``     extracts ``3_repair``, times it in both sign-off modes at SS and FF, buffers every endpoint under the hold target, and routes what it touched (``4_hold``)
 ``final``    fills, checks the routing rules, writes ``6_final.odb``, ``.def``, ``.v`` and ``6_final_logic.v`` (without fillers), extracts and reports
 ===========  ======================================================================================================================================================================
 
@@ -88,7 +89,7 @@ An AND-OR or OR-AND cell is split into allowed cells of at most four inputs by `
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-Repair uses the flow's limits: setup at SS with the constraints' 5% derates and 33 ps of uncertainty, aimed 10 ps past zero, and hold at SS and FF with the 8 ps uncertainty, aimed at the flow's ECO hold margin of 10 ps. Unchanged cells are locked around legalization and repair moves no cell that it leaves as it was, so only swapped, resized and new cells move, apart from a few neighbours that a hold buffer pushes aside by one to three sites (12 in the run of ``runs/eco.rst``). The wires of every net on a new, resized or moved cell, and of every net whose pins changed, are taken off inside an incremental global route, and the detailed router draws them again.
+Repair uses the flow's limits: setup at SS with the constraints' 5% derates and 33 ps of uncertainty, aimed 10 ps past zero, and hold at SS and FF with the 8 ps uncertainty, aimed at 10 ps. These read the functional constraints with the test controls free, so the step ``hold`` then times the design in sign-off's own modes, shift included, and buffers every endpoint under the routed flow's hold target of 15 ps (``doc/plan.rst``, Timing repair and routing). Unchanged cells are locked around legalization and repair moves no cell that it leaves as it was, so only swapped, resized and new cells move, apart from a few neighbours that a hold buffer pushes aside by one to three sites (12 in the run of ``runs/eco.rst``). The wires of every net on a new, resized or moved cell, and of every net whose pins changed, are taken off inside an incremental global route, and the detailed router draws them again.
 
 The RTL
 ~~~~~~~

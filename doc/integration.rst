@@ -52,7 +52,7 @@ Physical
 
 The die is 172.584 x 274.320 um (47,343 um2), 1.6 times as tall as it is wide, with the core 1.62 um inside each edge. This outline is frozen with the RTL. Engine ports are on the north edge, AXI and host invalidation on the south edge, and the ring, scan, clocks and resets on the west edge. A 25 x 25 um region at the north-east corner is kept free of cells, macros and of routing below M5 for the SoC's process and thermal monitor. Signals use M1 to M7, and M8 and M9 carry power.
 
-The keep-out spans x = 145.964 to 170.964 um and y = 247.700 to 272.700 um from the slice's origin, with the routing blockage on M1 to M4 carried on to the north and east die edges. The slice has no cells there and no wiring below M5, and its M5 to M9 wiring and straps pass over it. The SoC places the monitor in the region and wires it on M1 to M4 from the north or east edge. The LEF abstract obstructs M1 to M4 over the whole region, so the SoC's router keeps its own wires out of it.
+The keep-out spans x = 145.964 to 170.964 um and y = 247.700 to 272.700 um from the slice's origin, with the routing blockage on M1 to M4 carried on to the north and east die edges. The slice has no cells there and no wiring below M5, and its M5 to M9 wiring and straps pass over it. The SoC places the monitor in the region and wires it on M1 to M4 from the north or east edge. The LEF abstract obstructs M1 to M7 over the whole slice, the region included, so the SoC's router keeps its own wires out of it.
 
 Supplies and IR drop
 --------------------
@@ -70,7 +70,7 @@ Hand-off views
 view                file                                     contents
 ==================  =======================================  =========================================================================
 layout              ``iommu_slice.gds``                      the merged GDS of ``make gds``, with the SRAMs as empty cells
-abstract            ``iommu_slice.lef``                      size, pins, obstructions grown from the routed shapes, and the keep-out's M1 to M4 blockage
+abstract            ``iommu_slice.lef``                      size, pins, M1 to M7 obstructed whole but at the signal pins, M8 straps, M9 supply pins
 timing models       ``iommu_slice.SS.lib``, ``TT``, ``FF``   one cell of functional-mode timing for each corner
 netlist             ``iommu_slice.v``                        the routed netlist without fill, tap and decap cells, for simulation and integration
 LVS netlist         ``iommu_slice.lvs.v``                    the routed netlist with every cell and the supply connections
@@ -81,6 +81,8 @@ constraints         ``iommu_slice.func.sdc``, ``shift``      the committed const
 The ECO's views are built by the same recipe from its own database, with the kit update's Liberty and extraction rules. Their folders are parameters of the Makefile (``HANDOFF_ECO_FLOW``, ``HANDOFF_ECO_LIB_DIR``, ``HANDOFF_ECO_RULES``).
 
 The kit has one set of extraction rules, so the three SPEF files are one extraction, written under each corner's name. A chip-level timer needs one of them for each corner it runs.
+
+The abstract is written from the routed database by ``flow/handoff_physical.tcl``. The slice routes its signals on M1 to M7 everywhere, so each of these layers is one obstruction over the whole die, cut only around the signal pins. A pin's opening is its shape grown by 72 nm and carried on to its die edge. That is the kit's spacing to wide metal, which applies because the technology LEF sets ``USEMINSPACING OBS OFF``. The signal pins are on M4 (west edge) and M5 (north and south edges), so the chip's router reaches each one on its own layer from outside the slice, with no via over the slice. The M8 straps are obstructions, the 35 M9 straps are the ``VDD`` and ``VSS`` pins, and M9 has no other shape, so the chip may route between the straps on M8 and M9. Implant, well and cut layers are left out. The abstract of each database is about 115 KB, with 312 obstruction rectangles.
 
 The SDC files are the committed constraints, as sign-off reads them for the slice, and not a constraint file written back by the timer. Their port budgets are set against the mean clock arrival at the slice's registers by the sign-off tool's ``at_mean_arrival`` helper, which picks a reference register on the database that it reads. A written-back file would freeze that register's name for one database, and the ECO may move it.
 
@@ -119,7 +121,7 @@ ring_clk   40 to 48 ps      31 to 36 ps      25 to 30 ps
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check-frozen`` (and ``handoff-check-eco``) holds the abstract to the routed DEF and each model to the slice's own timing at that corner, from a session on the same database, SPEF and constraints. The die size must match exactly, and every pin must have the same layer and shapes within 1 nm, which is one step of either file. The keep-out's blockage on each of M1 to M4 must be covered by the LEF's obstructions. Each model's worst setup and hold arc at an input, and its worst late and early clock-to-output, must lie within 3 ps of the slice's own figure. Clock-to-output is read from the model's tables at 4 fF, between table points at 2.88 and 23.04 fF, and linear interpolation there comes out up to about 2 ps short of the timer's figure. ``make handoff-check-fails`` runs the check on a LEF with a moved pin, the wrong height and an open M4 keep-out, and on a model with one clock-to-output scaled by 1.2, and passes only if the check fails on each.
+``make handoff-check-frozen`` (and ``handoff-check-eco``) holds the abstract to the routed DEF and each model to the slice's own timing at that corner, from a session on the same database, SPEF and constraints. The die size must match exactly, and every pin must have the same layer, use and shapes within 1 nm, which is one step of either file. Every point of M1 to M7 must lie under an obstruction, a signal pin of that layer or that pin's opening, and no obstruction may come within the opening's clearance of a signal pin. The LEF may hold no layer but the technology's routing and cut layers, the supply pins must be on M9 alone, and every M8 strap of the DEF must be obstructed. The keep-out's blockage on each of M1 to M4 must be covered by the LEF's obstructions. Each model's worst setup and hold arc at an input, and its worst late and early clock-to-output, must lie within 3 ps of the slice's own figure. Clock-to-output is read from the model's tables at 4 fF, between table points at 2.88 and 23.04 fF, and linear interpolation there comes out up to about 2 ps short of the timer's figure. ``make handoff-check-fails`` runs the check on a LEF with a moved pin, the wrong height, an open M4 keep-out, a hole in the M3 obstruction and an implant layer, and on a model with one clock-to-output scaled by 1.2, and passes only if the check fails on each.
 
 On the frozen layout of commit ``3ad5d4d`` the check passed with these largest differences, model minus slice:
 
