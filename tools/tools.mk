@@ -86,3 +86,6 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator signoff python3
 
 # Options of the layout tool's own for the kit-update ECO, which flow/eco.tcl sources when given
 ECO_HOOKS := tools/eco_hooks.tcl
+
+# A warning or error of the timer, in the layout tool's log
+timer_warning := ^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]|^(Warning|Error):
