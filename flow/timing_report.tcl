@@ -1,17 +1,20 @@
 # Worst setup and hold of the routed design in one mode at one corner, as sign-off reads them
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] timing_figures.tcl]
 
 set stage $::env(TIMING_STAGE)
 set corner $::env(TIMING_CORNER)
 set mode_sdc $::env(TIMING_SDC)
 set mode [file rootname [file tail $mode_sdc]]
 set faults 0
+set lib_dir [expr {[info exists ::env(TIMING_LIB_DIR)] ? $::env(TIMING_LIB_DIR) : ""}]
 
 # One corner a session, the mode's own case analysis, extracted wires read before the
 # constraints so that the port budgets count from the extracted trees
 read_db $flow_dir/$stage.odb
-read_timing_libraries $corner
+read_corner_libraries $corner $lib_dir
 read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $mode_sdc
@@ -54,6 +57,11 @@ foreach latch $latches {
                       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         }
     }
+}
+
+# Worst slacks of the whole design, each clock pair and each port, for the hand-off check
+if {[info exists ::env(TIMING_CSV)]} {
+    write_timing_figures $::env(TIMING_CSV) [lindex [split $mode .] end] $corner
 }
 
 report_checks -path_delay min -digits 1
