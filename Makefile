@@ -268,7 +268,8 @@ signoff-run:
 # stage, its GDS, a Liberty folder and the extraction rules, so the ECO's can be given on
 # the command line.
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco handoff-check-fails
+.PHONY: handoff handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco handoff-check-fails \
+	handoff-sdc-check-frozen handoff-sdc-check-eco handoff-sdc-check-fails handoff-sdc-scan-fails
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -290,6 +291,18 @@ HANDOFF_LOAD := 4
 HANDOFF_TOLERANCE := 3
 HANDOFF_ASYNC_PORTS := core_rst_n ring_rst_n
 
+# The delivered SDC files hold each reference register's clock arrival as a number rounded
+# to 0.001 ps, and both sessions write slacks rounded to 0.001 ps, so rounding alone can
+# move a slack by 0.0015 ps. The largest difference measured on both databases, every mode
+# and corner, was 0.001 ps, and 0.01 ps is allowed. A number gets no clock reconvergence
+# credit, so a path into an output loses the credit between its launching register and
+# the reference register (up to 34.7 ps on the ring outputs at SS). Ports and clock pairs
+# are therefore compared with the credit off in both sessions. With it on, the design's
+# worst setup and hold must still agree, and no port may come out looser than the block.
+HANDOFF_SDC_TOLERANCE := 0.01
+HANDOFF_COMMIT := $(shell git describe --always --dirty)
+HANDOFF_SDC_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+
 # The models are written without the inputs' driving cell, which would be counted into
 # every arc, clock ports included.
 $(HANDOFF_SDC): $(FUNC_SDC)
@@ -300,6 +313,20 @@ $(HANDOFF_SDC): $(FUNC_SDC)
 # handoff_env(view folder, database folder, stage, Liberty folder, corner)
 handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(2) HANDOFF_DIR=$(1) HANDOFF_STAGE=$(3) \
 	HANDOFF_LIB_DIR=$(4) HANDOFF_CORNER=$(5) HANDOFF_SDC=$(HANDOFF_SDC)
+
+# block_timing(database folder, stage, Liberty folder, mode, corner, figures)
+block_timing = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(1) TIMING_STAGE=$(2) TIMING_LIB_DIR=$(3) TIMING_CORNER=$(5) \
+	TIMING_SDC=constraints/$(TOP).$(4).sdc TIMING_SPEF=$(1)/$(2).spef TIMING_CSV=$(6) $(call layout,flow/timing_report.tcl)
+
+# delivered_sdc(view folder, database folder, stage, Liberty folder, mode, corner, environment)
+delivered_sdc = $(call handoff_env,$(1),$(2),$(3),$(4),$(6)) SDC_SOURCE=constraints/$(TOP).$(5).sdc \
+	SDC_SPEF=$(2)/$(3).spef SDC_OUTPUT=$(1)/$(TOP).$(5).$(6).sdc SDC_COMMIT=$(HANDOFF_COMMIT) $(7) \
+	$(call layout,flow/handoff_sdc.tcl)
+
+# sdc_session(view folder, Liberty folder, SDC, corner, figures): the delivered netlist and
+# extraction only, with no database
+sdc_session = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(1) HANDOFF_LIB_DIR=$(2) HANDOFF_CORNER=$(4) SDC_DELIVERED=$(3) \
+	SDC_NETLIST=$(1)/$(TOP).v SDC_SPEF=$(1)/$(TOP).$(4).spef SDC_FIGURES=$(5) $(call layout,flow/handoff_sdc_check.tcl)
 
 # handoff_views(view, database folder, stage, GDS, Liberty folder, extraction rules)
 define handoff_views
@@ -332,9 +359,55 @@ $(HANDOFF)/$(1)/$(TOP).%.lib: $(2)/$(3).odb $(HANDOFF)/$(1)/$(TOP).%.spef $(5) $
 		> $(HANDOFF)/$(1)/logs/timing.$$*.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/logs/timing.$$*.log; exit 1; }
 	@grep "^handoff:" $(HANDOFF)/$(1)/logs/timing.$$*.log
 
-$(HANDOFF)/$(1)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
+# The block's own timing in each mode and corner, on the database and its extraction, with
+# the committed constraints
+$(HANDOFF)/$(1)/check/block.%.csv: $(2)/$(3).odb $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc) \
+		flow/timing_report.tcl flow/timing_figures.tcl flow/libraries.tcl
+	@mkdir -p $$(@D) $(HANDOFF)/$(1)/logs
+	$$(call block_timing,$(2),$(3),$(5),$$(word 1,$$(subst ., ,$$*)),$$(word 2,$$(subst ., ,$$*)),$$@.part) \
+		> $(HANDOFF)/$(1)/logs/block.$$*.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/logs/block.$$*.log; exit 1; }
+	@mv $$@.part $$@
+	@grep -h "^timing_report: [^ ]* [A-Z]* \(setup\|hold\) " $(HANDOFF)/$(1)/logs/block.$$*.log
+
+$(HANDOFF)/$(1)/check/shift_clock_tolerance.csv: $(HANDOFF)/$(1)/check/block.shift.SS.csv \
+		$(HANDOFF)/$(1)/check/block.shift.FF.csv scripts/shift_clock_tolerance.py
+	python3 scripts/shift_clock_tolerance.py --corner SS $(HANDOFF)/$(1)/check/block.shift.SS.csv \
+		--corner FF $(HANDOFF)/$(1)/check/block.shift.FF.csv --output $$@
+
+# Stand-alone constraints of each mode and corner
+$(HANDOFF)/$(1)/$(TOP).func.%.sdc: $(2)/$(3).odb constraints/$(TOP).func.sdc flow/handoff_sdc.tcl flow/libraries.tcl
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$$(call delivered_sdc,$(HANDOFF)/$(1),$(2),$(3),$(5),func,$$*,) > $(HANDOFF)/$(1)/logs/sdc.func.$$*.log 2>&1 \
+		|| { tail -5 $(HANDOFF)/$(1)/logs/sdc.func.$$*.log; exit 1; }
+	@grep -h "^handoff_sdc:" $(HANDOFF)/$(1)/logs/sdc.func.$$*.log
+
+$(HANDOFF)/$(1)/$(TOP).shift.%.sdc: $(2)/$(3).odb constraints/$(TOP).shift.sdc flow/handoff_sdc.tcl flow/libraries.tcl \
+		$(HANDOFF)/$(1)/check/shift_clock_tolerance.csv
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$$(call delivered_sdc,$(HANDOFF)/$(1),$(2),$(3),$(5),shift,$$*,SDC_SHIFT_TOLERANCE=$(HANDOFF)/$(1)/check/shift_clock_tolerance.csv) \
+		> $(HANDOFF)/$(1)/logs/sdc.shift.$$*.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/logs/sdc.shift.$$*.log; exit 1; }
+	@grep -h "^handoff_sdc:" $(HANDOFF)/$(1)/logs/sdc.shift.$$*.log
+
+# Each delivered SDC is scanned before the fresh session reads it, so that a file that
+# still sources one never reaches the timer.
+$(HANDOFF)/$(1)/check/delivered.%.csv: $(HANDOFF)/$(1)/$(TOP).%.sdc $(HANDOFF)/$(1)/$(TOP).v \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP).$(corner).spef) \
+		flow/handoff_sdc_check.tcl flow/timing_figures.tcl flow/libraries.tcl scripts/check_handoff_sdc.py
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	python3 scripts/check_handoff_sdc.py --scan $$<
+	$$(call sdc_session,$(HANDOFF)/$(1),$(5),$$<,$$(word 2,$$(subst ., ,$$*)),$$@.part) \
+		> $(HANDOFF)/$(1)/logs/delivered.$$*.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/logs/delivered.$$*.log; exit 1; }
+	@mv $$@.part $$@
+
+handoff-sdc-check-$(1): $(foreach case,$(HANDOFF_SDC_CASES),$(HANDOFF)/$(1)/check/block.$(case).csv \
+		$(HANDOFF)/$(1)/check/delivered.$(case).csv) scripts/check_handoff_sdc.py
+	python3 scripts/check_handoff_sdc.py --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+		--tolerance-ps $(HANDOFF_SDC_TOLERANCE) --warning '$(timer_warning)' \
+		$(foreach case,$(HANDOFF_SDC_CASES),--case $(subst ., ,$(case)) $(HANDOFF)/$(1)/$(TOP).$(case).sdc \
+		$(HANDOFF)/$(1)/check/block.$(case).csv $(HANDOFF)/$(1)/check/delivered.$(case).csv \
+		$(HANDOFF)/$(1)/logs/delivered.$(case).log) > $(HANDOFF)/$(1)/check/sdc_report.txt \
+		|| { cat $(HANDOFF)/$(1)/check/sdc_report.txt; exit 1; }
+	@cat $(HANDOFF)/$(1)/check/sdc_report.txt
 
 $(HANDOFF)/$(1)/check/ports.%.csv: $(HANDOFF)/$(1)/$(TOP).%.lib flow/handoff_port_timing.tcl
 	@mkdir -p $$(@D)
@@ -343,7 +416,7 @@ $(HANDOFF)/$(1)/check/ports.%.csv: $(HANDOFF)/$(1)/$(TOP).%.lib flow/handoff_por
 		|| { tail -20 $(HANDOFF)/$(1)/logs/ports.$$*.log; exit 1; }
 
 handoff-check-$(1): $(HANDOFF)/$(1)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/check/ports.$(corner).csv) \
-		scripts/check_handoff.py
+		scripts/check_handoff.py handoff-sdc-check-$(1)
 	python3 scripts/check_handoff.py --top $(TOP) --def $(2)/$(3).def --lef $(HANDOFF)/$(1)/$(TOP).lef \
 		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF)/$(1)/$(TOP).$(corner).lib \
 		$(HANDOFF)/$(1)/check/ports.$(corner).csv) --load $(HANDOFF_LOAD) --tolerance-ps $(HANDOFF_TOLERANCE) \
@@ -353,14 +426,14 @@ handoff-check-$(1): $(HANDOFF)/$(1)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNER
 
 handoff-$(1): $(HANDOFF)/$(1)/$(TOP).gds $(HANDOFF)/$(1)/$(TOP).lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP).$(corner).lib $(HANDOFF)/$(1)/$(TOP).$(corner).spef) \
-		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP).$(mode).sdc) handoff-check-$(1)
-	@ls -l $(HANDOFF)/$(1)/$(TOP).*
+		$(foreach case,$(HANDOFF_SDC_CASES),$(HANDOFF)/$(1)/$(TOP).$(case).sdc) handoff-check-$(1)
+	@ls -l $(HANDOFF)/$(1)/$(TOP).* $(HANDOFF)/$(1)/check/shift_clock_tolerance.csv
 endef
 
 $(eval $(call handoff_views,frozen,$(FLOW),6_final,$(GDS),$(LIB_DIR),$(PLATFORM_DIR)/rcx_patterns.rules))
 $(eval $(call handoff_views,eco,$(HANDOFF_ECO_FLOW),$(HANDOFF_ECO_STAGE),$(HANDOFF_ECO_GDS),$(HANDOFF_ECO_LIB_DIR),$(HANDOFF_ECO_RULES)))
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-sdc-check-fails
 
 # The check must fail on a LEF with a pin moved, the wrong size and a keep-out layer left
 # open, and on a model with one clock-to-output scaled by 1.2.
@@ -375,6 +448,42 @@ handoff-check-fails:
 	@grep -q "M4 blockage .* is not obstructed in the LEF" $(HANDOFF)/check_bad.log
 	@grep -q "SS: data_out late is 72.0 ps in the model and 60.0 ps in the block" $(HANDOFF)/check_bad.log
 	@echo "the hand-off check caught the bad views"
+
+# The SDC check must fail on a delivered file that still sources one, and on one with a
+# core_clk input delay 50 ps larger. Both are made here from the frozen database's func SS
+# file, so the target needs the database and runs in make handoff, not in CI.
+HANDOFF_SDC_BAD := $(HANDOFF)/frozen/bad_sdc
+
+handoff-sdc-check-fails: $(HANDOFF)/frozen/$(TOP).func.SS.sdc $(HANDOFF)/frozen/check/block.func.SS.csv \
+		$(HANDOFF)/frozen/$(TOP).v $(HANDOFF)/frozen/$(TOP).SS.spef scripts/sdc_bad_copies.py
+	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)/sourced $(HANDOFF_SDC_BAD)/late
+	python3 scripts/sdc_bad_copies.py $< --sourced $(HANDOFF_SDC_BAD)/sourced/$(TOP).func.SS.sdc \
+		--late $(HANDOFF_SDC_BAD)/late/$(TOP).func.SS.sdc --clock core_clk --by 50
+	@if python3 scripts/check_handoff_sdc.py --scan $(HANDOFF_SDC_BAD)/sourced/$(TOP).func.SS.sdc \
+		> $(HANDOFF_SDC_BAD)/sourced.log 2>&1; then \
+		echo "the SDC check passed a delivered file that sources one"; exit 1; fi
+	@grep -q "sources a file: source /opt/signoff/sdc.tcl" $(HANDOFF_SDC_BAD)/sourced.log
+	$(call sdc_session,$(HANDOFF)/frozen,$(LIB_DIR),$(HANDOFF_SDC_BAD)/late/$(TOP).func.SS.sdc,SS,$(HANDOFF_SDC_BAD)/late.csv) \
+		> $(HANDOFF_SDC_BAD)/late_session.log 2>&1 || { tail -5 $(HANDOFF_SDC_BAD)/late_session.log; exit 1; }
+	@if python3 scripts/check_handoff_sdc.py --modes func --corners SS --tolerance-ps $(HANDOFF_SDC_TOLERANCE) \
+		--warning '$(timer_warning)' --case func SS $(HANDOFF_SDC_BAD)/late/$(TOP).func.SS.sdc \
+		$(HANDOFF)/frozen/check/block.func.SS.csv $(HANDOFF_SDC_BAD)/late.csv $(HANDOFF_SDC_BAD)/late_session.log \
+		> $(HANDOFF_SDC_BAD)/late.log 2>&1; then \
+		echo "the SDC check passed a delivered file with an input delay 50 ps late"; exit 1; fi
+	@grep -q "func SS: input eng_treq_valid setup slack is .* (-\(49.999\|50.00[01]\) ps" $(HANDOFF_SDC_BAD)/late.log
+	@echo "the SDC check caught the sourced file and the late input delay"
+
+# The scan alone, on a hand-written file, needs no database and runs in CI.
+handoff-sdc-scan-fails:
+	@mkdir -p $(HANDOFF)
+	@if python3 scripts/check_handoff_sdc.py --scan tests/cases/handoff_sdc_bad.sdc > $(HANDOFF)/sdc_scan_bad.log 2>&1; then \
+		echo "the SDC scan passed a file that sources the helper"; exit 1; fi
+	@grep -q "line 3 sources a file: source /opt/signoff/sdc.tcl" $(HANDOFF)/sdc_scan_bad.log
+	@grep -q "line 5: 'set' is not an SDC command" $(HANDOFF)/sdc_scan_bad.log
+	@grep -q "line 9 uses a Tcl variable" $(HANDOFF)/sdc_scan_bad.log
+	@grep -q "line 11: '\[expr' is not an object query" $(HANDOFF)/sdc_scan_bad.log
+	@grep -q "line 12 expands a Tcl list" $(HANDOFF)/sdc_scan_bad.log
+	@echo "the SDC scan caught the sourced helper and the Tcl lines"
 
 # ---------------------------------------------------------------------------
 # Tests of function, and the CI entry point
@@ -470,8 +579,8 @@ model:
 
 ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails handoff-check-fails equivalence early \
-		kit-update-fails check-withdrawn-fails eco-changes-fails eco-floorplan-fails
+	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails handoff-check-fails \
+		handoff-sdc-scan-fails equivalence early kit-update-fails check-withdrawn-fails eco-changes-fails eco-floorplan-fails
 
 # The README's picture of the routed layout, without the supply grid
 doc/images/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
