@@ -452,7 +452,7 @@ handoff-check-fails:
 # The SDC check must fail on a delivered file that still sources one, and on one with a
 # core_clk input delay 50 ps larger. Both are made here from the frozen database's func SS
 # file, so the target needs the database and runs in make handoff, not in CI.
-HANDOFF_SDC_BAD := $(HANDOFF)/frozen/bad_sdc
+HANDOFF_SDC_BAD := $(HANDOFF)/bad_sdc
 
 handoff-sdc-check-fails: $(HANDOFF)/frozen/$(TOP).func.SS.sdc $(HANDOFF)/frozen/check/block.func.SS.csv \
 		$(HANDOFF)/frozen/$(TOP).v $(HANDOFF)/frozen/$(TOP).SS.spef scripts/sdc_bad_copies.py
