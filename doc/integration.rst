@@ -75,7 +75,7 @@ timing models       ``iommu_slice.SS.lib``, ``TT``, ``FF``   one cell of functio
 netlist             ``iommu_slice.v``                        the routed netlist without fill, tap and decap cells, for simulation and integration
 LVS netlist         ``iommu_slice.lvs.v``                    the routed netlist with every cell and the supply connections
 parasitics          ``iommu_slice.SS.spef``, ``TT``, ``FF``  the routed design's extraction
-constraints         ``iommu_slice.func.sdc``, ``shift``      the committed constraints of each mode
+constraints         ``iommu_slice.func.SS.sdc`` and so on    stand-alone constraints of each mode (func, shift) and corner (SS, TT, FF)
 ==================  =======================================  =========================================================================
 
 The ECO's views are built by the same recipe from its own database, with the kit update's Liberty and extraction rules. Their folders are parameters of the Makefile (``HANDOFF_ECO_FLOW``, ``HANDOFF_ECO_LIB_DIR``, ``HANDOFF_ECO_RULES``).
@@ -84,7 +84,9 @@ The kit has one set of extraction rules, so the three SPEF files are one extract
 
 The abstract is written from the routed database by ``flow/handoff_physical.tcl``. The slice routes its signals on M1 to M7 everywhere, so each of these layers is one obstruction over the whole die, cut only around the signal pins. A pin's opening is its shape grown by 72 nm and carried on to its die edge. That is the kit's spacing to wide metal, which applies because the technology LEF sets ``USEMINSPACING OBS OFF``. The signal pins are on M4 (west edge) and M5 (north and south edges), so the chip's router reaches each one on its own layer from outside the slice, with no via over the slice. The M8 straps are obstructions, the 35 M9 straps are the ``VDD`` and ``VSS`` pins, and M9 has no other shape, so the chip may route between the straps on M8 and M9. Implant, well and cut layers are left out. The abstract of each database is about 115 KB, with 312 obstruction rectangles.
 
-The SDC files are the committed constraints, as sign-off reads them for the slice, and not a constraint file written back by the timer. Their port budgets are set against the mean clock arrival at the slice's registers by the sign-off tool's ``at_mean_arrival`` helper, which picks a reference register on the database that it reads. A written-back file would freeze that register's name for one database, and the ECO may move it.
+The SDC files stand alone: plain SDC commands with every value a number, and nothing sourced. The committed constraints set the port budgets against the clock arrival at a reference register, the one nearest the mean arrival of its clock's registers, through a helper of the sign-off tool that a chip-level timer does not have. ``flow/handoff_sdc.tcl`` runs the committed file line by line on the routed database at one corner, with its extraction, and writes each command with its values resolved and the comments kept. The reference register's clock arrival is folded into the delays: its late arrival into an input's ``-max`` and its early one into the ``-min``, its early arrival taken off an output's ``-max`` and its late one off the ``-min``, as the timer does with a reference pin. So each mode has one file for each corner, and each database its own set. The header names the database, the stage, the commit and the extraction that the numbers come from, and the reference registers with their arrivals. The files end with ``set_propagated_clock [all_clocks]``, since the views are of the routed slice.
+
+A timer gives no clock reconvergence credit against a number, so a path into an output can come out tighter with the delivered file than in the slice's own timing, by the credit between its launching register and the reference register (up to 35 ps on the ring outputs at SS), never looser. The worst paths of the slice run from register to register and are unaffected.
 
 In the SoC's sign-off
 ~~~~~~~~~~~~~~~~~~~~~
@@ -134,3 +136,5 @@ FF        +0.22 ps    +0.01 ps    -0.81 ps    -1.07 ps
 ========  ==========  ==========  ==========  ==========
 
 These cover 348 inputs and 239 outputs at each corner. The 72 port checks that are untimed in the slice and the model alike (the constant outputs, the unread inputs, ``scan_en`` and ``scan_mode``) are listed and not compared, and so are the two resets.
+
+``make handoff-sdc-check-frozen`` (and ``handoff-sdc-check-eco``, both run by the checks above) reads each delivered SDC in a fresh timer session that loads the LEFs, the corner's Liberty, the delivered netlist and SPEF and the file alone, with no database and no helper (``flow/handoff_sdc_check.tcl``). A text scan first rejects anything that is not plain SDC, such as ``source``, a Tcl variable or ``expr``, and any warning or error of the timer in the session fails the check. Each mode's worst setup and hold at each corner must then equal the slice's own timing of that database (the database, its extraction and the committed constraints) within 0.01 ps, since both are written to 0.001 ps. So must the worst slack of every clock pair and every port, compared with the reconvergence credit off in both sessions. ``make handoff-sdc-check-fails`` runs the check on a copy of the frozen func SS file that still sources the helper and on one whose engine input delay is 50 ps too large, and passes only if each fails. It needs the routed database, so it runs in ``make handoff`` and not in CI, where ``make handoff-sdc-scan-fails`` runs the text scan on a hand-written file.
