@@ -8,7 +8,16 @@ Clocks and resets
 
 ``core_clk`` runs at 900 MHz and ``ring_clk`` at 200 MHz, and the two are asynchronous. Every port but the ring ports is timed on ``core_clk``, the AXI and host invalidation ports included. The SoC provides both clocks at the slice's pins. The clock trees inside the slice add the insertion delay listed under Timing models below, which the SoC's own tree must allow for.
 
-In scan shift (``scan_mode`` and ``scan_en`` high) the tester drives ``core_clk`` and ``ring_clk`` at 100 MHz from one source, so the two are synchronous. Scan chains that pass from one domain to the other do so through a lockup latch, which holds the bit for half a shift period and relies on both pins seeing the same edge. The slice's shift constraints time the two clocks as one, and its ring tree is delayed at its root to the core tree's mean insertion, so that the paths between the domains meet hold on common edges. The SoC's test clocking must therefore feed both pins from that one source, with no divider or gate between them that could shift one edge against the other, and with the two pins' arrivals within a few ps of each other. During shift the tester holds both resets inactive and changes them only with the clocks stopped.
+In scan shift (``scan_mode`` and ``scan_en`` high) the tester drives ``core_clk`` and ``ring_clk`` at 100 MHz from one source, so the two are synchronous. Scan chains that pass from one domain to the other do so through a lockup latch, which holds the bit for half a shift period and relies on both pins seeing the same edge. The slice's shift constraints time the two clocks as one, and its ring tree is delayed at its root to the core tree's mean insertion, so that the paths between the domains meet hold on common edges. The SoC's test clocking must therefore feed both pins from that one source, with no divider or gate between them that could shift one edge against the other, and the rising edge at ``core_clk`` must reach the pin no more than 25 ps before the one at ``ring_clk`` and no more than 12 ps after it. These bounds hold for both databases:
+
+==========  ==========================  ==========================
+database    core_clk ahead of ring_clk  core_clk behind ring_clk
+==========  ==========================  ==========================
+frozen      25.8 ps                     16.9 ps
+ECO         31.8 ps                     12.7 ps
+==========  ==========================  ==========================
+
+Each figure is the least slack between the two clocks in shift at SS and FF, clock uncertainty included, less 4.2 ps for the slice's timer against sign-off (``doc/plan.rst``, Timing repair and routing). With ``core_clk`` ahead, the core-to-ring paths lose hold and the ring-to-core paths lose setup, and behind it the other way round. Both are bound by hold at FF. The delivered shift constraints of each database give the same two figures in their header. During shift the tester holds both resets inactive and changes them only with the clocks stopped.
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and must stay low for at least four cycles of their own clock, with the clock running. Both must be applied at power-up. The slice synchronizes assertion and release in each domain, so transfers can still complete during the first two or three cycles after a pin falls.
 
@@ -113,13 +122,16 @@ The setup and hold arcs carry the slice's 5% derates (10% on the SRAMs), since t
 
 The clock tree's insertion delay stands in each model as ``min_clock_tree_path`` and ``max_clock_tree_path``. These are the earliest and the latest arrival at the registers, with no slew at the clock pin and no derates:
 
-=========  ===============  ===============  ===============
-clock      SS               TT               FF
-=========  ===============  ===============  ===============
-core_clk   212 to 272 ps    162 to 204 ps    129 to 169 ps
-ring_clk   40 to 48 ps      31 to 36 ps      25 to 30 ps
-=========  ===============  ===============  ===============
+=========  =========  ===============  ===============  ===============
+database   clock      SS               TT               FF
+=========  =========  ===============  ===============  ===============
+frozen     core_clk   229 to 271 ps    172 to 203 ps    139 to 168 ps
+frozen     ring_clk   256 to 270 ps    190 to 199 ps    150 to 158 ps
+ECO        core_clk   233 to 280 ps    176 to 210 ps    142 to 175 ps
+ECO        ring_clk   256 to 270 ps    190 to 200 ps    151 to 158 ps
+=========  =========  ===============  ===============  ===============
 
+The ring tree is delayed at its root to the core tree's mean insertion, so the two clocks arrive together.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
