@@ -77,3 +77,34 @@ endpoints under 15 ps, all worst in shift at FF, and none short of setup::
     hold_eco: 7 hold buffers added, 0 endpoints left for setup
 
 ``make timing-report`` on the routed result read 15.3 ps at FF in both modes.
+
+Before and after, at sign-off
+-----------------------------
+
+Sign-off's ``slack`` check alone on the layouts of release 1.0 (before) and on those built
+with this step (after: ``build/flow101`` and the ECO built from it, ``build/eco101``, from
+the scripts of release 1.0.1). Worst slack in ps:
+
+=====  ======  =====  ==========  ============  =======  =========
+mode   corner  check  frozen 1.0  frozen after  ECO 1.0  ECO after
+=====  ======  =====  ==========  ============  =======  =========
+func   SS      hold         37.3          37.2     38.7       39.0
+func   TT      hold         25.3          25.9     23.5       23.9
+func   FF      hold         11.5          14.2     15.8       15.9
+shift  SS      hold         37.3          37.2     33.5       34.0
+shift  TT      hold         23.0          25.9     17.2       23.3
+shift  FF      hold          6.5          14.2      2.8       14.0
+func   SS      setup        73.6          73.4     29.1       30.0
+shift  SS      setup       349.0         349.6    261.8      257.7
+=====  ======  =====  ==========  ============  =======  =========
+
+Every hold check at FF now keeps the 10 ps margin, in both modes and both databases, and
+no endpoint was left short of it. The worst hold at FF is now 14.2 ps on the frozen layout
+(``u_inval.u_queue.g_engine[4].newest[4]``, a shift path between flops of one engine's
+queue, in both modes) and 14.0 ps on the ECO database (in shift, the ring node's held data
+into the binv_timeout register). The ECO's own hold stage found nothing under 15 ps on
+the new frozen layout: the frozen layout's buffer on the synchronizer path carried over,
+so the stage's 0 buffers here show only that it runs. On the release 1.0 frozen layout the
+flow's step buffered that path (10.0 ps) along with six other endpoints. The setup figures
+moved by less than 1 ps on the frozen layout and by up to 4 ps on the ECO database,
+whose repair saw a slightly different start.

@@ -28,3 +28,5 @@ power_grid (straps on every layer, three M5 a period; drop 1.41%/1.85%),6_final,
 power_grid (six M5 a period, ring tree balanced; whole run; drop 1.10%/1.14%),6_final,0.0626,0.0,0.0116,0,0,35553
 release (commit 1fe83cd; frozen whole run; SIGNOFF PASS),6_final,0.0736,0.0,0.0065,0,0,35753
 release (commit 1fe83cd; ECO whole run; SIGNOFF OPEN on the frozen clock_tree tool row),eco 6_final,0.0291,0.0,0.0028,0,0,37936
+hold_modes (hold ECO in both modes on build/flow101; sign-off slack only),6_final,0.0734,0.0,0.0142,0,,
+hold_modes (kit-update ECO with the 4_hold stage on build/eco101; sign-off slack only),eco 6_final,0.0300,0.0,0.0140,0,,
