@@ -3,33 +3,33 @@ iommu_slice,bench_cycles,11401
 iommu_slice,bench_hit_latency_cycles,10
 iommu_slice,bench_ops_per_kcycle,1000
 iommu_slice,bench_verdict_latency_cycles,6
-iommu_slice,cell_area_um2,12320.3
+iommu_slice,cell_area_um2,12320.7
 iommu_slice,core_area_um2,45905.8
 iommu_slice,die_area_um2,47343.2
 iommu_slice,excepted_endpoints,3594
 iommu_slice,exceptions,12
-iommu_slice,hold_slack_ns,0.006535
+iommu_slice,hold_slack_ns,0.014207
 iommu_slice,max_delays_ns,1.111
 iommu_slice,period_ns,1.111
-iommu_slice,power_mw,127.298
-iommu_slice,setup_slack_ns,0.073615
+iommu_slice,power_mw,127.297
+iommu_slice,setup_slack_ns,0.073423
 iommu_slice,synth_cells,64108
 iommu_slice,timed_endpoints,65726
-iommu_slice,wire_length_um,944936
+iommu_slice,wire_length_um,944982
 iommu_slice_eco,bench_cycles,11401
 iommu_slice_eco,bench_hit_latency_cycles,10
 iommu_slice_eco,bench_ops_per_kcycle,1000
 iommu_slice_eco,bench_verdict_latency_cycles,6
-iommu_slice_eco,cell_area_um2,14502.7
+iommu_slice_eco,cell_area_um2,14500.4
 iommu_slice_eco,core_area_um2,45905.8
 iommu_slice_eco,die_area_um2,47343.2
 iommu_slice_eco,excepted_endpoints,3594
 iommu_slice_eco,exceptions,12
-iommu_slice_eco,hold_slack_ns,0.002751
+iommu_slice_eco,hold_slack_ns,0.014046
 iommu_slice_eco,max_delays_ns,1.111
 iommu_slice_eco,period_ns,1.111
-iommu_slice_eco,power_mw,128.653
-iommu_slice_eco,setup_slack_ns,0.029054
+iommu_slice_eco,power_mw,128.655
+iommu_slice_eco,setup_slack_ns,0.030024
 iommu_slice_eco,synth_cells,72399
 iommu_slice_eco,timed_endpoints,65726
 iommu_slice_eco,wire_length_um,1.00273e+06
