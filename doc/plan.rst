@@ -128,7 +128,7 @@ The clock trees are built after placement (``flow/cts.tcl``) of LVT buffers, wit
 
 The tree builder balances gated against free branches coarsely, and the result moves with the placement. So the tree is balanced again after it is built, branch by branch, by measured arrival. A branch is a clock gate with its whole subtree, or a leaf buffer or SRAM clock buffer with its own sinks. The branches are held in a window 10 ps wide, whose top is the 99th percentile of all sink arrivals at SS as the tree comes out. A branch outside it gets the size of its buffer (for a gate, the buffer behind it) that brings its mean arrival nearest the window's middle, from ``BUFx4`` to ``BUFx16f`` and within 48 ps of sink slew. A branch that is still early gets a delay buffer in front of it, sized the same way, and one that is still late is driven from an earlier net of its own clock domain within 10 um. This is done for the gates and then the leaves, three rounds in all, before repair, and repair leaves the delay buffers alone. The balance reads the wires from the layout tool's estimate that foretells extraction, which came within 7 ps of each leaf's routed arrival against 16 ps for the M5 values (``tools/README.rst``). For example, the walker's promised-entry gates, each with 10 registers and a buffer behind the gate, came out of the tree builder about 25 ps after the free leaves' mean. The settings are in the clock tree section of ``flow/settings.tcl``, and ``runs/clock_skew.rst`` has the runs behind this structure.
 
-The tree's figures are measured by ``make clock-report``: the late arrival of the rising edge at every register and SRAM clock pin, from the routed design's extracted wires, one corner a run and without the OCV derates. On the layout of the release run (commit ``1fe83cd``, ``make signoff``) they are:
+The tree's figures are measured by ``make clock-report``: the late arrival of the rising edge at every register and SRAM clock pin, from the routed design's extracted wires, one corner a run and without the OCV derates. On the layouts of the release runs of 1.0 and 1.0.1 (commits ``1fe83cd`` and ``ce921bc``, ``make signoff``), whose trees are the same, they are:
 
 =====================  ===============  ===============  ===========
 figure                 SS               FF               bound
