@@ -30,3 +30,5 @@ release (commit 1fe83cd; frozen whole run; SIGNOFF PASS),6_final,0.0736,0.0,0.00
 release (commit 1fe83cd; ECO whole run; SIGNOFF OPEN on the frozen clock_tree tool row),eco 6_final,0.0291,0.0,0.0028,0,0,37936
 hold_modes (hold ECO in both modes on build/flow101; sign-off slack only),6_final,0.0734,0.0,0.0142,0,,
 hold_modes (kit-update ECO with the 4_hold stage on build/eco101; sign-off slack only),eco 6_final,0.0300,0.0,0.0140,0,,
+release 1.0.1 (commit ce921bc; frozen whole run; SIGNOFF PASS),6_final,0.0734,0.0,0.0142,0,0,35753
+release 1.0.1 (commit ce921bc; ECO whole run; SIGNOFF PASS),eco 6_final,0.0300,0.0,0.0140,0,0,37934
