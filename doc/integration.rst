@@ -111,7 +111,7 @@ The SoC's sign-off takes the slice as a hardened block. The slice's RTL stays am
     lib = { SS = "views/iommu_slice/iommu_slice.SS.lib", TT = "views/iommu_slice/iommu_slice.TT.lib", FF = "views/iommu_slice/iommu_slice.FF.lib" }
     report = "views/iommu_slice/report.json"
 
-The ``report`` is the ``report.json`` of the slice's whole sign-off run on the same GDS and RTL. The SoC's ``levels`` check needs that run to say PASS. The frozen layout's run says PASS (release run, ``runs/release.rst``). The ECO database's run is open on one item of its comparison with the frozen layout (``signoff/pending``), so a SoC built on the ECO's views stays open until that is settled.
+The ``report`` is the ``report.json`` of the slice's whole sign-off run on the same GDS and RTL. The SoC's ``levels`` check needs that run to say PASS. Both databases' runs say PASS (release 1.0.1, ``runs/release_1_0_1.rst``), so a SoC can be built on the views of either.
 
 Timing models
 ~~~~~~~~~~~~~
