@@ -2,17 +2,22 @@
 # Synthesis is gatesyn, the layout steps run in laypnr, equivalence is eqcheck.
 
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-STD_LIBS := $(foreach flavour,L R,\
-	$(LIB_DIR)/asap7sc7p5t_AO_$(flavour)VT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)VT_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(flavour)VT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib)
+
+# Standard cells: a grade may name another Liberty folder and other flavours
+STD_LIB_DIR ?= $(LIB_DIR)
+SYNTH_FLAVOURS ?= L R
+STD_LIBS := $(foreach flavour,$(SYNTH_FLAVOURS),\
+	$(STD_LIB_DIR)/asap7sc7p5t_AO_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)VT_SS_nldm_220122.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_OA_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib)
 MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
 
 # Cells that synthesis leaves alone: the platform's smallest cells, flops without a scan
 # twin, scan flops and latches (put in later), and clock gates other than the RTL's own.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SYNTH_DONT_USE := $(strip *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+	$(SYNTH_HELD_CELLS))
 
 # synthesize(rtl files, output folder)
 synthesize = TOP=$(TOP) RTL_FILES="$(1)" STD_LIBS="$(STD_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
