@@ -3,8 +3,32 @@
 TOP := iommu_slice
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 THREADS ?= 8
+
+# Grades
+# GRADE=1000 builds the 1.0 GHz grade, iommu_slice_1000: a layout of its own in the 900 MHz
+# die, from the ECO's RTL on the updated kit, with its own constraints, layout settings (read
+# after flow/settings.tcl), Liberty, flavours and build folder. Without GRADE the 900 MHz
+# flow runs as it always has.
+GRADE ?=
+ifeq ($(GRADE),)
 FLOW := build/flow
 FUNC_SDC := constraints/iommu_slice.func.sdc
+SIGNOFF_CONFIG := signoff/iommu_slice.toml
+CELL_FLAVOURS := R L
+else
+FLOW := build/grade_$(GRADE)
+FUNC_SDC := constraints/iommu_slice_$(GRADE).func.sdc
+SIGNOFF_CONFIG := signoff/iommu_slice_$(GRADE).toml
+GRADE_SETTINGS := flow/settings_$(GRADE).tcl
+$(if $(wildcard $(GRADE_SETTINGS)),,$(error no layout settings $(GRADE_SETTINGS) for GRADE=$(GRADE)))
+GRADE_RTL := build/eco/design.json
+GRADE_PINS := $(or $(FROZEN),build/flow)/2_3_pins.def
+GRADE_KIT := build/kit_update/withdrawn.txt build/kit_update/setRC.tcl
+STD_LIB_DIR := build/kit_update/lib
+SYNTH_FLAVOURS := $(shell sed -n 's/^set synthesis_flavours {\(.*\)}$$/\1/p' $(GRADE_SETTINGS))
+CELL_FLAVOURS := $(shell sed -n 's/^set threshold_flavours {\(.*\)}$$/\1/p' $(GRADE_SETTINGS))
+SYNTH_HELD_CELLS := $(shell sed -n 's/^set synthesis_held_cells {\(.*\)}$$/\1/p' $(GRADE_SETTINGS))
+endif
 
 include tools/tools.mk
 
@@ -17,7 +41,7 @@ FORCE:
 # A stage is redone when the content of its inputs changes, not their dates: each one
 # has a .inputs file holding their hash, which is rewritten only when the hash moves.
 
-.PHONY: synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fails picture flow-clean
+.PHONY: synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fails timing-paths picture flow-clean
 
 NETLIST := $(FLOW)/synth/$(TOP).v
 RTL_LIST := $(FLOW)/synth/rtl_files.txt
@@ -25,18 +49,18 @@ RTL_COPY := $(FLOW)/synth/rtl
 RTL_COPY_FILES = $$(sed 's|\([^ ]*\)|$(RTL_COPY)/\1|g' $(RTL_LIST))
 LOGS := $(FLOW)/logs
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) \
-	$(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(LAYOUT_HOOKS))
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
-PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(LAYOUT_HOOKS)) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_KIT) $(FUNC_SDC)
+PLATFORM_LEFS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
 synth: $(NETLIST)
 
 # RTL_FILES on the command line replaces the design's own file list. The thread count is
 # left out of the hash, since the netlist came out the same at 3 and at 8 threads.
-$(FLOW)/synth/inputs: FORCE
+$(FLOW)/synth/inputs: FORCE $(GRADE_RTL) $(GRADE_KIT)
 	@mkdir -p $(FLOW)/synth $(LOGS)
-	@$(if $(RTL_FILES),echo $(RTL_FILES),python3 scripts/rtl_files.py) > $(RTL_LIST)
+	@$(if $(RTL_FILES),echo $(RTL_FILES),python3 scripts/rtl_files.py $(if $(GRADE_RTL),--design $(GRADE_RTL))) > $(RTL_LIST)
 	@python3 scripts/stage_hash.py $@ $$(cat $(RTL_LIST)) tools/synth.tcl $(FUNC_SDC) '$(subst THREADS=$(THREADS),,$(call synthesize,,))'
 
 # Synthesis and the equivalence reference both read a copy of the RTL taken here, so that
@@ -59,7 +83,7 @@ endef
 
 $(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_2_macros,macros,$(FLOW)/2_1_floorplan.odb))
-$(eval $(call stage,2_3_pins,pins,$(FLOW)/2_2_macros.odb))
+$(eval $(call stage,2_3_pins,pins,$(FLOW)/2_2_macros.odb $(GRADE_PINS),$(if $(GRADE_PINS),PINS_FROM=$(GRADE_PINS))))
 $(eval $(call stage,2_4_keepout,keepout,$(FLOW)/2_3_pins.odb))
 $(eval $(call stage,2_5_taps,taps,$(FLOW)/2_4_keepout.odb))
 $(eval $(call stage,2_6_power,power,$(FLOW)/2_5_taps.odb))
@@ -80,9 +104,13 @@ ci-flow: $(FLOW)/3_3_place_global.odb
 	@if grep -E "$(unmatched_constraint)" $(LOGS)/check_design.log; then echo "a constraint matches nothing"; exit 1; fi
 	@grep "^check:" $(LOGS)/check_design.log
 
-# The floorplan and scan targets, on the legal placement
+# The floorplan and scan targets, on the legal placement. A grade takes the die, rows, pins,
+# keep-out and macros of the 900 MHz placement in FROZEN as they are, and its starting
+# utilization follows from its netlist.
+FLOORPLAN_START = $(if $(GRADE),--frozen $(FROZEN)/3_4_place_detail.def,--start $(FLOW)/2_1_floorplan.def)
+
 check-floorplan: $(FLOW)/3_4_place_detail.odb
-	python3 scripts/check_floorplan.py --def $(FLOW)/3_4_place_detail.def --start $(FLOW)/2_1_floorplan.def \
+	python3 scripts/check_floorplan.py --def $(FLOW)/3_4_place_detail.def $(FLOORPLAN_START) \
 		--settings flow/settings.tcl --lef $(PLATFORM_LEFS)
 
 # The check must fail on a floorplan that breaks the plan.
@@ -98,7 +126,7 @@ check-floorplan-fails:
 
 # Constraints and taps at sign-off's bars, on the placement that CI builds
 early: $(FLOW)/3_3_place_global.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW)/3_3_place_global.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_3_place_global.def
 
 # Equivalence of the stitched netlist with the RTL, in functional mode (scan_en low). The
 # checker wants a real folder with its inputs one level down.
@@ -112,6 +140,13 @@ equivalence: $(FLOW)/3_3_place_global.odb
 	$(call equivalence_job,$(EQUIV)/job.yaml)
 	$(call equivalence,$(EQUIV)/job.yaml) > $(abspath $(LOGS))/equivalence.log 2>&1 || { tail -30 $(LOGS)/equivalence.log; exit 1; }
 	@tail -5 $(LOGS)/equivalence.log
+
+# Worst late path of each kind and unit at SS, on the placement or another stage
+PATHS_STAGE ?= 3_4_place_detail
+timing-paths: $(FLOW)/$(PATHS_STAGE).odb
+	$(LAYOUT_ENV) PATHS_STAGE=$(PATHS_STAGE) $(call layout,flow/timing_paths.tcl) > $(LOGS)/timing_paths_$(PATHS_STAGE).log 2>&1 \
+		|| { tail -20 $(LOGS)/timing_paths_$(PATHS_STAGE).log; exit 1; }
+	@grep -h "^timing_paths:\|^worst slack\|^tns" $(LOGS)/timing_paths_$(PATHS_STAGE).log
 
 picture: $(FLOW)/3_4_place_detail.odb
 	$(call picture,$(FLOW)/3_4_place_detail.def,$(FLOW)/3_4_place_detail.png) > $(LOGS)/picture.log 2>&1 \
@@ -153,7 +188,7 @@ $(GDS): $(FLOW)/6_final.odb scripts/merge_gds.py
 # Own checks of the routed design, and the whole sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: ir-estimate check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-ss clock-report-ff \
+.PHONY: ir-estimate check-routed check-routed-fails check-vt check-vt-placed check-vt-fails clock-report clock-report-ss clock-report-ff \
 	clock-report-fails signoff-own signoff signoff-run
 
 OWN := build/own
@@ -174,6 +209,10 @@ check-routed-fails:
 	@grep -q "3 nets have wiring on M1/M2/M3/M4 in the keep-out" $(OWN)/check_routed_bad.log
 	@grep -q "1 signal nets wired on M8 or M9" $(OWN)/check_routed_bad.log
 	@echo "the routed check caught the bad layout"
+
+# The SLVT share by unit on the legal placement
+check-vt-placed: $(FLOW)/3_4_place_detail.odb
+	python3 scripts/check_vt.py --def $(FLOW)/3_4_place_detail.def --settings flow/settings.tcl --lef $(PLATFORM_LEFS) --units
 
 check-vt: $(FLOW)/6_final.odb
 	python3 scripts/check_vt.py --def $(FLOW)/6_final.def --settings flow/settings.tcl --lef $(PLATFORM_LEFS)

@@ -2,11 +2,22 @@
 
 set flow_scripts [file dirname [file normalize [info script]]]
 source $flow_scripts/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
 
 set platform $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)
 set top iommu_slice
 set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+
+# Kit files: the platform's, unless a grade names others
+foreach {name default} [list liberty_dir $platform/lib/NLDM layer_rc_file $platform/setRC.tcl \
+                            extraction_rules $platform/rcx_patterns.rules] {
+    if {![info exists $name]} {
+        set $name $default
+    }
+}
 
 proc read_physical_libraries {} {
     global platform threshold_flavours macro_masters
@@ -23,8 +34,7 @@ proc read_physical_libraries {} {
 # units. From the clock tree on the stages load SS and FF as two corners. The macros have
 # a typical view only, which serves at both.
 proc read_timing_libraries {{corners SS}} {
-    global platform threshold_flavours macro_masters
-    set lib_dir $platform/lib/NLDM
+    global platform liberty_dir threshold_flavours macro_masters
     if {[llength $corners] > 1} {
         define_corners {*}[string tolower $corners]
     }
@@ -37,17 +47,17 @@ proc read_timing_libraries {{corners SS}} {
             foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
                            OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
                            SEQ_%sVT_%s_nldm_220123.lib} {
-                read_liberty {*}$scene $lib_dir/asap7sc7p5t_[format $group $flavour $corner]
+                read_liberty {*}$scene $liberty_dir/asap7sc7p5t_[format $group $flavour $corner]
             }
         }
         foreach master $macro_masters {
-            read_liberty {*}$scene $lib_dir/$master.lib
+            read_liberty {*}$scene $platform/lib/NLDM/$master.lib
         }
     }
 }
 
 proc read_constraints {} {
-    global platform
+    global layer_rc_file
     read_sdc $::env(FLOW_SDC)
 
     # Shift paths are repaired in the same pass as functional ones, so the layout leaves
@@ -55,16 +65,21 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
 
-    source $platform/setRC.tcl
+    source $layer_rc_file
     # The platform gives M8 and M9 no resistance, which stops the drop analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
 proc set_layout_rules {} {
-    global signal_layers clock_layers
+    global signal_layers clock_layers dont_use_cells slvt_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+    set_dont_use $dont_use_cells
+    if {[info exists slvt_cells]} {
+        set_dont_use $slvt_cells
+    }
 }
 
 proc load_stage {name {corners SS}} {

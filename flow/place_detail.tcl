@@ -9,6 +9,36 @@ repair_design
 # Repair aims past the clock by the room that the kit update's 12% more wire capacitance
 # on M2 to M7 will take.
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Threshold mix
+proc report_flavours {} {
+    set counts {R 0 L 0 SL 0}
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+        incr cells
+        if {[regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} {
+            dict incr counts $flavour
+        }
+    }
+    dict for {flavour count} $counts {
+        puts [format "place: %s %d of %d cells (%.1f%%)" $flavour $count $cells [expr {100.0 * $count / $cells}]]
+    }
+}
+
+# SLVT swaps
+# SLVT is barred until here, so that the swaps go to the cells of the paths that still miss.
+if {[info exists slvt_cells]} {
+    puts "place: worst setup slack before the SLVT swaps"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
+    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
+    set_dont_use $slvt_cells
+    report_flavours
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -23,8 +53,8 @@ report_design_area
 
 # Room for the kit update, which raises the capacitance of M2 to M7 by 12%
 proc scale_wire_capacitance {factor} {
-    global platform
-    set channel [open $platform/setRC.tcl]
+    global layer_rc_file
+    set channel [open $layer_rc_file]
     foreach line [split [read $channel] \n] {
         if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
             set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
@@ -34,27 +64,16 @@ proc scale_wire_capacitance {factor} {
     }
     close $channel
 }
-scale_wire_capacitance 1.12
-estimate_parasitics -placement
-puts "place: worst setup slack with 12% more capacitance on M2 to M7"
-report_worst_slack -max -digits 1
-scale_wire_capacitance 1.0
-estimate_parasitics -placement
+if {$wire_capacitance_report != 1.0} {
+    scale_wire_capacitance $wire_capacitance_report
+    estimate_parasitics -placement
+    puts "place: worst setup slack with 12% more capacitance on M2 to M7"
+    report_worst_slack -max -digits 1
+    scale_wire_capacitance 1.0
+    estimate_parasitics -placement
+}
 
-# Threshold mix
-set counts {R 0 L 0 SL 0}
-set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
-    incr cells
-    if {[regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} {
-        dict incr counts $flavour
-    }
-}
-dict for {flavour count} $counts {
-    puts [format "place: %s %d of %d cells (%.1f%%)" $flavour $count $cells [expr {100.0 * $count / $cells}]]
-}
+report_flavours
 
 save_stage 3_4_place_detail
 write_verilog $flow_dir/3_4_place_detail.v

@@ -63,6 +63,8 @@ set scan_balance 0.05
 # Placement
 set placement_density 0.62
 set setup_margin 50
+# Capacitance on M2 to M7 for a second placed slack report, as the kit update raises it
+set wire_capacitance_report 1.12
 
 # Clock tree
 set clock_wire_layer M5

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Count the instances of a DEF by threshold flavour and hold the SLVT share to its limit."""
+"""Count the instances of a DEF by threshold flavour and hold the SLVT share to its limit.
+With --units, also count them by unit of the RTL. A register, macro or clock gate keeps its
+unit's name; any other cell is counted with the unit that most of its loads belong to."""
 import argparse
 import collections
 import pathlib
@@ -33,6 +35,69 @@ def read_blocks(lef_files):
     return blocks
 
 
+def read_output_pins(lef_files):
+    outputs = set()
+    for path in lef_files:
+        master = pin = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif master and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs.add((master, pin))
+    return outputs
+
+
+def read_nets(path):
+    """Each net as its pins, (instance, pin) or ("PIN", port), without wiring."""
+    text = pathlib.Path(path).read_text()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        return None
+    nets = []
+    for record in text[start:end].split(";")[1:]:
+        record = record.split("+")[0]
+        nets.append(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", record))
+    return nets
+
+
+# Units of the ports, for cells whose loads are only ports
+PORT_UNITS = {"eng_": "u_frontend", "axi_": "u_walker", "hinv_": "u_inval", "ring_": "u_ring_node", "scan_": "scan"}
+
+
+def units_of(components, nets, outputs):
+    """The unit of every instance: its own name's first level, else that of most of its loads."""
+    masters = dict(components)
+    unit = {name: name.split(".")[0] for name in masters if name.startswith("u_") and "." in name}
+    loads = collections.defaultdict(list)
+    for pins in nets:
+        drivers = [inst for inst, pin in pins if inst != "PIN" and (masters.get(inst), pin) in outputs]
+        if len(drivers) != 1:
+            continue
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_unit = next((u for prefix, u in PORT_UNITS.items() if pin.startswith(prefix)), "other")
+                loads[drivers[0]].append(("PIN", port_unit))
+            elif inst != drivers[0] and pin not in ("SI", "CLK"):
+                loads[drivers[0]].append((inst, None))
+    # Labels run back from the registers one level of logic a pass.
+    changed = True
+    while changed:
+        changed = False
+        for inst in masters:
+            if inst in unit:
+                continue
+            known = collections.Counter(port_unit if load == "PIN" else unit[load]
+                                        for load, port_unit in loads[inst] if load == "PIN" or load in unit)
+            if known:
+                unit[inst] = known.most_common(1)[0][0]
+                changed = True
+    return {name: unit.get(name, "other") for name in masters}
+
+
 def read_components(path):
     lines = []
     with open(path) as channel:
@@ -54,6 +119,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the macros, to tell them apart")
+    parser.add_argument("--units", action="store_true", help="count by unit, from the cells' LEF pins and the DEF's nets")
     args = parser.parse_args()
 
     limit = float(read_settings(args.settings)["max_slvt_share"])
@@ -98,6 +164,22 @@ def main():
     if not cells:
         print("FAIL  no standard cells to count")
         return 1
+    if args.units:
+        nets = read_nets(args.def_file)
+        if nets is None:
+            print(f"FAIL  {args.def_file} has no NETS section")
+            return 1
+        unit = units_of(components, nets, read_output_pins(args.lef))
+        by_unit = collections.defaultdict(collections.Counter)
+        for name, master in components:
+            flavour = FLAVOUR.search(master)
+            if flavour and not any(master.startswith(prefix) for prefix in PHYSICAL):
+                by_unit[unit[name]][flavour.group(1)] += 1
+        print(f"{'unit':14} {'cells':>8} {'SLVT':>7} {'share':>7}")
+        for name, counts in sorted(by_unit.items(), key=lambda item: -sum(item[1].values())):
+            total = sum(counts.values())
+            print(f"{name:14} {total:8} {counts['SL']:7} {100 * counts['SL'] / total:6.1f}%")
+
     share = flavours["SL"] / cells
     if share > limit:
         print(f"FAIL  SLVT share {100 * share:.1f}% of the standard cells, above {100 * limit:.0f}%")

@@ -1,14 +1,20 @@
 #!/usr/bin/env python3
 """Print the RTL file list, from design.json if it has one, else from rtl/files.f.
-With --bench, print the bench's file list from design.json."""
+With --bench, print the bench's file list from design.json. --design FILE reads another
+design description, such as the ECO's copy."""
 import json
 import pathlib
 import sys
 
 
 def main():
+    arguments = sys.argv[1:]
     design = pathlib.Path("design.json")
-    if "--bench" in sys.argv[1:]:
+    if "--design" in arguments:
+        design = pathlib.Path(arguments[arguments.index("--design") + 1])
+        if not design.exists():
+            sys.exit(f"rtl_files: no {design}")
+    if "--bench" in arguments:
         if not design.exists():
             sys.exit("rtl_files: the bench's files are listed only in design.json")
         files = json.loads(design.read_text())["bench"]["files"]
