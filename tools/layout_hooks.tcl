@@ -7,6 +7,6 @@ set cts_tool_options [list -max_skew $clock_max_skew -max_sink_slew $clock_max_s
 # and plain estimates again for repair
 set clock_balance_wires {
     set_estimate_model forecast
-    set_extraction_rules_file $platform/rcx_patterns.rules
+    set_extraction_rules_file $extraction_rules
 }
 set estimate_wires {set_estimate_model openroad}
