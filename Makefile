@@ -24,7 +24,9 @@ $(if $(wildcard $(GRADE_SETTINGS)),,$(error no layout settings $(GRADE_SETTINGS)
 GRADE_RTL := build/eco/design.json
 GRADE_PINS := $(or $(FROZEN),build/flow)/2_3_pins.def
 GRADE_KIT := build/kit_update/withdrawn.txt build/kit_update/setRC.tcl
-STD_LIB_DIR := build/kit_update/lib
+# The equivalence checker runs in a folder of its own and refuses links, so the Liberty
+# path is absolute and real.
+STD_LIB_DIR := $(shell realpath -m build/kit_update/lib)
 SYNTH_FLAVOURS := $(shell sed -n 's/^set synthesis_flavours {\(.*\)}$$/\1/p' $(GRADE_SETTINGS))
 CELL_FLAVOURS := $(shell sed -n 's/^set threshold_flavours {\(.*\)}$$/\1/p' $(GRADE_SETTINGS))
 SYNTH_HELD_CELLS := $(shell sed -n 's/^set synthesis_held_cells {\(.*\)}$$/\1/p' $(GRADE_SETTINGS))
@@ -124,8 +126,25 @@ check-floorplan-fails:
 	@grep -q "pin eng_treq_valid is on the west edge" $(LOGS)/check_floorplan_bad.log
 	@echo "the floorplan check caught the bad floorplan"
 
+# A grade's design description: the ECO's RTL, with the grade's clock (GRADE in MHz), layout
+# settings and constraints
+ifneq ($(GRADE),)
+GRADE_DESIGN := $(FLOW)/design.json
+
+.PHONY: design
+design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(GRADE_RTL) Makefile
+	@mkdir -p $(@D)
+	python3 -c 'import json; design = json.load(open("$(GRADE_RTL)")); \
+		core = next(clock for clock in design["clocks"] if clock["port"] == "core_clk"); \
+		core["period_ns"] = core["target_ns"] = 1000 / $(GRADE); \
+		design["flow"] = {"config": "$(GRADE_SETTINGS)", "sdc": ["$(FUNC_SDC)"]}; \
+		json.dump(design, open("$@", "w"), indent=2)'
+endif
+
 # Constraints and taps at sign-off's bars, on the placement that CI builds
-early: $(FLOW)/3_3_place_global.odb
+early: $(FLOW)/3_3_place_global.odb $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_3_place_global.def
 
 # Equivalence of the stitched netlist with the RTL, in functional mode (scan_en low). The
@@ -146,7 +165,7 @@ PATHS_STAGE ?= 3_4_place_detail
 timing-paths: $(FLOW)/$(PATHS_STAGE).odb
 	$(LAYOUT_ENV) PATHS_STAGE=$(PATHS_STAGE) $(call layout,flow/timing_paths.tcl) > $(LOGS)/timing_paths_$(PATHS_STAGE).log 2>&1 \
 		|| { tail -20 $(LOGS)/timing_paths_$(PATHS_STAGE).log; exit 1; }
-	@grep -h "^timing_paths:\|^worst slack\|^tns" $(LOGS)/timing_paths_$(PATHS_STAGE).log
+	@grep -h "^timing_paths:" $(LOGS)/timing_paths_$(PATHS_STAGE).log
 
 picture: $(FLOW)/3_4_place_detail.odb
 	$(call picture,$(FLOW)/3_4_place_detail.def,$(FLOW)/3_4_place_detail.png) > $(LOGS)/picture.log 2>&1 \

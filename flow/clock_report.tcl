@@ -33,7 +33,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
     set wires "wires from $::env(CLOCK_SPEF)"
 } else {
-    source $platform/setRC.tcl
+    source $layer_rc_file
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
     set wires "wires estimated from the placement"

@@ -57,13 +57,16 @@ proc read_timing_libraries {{corners SS}} {
 }
 
 proc read_constraints {} {
-    global layer_rc_file
+    global layer_rc_file untimed_test_controls
     read_sdc $::env(FLOW_SDC)
 
     # Shift paths are repaired in the same pass as functional ones, so the layout leaves
     # the test controls free. The sign-off modes hold them by case analysis.
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
+    if {[info exists untimed_test_controls]} {
+        set_false_path -setup -from [get_ports $untimed_test_controls]
+    }
 
     source $layer_rc_file
     # The platform gives M8 and M9 no resistance, which stops the drop analysis.
@@ -80,6 +83,44 @@ proc set_layout_rules {} {
     if {[info exists slvt_cells]} {
         set_dont_use $slvt_cells
     }
+}
+
+# Threshold mix of the standard cells
+proc report_flavours {stage} {
+    set counts {R 0 L 0 SL 0}
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+        incr cells
+        if {[regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} {
+            dict incr counts $flavour
+        }
+    }
+    dict for {flavour count} $counts {
+        puts [format "%s: %s %d of %d cells (%.1f%%)" $stage $flavour $count $cells [expr {100.0 * $count / $cells}]]
+    }
+}
+
+# SLVT swaps
+# SLVT is barred from every other repair. Here the cells of the paths that still miss the
+# margin take their SLVT twins, and then may be sized into SLVT, since the kit update took
+# the smallest SLVT size of each family (AO21x1, OR2x2, SDFHx1). No buffer is added.
+# Either pass alone left most of the misses (runs/grade_tree.rst).
+proc swap_slvt {stage margin} {
+    global slvt_cells dont_use_cells
+    puts "$stage: worst setup slack before the SLVT swaps"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
+    repair_timing -setup -sequence vt_swap -setup_margin $margin
+    repair_timing -setup -sequence {size vt_swap} -setup_margin $margin
+    set_dont_use $slvt_cells
+    puts "$stage: worst setup slack after the SLVT swaps"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_flavours $stage
 }
 
 proc load_stage {name {corners SS}} {

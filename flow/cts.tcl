@@ -543,6 +543,9 @@ foreach corner {ss ff} {
 # view serves at both corners, with twice the cells' derate.
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+if {[info exists slvt_cells]} {
+    swap_slvt cts $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -10,34 +10,9 @@ repair_design
 # on M2 to M7 will take.
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
-# Threshold mix
-proc report_flavours {} {
-    set counts {R 0 L 0 SL 0}
-    set cells 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
-        incr cells
-        if {[regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} {
-            dict incr counts $flavour
-        }
-    }
-    dict for {flavour count} $counts {
-        puts [format "place: %s %d of %d cells (%.1f%%)" $flavour $count $cells [expr {100.0 * $count / $cells}]]
-    }
-}
-
-# SLVT swaps
-# SLVT is barred until here, so that the swaps go to the cells of the paths that still miss.
+# SLVT on the paths that still miss the margin
 if {[info exists slvt_cells]} {
-    puts "place: worst setup slack before the SLVT swaps"
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-    unset_dont_use $slvt_cells
-    set_dont_use $dont_use_cells
-    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
-    set_dont_use $slvt_cells
-    report_flavours
+    swap_slvt place $setup_margin
 }
 detailed_placement
 optimize_mirroring
@@ -73,7 +48,7 @@ if {$wire_capacitance_report != 1.0} {
     estimate_parasitics -placement
 }
 
-report_flavours
+report_flavours place
 
 save_stage 3_4_place_detail
 write_verilog $flow_dir/3_4_place_detail.v

@@ -10,11 +10,21 @@ if {![string match 3_* $stage]} {
 }
 read_constraints
 if {[info exists ::clock_tree_built]} {
+    set_wire_rc -clock -layer $clock_wire_layer
     set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -digits 1
+
+# The flow leaves the test controls free, and their functional budgets then bind the clock
+# gates' enables. Sign-off's functional mode holds them, as the kinds below do.
+set test_controls [get_ports {scan_en scan_mode}]
+set failing [llength [find_timing_paths -path_delay max -from $test_controls -slack_max 0 \
+                          -group_path_count 100000 -endpoint_path_count 1]]
+puts [format "timing_paths: test controls free: worst %.1f ps, TNS %.1f ps, %d ends failing from the test controls" \
+          [sta::worst_slack -max] [sta::total_negative_slack -max] $failing]
+set_case_analysis 0 $test_controls
+puts [format "timing_paths: test controls held: worst %.1f ps, TNS %.1f ps" \
+          [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 # Kinds of paths, by where they start or end
 set rams [get_cells -hierarchical *u_macro]
@@ -39,7 +49,6 @@ set kinds [list \
     "engine outputs"              [list -to [get_ports -filter "direction == output" eng_*]] \
     "AXI and host inputs"         [list -from [get_ports -filter "direction == input" {axi_* hinv_*}]] \
     "AXI and host outputs"        [list -to [get_ports -filter "direction == output" {axi_* hinv_*}]] \
-    "test controls"               [list -from [get_ports {scan_en scan_mode}]] \
 ]
 
 foreach {kind selection} $kinds {

@@ -81,7 +81,9 @@ def units_of(components, nets, outputs):
             if inst == "PIN":
                 port_unit = next((u for prefix, u in PORT_UNITS.items() if pin.startswith(prefix)), "other")
                 loads[drivers[0]].append(("PIN", port_unit))
-            elif inst != drivers[0] and pin not in ("SI", "CLK"):
+            elif pin in ("CLK", "GCLK"):
+                loads[drivers[0]].append(("PIN", "clock tree"))
+            elif inst != drivers[0] and pin != "SI":
                 loads[drivers[0]].append((inst, None))
     # Labels run back from the registers one level of logic a pass.
     changed = True
