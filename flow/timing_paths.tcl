@@ -20,10 +20,10 @@ estimate_parasitics -placement
 set test_controls [get_ports {scan_en scan_mode}]
 set failing [llength [find_timing_paths -path_delay max -from $test_controls -slack_max 0 \
                           -group_path_count 100000 -endpoint_path_count 1]]
-puts [format "timing_paths: test controls free: worst %.1f ps, TNS %.1f ps, %d ends failing from the test controls" \
+puts [format "timing_paths: as the flow times it: worst %.1f ps, TNS %.1f ps, %d ends failing from the test controls" \
           [sta::worst_slack -max] [sta::total_negative_slack -max] $failing]
 set_case_analysis 0 $test_controls
-puts [format "timing_paths: test controls held: worst %.1f ps, TNS %.1f ps" \
+puts [format "timing_paths: test controls held as in functional mode: worst %.1f ps, TNS %.1f ps" \
           [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 # Kinds of paths, by where they start or end
