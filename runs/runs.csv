@@ -28,3 +28,16 @@ power_grid (straps on every layer, three M5 a period; drop 1.41%/1.85%),6_final,
 power_grid (six M5 a period, ring tree balanced; whole run; drop 1.10%/1.14%),6_final,0.0626,0.0,0.0116,0,0,35553
 release (commit 1fe83cd; frozen whole run; SIGNOFF PASS),6_final,0.0736,0.0,0.0065,0,0,35753
 release (commit 1fe83cd; ECO whole run; SIGNOFF OPEN on the frozen clock_tree tool row),eco 6_final,0.0291,0.0,0.0028,0,0,37936
+grade_place (1.0 GHz; FAx1 in synthesis; SLVT swaps to 0 ps),3_4_place_detail,-0.1610,-1.0244,-0.0091,,,35906
+grade_place (1.0 GHz; FAx1 held from synthesis),3_4_place_detail,0.0311,0.0,-0.0094,,,35926
+grade_place (1.0 GHz; pins of the 900 MHz slice),3_4_place_detail,0.0300,0.0,-0.0093,,,35965
+grade_place (1.0 GHz; SLVT swaps to 50 ps),3_4_place_detail,0.0471,0.0,-0.0093,,,35964
+grade_place (1.0 GHz; SLVT offered to synthesis),3_4_place_detail,0.0371,0.0,-0.0076,,,35859
+grade_place (1.0 GHz; test controls' setup untimed; swaps in two passes),3_4_place_detail,0.0527,0.0,-0.0068,,,35958
+grade_tree (1.0 GHz; no SLVT step after the tree),4_1_cts,-0.0837,-5.6305,0.0196,,,36571
+grade_tree (1.0 GHz; test controls held for the swaps),4_1_cts,-0.1688,-28.2558,0.0197,,,36429
+grade_tree (1.0 GHz; test controls untimed; SLVT sizes alone),4_1_cts,0.0177,0.0,0.0196,,,36524
+grade_tree (1.0 GHz; swaps in two passes),4_1_cts,0.0110,0.0,0.0192,,,36471
+grade_tree (1.0 GHz; swaps in two passes),5_1_global_route,0.0521,0.0,0.0200,0,,36682
+grade_tree (1.0 GHz; test controls' setup untimed),4_1_cts,0.0100,0.0,0.0196,,,36489
+grade_tree (1.0 GHz; test controls' setup untimed),5_1_global_route,0.0503,0.0,0.0200,0,,36733
