@@ -24,6 +24,7 @@ $(if $(wildcard $(GRADE_SETTINGS)),,$(error no layout settings $(GRADE_SETTINGS)
 GRADE_RTL := build/eco/design.json
 GRADE_PINS := $(or $(FROZEN),build/flow)/2_3_pins.def
 GRADE_KIT := build/kit_update/withdrawn.txt build/kit_update/setRC.tcl
+build/kit_update/setRC.tcl: build/kit_update/withdrawn.txt ;
 # The equivalence checker runs in a folder of its own and refuses links, so the Liberty
 # path is absolute and real.
 STD_LIB_DIR := $(shell realpath -m build/kit_update/lib)
