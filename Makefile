@@ -23,6 +23,7 @@ GRADE_SETTINGS := flow/settings_$(GRADE).tcl
 $(if $(wildcard $(GRADE_SETTINGS)),,$(error no layout settings $(GRADE_SETTINGS) for GRADE=$(GRADE)))
 GRADE_RTL := build/eco/design.json
 GRADE_PINS := $(or $(FROZEN),build/flow)/2_3_pins.def
+# The kit update writes its layer RC with its Liberty and withdrawn list.
 GRADE_KIT := build/kit_update/withdrawn.txt build/kit_update/setRC.tcl
 build/kit_update/setRC.tcl: build/kit_update/withdrawn.txt ;
 # The equivalence checker runs in a folder of its own and refuses links, so the Liberty
