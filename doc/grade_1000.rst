@@ -50,7 +50,7 @@ stage               setup     hold           SLVT share
 ==================  ========  =============  ==========
 detailed placement  +52.7 ps  not repaired   4.0%
 clock tree          +10.0 ps  +19.6 ps       4.3%
-global routes       +50.3 ps  +20.0 ps (FF)  2.6%
+global routes       +50.3 ps  +20.0 ps (FF)  2.3%
 ==================  ========  =============  ==========
 
 The runs are recorded in ``runs/grade_place.rst`` and ``runs/grade_tree.rst``. Detailed routing, extraction and the whole sign-off have not been run.

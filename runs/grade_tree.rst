@@ -86,6 +86,6 @@ hold TNS              -794.4 ps   0
 cell area             36,489 um2  36,733 um2
 ====================  ==========  ==========
 
-The worst setup ends after that repair are a tracker compare register (``u_tracker.c_info[1]``, +50.3 ps), a tracker way's address (+51.6 ps) and a write queue gate's enable (+52.5 ps). Global routing left 187 tracks over the adjusted capacity on 185 gcell edges, none of them short of real tracks, and the tightest spot at 105% of what detailed routing can fill, in the north band. The route's repair barred SLVT like every repair but the swaps and turned many SLVT cells into LVT: ``scripts/check_vt.py --units`` counts 2,400 SLVT cells of 91,797 (2.6%) on ``5_1_global_route.def``, at most 3.3% in any unit (``u_tracker``).
+The worst setup ends after that repair are a tracker compare register (``u_tracker.c_info[1]``, +50.3 ps), a tracker way's address (+51.6 ps) and a write queue gate's enable (+52.5 ps). Global routing left 187 tracks over the adjusted capacity on 185 gcell edges, none of them short of real tracks, and the tightest spot at 105% of what detailed routing can fill, in the north band. The route's repair barred SLVT like every repair but the swaps and turned many SLVT cells into LVT: ``scripts/check_vt.py --units`` counts 2,098 SLVT cells of 92,343 (2.3%) on ``5_1_global_route.def``, at most 2.8% in any unit of the RTL (``u_inval``, ``u_regs``), where the tree had 3,671 of 89,794 (4.1%, counted with its hold buffers).
 
 Not checked: detailed routing, extraction and sign-off's slack, the skew at FF and on extracted wires, the scan shift, and equivalence after placement.
