@@ -5,7 +5,7 @@ The 1.0 GHz grade, ``iommu_slice_1000``, is a new layout of the ECO's RTL on the
 
     make GRADE=1000 THREADS=4 FROZEN=build/check_900 place check-floorplan check-vt-placed timing-paths
 
-where ``build/check_900`` is the 900 MHz flow of the same commit built through the global routes. Its DEFs and guides through ``5_1_global_route`` came out byte for byte the same as those of the release build, so the grade reads the 900 MHz pins from it (``2_3_pins.def``). Synthesis took about 70 s and the layout stages through detailed placement about 70 s more.
+where ``build/check_900`` is the 900 MHz flow of the same commit. Its DEFs through the routed ``6_final``, and those of the kit-update ECO built from it (``make FROZEN=build/check_900 ECO=build/check_eco``), came out byte for byte the same as those of the 900 MHz slice's main build, so the grade reads the 900 MHz pins from it (``2_3_pins.def``). Synthesis took about 70 s and the layout stages through detailed placement about 70 s more.
 
 Figures are the flow's own timer at SS (0.63 V, 100 C), with the placement's estimated wires on the updated layer RC, ideal clocks, the SDC's 5% derates (10% on the SRAMs) and 33 ps of setup uncertainty. The SRAMs have a typical view only, so every path through them is an estimate.
 
