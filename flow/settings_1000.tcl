@@ -19,15 +19,16 @@ set untimed_test_controls {scan_en scan_mode}
 
 # Synthesis
 # The kit's only full adder, FAx1, drives its outputs weakly and has no SLVT twin in the
-# updated kit. The tracker's victim-score adders built of it missed the placed clock by up to
-# 154 ps (runs/grade_place.rst).
+# updated kit. The tracker's victim-score adders built of it missed the placed clock by 161 ps
+# (runs/grade_place.rst).
 set synthesis_flavours {L R}
 set synthesis_held_cells {FAx1*}
 
 # Placement
-# The margin is room for the clock tree and the routed wires, since the updated RC is read
-# already. SLVT is held back from synthesis and from the first repair, and then spent on the
-# paths that still miss the margin, so that the share goes where the paths are.
+# The margin is room for the clock tree and the routed wires. SLVT is held back from
+# synthesis and from the first repair, and then spent on the paths that still miss the
+# margin, so that the share goes where the paths are.
 set setup_margin 50
 set slvt_cells *_ASAP7_75t_SL
+# No second placed report with more capacitance, since the updated RC is read already
 set wire_capacitance_report 1.0
