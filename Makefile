@@ -186,7 +186,7 @@ flow-clean:
 .PHONY: cts route gds
 
 GDS := $(FLOW)/final.gds
-CELL_GDS := $(foreach flavour,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+CELL_GDS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(eval $(call stage,4_1_cts,cts,$(FLOW)/3_4_place_detail.odb $(LAYOUT_HOOKS)))
 $(eval $(call stage,5_1_global_route,route,$(FLOW)/4_1_cts.odb,ROUTE_STEP=global))

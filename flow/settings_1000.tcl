@@ -32,3 +32,7 @@ set setup_margin 50
 set slvt_cells *_ASAP7_75t_SL
 # No second placed report with more capacitance, since the updated RC is read already
 set wire_capacitance_report 1.0
+
+# Fill
+# SLVT cells sit on their own implant, so the gaps beside them need the SLVT fillers.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
