@@ -85,10 +85,10 @@ if {$step eq "global"} {
     read_db $flow_dir/5_2_route.odb
     set_layout_rules
     set block [ord::get_db_block]
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $extraction_rules
     write_spef $flow_dir/5_2_route.spef
-    load_mode_scenes $platform/lib/NLDM $flow_dir/5_2_route.spef
-    source $platform/setRC.tcl
+    load_mode_scenes $liberty_dir $flow_dir/5_2_route.spef
+    source $layer_rc_file
     report_mode_scenes "routed"
 
     # Existing cells stay where they are.
@@ -147,7 +147,7 @@ if {$step eq "global"} {
 
     # Timing on extracted wires, once the database is written, since extraction drops
     # the router's patches.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $extraction_rules
     write_spef $flow_dir/6_final.spef
     foreach corner {ss ff} {
         read_spef -corner $corner $flow_dir/6_final.spef

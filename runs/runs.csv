@@ -32,3 +32,16 @@ hold_modes (hold ECO in both modes on build/flow101; sign-off slack only),6_fina
 hold_modes (kit-update ECO with the 4_hold stage on build/eco101; sign-off slack only),eco 6_final,0.0300,0.0,0.0140,0,,
 release 1.0.1 (commit ce921bc; frozen whole run; SIGNOFF PASS),6_final,0.0734,0.0,0.0142,0,0,35753
 release 1.0.1 (commit ce921bc; ECO whole run; SIGNOFF PASS),eco 6_final,0.0300,0.0,0.0140,0,0,37934
+grade_place (1.0 GHz; FAx1 in synthesis; SLVT swaps to 0 ps),3_4_place_detail,-0.1610,-1.0244,-0.0091,,,35906
+grade_place (1.0 GHz; FAx1 held from synthesis),3_4_place_detail,0.0311,0.0,-0.0094,,,35926
+grade_place (1.0 GHz; pins of the 900 MHz slice),3_4_place_detail,0.0300,0.0,-0.0093,,,35965
+grade_place (1.0 GHz; SLVT swaps to 50 ps),3_4_place_detail,0.0471,0.0,-0.0093,,,35964
+grade_place (1.0 GHz; SLVT offered to synthesis),3_4_place_detail,0.0371,0.0,-0.0076,,,35859
+grade_place (1.0 GHz; test controls' setup untimed; swaps in two passes),3_4_place_detail,0.0527,0.0,-0.0068,,,35958
+grade_tree (1.0 GHz; no SLVT step after the tree),4_1_cts,-0.0837,-5.6305,0.0196,,,36571
+grade_tree (1.0 GHz; test controls held for the swaps),4_1_cts,-0.1688,-28.2558,0.0197,,,36429
+grade_tree (1.0 GHz; test controls untimed; SLVT sizes alone),4_1_cts,0.0177,0.0,0.0196,,,36524
+grade_tree (1.0 GHz; swaps in two passes),4_1_cts,0.0110,0.0,0.0192,,,36471
+grade_tree (1.0 GHz; swaps in two passes),5_1_global_route,0.0521,0.0,0.0200,0,,36682
+grade_tree (1.0 GHz; test controls' setup untimed),4_1_cts,0.0100,0.0,0.0196,,,36489
+grade_tree (1.0 GHz; test controls' setup untimed),5_1_global_route,0.0503,0.0,0.0200,0,,36733
