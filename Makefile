@@ -265,7 +265,9 @@ clock-report-ss clock-report-ff: clock-report-%: $(FLOW)/6_final.odb
 # Worst setup and hold of the routed design for each mode and corner, one session each, to
 # hold the flow's timer against sign-off's
 TIMING_PAIRS := func-SS func-FF shift-SS shift-FF
-timing_report = $(LAYOUT_ENV) TIMING_STAGE=6_final TIMING_CORNER=$(2) TIMING_SDC=constraints/$(TOP).$(1).sdc \
+# mode_sdc(mode): the constraints of that mode, the grade's where GRADE is given
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+timing_report = $(LAYOUT_ENV) TIMING_STAGE=6_final TIMING_CORNER=$(2) TIMING_SDC=$(call mode_sdc,$(1)) \
 	TIMING_SPEF=$(FLOW)/6_final.spef $(call layout,flow/timing_report.tcl)
 
 
