@@ -183,6 +183,18 @@ Setup is repaired with a 50 ps margin at placement, after the tree and on the gl
 
 The hold margin is set at sign-off. Every hold check at FF, in both modes, keeps 10 ps beyond the 8 ps hold uncertainty, since a hold miss in shift fails scan test on every part just as a functional one fails the part. The 10 ps covers the 4 to 6 ps by which flat timing at a chip level has been seen to read hold inside an ASAP7 block worse than the block alone. The ECO's target lies further out by the most that the flow's timer has read hold at FF better than sign-off's. Read one corner a session with each mode's constraints (``make timing-report``) on the release 1.0 layouts of both databases, that was 3.5 ps on the frozen layout and 4.2 ps on the ECO database, both on the path from the ring node's request into the core side's synchronizer in shift. Elsewhere the two timers agreed on hold within 1.2 ps, and on the critical setup paths the flow read up to 19 ps worse than sign-off (``runs/hold_modes.rst``). So the target is 10 + 4.2 ps, rounded up to 15 ps.
 
+1.0 GHz grade
+~~~~~~~~~~~~~
+
+``iommu_slice_1000`` is a second implementation of the same RTL (with the ECO's patches) at 1.0 GHz at SS, on the updated kit, in the same die with the same pins, rows, keep-out and macro places, so that it can take the 900 MHz slice's place. It runs the flow's own scripts with ``GRADE=1000``, which selects its constraints, a settings file read after ``flow/settings.tcl``, the updated kit's Liberty and layer RC, and a build folder of its own (``doc/grade_1000.rst``). What differs, and why:
+
+- Synthesis leaves out ``FAx1``. The kit's only full adder drives weakly and has no SLVT twin after the update, and the tracker's victim-score adders built of it missed the placed clock by 161 ps.
+- SLVT is held back from synthesis and from every repair, and then spent by swaps on the paths that still miss a 50 ps margin after placement and after the tree. Offered to synthesis, it gave a placement 10 ps worse for the same share. The routed grade holds 2.3% SLVT, most of it in the tracker, the walker and the invalidation engine.
+- The layout leaves the setup of paths from ``scan_en`` and ``scan_mode`` untimed, and keeps their hold. Sign-off holds both constant in each mode, and their 450 ps functional budget was binding the clock gates' enables, which the tree clocks about 175 ps before their registers.
+- The netlist is larger (72,597 cells against 64,108), so it starts at 56.4% of the free area in the 900 MHz die.
+
+Routed, the flow's timer reads +39.5 ps of setup at SS and +15.4 ps of hold at FF in both modes, and the clock skew is 28.8 ps at SS and 33.6 ps at FF (``runs/grade_route.rst``).
+
 Power grid
 ~~~~~~~~~~
 
