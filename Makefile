@@ -322,7 +322,7 @@ signoff: gds
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff-run:
-	signoff run signoff/$(TOP).toml --out build/signoff/whole $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/whole$(if $(GRADE),_$(GRADE)) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
