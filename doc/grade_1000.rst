@@ -52,6 +52,9 @@ detailed placement  +52.7 ps  not repaired   4.0%
 clock tree          +10.0 ps  +19.6 ps       4.3%
 global routes       +50.3 ps  +20.0 ps (FF)  2.3%
 routed, extracted   +39.5 ps  +15.4 ps (FF)  2.3%
+sign-off            +43.4 ps  +14.2 ps (FF)  2.3%
 ==================  ========  =============  ==========
+
+The last row is sign-off's whole run on that build, which met every limit of the grade and failed only its ``record`` check, for want of the grade's row in ``runs/signoff.csv``.
 
 The runs are recorded in ``runs/grade_place.rst``, ``runs/grade_tree.rst`` and ``runs/grade_route.rst``.

@@ -42,3 +42,36 @@ of skew) and from 157.8 to 191.4 ps at FF (33.6 ps), within the plan's 40 ps; ``
 ``scripts/check_vt.py --units``): 2.6% of the tracker, 2.4% of the walker, 2.8% of the
 invalidation engine, 1.8% of the TLB. The global-route repair had given back to LVT some of
 what the swaps after the tree spent (4.3% then).
+
+First whole sign-off
+--------------------
+
+``signoff run signoff/iommu_slice_1000.toml`` on that build (62 minutes at ``-j 8``, in a
+worktree without the lock folder, so ``lock`` read nothing)::
+
+    PASS  equiv        6 of 6 items passed, 338 s
+    PASS  slack        36 of 36 items passed, 1193 s
+    PASS  ir           2 of 2 items passed, 2440 s
+    PASS  drc          3 of 3 items passed, 3464 s
+    PASS  clocks       16 of 16 items passed, 3672 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for iommu_slice_1000: run once with --record, and commit it
+    SIGNOFF FAIL iommu_slice_1000 (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+==========  ==============  ==============  ==============  ==============
+mode        setup SS (ps)   setup FF (ps)   hold SS (ps)    hold FF (ps)
+==========  ==============  ==============  ==============  ==============
+func        +43.4           +249.2          +36.9           +15.0
+shift       +151.2          +502.9          +36.9           +14.2
+==========  ==============  ==============  ==============  ==============
+
+Every check of the grade's limits passed: setup at 1.0 GHz with 43.4 ps to spare (the
+walker's AXI read pointer from ``axi_arready``), hold at FF 14.2 ps (the ring request into
+the core synchronizer, in shift), static drop 1.22% on VDD and 1.26% on VSS, no DRC marker
+beyond the stock rules, port register skew 13.2 ps, 142.2 mW at TT (SRAMs 120.2 mW), and
+the bench, equivalence, mutants and coverage on the ECO's RTL. The one failure is the
+``record`` check, which wants a row of the grade in ``runs/signoff.csv``: that comes from a
+run with ``--record``, which belongs to the clean-checkout run of ``make signoff`` that is
+still to be wired for the grade. The flow's timer had read setup 3.9 ps worse and hold at
+FF 1.2 ps better than sign-off (39.5 and 15.4 ps), within the correlation of
+``runs/hold_modes.rst``.
