@@ -2,7 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L} {
+foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach master {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {

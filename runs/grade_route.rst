@@ -13,6 +13,10 @@ masters, since it read the RVT and LVT cell libraries only. The grade's settings
 two SLVT fillers and the merge reads the cell GDS of every flavour that the build uses (R
 and L for the 900 MHz slice, as before).
 
+.. image:: images/grade_1000_layout.png
+   :alt: Routed layout of the 1.0 GHz grade without the supply grid, the 900 MHz floorplan
+   :width: 240
+
 Routed timing
 -------------
 
