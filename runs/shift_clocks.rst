@@ -80,3 +80,7 @@ afresh from the DEF); the derates, the clock latencies and the constraints are t
 Not done: the hold ECO still reads the functional constraints only, with the test
 controls left free. Inter-domain paths in shift exist only under the shift constraints,
 so they are checked by ``make timing-report`` and sign-off, not repaired by the flow.
+
+Later: on the release 1.0 layouts of both databases the flow read hold at FF up to 4.2 ps
+better than sign-off, and the hold ECO now reads both modes with a target of 15 ps
+(``runs/hold_modes.rst``).
