@@ -79,3 +79,18 @@ run with ``--record``, which belongs to the clean-checkout run of ``make signoff
 still to be wired for the grade. The flow's timer had read setup 3.9 ps worse and hold at
 FF 1.2 ps better than sign-off (39.5 and 15.4 ps), within the correlation of
 ``runs/hold_modes.rst``.
+
+Own checks, first try
+---------------------
+
+``make -k GRADE=1000 signoff-own`` on the same build. The clock report (above), the SLVT
+share (2.3%) and the timing report of each mode and corner passed with their failing cases.
+Three do not serve the grade yet:
+
+- ``check-routed`` failed ``starting utilization 56.4%, target 52%``. The 52% rule derived
+  the 900 MHz die, which the grade keeps, so the grade needs its own figure for the check.
+  Everything else in it passed: outline, macros, keep-out, pin sides, 16 chains of 938
+  flops, layers.
+- ``scan-shift`` could not compile the netlist: the simulation reads the RVT and LVT cell
+  models only, and the grade has SLVT scan flops (``SDFHx2_ASAP7_75t_SL``). Not run.
+- ``xcheck`` ran on the frozen RTL, not the ECO's RTL that the grade is built from.
