@@ -676,7 +676,7 @@ doc/images/placement.png: $(FLOW)/3_4_place_detail.odb flow/picture.tcl
 
 .PHONY: scan-shift scan-shift-fails
 
-SCAN := build/scan
+SCAN := build/scan$(if $(GRADE),_$(GRADE))
 SCAN_THREADS := 4
 SCAN_BROKEN_CHAIN := 5
 SCAN_CELLS := $(foreach group,INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101,\

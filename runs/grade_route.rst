@@ -85,12 +85,15 @@ Own checks, first try
 
 ``make -k GRADE=1000 signoff-own`` on the same build. The clock report (above), the SLVT
 share (2.3%) and the timing report of each mode and corner passed with their failing cases.
-Three do not serve the grade yet:
+Three did not serve the grade:
 
 - ``check-routed`` failed ``starting utilization 56.4%, target 52%``. The 52% rule derived
   the 900 MHz die, which the grade keeps, so the grade needs its own figure for the check.
   Everything else in it passed: outline, macros, keep-out, pin sides, 16 chains of 938
   flops, layers.
-- ``scan-shift`` could not compile the netlist: the simulation reads the RVT and LVT cell
-  models only, and the grade has SLVT scan flops (``SDFHx2_ASAP7_75t_SL``). Not run.
+- ``scan-shift`` could not compile the netlist: the kit models only its RVT cells, and the
+  simulation copy mapped LVT cells to their RVT twins but not the grade's SLVT scan flops
+  (``SDFHx2_ASAP7_75t_SL``). It now maps SLVT cells the same way, and on the grade's
+  netlist all 16 chains of 938 flops shift (``SCAN SHIFT PASS``), and the broken-chain case
+  fails as it should. The 900 MHz netlist, which has no SLVT cell, gives the same copy.
 - ``xcheck`` ran on the frozen RTL, not the ECO's RTL that the grade is built from.

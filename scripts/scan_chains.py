@@ -10,7 +10,7 @@ from check_floorplan import read_settings
 INSTANCE = re.compile(r"^ (\w+) (\\\S+|\S+)\s*\((.*?)\);$", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^(){}\s]+)\s*\)")
 PHYSICAL = re.compile(r"^ (FILLER|TAPCELL|DECAP)\w* \S+ \(\);\n", re.M)
-LOW_VT = re.compile(r"^ (\w+_ASAP7_75t_)L ", re.M)
+LOW_VT = re.compile(r"^ (\w+_ASAP7_75t_)(?:L|SL) ", re.M)
 
 # Cells a chain may pass through, by input and output pin
 INVERTING = {"INV": ("A", "Y"), "CKINV": ("A", "Y")}
@@ -151,7 +151,7 @@ def main():
         "endpackage\n")
 
     # Fill, taps and decaps have no function, and the kit models only its RVT cells, whose
-    # LVT twins have the same function.
+    # LVT and SLVT twins have the same function.
     copy = LOW_VT.sub(r" \1R ", PHYSICAL.sub("", text))
     if args.swap is not None:
         if swapped is None:
