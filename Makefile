@@ -219,8 +219,11 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # The floorplan and scan targets on the routed design. The router's vias are defined in the
 # technology LEF.
+# The grade keeps the 900 MHz die, so its routed floorplan is held to that slice's routed
+# DEF in place of the 52% starting utilization that derived the die.
 check-routed: $(FLOW)/6_final.odb
-	python3 scripts/check_floorplan.py --def $(FLOW)/6_final.def --start $(FLOW)/2_1_floorplan.def \
+	python3 scripts/check_floorplan.py --def $(FLOW)/6_final.def \
+		$(if $(GRADE),--frozen $(FROZEN)/6_final.def,--start $(FLOW)/2_1_floorplan.def) \
 		--settings flow/settings.tcl --lef $(TECH_LEF) $(PLATFORM_LEFS)
 
 # The check must fail on routed wires in the keep-out and above M7, and pass a wire beside it.

@@ -88,12 +88,14 @@ share (2.3%) and the timing report of each mode and corner passed with their fai
 Three did not serve the grade:
 
 - ``check-routed`` failed ``starting utilization 56.4%, target 52%``. The 52% rule derived
-  the 900 MHz die, which the grade keeps, so the grade needs its own figure for the check.
-  Everything else in it passed: outline, macros, keep-out, pin sides, 16 chains of 938
-  flops, layers.
+  the 900 MHz die, which the grade keeps, so for the grade the check now holds the routed
+  DEF to the 900 MHz slice's routed DEF instead, as the grade's placed check already did.
+  It then passed: outline, macros, keep-out, pin sides, 16 chains of 938 flops, layers,
+  and ``die, 19 macros, 3143 rows, 5 blockages and 627 pins as frozen``.
 - ``scan-shift`` could not compile the netlist: the kit models only its RVT cells, and the
   simulation copy mapped LVT cells to their RVT twins but not the grade's SLVT scan flops
   (``SDFHx2_ASAP7_75t_SL``). It now maps SLVT cells the same way, and on the grade's
   netlist all 16 chains of 938 flops shift (``SCAN SHIFT PASS``), and the broken-chain case
   fails as it should. The 900 MHz netlist, which has no SLVT cell, gives the same copy.
-- ``xcheck`` ran on the frozen RTL, not the ECO's RTL that the grade is built from.
+- ``xcheck`` ran on the frozen RTL, not the ECO's RTL that the grade is built from. Not
+  changed yet.
