@@ -569,7 +569,7 @@ handoff-sdc-scan-fails:
 .PHONY: ci tools-present test-model xcheck xcheck-fails bench model
 
 KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-XCHECK := build/xcheck
+XCHECK := build/xcheck$(if $(GRADE),_$(GRADE))
 
 tools-present:
 	@for command in $(TOOL_COMMANDS); do \
@@ -579,9 +579,9 @@ tools-present:
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/
 
-$(XCHECK)/files.f: FORCE
+$(XCHECK)/files.f: $(GRADE_RTL) FORCE
 	@mkdir -p $(XCHECK)
-	@python3 scripts/rtl_files.py | tr ' ' '\n' > $@
+	@python3 scripts/rtl_files.py $(if $(GRADE_RTL),--design $(GRADE_RTL)) | tr ' ' '\n' > $@
 	@ls rtl/models/*.sv >> $@
 	@echo $(KIT_CELLS) >> $@
 	@echo tests/xcheck_tb.sv >> $@

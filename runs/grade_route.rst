@@ -97,5 +97,6 @@ Three did not serve the grade:
   (``SDFHx2_ASAP7_75t_SL``). It now maps SLVT cells the same way, and on the grade's
   netlist all 16 chains of 938 flops shift (``SCAN SHIFT PASS``), and the broken-chain case
   fails as it should. The 900 MHz netlist, which has no SLVT cell, gives the same copy.
-- ``xcheck`` ran on the frozen RTL, not the ECO's RTL that the grade is built from. Not
-  changed yet.
+- ``xcheck`` ran on the frozen RTL, not the ECO's RTL that the grade is built from. With
+  ``GRADE`` it now reads the ECO's design description, and on that RTL it passes
+  (``XCHECK PASS``) and fails without a reset, as it should.
