@@ -100,3 +100,7 @@ Three did not serve the grade:
 - ``xcheck`` ran on the frozen RTL, not the ECO's RTL that the grade is built from. With
   ``GRADE`` it now reads the ECO's design description, and on that RTL it passes
   (``XCHECK PASS``) and fails without a reset, as it should.
+
+After these changes one ``make -k GRADE=1000 signoff-own`` on the same build passed every
+check and its failing case (four-state reset, routed floorplan, SLVT share, clock report,
+scan shift of the 16 chains, timing report with every chain crossing).
