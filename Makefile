@@ -318,10 +318,24 @@ signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-
 	scan-shift scan-shift-fails timing-report timing-report-fails
 
 # From a clean checkout through GDS, then the sign-off command and the project's own checks,
-# for the routed design and for its kit-update ECO, and the hand-off views of both. All run
-# where one of them fails, so that one run gives every result.
+# for the routed design, for its kit-update ECO and for each grade, and the hand-off views
+# of all of them. All run where one of them fails, so that one run gives every result. A
+# grade is built after the 900 MHz slice, whose pins it takes, and after the ECO, whose RTL
+# it is built from.
+GRADES := 1000
+
+.PHONY: $(addprefix signoff-grade-,$(GRADES))
+
+ifeq ($(GRADE),)
 signoff: gds
-	$(MAKE) -k signoff-run signoff-own eco-signoff-run eco-own handoff
+	$(MAKE) -k signoff-run signoff-own eco-signoff-run eco-own handoff $(addprefix signoff-grade-,$(GRADES))
+
+$(addprefix signoff-grade-,$(GRADES)): signoff-grade-%: eco-rtl kit-update
+	$(MAKE) GRADE=$* signoff
+else
+signoff: gds
+	$(MAKE) -k signoff-run signoff-own handoff
+endif
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff-run:
@@ -330,18 +344,28 @@ signoff-run:
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# One recipe builds the views of the frozen database (build/handoff/frozen) and of the
-# ECO's (build/handoff/eco). A view is made from a database folder, the name of its last
-# stage, its GDS, a Liberty folder and the extraction rules, so the ECO's can be given on
-# the command line.
+# One recipe builds the views of the frozen database (build/handoff/frozen), of the ECO's
+# (build/handoff/eco) and, with GRADE given, of the grade's (build/handoff/grade_1000). A view
+# is made from a database folder, the name of its last stage, its GDS, a Liberty folder and
+# the extraction rules, so the ECO's can be given on the command line. Each view also has its
+# constraints (HANDOFF_STEM_view: the mode's SDC is STEM.mode.sdc) and, for a grade, its
+# layout settings, which name its Liberty flavours.
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco handoff-check-fails \
-	handoff-sdc-check-frozen handoff-sdc-check-eco handoff-sdc-check-fails handoff-sdc-scan-fails
+	handoff-sdc-check-frozen handoff-sdc-check-eco handoff-sdc-check-fails handoff-sdc-scan-fails \
+	$(if $(GRADE),handoff-grade_$(GRADE) handoff-check-grade_$(GRADE) handoff-sdc-check-grade_$(GRADE))
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_SDC := $(HANDOFF)/$(TOP).func.model.sdc
+HANDOFF_STEM_frozen := constraints/$(TOP)
+HANDOFF_STEM_eco := constraints/$(TOP)
+ifneq ($(GRADE),)
+HANDOFF_STEM_grade_$(GRADE) := $(basename $(basename $(FUNC_SDC)))
+HANDOFF_SETTINGS_grade_$(GRADE) := GRADE_SETTINGS=$(GRADE_SETTINGS)
+endif
+# The functional constraints of a view's models: $(HANDOFF)/STEM.func.model.sdc
+handoff_model_sdc = $(HANDOFF)/$(notdir $(HANDOFF_STEM_$(1))).func.model.sdc
 
 HANDOFF_ECO_FLOW ?= build/eco
 HANDOFF_ECO_STAGE ?= 6_final
@@ -380,28 +404,30 @@ HANDOFF_SDC_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 
 # The models are written without the inputs' driving cell, which would be counted into
 # every arc, clock ports included.
-$(HANDOFF_SDC): $(FUNC_SDC)
+$(HANDOFF)/%.func.model.sdc: constraints/%.func.sdc
 	@mkdir -p $(@D)
 	@grep -q '^set_driving_cell' $< || { echo "$< has no set_driving_cell to take out"; exit 1; }
 	grep -v '^set_driving_cell' $< > $@
 
 # handoff_env(view folder, database folder, stage, Liberty folder, corner)
 handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(2) HANDOFF_DIR=$(1) HANDOFF_STAGE=$(3) \
-	HANDOFF_LIB_DIR=$(4) HANDOFF_CORNER=$(5) HANDOFF_SDC=$(HANDOFF_SDC)
+	HANDOFF_LIB_DIR=$(4) HANDOFF_CORNER=$(5) HANDOFF_SDC=$(call handoff_model_sdc,$(notdir $(1))) \
+	$(HANDOFF_SETTINGS_$(notdir $(1)))
 
-# block_timing(database folder, stage, Liberty folder, mode, corner, figures)
-block_timing = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(1) TIMING_STAGE=$(2) TIMING_LIB_DIR=$(3) TIMING_CORNER=$(5) \
-	TIMING_SDC=constraints/$(TOP).$(4).sdc TIMING_SPEF=$(1)/$(2).spef TIMING_CSV=$(6) $(call layout,flow/timing_report.tcl)
+# block_timing(view, database folder, stage, Liberty folder, mode, corner, figures)
+block_timing = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(2) TIMING_STAGE=$(3) TIMING_LIB_DIR=$(4) TIMING_CORNER=$(6) \
+	TIMING_SDC=$(HANDOFF_STEM_$(1)).$(5).sdc TIMING_SPEF=$(2)/$(3).spef TIMING_CSV=$(7) $(HANDOFF_SETTINGS_$(1)) \
+	$(call layout,flow/timing_report.tcl)
 
 # delivered_sdc(view folder, database folder, stage, Liberty folder, mode, corner, environment)
-delivered_sdc = $(call handoff_env,$(1),$(2),$(3),$(4),$(6)) SDC_SOURCE=constraints/$(TOP).$(5).sdc \
+delivered_sdc = $(call handoff_env,$(1),$(2),$(3),$(4),$(6)) SDC_SOURCE=$(HANDOFF_STEM_$(notdir $(1))).$(5).sdc \
 	SDC_SPEF=$(2)/$(3).spef SDC_OUTPUT=$(1)/$(TOP).$(5).$(6).sdc SDC_COMMIT=$(HANDOFF_COMMIT) $(7) \
 	$(call layout,flow/handoff_sdc.tcl)
 
 # sdc_session(view folder, Liberty folder, SDC, corner, figures): the delivered netlist and
 # extraction only, with no database
 sdc_session = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(1) HANDOFF_LIB_DIR=$(2) HANDOFF_CORNER=$(4) SDC_DELIVERED=$(3) \
-	SDC_NETLIST=$(1)/$(TOP).v SDC_SPEF=$(1)/$(TOP).$(4).spef SDC_FIGURES=$(5) $(call layout,flow/handoff_sdc_check.tcl)
+	$(HANDOFF_SETTINGS_$(notdir $(1))) SDC_NETLIST=$(1)/$(TOP).v SDC_SPEF=$(1)/$(TOP).$(4).spef SDC_FIGURES=$(5) $(call layout,flow/handoff_sdc_check.tcl)
 
 # handoff_views(view, database folder, stage, GDS, Liberty folder, extraction rules)
 define handoff_views
@@ -410,7 +436,7 @@ $(HANDOFF)/$(1)/$(TOP).gds: $(4)
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(TOP).lef $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP).lvs.v &: $(2)/$(3).odb \
-		flow/handoff_physical.tcl flow/common.tcl flow/settings.tcl
+		flow/handoff_physical.tcl flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS)
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call handoff_env,$(HANDOFF)/$(1),$(2),$(3),,) $$(call layout,flow/handoff_physical.tcl) \
 		> $(HANDOFF)/$(1)/logs/physical.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/logs/physical.log; exit 1; }
@@ -425,7 +451,7 @@ $(HANDOFF)/$(1)/$(TOP).spef: $(2)/$(3).odb $(6) flow/handoff_extract.tcl
 $(HANDOFF)/$(1)/$(TOP).%.spef: $(HANDOFF)/$(1)/$(TOP).spef
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(TOP).%.lib: $(2)/$(3).odb $(HANDOFF)/$(1)/$(TOP).%.spef $(5) $(HANDOFF_SDC) \
+$(HANDOFF)/$(1)/$(TOP).%.lib: $(2)/$(3).odb $(HANDOFF)/$(1)/$(TOP).%.spef $(5) $(call handoff_model_sdc,$(1)) \
 		flow/handoff_common.tcl flow/handoff_timing.tcl
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call handoff_env,$(HANDOFF)/$(1),$(2),$(3),$(5),$$*) $$(call layout,flow/handoff_timing.tcl) \
@@ -434,10 +460,10 @@ $(HANDOFF)/$(1)/$(TOP).%.lib: $(2)/$(3).odb $(HANDOFF)/$(1)/$(TOP).%.spef $(5) $
 
 # The block's own timing in each mode and corner, on the database and its extraction, with
 # the committed constraints
-$(HANDOFF)/$(1)/check/block.%.csv: $(2)/$(3).odb $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc) \
+$(HANDOFF)/$(1)/check/block.%.csv: $(2)/$(3).odb $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STEM_$(1)).$(mode).sdc) \
 		flow/timing_report.tcl flow/timing_figures.tcl flow/libraries.tcl
 	@mkdir -p $$(@D) $(HANDOFF)/$(1)/logs
-	$$(call block_timing,$(2),$(3),$(5),$$(word 1,$$(subst ., ,$$*)),$$(word 2,$$(subst ., ,$$*)),$$@.part) \
+	$$(call block_timing,$(1),$(2),$(3),$(5),$$(word 1,$$(subst ., ,$$*)),$$(word 2,$$(subst ., ,$$*)),$$@.part) \
 		> $(HANDOFF)/$(1)/logs/block.$$*.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/logs/block.$$*.log; exit 1; }
 	@mv $$@.part $$@
 	@grep -h "^timing_report: [^ ]* [A-Z]* \(setup\|hold\) " $(HANDOFF)/$(1)/logs/block.$$*.log
@@ -448,13 +474,13 @@ $(HANDOFF)/$(1)/check/shift_clock_tolerance.csv: $(HANDOFF)/$(1)/check/block.shi
 		--corner FF $(HANDOFF)/$(1)/check/block.shift.FF.csv --allowance-ps $(HANDOFF_TIMER_ALLOWANCE) --output $$@
 
 # Stand-alone constraints of each mode and corner
-$(HANDOFF)/$(1)/$(TOP).func.%.sdc: $(2)/$(3).odb constraints/$(TOP).func.sdc flow/handoff_sdc.tcl flow/libraries.tcl
+$(HANDOFF)/$(1)/$(TOP).func.%.sdc: $(2)/$(3).odb $(HANDOFF_STEM_$(1)).func.sdc flow/handoff_sdc.tcl flow/libraries.tcl
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call delivered_sdc,$(HANDOFF)/$(1),$(2),$(3),$(5),func,$$*,) > $(HANDOFF)/$(1)/logs/sdc.func.$$*.log 2>&1 \
 		|| { tail -5 $(HANDOFF)/$(1)/logs/sdc.func.$$*.log; exit 1; }
 	@grep -h "^handoff_sdc:" $(HANDOFF)/$(1)/logs/sdc.func.$$*.log
 
-$(HANDOFF)/$(1)/$(TOP).shift.%.sdc: $(2)/$(3).odb constraints/$(TOP).shift.sdc flow/handoff_sdc.tcl flow/libraries.tcl \
+$(HANDOFF)/$(1)/$(TOP).shift.%.sdc: $(2)/$(3).odb $(HANDOFF_STEM_$(1)).shift.sdc flow/handoff_sdc.tcl flow/libraries.tcl \
 		$(HANDOFF)/$(1)/check/shift_clock_tolerance.csv
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call delivered_sdc,$(HANDOFF)/$(1),$(2),$(3),$(5),shift,$$*,SDC_SHIFT_TOLERANCE=$(HANDOFF)/$(1)/check/shift_clock_tolerance.csv \
@@ -504,10 +530,17 @@ handoff-$(1): $(HANDOFF)/$(1)/$(TOP).gds $(HANDOFF)/$(1)/$(TOP).lef \
 	@ls -l $(HANDOFF)/$(1)/$(TOP).* $(HANDOFF)/$(1)/check/shift_clock_tolerance.csv
 endef
 
+ifeq ($(GRADE),)
 $(eval $(call handoff_views,frozen,$(FLOW),6_final,$(GDS),$(LIB_DIR),$(PLATFORM_DIR)/rcx_patterns.rules))
 $(eval $(call handoff_views,eco,$(HANDOFF_ECO_FLOW),$(HANDOFF_ECO_STAGE),$(HANDOFF_ECO_GDS),$(HANDOFF_ECO_LIB_DIR),$(HANDOFF_ECO_RULES)))
 
 handoff: handoff-frozen handoff-eco handoff-sdc-check-fails
+else
+# The grade on the updated kit: its Liberty and extraction rules, as sign-off reads them
+$(eval $(call handoff_views,grade_$(GRADE),$(FLOW),6_final,$(GDS),build/kit_update/lib,build/kit_update/rcx_patterns.rules))
+
+handoff: handoff-grade_$(GRADE)
+endif
 
 # The check must fail on a LEF with a pin moved, the wrong size, a keep-out layer left
 # open, a hole in the M3 obstruction and an implant layer, and on a model with one
