@@ -240,8 +240,10 @@ check-routed-fails:
 check-vt-placed: $(FLOW)/3_4_place_detail.odb
 	python3 scripts/check_vt.py --def $(FLOW)/3_4_place_detail.def --settings flow/settings.tcl --lef $(PLATFORM_LEFS) --units
 
+# A grade counts its SLVT by unit as well, since that is where it is spent.
 check-vt: $(FLOW)/6_final.odb
-	python3 scripts/check_vt.py --def $(FLOW)/6_final.def --settings flow/settings.tcl --lef $(PLATFORM_LEFS)
+	python3 scripts/check_vt.py --def $(FLOW)/6_final.def --settings flow/settings.tcl --lef $(PLATFORM_LEFS) \
+		$(if $(GRADE),--units)
 
 check-vt-fails:
 	@mkdir -p $(OWN)
@@ -314,8 +316,9 @@ ir-estimate: $(FLOW)/6_final.odb
 		|| { tail -20 $(LOGS)/ir_estimate.log; exit 1; }
 	@grep "Net  \|Percentage drop" $(LOGS)/ir_estimate.log
 
+# A grade is built on the updated kit, so it is held to hold no withdrawn cell, as the ECO is.
 signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-fails \
-	scan-shift scan-shift-fails timing-report timing-report-fails
+	scan-shift scan-shift-fails timing-report timing-report-fails $(if $(GRADE),check-withdrawn check-withdrawn-fails)
 
 # From a clean checkout through GDS, then the sign-off command and the project's own checks,
 # for the routed design, for its kit-update ECO and for each grade, and the hand-off views
@@ -849,9 +852,10 @@ eco-slack-frozen: $(KIT)/withdrawn.txt $(ECO)/design.json
 eco-own: check-withdrawn check-withdrawn-fails eco-changes eco-changes-fails eco-floorplan eco-floorplan-fails \
 	eco-equivalence eco-clock-report eco-gate-balance eco-check-vt eco-scan-shift
 
-# No instance of a withdrawn cell in the ECO database
-check-withdrawn: $(ECO)/6_final.odb
-	python3 scripts/check_withdrawn.py --def $(ECO)/6_final.def --withdrawn $(KIT)/withdrawn.txt
+# No instance of a withdrawn cell in the ECO database, or with GRADE given in the grade's
+WITHDRAWN_FLOW := $(if $(GRADE),$(FLOW),$(ECO))
+check-withdrawn: $(WITHDRAWN_FLOW)/6_final.odb
+	python3 scripts/check_withdrawn.py --def $(WITHDRAWN_FLOW)/6_final.def --withdrawn $(KIT)/withdrawn.txt
 
 check-withdrawn-fails: $(KIT)/withdrawn.txt
 	@mkdir -p $(ECO_LOGS)
