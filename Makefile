@@ -286,10 +286,41 @@ $(addprefix timing-report-,$(TIMING_PAIRS)): timing-report-%: $(FLOW)/6_final.od
 		|| { tail -5 $(OWN)/timing_report_$*.log; exit 1; }
 
 # The static drop of each net from a sign-off run's node voltages (SIGNOFF_OUT), as a map
-SIGNOFF_OUT ?= build/signoff/whole
+SIGNOFF_OUT ?= build/signoff/whole$(if $(GRADE),_$(GRADE))
 drop-map:
 	python3 scripts/drop_map.py --vdd $(SIGNOFF_OUT)/ir/VDD.voltage.csv --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv \
 		--supply 0.7 --limit-pct 2 --die 172.584 274.320 --output $(SIGNOFF_OUT)/drop_map.png
+
+# Where the flow's timing and sign-off's part: each endpoint of the cases file timed by the
+# flow's timer and by the open timer that sign-off runs, each on the flow's extraction and
+# on that of the whole sign-off run in SIGNOFF_OUT (runs/timer_correlation.rst)
+.PHONY: correlation correlation-fails
+CORRELATION := build/correlation$(if $(GRADE),_$(GRADE))
+CORRELATION_CASES ?= tests/cases/correlation_endpoints.txt
+CORRELATION_LIB_DIR := $(if $(GRADE),build/kit_update/lib,$(LIB_DIR))
+
+correlation: THREADS = 2
+correlation: $(FLOW)/6_final.odb
+	@mkdir -p $(CORRELATION)
+	python3 scripts/correlation.py run --cases $(CORRELATION_CASES) --signoff-out $(SIGNOFF_OUT) --out $(CORRELATION) \
+		--flow-spef $(FLOW)/6_final.spef --sdc-stem $(basename $(basename $(FUNC_SDC))) --jobs 4 \
+		--flow-command '$(LAYOUT_ENV) CORRELATION_STAGE=6_final CORRELATION_LIB_DIR=$(CORRELATION_LIB_DIR) \
+			$(call layout,flow/endpoint_timing.tcl)' \
+		--open-command 'CORRELATION_PLATFORM=$(PLATFORM_DIR) CORRELATION_LIB_DIR=$(CORRELATION_LIB_DIR) \
+			CORRELATION_FLAVOURS="$(CELL_FLAVOURS)" CORRELATION_NETLIST=$(FLOW)/6_final.v \
+			sta -threads $(THREADS) -exit scripts/sta_endpoint.tcl' \
+		> $(CORRELATION)/table.txt 2>&1 || { cat $(CORRELATION)/table.txt; exit 1; }
+	@cat $(CORRELATION)/table.txt
+
+# The comparison must fail where the open timer on sign-off's extraction does not give
+# sign-off's own slack: hand-written session figures 1 ps off sign-off's table.
+correlation-fails:
+	@mkdir -p build
+	@if python3 scripts/correlation.py table --cases tests/cases/correlation_bad/cases.txt \
+		--signoff-out tests/cases/correlation_bad/signoff --out tests/cases/correlation_bad > build/correlation_bad.log 2>&1; then \
+		echo "the correlation passed sessions that miss sign-off's slack"; exit 1; fi
+	@grep -q "FAIL  bad_case: the open timer on sign-off's extraction reads 77.00 ps, sign-off 76.00 ps" build/correlation_bad.log
+	@echo "the correlation caught the sessions that miss sign-off's slack"
 
 # The report must fail on the shift constraints that left the two clocks asynchronous.
 timing-report-fails: $(FLOW)/6_final.odb
@@ -693,7 +724,8 @@ model:
 ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails handoff-check-fails \
-		handoff-sdc-scan-fails equivalence early kit-update-fails check-withdrawn-fails eco-changes-fails eco-floorplan-fails
+		handoff-sdc-scan-fails equivalence early kit-update-fails check-withdrawn-fails eco-changes-fails eco-floorplan-fails \
+		correlation-fails
 
 # The README's picture of the routed layout, without the supply grid
 doc/images/layout.png: $(FLOW)/6_final.odb flow/picture.tcl

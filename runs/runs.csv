@@ -47,3 +47,4 @@ grade_tree (1.0 GHz; test controls' setup untimed),4_1_cts,0.0100,0.0,0.0196,,,3
 grade_tree (1.0 GHz; test controls' setup untimed),5_1_global_route,0.0503,0.0,0.0200,0,,36733
 grade_route (1.0 GHz; detailed route, two-mode hold ECO, fill; flow timer on extraction),6_final,0.0395,0.0,0.0154,0,0,
 grade_route (1.0 GHz; whole sign-off of that build; all limits met; FAIL on record only),6_final,0.0434,0.0,0.0142,0,0,
+timer_correlation (frozen layout of release 1.0.1; four cases timed by both timers on both extractions; hold gap is extraction alone),6_final,0.0579,,0.0154,,,

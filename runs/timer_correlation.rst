@@ -1,0 +1,88 @@
+Where the flow's timing and sign-off's part
+==========================================
+
+Release 1.0.1 left open why the flow's timer reads hold on the ring-to-core synchronizer
+path in shift 3.5 to 5.5 ps better than sign-off, and why it reads the critical setup paths
+at SS up to 19 ps worse (``runs/hold_modes.rst``). The flow and sign-off differ in two
+things: the extraction (the flow's router extracts its own database, sign-off extracts the
+routed DEF with OpenROAD's extractor) and the timer (the flow's own, and OpenSTA in
+sign-off). This run takes them apart.
+
+How
+---
+
+``make correlation`` times each endpoint of ``tests/cases/correlation_endpoints.txt`` four
+ways: the flow's timer (``flow/endpoint_timing.tcl``) and the open timer
+(``scripts/sta_endpoint.tcl``, OpenSTA on the routed netlist), each on the flow's
+extraction (``build/flow/6_final.spef``) and on sign-off's (``parasitics/CORNER.spef`` of
+the whole run in ``SIGNOFF_OUT``), with the committed constraints of the mode and one
+corner loaded. ``scripts/correlation.py`` then holds the open timer on sign-off's extraction
+to sign-off's own slack for that endpoint (its ``timing/MODE/CORNER/sta.tsv``) within
+0.2 ps, and fails otherwise, since the comparison would then be void. ``make
+correlation-fails`` runs the table on hand-written figures 1 ps off sign-off's and passes
+only if it fails (in CI).
+
+The run used the frozen layout as rebuilt at commit ``11564ab`` (byte for byte that of
+release 1.0.1), the whole sign-off run of release 1.0.1 on it, and the scripts committed
+with this record. Sixteen sessions, four side by side at two threads, took about 22
+minutes, beside the release run of commit ``adb265d``.
+
+Result
+------
+
+Slacks in ps. Each column is timer / extraction::
+
+    case              sign-off   open/sign-off  open/flow  flow/sign-off  flow/flow   extraction  timer
+    func_setup_ss        76.88           76.88      67.69          67.27      57.92        +9.19  +9.77
+    func_hold_ff         14.21           14.21      15.31          14.24      15.35        -1.10  -0.04
+    sync_hold_ff         17.68           17.68      21.21          17.58      21.11        -3.53  +0.10
+    sync_hold_ss         65.81           65.81      70.48          65.78      70.51        -4.67  -0.03
+    correlation: every case reproduces sign-off's slack
+
+The extraction's share is the open timer's slack on sign-off's extraction less that on the
+flow's; the timer's share is the open timer's less the flow timer's, both on the flow's
+extraction. A positive share makes the flow read less slack than sign-off, a negative one
+more.
+
+- The open timer on sign-off's extraction gives sign-off's slack exactly, at every case.
+- Hold: the two timers agree within 0.1 ps on either extraction. The whole of the flow's
+  optimism on hold is its extraction: 3.5 ps at FF and 4.7 ps at SS on the synchronizer
+  path, 1.1 ps on the worst functional hold at FF.
+- Setup at SS (``u_tracker.u_write_queue.spare_hit[8]``): the flow reads 19.0 ps less
+  than sign-off, 9.2 ps of it from the extraction and 9.8 ps from the timer. The timer's
+  part lies at the cell after a net of 31 loads (``runs/hold_modes.rst``), where the
+  flow's delay calculation is slower than OpenSTA's on the same extraction.
+
+What makes the extractions differ on the synchronizer path: the technology LEF gives the
+cut layers no resistance, and the kit gives it in its layer RC file. Sign-off's extraction
+has the kit's via resistances. ``scripts/openrcx_extract.tcl`` extracted the same DEF with
+OpenROAD's extractor with and without them (``EXTRACT_VIA_RESISTANCE`` 1 and 0), and the
+open timer read the synchronizer path's hold at FF on each:
+
+====================================================  ==========
+extraction                                            hold (ps)
+====================================================  ==========
+OpenROAD's extractor, the kit's via resistances       17.68
+OpenROAD's extractor, no via resistance               26.96
+the flow's extraction                                 21.21
+====================================================  ==========
+
+With the via resistances the extraction is sign-off's, byte for byte but for the date line.
+Without them this path gains 9.3 ps of hold, so the vias' resistance, mostly in the two clock
+trees, is what moves it. The flow's extraction reads between the two: setting the same
+resistances on the cut layers before it changed nothing (21.11 ps with and without, in the
+flow's timer), so it takes its via resistance from elsewhere, and less of it. Which part of
+the 3.5 ps is the vias and which the wires was not taken further.
+
+What it means
+-------------
+
+- The flow's hold target of 15 ps against sign-off's margin of 10 ps allows for 4.2 ps of
+  extraction optimism at FF, and this run finds at most 3.5 ps at FF on the frozen layout
+  (4.7 ps at SS, where hold has 65 ps). The allowance stands, and the hand-off's shift
+  tolerance, which takes off the same 4.2 ps, stands too.
+- The setup pessimism is half extraction and half timer, and it costs the flow repair
+  that sign-off does not need. It is not a risk.
+- A later layout could time its hold ECO on an extraction with the kit's via resistances
+  to close the gap. The 900 MHz slice, its ECO and the grade are not rebuilt for it: their
+  results must stay those of their sign-off runs.
