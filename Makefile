@@ -721,9 +721,17 @@ bench-assert-fails: $(BENCH_ASSERT)/files.f
 model:
 	bash model/murphi/run.sh
 
+# The sign-off command's checks of the RTL and bench need no layout, so they run beside the
+# flow's part, which runs in order.
+.PHONY: ci-signoff ci-layout
 ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails
+	$(MAKE) -j2 --output-sync=line ci-signoff ci-layout
+
+ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails handoff-check-fails \
+
+ci-layout:
+	$(MAKE) -j1 ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails handoff-check-fails \
 		handoff-sdc-scan-fails equivalence early kit-update-fails check-withdrawn-fails eco-changes-fails eco-floorplan-fails \
 		correlation-fails
 
