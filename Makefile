@@ -372,7 +372,7 @@ signoff: gds
 endif
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
-signoff-run:
+signoff-run: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/whole$(if $(GRADE),_$(GRADE)) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
