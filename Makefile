@@ -296,14 +296,15 @@ drop-map:
 # on that of the whole sign-off run in SIGNOFF_OUT (runs/timer_correlation.rst)
 .PHONY: correlation correlation-fails
 CORRELATION := build/correlation$(if $(GRADE),_$(GRADE))
-CORRELATION_CASES ?= tests/cases/correlation_endpoints.txt
+CORRELATION_CASES ?= tests/cases/correlation_endpoints$(if $(GRADE),_$(GRADE)).txt
+CORRELATION_JOBS ?= 4
 CORRELATION_LIB_DIR := $(if $(GRADE),build/kit_update/lib,$(LIB_DIR))
 
 correlation: THREADS = 2
 correlation: $(FLOW)/6_final.odb
 	@mkdir -p $(CORRELATION)
 	python3 scripts/correlation.py run --cases $(CORRELATION_CASES) --signoff-out $(SIGNOFF_OUT) --out $(CORRELATION) \
-		--flow-spef $(FLOW)/6_final.spef --sdc-stem $(basename $(basename $(FUNC_SDC))) --jobs 4 \
+		--flow-spef $(FLOW)/6_final.spef --sdc-stem $(basename $(basename $(FUNC_SDC))) --jobs $(CORRELATION_JOBS) \
 		--flow-command '$(LAYOUT_ENV) CORRELATION_STAGE=6_final CORRELATION_LIB_DIR=$(CORRELATION_LIB_DIR) \
 			$(call layout,flow/endpoint_timing.tcl)' \
 		--open-command 'CORRELATION_PLATFORM=$(PLATFORM_DIR) CORRELATION_LIB_DIR=$(CORRELATION_LIB_DIR) \

@@ -74,6 +74,41 @@ resistances on the cut layers before it changed nothing (21.11 ps with and witho
 flow's timer), so it takes its via resistance from elsewhere, and less of it. Which part of
 the 3.5 ps is the vias and which the wires was not taken further.
 
+The 1.0 GHz grade
+-----------------
+
+``make GRADE=1000 correlation SIGNOFF_OUT=build/signoff/grade_whole`` ran the cases of
+``tests/cases/correlation_endpoints_1000.txt`` on the routed grade (the build of commit
+``5c88b85``, whose DEF the release runs rebuild byte for byte) against its first whole
+sign-off run (``runs/grade_route.rst``), at two sessions side by side; the register-to-
+register setup case was added after the first table and run on its own::
+
+    case              sign-off   open/sign-off  open/flow  flow/sign-off  flow/flow   extraction  timer
+    func_setup_ss        43.42           42.23      39.27          43.82      39.51        +2.96  -0.24
+    FAIL  func_setup_ss: the open timer on sign-off's extraction reads 42.23 ps, sign-off 43.42 ps
+    func_setup_reg       59.22           59.22      50.34          58.96      50.03        +8.88  +0.31
+    func_hold_ff         15.00           15.00      15.48          15.04      15.50        -0.48  -0.02
+    sync_hold_ff         14.24           14.24      17.84          14.13      17.73        -3.60  +0.11
+    sync_hold_ss         48.60           48.60      53.70          48.43      53.63        -5.10  +0.07
+    correlation: 1 cases do not reproduce sign-off's slack within 0.2 ps
+
+The target fails, and the failing case stays in the cases file as a listed miss. The grade's
+worst setup path starts at the input ``axi_arready``, whose budget counts from the clock
+arrival at a reference register, which sign-off's helper picks in each session as the
+register nearest the mean arrival. Sign-off's session picked
+``u_frontend.u_tcpl.slot[456]`` (arrival 314.0 ps) and the open timer's session
+``u_tracker.r1[32]`` (315.2 ps), so the input delay came out 1.19 ps apart, which is the whole
+difference. The comparison holds for register-to-register paths; for a port it also holds
+the reference register's pick, which is neither the timer nor the extraction. The delivered
+SDC folds in the reference arrival of the flow's own session (``doc/integration.rst``), so
+its port budgets can stand about a picosecond off sign-off's for the same reason.
+
+On the grade the same holds as on the 900 MHz slice: hold differs by the extraction alone
+(3.6 ps at FF and 5.1 ps at SS on the synchronizer path), within the 4.2 ps allowance at FF.
+Its worst register-to-register setup reads 9.2 ps worse in the flow, almost all of it
+extraction (8.9 ps); the timer's part, 9.8 ps on the 900 MHz slice's worst path, is 0.3 ps
+here.
+
 What it means
 -------------
 
