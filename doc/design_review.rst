@@ -131,8 +131,8 @@ The committed constraints, run records, scripts and bench notes were read agains
    * - R3-2
      - The flow's routed hold at FF read up to 7 ps better than sign-off's, and a blanket hold ECO covered the difference.
      - moderate
-     - Timing read from the flow's extraction one corner a session with each mode's constraints agreed with sign-off's within 5 ps on the layout of commit 3ad5d4d. On the release 1.0 layouts of both databases the flow read hold at FF up to 4.2 ps better, on the ring-to-core synchronizer path in shift, and the critical setup paths up to 19 ps worse. Hold is now held to 10 ps at FF in both modes at sign-off, and the hold ECO, which reads both modes, aims at 15 ps.
-     - ``make timing-report``; ``runs/shift_clocks.rst``, ``runs/hold_modes.rst``
+     - Timing read from the flow's extraction one corner a session with each mode's constraints agreed with sign-off's within 5 ps on the layout of commit 3ad5d4d. On the release 1.0 layouts of both databases the flow read hold at FF up to 4.2 ps better, on the ring-to-core synchronizer path in shift, and the critical setup paths up to 19 ps worse. Hold is now held to 10 ps at FF in both modes at sign-off, and the hold ECO, which reads both modes, aims at 15 ps. Timed by both timers on both extractions, the hold gap is the flow's extraction alone (3.5 ps at FF on the frozen layout, 3.6 ps on the 1.0 GHz grade), and the setup gap half extraction and half the flow's delay calculation.
+     - ``make timing-report``, ``make correlation``; ``runs/shift_clocks.rst``, ``runs/hold_modes.rst``, ``runs/timer_correlation.rst``
    * - R3-3
      - Started from Verilator's random values with ``--assert``, the bench saw RTL assertions fire at 1 ns, before reset reached the logic, so the assertions named as coverage ran only in the four-state simulator.
      - moderate

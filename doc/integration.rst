@@ -150,3 +150,25 @@ FF        +0.22 ps    +0.01 ps    -0.81 ps    -1.07 ps
 These cover 348 inputs and 239 outputs at each corner. The 72 port checks that are untimed in the slice and the model alike (the constant outputs, the unread inputs, ``scan_en`` and ``scan_mode``) are listed and not compared, and so are the two resets.
 
 ``make handoff-sdc-check-frozen`` (and ``handoff-sdc-check-eco``, both run by the checks above) reads each delivered SDC in a fresh timer session that loads the LEFs, the corner's Liberty, the delivered netlist and SPEF and the file alone, with no database and no helper (``flow/handoff_sdc_check.tcl``). A text scan first rejects anything that is not plain SDC, such as ``source``, a Tcl variable or ``expr``, and any warning or error of the timer in the session fails the check. Each mode's worst setup and hold at each corner must then equal the slice's own timing of that database (the database, its extraction and the committed constraints) within 0.01 ps, since both are written to 0.001 ps. So must the worst slack of every clock pair and every port, compared with the reconvergence credit off in both sessions. ``make handoff-sdc-check-fails`` runs the check on a copy of the frozen func SS file that still sources the helper and on one whose engine input delay is 50 ps too large, and passes only if each fails. It needs the routed database, so it runs in ``make handoff`` and not in CI, where ``make handoff-sdc-scan-fails`` runs the text scan on a hand-written file.
+
+The 1.0 GHz grade
+-----------------
+
+``iommu_slice_1000`` takes the 900 MHz slice's place in the SoC (``doc/grade_1000.rst``). It is the same module, ``iommu_slice``, with the same ports, protocols, register map, die, pins, keep-out and supply pins, built from the ECO's RTL (the frozen RTL with the patches in ``eco/``) on the updated kit. Everything above holds for it but what follows.
+
+- ``core_clk`` runs at 1.0 GHz. The engine ports' budget outside the slice is 450 ps in and out (45% of the period), and that of the AXI and host invalidation ports 500 ps (50%). The ring, scan and shift budgets are unchanged. The resets' bound from the pin is one core period, 1.0 ns.
+- Its views are built by ``make GRADE=1000 handoff`` into ``build/handoff/grade_1000`` with the recipe of the other two databases, timed with the updated kit's Liberty (SLVT included) and extracted with its rules. The file names are those of the table above, since the module is the same; the folder and each SDC header name the database. ``make GRADE=1000 handoff-check-grade_1000`` checks them as above.
+- In shift, the rising edge at ``core_clk`` must reach the pin no more than 17 ps before the one at ``ring_clk`` and no more than 13 ps after it (17.1 and 13.5 ps measured, as above; both bound by hold at FF). The first is the core-to-ring paths' hold at FF in shift, 21.3 ps, less the 4.2 ps allowance, and it is tighter than the 900 MHz slice's 25 ps.
+- The insertion delay in its models, earliest to latest register arrival with no slew at the clock pin and no derates:
+
+  =========  ===============  ===============  ===============
+  clock      SS               TT               FF
+  =========  ===============  ===============  ===============
+  core_clk   242 to 290 ps    180 to 219 ps    142 to 182 ps
+  ring_clk   284 to 295 ps    211 to 218 ps    167 to 173 ps
+  =========  ===============  ===============  ===============
+
+- Its workload draws 142.2 mW at TT, and its static drop is 1.22% on ``VDD`` and 1.26% on ``VSS`` of the 2% per rail, with the SRAMs' share of the power scaled by 1,000 / 900.
+- The hand-off check of its views passed with these largest differences, model minus slice: setup +0.01, -0.01 and +0.03 ps, hold +0.01, -0.01 and +0.01 ps, late clock-to-output -1.70, -0.97 and -0.65 ps, early -1.88, -1.26 and -0.93 ps at SS, TT and FF. Its delivered SDC matched the slice's own timing within 0.001 ps in both modes at every corner. Without the reconvergence credit, output paths time up to 46 ps tighter with the delivered numbers than in the slice's own timing (``eng_treq_ready`` hold at SS), never looser; the worst setup and hold are unaffected.
+
+The figures in this section are from the views of the routed grade built at commit ``347cd40`` (``make GRADE=1000 handoff``, 3.4 minutes).

@@ -181,7 +181,7 @@ Timing repair and routing
 
 Setup is repaired with a 50 ps margin at placement, after the tree and on the global routes, and hold with a 20 ps margin after the tree and on the global routes, at SS and FF together. Signals route on M2 to M7 with a global routing adjustment of 0.25. These repairs read the functional constraints with the test controls free, in which the two clocks have no hold check between them, and their wires are estimates. So the routed design is extracted once more and a hold ECO follows (``flow/hold_eco.tcl``, run by the step ``eco`` of ``flow/route.tcl``). It times the extraction in sign-off's own two modes, each with its case analysis, at SS and FF in one session of four scenes, puts a hold buffer in front of every endpoint under 15 ps of hold slack in any of them, with the other cells locked, and routes only the nets it touched again. An endpoint whose setup slack in some scene is under 30 ps would be left and named in the log. None has been. Fill follows. The kit-update ECO runs the same step after its last repair.
 
-The hold margin is set at sign-off. Every hold check at FF, in both modes, keeps 10 ps beyond the 8 ps hold uncertainty, since a hold miss in shift fails scan test on every part just as a functional one fails the part. The 10 ps covers the 4 to 6 ps by which flat timing at a chip level has been seen to read hold inside an ASAP7 block worse than the block alone. The ECO's target lies further out by the most that the flow's timer has read hold at FF better than sign-off's. Read one corner a session with each mode's constraints (``make timing-report``) on the release 1.0 layouts of both databases, that was 3.5 ps on the frozen layout and 4.2 ps on the ECO database, both on the path from the ring node's request into the core side's synchronizer in shift. Elsewhere the two timers agreed on hold within 1.2 ps, and on the critical setup paths the flow read up to 19 ps worse than sign-off (``runs/hold_modes.rst``). So the target is 10 + 4.2 ps, rounded up to 15 ps.
+The hold margin is set at sign-off. Every hold check at FF, in both modes, keeps 10 ps beyond the 8 ps hold uncertainty, since a hold miss in shift fails scan test on every part just as a functional one fails the part. The 10 ps covers the 4 to 6 ps by which flat timing at a chip level has been seen to read hold inside an ASAP7 block worse than the block alone. The ECO's target lies further out by the most that the flow's timer has read hold at FF better than sign-off's. Read one corner a session with each mode's constraints (``make timing-report``) on the release 1.0 layouts of both databases, that was 3.5 ps on the frozen layout and 4.2 ps on the ECO database, both on the path from the ring node's request into the core side's synchronizer in shift. Elsewhere the two timers agreed on hold within 1.2 ps, and on the critical setup paths the flow read up to 19 ps worse than sign-off (``runs/hold_modes.rst``). So the target is 10 + 4.2 ps, rounded up to 15 ps. The gap on hold is the flow's extraction, not its timer: on the same extraction the two timers agree within 0.1 ps on hold, and sign-off's extraction carries the kit's via resistances, which the flow's does not take in the same way (``make correlation``, ``runs/timer_correlation.rst``).
 
 1.0 GHz grade
 ~~~~~~~~~~~~~
