@@ -29,6 +29,8 @@ pins                   placed by the layout tool          copied from the 900 MH
 sign-off               ``signoff/iommu_slice.toml``       ``signoff/iommu_slice_1000.toml``
 =====================  =================================  =================================================
 
+``make GRADE=1000 THREADS=8 gds`` builds it to GDS (about 12 minutes from the floorplan on), ``make GRADE=1000 signoff-run`` runs its whole sign-off into ``build/signoff/whole_1000``, ``make GRADE=1000 signoff-own`` its own checks (those of the 900 MHz slice, in folders of its own, and the withdrawn-cell check, since it is built on the updated kit), and ``make GRADE=1000 handoff`` its hand-off views into ``build/handoff/grade_1000``. ``make signoff`` runs all of these after the 900 MHz slice and its ECO, as ``make GRADE=1000 signoff``.
+
 ``make GRADE=1000 design`` writes the grade's design description, the ECO's with a core period of 1.0 ns. ``make GRADE=1000 check-floorplan`` holds the die, rows, blockages, macros and pins to the 900 MHz placement in ``FROZEN``, together with the keep-out, pin sides, chains and layers. The grade's netlist is larger, so it starts at 56.4% of the free area where the 900 MHz one started at 52%.
 
 How the grade differs
@@ -43,7 +45,7 @@ The layout leaves the test controls free, as the 900 MHz flow does, so that the 
 Status
 ------
 
-The grade has been built to GDS. The figures are the flow's own timer at SS with the SDC's derates and uncertainty, on estimated wires up to the global routes and on the flow's extraction after detailed routing:
+The grade is signed off in release 1.1. The figures are the flow's own timer at SS with the SDC's derates and uncertainty, on estimated wires up to the global routes and on the flow's extraction after detailed routing:
 
 ==================  ========  =============  ==========
 stage               setup     hold           SLVT share
@@ -55,6 +57,6 @@ routed, extracted   +39.5 ps  +15.4 ps (FF)  2.3%
 sign-off            +43.4 ps  +14.2 ps (FF)  2.3%
 ==================  ========  =============  ==========
 
-The last row is sign-off's whole run on that build, which met every limit of the grade and failed only its ``record`` check, for want of the grade's row in ``runs/signoff.csv``.
+The last row is sign-off's first whole run on that build, which met every limit of the grade and failed only its ``record`` check, for want of the grade's row in ``runs/signoff.csv``. The release run of release 1.1 (commit ``dee6e37``, ``runs/release_1_1.rst``) built the grade again from a clean checkout, byte for byte, and ``make signoff`` judged it: ``SIGNOFF PASS`` with ``--record``, every own check passed with its failing case, and the hand-off views built and checked. Where the flow's timer and sign-off's part on the grade, and why, is in ``runs/timer_correlation.rst``.
 
 The runs are recorded in ``runs/grade_place.rst``, ``runs/grade_tree.rst`` and ``runs/grade_route.rst``.

@@ -171,4 +171,4 @@ The 1.0 GHz grade
 - Its workload draws 142.2 mW at TT, and its static drop is 1.22% on ``VDD`` and 1.26% on ``VSS`` of the 2% per rail, with the SRAMs' share of the power scaled by 1,000 / 900.
 - The hand-off check of its views passed with these largest differences, model minus slice: setup +0.01, -0.01 and +0.03 ps, hold +0.01, -0.01 and +0.01 ps, late clock-to-output -1.70, -0.97 and -0.65 ps, early -1.88, -1.26 and -0.93 ps at SS, TT and FF. Its delivered SDC matched the slice's own timing within 0.001 ps in both modes at every corner. Without the reconvergence credit, output paths time up to 46 ps tighter with the delivered numbers than in the slice's own timing (``eng_treq_ready`` hold at SS), never looser; the worst setup and hold are unaffected.
 
-The figures in this section are from the views of the routed grade built at commit ``347cd40`` (``make GRADE=1000 handoff``, 3.4 minutes).
+The figures in this section are from the views of the routed grade built at commit ``347cd40`` (``make GRADE=1000 handoff``, 3.4 minutes). The release run of release 1.1 (commit ``dee6e37``) built the grade and its views again from a clean checkout, with the same figures, and its whole sign-off says PASS (``runs/release_1_1.rst``), so a SoC can be built on its views too.

@@ -193,7 +193,7 @@ The hold margin is set at sign-off. Every hold check at FF, in both modes, keeps
 - The layout leaves the setup of paths from ``scan_en`` and ``scan_mode`` untimed, and keeps their hold. Sign-off holds both constant in each mode, and their 450 ps functional budget was binding the clock gates' enables, which the tree clocks about 175 ps before their registers.
 - The netlist is larger (72,597 cells against 64,108), so it starts at 56.4% of the free area in the 900 MHz die.
 
-Routed, its first whole sign-off read +43.4 ps of setup at SS and +14.2 ps of hold at FF, and the clock skew is 28.8 ps at SS and 33.6 ps at FF (``runs/grade_route.rst``).
+Routed, its first whole sign-off read +43.4 ps of setup at SS and +14.2 ps of hold at FF, and the clock skew is 28.8 ps at SS and 33.6 ps at FF (``runs/grade_route.rst``). The release run of release 1.1 rebuilt it from a clean checkout with the same figures and signed it off (``runs/release_1_1.rst``).
 
 Power grid
 ~~~~~~~~~~

@@ -48,3 +48,7 @@ grade_tree (1.0 GHz; test controls' setup untimed),5_1_global_route,0.0503,0.0,0
 grade_route (1.0 GHz; detailed route, two-mode hold ECO, fill; flow timer on extraction),6_final,0.0395,0.0,0.0154,0,0,
 grade_route (1.0 GHz; whole sign-off of that build; all limits met; FAIL on record only),6_final,0.0434,0.0,0.0142,0,0,
 timer_correlation (frozen layout of release 1.0.1; four cases timed by both timers on both extractions; hold gap is extraction alone),6_final,0.0579,,0.0154,,,
+release 1.1 first run (commit adb265d; frozen and ECO SIGNOFF PASS; the grade's sign-off run stopped: no design description),6_final,,,,,,
+release 1.1 (commit dee6e37; frozen whole run; SIGNOFF PASS),6_final,0.0734,0.0,0.0142,0,0,35753
+release 1.1 (commit dee6e37; ECO whole run; SIGNOFF PASS),eco 6_final,0.0300,0.0,0.0140,0,0,37934
+release 1.1 (commit dee6e37; 1.0 GHz grade whole run; SIGNOFF PASS),grade 6_final,0.0434,0.0,0.0142,0,0,

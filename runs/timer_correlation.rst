@@ -1,5 +1,5 @@
 Where the flow's timing and sign-off's part
-==========================================
+===========================================
 
 Release 1.0.1 left open why the flow's timer reads hold on the ring-to-core synchronizer
 path in shift 3.5 to 5.5 ps better than sign-off, and why it reads the critical setup paths
