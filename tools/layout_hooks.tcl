@@ -10,3 +10,12 @@ set clock_balance_wires {
     set_extraction_rules_file $extraction_rules
 }
 set estimate_wires {set_estimate_model openroad}
+
+# Setup repair on the global routes: where the settings ask for it (repair_reachable_ends),
+# every end within reach is closed, not only the worst.
+proc global_route_repair_options {} {
+    global repair_reachable_ends
+    if {[info exists repair_reachable_ends] && $repair_reachable_ends} {
+        set_opt_config -close_reachable 1
+    }
+}
