@@ -56,7 +56,7 @@ RTL_COPY_FILES = $$(sed 's|\([^ ]*\)|$(RTL_COPY)/\1|g' $(RTL_LIST))
 LOGS := $(FLOW)/logs
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	$(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(LAYOUT_HOOKS)) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_KIT) $(FUNC_SDC)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_KIT) $(FUNC_SDC) $(LAYOUT_HOOKS)
 PLATFORM_LEFS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -95,7 +95,14 @@ $(eval $(call stage,2_5_taps,taps,$(FLOW)/2_4_keepout.odb))
 $(eval $(call stage,2_6_power,power,$(FLOW)/2_5_taps.odb))
 $(eval $(call stage,2_7_scan_swap,scan_swap,$(FLOW)/2_6_power.odb))
 $(eval $(call stage,3_1_place_global,place_global,$(FLOW)/2_7_scan_swap.odb,PLACE_PASS=first))
+# A grade whose settings hold spare cells places them before the chains are stitched.
+SPARES := $(if $(GRADE_SETTINGS),$(shell grep -q '^set spare_cells' $(GRADE_SETTINGS) && echo 1))
+ifneq ($(SPARES),)
+$(eval $(call stage,3_1_spares,spares,$(FLOW)/3_1_place_global.odb))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(FLOW)/3_1_spares.odb,STITCH_FROM=3_1_spares))
+else
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(FLOW)/3_1_place_global.odb))
+endif
 $(eval $(call stage,3_3_place_global,place_global,$(FLOW)/3_2_scan_stitch.odb,PLACE_PASS=second))
 $(eval $(call stage,3_4_place_detail,place_detail,$(FLOW)/3_3_place_global.odb))
 
@@ -214,7 +221,8 @@ $(GDS): $(FLOW)/6_final.odb scripts/merge_gds.py
 .PHONY: ir-estimate check-routed check-routed-fails check-vt check-vt-placed check-vt-fails clock-report clock-report-ss clock-report-ff \
 	clock-report-fails signoff-own signoff signoff-run
 
-OWN := build/own
+# A grade's own checks write beside its build folder.
+OWN := $(if $(GRADE),$(FLOW)_own,build/own)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # The floorplan and scan targets on the routed design. The router's vias are defined in the
@@ -285,6 +293,60 @@ $(addprefix timing-report-,$(TIMING_PAIRS)): timing-report-%: $(FLOW)/6_final.od
 	$(call timing_report,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > $(OWN)/timing_report_$*.log 2>&1 \
 		|| { tail -5 $(OWN)/timing_report_$*.log; exit 1; }
 
+# scan_en against the capture edge at every scan-enable pin, which sign-off's case analysis
+# leaves untimed, one corner a run, and the settling rule for integration from both corners
+.PHONY: scan-enable scan-enable-fails eco-scan-enable
+SCAN_ENABLE_COMMIT := $(shell git describe --always --dirty)
+
+# scan_enable(database folder, corner, report, Liberty folder or nothing, constraints or nothing)
+scan_enable = FLOW_DIR=$(1) SCAN_ENABLE_CORNER=$(2) SCAN_ENABLE_REPORT=$(3) $(if $(4),SCAN_ENABLE_LIB_DIR=$(4)) \
+	SCAN_ENABLE_SDC=$(or $(5),$(FUNC_SDC)) SCAN_ENABLE_SPEF=$(1)/6_final.spef SCAN_ENABLE_COMMIT=$(SCAN_ENABLE_COMMIT) \
+	$(call layout,flow/scan_enable_timing.tcl)
+
+# scan_enable_rule(folder): the worst figures of the SS and FF reports, rounded up to the ps
+scan_enable_rule = awk '$$1 == "figures:" { print "scan_enable: " $$0; \
+		if ($$4 !~ /^-?[0-9.]+$$/ || $$6 !~ /^-?[0-9.]+$$/ || $$8 !~ /^[0-9]+$$/) bad = 1; \
+		if (!corners++ || $$4 > settle) settle = $$4; \
+		if (corners == 1 || $$6 > hold) hold = $$6; shift = $$8; seen[$$2] = 1 } \
+	function up(x) { return int(x) + (x > int(x)) } \
+	END { if (bad || !seen["SS"] || !seen["FF"] || corners != 2 || shift <= 0) { \
+			print "scan_enable: FAIL the figures of SS and FF are not both in $(1)"; exit 1 } \
+		cycles = (settle > 0 ? up(settle / shift) : 0); \
+		printf "scan_enable: scan_en stable %d ps (%d shift cycle%s of %d ps) before each capture edge and held %d ps after it\n", \
+			up(settle), cycles, (cycles == 1 ? "" : "s"), shift, up(hold) }' $(1)/scan_enable_SS.txt $(1)/scan_enable_FF.txt
+
+# Every run is made before the target fails.
+scan-enable: $(FLOW)/6_final.odb
+	@mkdir -p $(OWN)
+	@status=0; for corner in SS FF; do \
+		$(LAYOUT_ENV) $(call scan_enable,$(FLOW),$$corner,$(OWN)/scan_enable_$$corner.txt) \
+		> $(OWN)/scan_enable_$$corner.log 2>&1 || { grep "FAIL" $(OWN)/scan_enable_$$corner.txt; tail -3 $(OWN)/scan_enable_$$corner.log; status=1; }; \
+		done; [ $$status = 0 ] && $(call scan_enable_rule,$(OWN))
+
+# The check must fail on constraints that cut scan_en by a false path, which leave its pins untimed.
+scan-enable-fails: $(FLOW)/6_final.odb
+	@mkdir -p $(OWN)
+	@if $(LAYOUT_ENV) $(call scan_enable,$(FLOW),SS,$(OWN)/scan_enable_bad.txt,,tests/cases/scan_enable_false_path.sdc) \
+		> $(OWN)/scan_enable_bad.log 2>&1; then \
+		echo "the scan-enable check passed constraints that leave scan_en untimed"; exit 1; fi
+	@grep -q "pins reached from scan_en have no setup check from it" $(OWN)/scan_enable_bad.txt
+	@echo "the scan-enable check caught the untimed scan_en"
+
+# Sign-off's DRC runs on a draw of the die's 10 um windows. More draws (--seed), each in a
+# folder of its own, cover more of the die; drc-coverage gives the union of the windows that
+# the whole run in SIGNOFF_OUT and the seeds' runs covered, and every marker they found.
+.PHONY: drc-seeds drc-coverage
+DRC_SEEDS ?= 2 3 4 5
+DRC_SEED_OUT = build/signoff/drc_seed$(if $(GRADE),_$(GRADE))
+drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
+$(addprefix drc-seed-,$(DRC_SEEDS)): drc-seed-%: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_SEED_OUT)_$* > $(LOGS)/drc_seed_$*.log 2>&1 \
+		|| { tail -5 $(LOGS)/drc_seed_$*.log; exit 1; }
+	@tail -2 $(LOGS)/drc_seed_$*.log
+
+drc-coverage:
+	$(or $(PYTHON_EXE),python3) scripts/drc_coverage.py $(SIGNOFF_OUT) $(addprefix $(DRC_SEED_OUT)_,$(DRC_SEEDS)) --die 172.584 274.320
+
 # The static drop of each net from a sign-off run's node voltages (SIGNOFF_OUT), as a map
 SIGNOFF_OUT ?= build/signoff/whole$(if $(GRADE),_$(GRADE))
 drop-map:
@@ -348,9 +410,71 @@ ir-estimate: $(FLOW)/6_final.odb
 		|| { tail -20 $(LOGS)/ir_estimate.log; exit 1; }
 	@grep "Net  \|Percentage drop" $(LOGS)/ir_estimate.log
 
+# Spare cells of a grade whose settings hold them (flow/spares.tcl): counts by kind and
+# island, the reach, places and ties on the routed design, against the spare stage's DEF.
+.PHONY: check-spares check-spares-fails spare-reach spare-table
+CHECK_SPARES = python3 scripts/check_spares.py --def $(FLOW)/6_final.def --stage-def $(FLOW)/3_1_spares.def \
+	--settings flow/settings.tcl $(GRADE_SETTINGS) --lef $(PLATFORM_LEFS) --withdrawn build/kit_update/withdrawn.txt
+
+check-spares: $(FLOW)/6_final.odb
+	@mkdir -p $(OWN)
+	$(CHECK_SPARES) > $(OWN)/check_spares.log 2>&1 || { cat $(OWN)/check_spares.log; exit 1; }
+	@cat $(OWN)/check_spares.log
+
+# The check must fail on the routed design with one island taken out: the one at the core's
+# south-west corner, whose logic no other island reaches.
+check-spares-fails: $(FLOW)/6_final.odb
+	@mkdir -p $(OWN)
+	@if $(CHECK_SPARES) --remove-island 0 > $(OWN)/check_spares_bad.log 2>&1; then \
+		echo "the spare check passed a design with an island taken out"; exit 1; fi
+	@grep -q "logic cells out of reach of every island" $(OWN)/check_spares_bad.log
+	@grep -q "spares of the spare stage are gone" $(OWN)/check_spares_bad.log
+	@echo "the spare check caught the missing island"
+
+# The islands of the routed design, kinds and counts, for the integration notes
+spare-table: $(FLOW)/6_final.odb
+	$(CHECK_SPARES) --table doc/spare_islands_$(GRADE).rst | tail -3
+
+# The delay of an ECO net against its length, from which the spares' reach follows
+spare-reach: build/kit_update/withdrawn.txt
+	python3 scripts/spare_reach.py --liberty build/kit_update/lib/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+		--cell NAND2x1_ASAP7_75t_R --layer-rc build/kit_update/setRC.tcl --layers M2 M3 M4 \
+		--budget $$(sed -n 's/^set setup_margin \([0-9]*\)$$/\1/p' $(GRADE_SETTINGS))
+
+# Equivalence of the final netlist, as delivered (without physical cells), with the RTL in
+# functional mode (scan_en low). Sign-off's rtl check leaves points that its proof can't
+# decide to random cycles; this one proves every point or fails.
+.PHONY: final-equivalence final-equivalence-fails
+FINAL_VIEW := $(if $(GRADE),grade_$(GRADE),frozen)
+FINAL_EQUIV := $(abspath $(shell realpath -m $(FLOW)))/final_equivalence
+
+# final_equivalence(folder, netlist, log)
+final_equivalence = rm -rf $(1) && mkdir -p $(1)/reference $(1)/netlist \
+	&& $(call reference,$(RTL_COPY_FILES),$(1)/reference/$(TOP).v) > $(3).reference 2>&1 \
+	&& python3 scripts/remove_scan_outputs.py $(2) > $(1)/netlist/$(TOP).v \
+	&& cp -r $(FLOW)/synth/stages $(1)/stages \
+	&& $(call equivalence_job,$(1)/job.yaml) \
+	&& ( $(call equivalence,$(1)/job.yaml) ) > $(3) 2>&1
+
+final-equivalence: build/handoff/$(FINAL_VIEW)/$(TOP).v $(NETLIST)
+	@mkdir -p $(OWN)
+	$(call final_equivalence,$(FINAL_EQUIV),$<,$(abspath $(OWN))/final_equivalence.log) \
+		|| { tail -30 $(OWN)/final_equivalence.log; exit 1; }
+	@tail -5 $(OWN)/final_equivalence.log
+
+# The check must fail on the final netlist with the buffer of one output made an inverter.
+final-equivalence-fails: build/handoff/$(FINAL_VIEW)/$(TOP).v $(NETLIST)
+	@mkdir -p $(OWN)
+	python3 scripts/invert_output.py $< --port eng_treq_ready > $(OWN)/final_inverted.v
+	@if $(call final_equivalence,$(FINAL_EQUIV)_bad,$(abspath $(OWN))/final_inverted.v,$(abspath $(OWN))/final_equivalence_bad.log); then \
+		echo "the equivalence check passed a netlist with an output inverted"; exit 1; fi
+	@grep -q "eng_treq_ready" $(OWN)/final_equivalence_bad.log
+	@echo "the equivalence check caught the inverted output"
+
 # A grade is built on the updated kit, so it is held to hold no withdrawn cell, as the ECO is.
 signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-vt-fails clock-report clock-report-fails \
-	scan-shift scan-shift-fails timing-report timing-report-fails $(if $(GRADE),check-withdrawn check-withdrawn-fails)
+	scan-shift scan-shift-fails timing-report timing-report-fails $(if $(GRADE),check-withdrawn check-withdrawn-fails) \
+	$(if $(SPARES),check-spares check-spares-fails) final-equivalence final-equivalence-fails scan-enable scan-enable-fails
 
 # From a clean checkout through GDS, then the sign-off command and the project's own checks,
 # for the routed design, for its kit-update ECO and for each grade, and the hand-off views
@@ -891,7 +1015,7 @@ eco-slack-frozen: $(KIT)/withdrawn.txt $(ECO)/design.json
 	$(ECO_SIGNOFF) -D eco=$(FROZEN) -D eco_synth=$(FROZEN)/synth -D libs=$(PLATFORM_DIR)/lib/NLDM --only slack -j 4 --out build/signoff/eco_pre
 
 eco-own: check-withdrawn check-withdrawn-fails eco-changes eco-changes-fails eco-floorplan eco-floorplan-fails \
-	eco-equivalence eco-clock-report eco-gate-balance eco-check-vt eco-scan-shift
+	eco-equivalence eco-clock-report eco-gate-balance eco-check-vt eco-scan-shift eco-scan-enable
 
 # No instance of a withdrawn cell in the ECO database, or with GRADE given in the grade's
 WITHDRAWN_FLOW := $(if $(GRADE),$(FLOW),$(ECO))
@@ -976,6 +1100,15 @@ eco-clock-report: $(ECO)/6_final.odb
 		|| { [ $$database = frozen ] || status=1; }; \
 		test -s $$report.txt || { echo "no clock report in $$report.txt"; status=1; }; \
 		cat $$report.txt; done; done; exit $$status
+
+# scan_en against the capture edge, as scan-enable, on the ECO database with the updated kit's
+# Liberty. It stands here, after the ECO's folders are named.
+eco-scan-enable: $(ECO)/6_final.odb
+	@mkdir -p $(ECO)/own
+	@status=0; for corner in SS FF; do \
+		$(ECO_ENV) $(call scan_enable,$(ECO),$$corner,$(ECO)/own/scan_enable_$$corner.txt,$(KIT)/lib) \
+		> $(ECO)/own/scan_enable_$$corner.log 2>&1 || { grep "FAIL" $(ECO)/own/scan_enable_$$corner.txt; tail -3 $(ECO)/own/scan_enable_$$corner.log; status=1; }; \
+		done; [ $$status = 0 ] && $(call scan_enable_rule,$(ECO)/own)
 
 # Registers behind clock gates against the free ones, on the frozen and the ECO database
 eco-gate-balance: $(ECO)/6_final.odb

@@ -42,6 +42,34 @@ SLVT is barred from synthesis and from every repair. After the setup repair of t
 
 The layout leaves the test controls free, as the 900 MHz flow does, so that the shift paths get their hold repair. The grade's layout also leaves the setup of paths from ``scan_en`` and ``scan_mode`` untimed. Sign-off holds both constant in each mode, so those paths are never timed there, while their functional budget of 450 ps bound the clock gates' enables, which the tree clocks about 175 ps before their registers.
 
+Spare cells
+-----------
+
+The grade is the database whose base layers would be committed first, so it carries spare cells, which a metal-only ECO wires up in place of a new base. The 900 MHz slice and its ECO hold none.
+
+Mix. Late changes of a block like this one usually take a register of a few bits with its write decode and read path, a condition gated into a control term, a counter bit, or a mux select. That asks for flops of the registers' own type (SDFHx1, RVT, which scan takes as it takes the design's), inverters and buffers, two-input NAND and NOR, AOI and OAI of up to four inputs (AOI22, OAI22, AOI21, OAI21, AOI211), a 2:1 mux and an XOR, and tie cells. The kit has no 2:1 mux cell, so AO22x1 with a spare inverter on the select serves as one. All are RVT at x1 drive (BUFx2 for the buffer), the sizes that synthesis maps most of the logic to: no SLVT, no cell that the kit update withdrew, and nothing smaller than x1, which drives a net of the reach below too slowly. An island is filled from the mix in the order of ``spare_mix`` in ``flow/settings_1000.tcl``, so that the smallest island, of six cells, holds a flop, an inverter, a NAND2, a NOR2, an AOI22 and the AO22.
+
+Amount. About 1.5% of the standard cells that the grade places, the share usual for late changes of this size: 1.5% of release 1.1's 92,348 placed cells is 1,385. 1,160 cells of the mix are spread by the logic that each island serves; the islands' minimum size and their tie cells (one TIELO for 24 inputs) bring the total to the figure below.
+
+Reach. A spare helps only if the net that reaches it is short enough to keep the path it joins within the clock. ``make spare-reach`` gives the delay of an ECO net against its length, for an x1 spare NAND2 at SS driving a net on M2 to M4, in equal parts, into one x1 input, with the updated capacitance (``build/kit_update/setRC.tcl``: 34.3 ohm/um and 0.197 fF/um on average) and the updated Liberty, at 20 ps input slew:
+
+=========  ==========================
+length     delay added to the spare's
+=========  ==========================
+10 um      13.6 ps
+20 um      27.7 ps
+30 um      42.3 ps
+35 um      49.9 ps
+40 um      57.6 ps
+50 um      73.6 ps
+=========  ==========================
+
+The reach is 35 um (Manhattan), at which the net adds the 50 ps that the layout holds as its setup margin at 1.0 GHz. Every placed logic cell must lie within it of an island's centroid.
+
+Islands. ``flow/spares.tcl`` is a stage of the grade's flow (``3_1_spares``) between the first global placement and the scan stitching. It cuts the core into tiles of 24 um and puts an island in each tile that holds logic, at the logic cell nearest the centroid of the tile's logic, so that islands stand where the logic is: the register block, the front ends, the tracker's compare and decision stages, the walker and the invalidation engine, and never in a macro, its halo, the keep-out or a blockage. A logic cell still farther than 30 um (the reach less 5 um for what the later placement moves) from every island gets an island of its own. Each island takes a share of the 1,160 cells in proportion to the logic cells that have it as their nearest island, at least six. Every spare input hangs on a TIELO of its island, which an ECO disconnects in metal, and no gate or tie output loads anything but its island's spare inputs. Spare flops take ``core_clk`` from the port's net, so that the tree builder reaches them and taking one changes no clock wiring, and ``scan_en``, and the stitching that follows puts them into the 16 chains, so that a flop that an ECO takes stays tested. Spares stand FIRM through the second global placement and are legalized, powered, filled around and routed with the rest.
+
+Repair must not remove or resize a spare. dont_touch keeps it off the gates, ties and tie nets for good. On a flop it would stop the stitching, the tree builder and the hold buffers on its scan input, so the flops are dont_touch only around each design and setup repair (``hold_spare_flops`` in ``flow/common.tcl``). The first build without that resized three spare flops in the placement's repair. ``make GRADE=1000 check-spares`` holds the routed design to the spare stage's DEF: every spare there with its master, the mix, no SLVT or withdrawn master, every input on a tie of its island (a flop's clock, scan enable and scan input aside), no output loaded, every flop's QN on down a chain and its clock from ``core_clk``'s tree, no spare in a halo or blockage, the share, and the reach. ``make GRADE=1000 check-spares-fails`` passes only if the check fails on the routed design with one island taken out.
+
 Status
 ------
 

@@ -155,3 +155,14 @@ proc macro_instances {} {
     }
     return $found
 }
+
+# Spare flops (flow/spares.tcl) are kept from sizing and threshold swaps by dont_touch. It
+# would also stop the stitching, the tree builder and buffers on their scan inputs, so it
+# stands around the design and setup repairs alone.
+proc hold_spare_flops {hold} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch $hold
+        }
+    }
+}

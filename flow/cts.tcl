@@ -541,11 +541,13 @@ foreach corner {ss ff} {
 # Repair
 # Hold is repaired at both corners at once, SRAM inputs included. The macros' one typical
 # view serves at both corners, with twice the cells' derate.
+hold_spare_flops 1
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 if {[info exists slvt_cells]} {
     swap_slvt cts $setup_margin
 }
+hold_spare_flops 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

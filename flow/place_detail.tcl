@@ -4,7 +4,21 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_3_place_global
 
+# Spare cells (flow/spares.tcl) stand FIRM through global placement and are legalized with
+# the rest here.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+if {$released} {
+    puts "place: $released spare cells released to the legalizer"
+}
+
 estimate_parasitics -placement
+hold_spare_flops 1
 repair_design
 # Repair aims past the clock by the room that the kit update's 12% more wire capacitance
 # on M2 to M7 will take.
@@ -14,6 +28,7 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 if {[info exists slvt_cells]} {
     swap_slvt place $setup_margin
 }
+hold_spare_flops 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

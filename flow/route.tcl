@@ -39,10 +39,17 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_stage_timing
 
-    # Repair on the global routes, then route the changed nets again
+    # Repair on the global routes, then route the changed nets again. Options of the layout
+    # tool's own for it come from its hooks, where the settings ask for them.
+    if {[info exists ::env(LAYOUT_HOOKS)]} {
+        source $::env(LAYOUT_HOOKS)
+        global_route_repair_options
+    }
     global_route -start_incremental
+    hold_spare_flops 1
     repair_design
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    hold_spare_flops 0
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_dir/logs/5_1_congestion_repaired.rpt

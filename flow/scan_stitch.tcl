@@ -7,7 +7,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_1_place_global
+# With spare cells (flow/spares.tcl) the stitching starts from their stage.
+load_stage [expr {[info exists ::env(STITCH_FROM)] ? $::env(STITCH_FROM) : "3_1_place_global"}]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

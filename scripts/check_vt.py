@@ -69,9 +69,12 @@ PORT_UNITS = {"eng_": "u_frontend", "axi_": "u_walker", "hinv_": "u_inval", "rin
 
 
 def units_of(components, nets, outputs):
-    """The unit of every instance: its own name's first level, else that of most of its loads."""
+    """The unit of every instance: its own name's first level, else that of most of its loads.
+    Spare cells form a unit of their own."""
     masters = dict(components)
     unit = {name: name.split(".")[0] for name in masters if name.startswith("u_") and "." in name}
+    # Spare cells (flow/spares.tcl) are counted apart.
+    unit.update({name: "spares" for name in masters if name.startswith("spare_")})
     loads = collections.defaultdict(list)
     for pins in nets:
         drivers = [inst for inst, pin in pins if inst != "PIN" and (masters.get(inst), pin) in outputs]
@@ -83,7 +86,7 @@ def units_of(components, nets, outputs):
                 loads[drivers[0]].append(("PIN", port_unit))
             elif pin in ("CLK", "GCLK"):
                 loads[drivers[0]].append(("PIN", "clock tree"))
-            elif inst != drivers[0] and pin != "SI":
+            elif inst != drivers[0] and pin != "SI" and not inst.startswith("spare_"):
                 loads[drivers[0]].append((inst, None))
     # Labels run back from the registers one level of logic a pass.
     changed = True
