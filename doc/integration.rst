@@ -56,6 +56,32 @@ ports                  budget outside the slice  note
 
 Budgets count from the mean clock arrival at the slice's registers. Each port is driven by a BUFx4-sized cell and loaded with 4 fF in the constraints.
 
+Scan enable
+-----------
+
+Sign-off holds ``scan_en`` and ``scan_mode`` constant in each mode, so its timing does not say when the SoC's test controller may switch ``scan_en``. ``scan_en`` reaches the SE pin of every scan flop on ``core_clk`` (14,953 in the frozen layout and the ECO, 15,155 in the grade, whose 202 spare flops are among them), the test-enable pin (SE) of all 242 clock gates on ``core_clk``, and the SE pin of the ring node's 55 scan flops on ``ring_clk``. ``scan_mode`` reaches none of them. Through the reset synchronizers it reaches only the enable pin (ENA) of 93 clock gates and the D pin of 1,514 flops.
+
+``scan_en`` must be stable from N ps before each rising edge of the test clock until M ps after it, and may change only in the rest of the cycle. This applies at the last shift edge before capture, at the capture edge and at the first shift edge after it. Both figures count from the slice's pins and are the worst of SS and FF, with the derates and clock uncertainty of the functional constraints:
+
+- N is the latest arrival from the ``scan_en`` pin plus the setup time of the pin it reaches and the setup uncertainty (33 ps), less the insertion delay of the capture clock from its pin to that flop or clock gate.
+- M is that insertion delay plus the hold time and the hold uncertainty (8 ps), less the earliest arrival from the ``scan_en`` pin.
+
+The ring node's flops count from the edge at ``ring_clk``, which comes from the same tester source in test. A controller that times ``scan_en`` against ``core_clk`` alone must add to M the amount by which the ``ring_clk`` edge may trail the ``core_clk`` edge (see Clocks and resets).
+
+================  ==================  =================  ==================  ================  ================
+database          build               arrival (ps)       N at SS, FF (ps)    M at SS, FF (ps)  rule N / M
+================  ==================  =================  ==================  ================  ================
+frozen            release 1.1         40.5 to 353.3      211.6, 138.2        234.5, 139.5      212 / 235 ps
+ECO               release 1.1         41.0 to 369.5      232.0, 146.4        234.3, 139.3      232 / 235 ps
+1.0 GHz grade     with spare cells    82.2 to 2,693.5    2,607.5, 1,214.6    172.5, 114.4      2,608 / 173 ps
+================  ==================  =================  ==================  ================  ================
+
+The arrival column gives the earliest arrival at FF and the latest at SS. The figures come from ``make scan-enable``, ``make eco-scan-enable`` and ``make GRADE=1000 scan-enable``, which ``make signoff-own`` and ``make eco-own`` run: the frozen and ECO rows on their databases of release 1.1 (which release 1.2 rebuilds byte for byte), the grade's on its build with spare cells (``runs/grade_spares.rst``). Each run reads the routed database and its SPEF at one corner, with the functional constraints less their case analysis on ``scan_en``, and fails if any of the pins that ``scan_en`` reaches is left without a setup or hold check. ``make scan-enable-fails`` passes only if the check fails on constraints that also cut ``scan_en`` by a false path.
+
+Every row needs less than one shift cycle (10 ns) on either side. A tester that switches ``scan_en`` at the falling edge of the shift clock, 5 ns from each rising edge, therefore meets all three with at least 2.3 ns to spare. ``scan_en`` must never change on a rising edge.
+
+Both figures are largest at SS. In the frozen layout and the ECO, N is set by the clock gate of ``u_tlb.u_sweep.u_command_gate``, whose clock is ungated and so arrives early, and whose setup time is about 50 ps at SS. M is set there by the ring node's flops, which ``scan_en`` reaches in about 72 ps while the ring tree is delayed at its root to the core tree's mean insertion. The grade's N is about ten times theirs: its layout leaves the setup of the test controls untimed, so the repair built ``scan_en``'s fan-out of 15,452 pins as long chains of small buffers, and the last of them reaches the clock gate of ``u_walker.u_slots.g_slot[62]`` at 2.68 ns at SS.
+
 Physical
 --------
 
