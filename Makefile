@@ -456,6 +456,14 @@ final_equivalence = rm -rf $(1) && mkdir -p $(1)/reference $(1)/netlist \
 	&& $(call equivalence_job,$(1)/job.yaml) \
 	&& ( $(call equivalence,$(1)/job.yaml) ) > $(3) 2>&1
 
+# The final netlist holds every flavour that the layout used, SLVT too on a grade.
+final-equivalence final-equivalence-fails: private STD_LIBS = $(foreach flavour,$(CELL_FLAVOURS),\
+	$(STD_LIB_DIR)/asap7sc7p5t_AO_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)VT_SS_nldm_220122.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_OA_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib)
+
 final-equivalence: build/handoff/$(FINAL_VIEW)/$(TOP).v $(NETLIST)
 	@mkdir -p $(OWN)
 	$(call final_equivalence,$(FINAL_EQUIV),$<,$(abspath $(OWN))/final_equivalence.log) \
@@ -865,6 +873,12 @@ doc/images/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
 	@mkdir -p doc/images
 	PICTURE_WIDTH=480 $(call picture,$(FLOW)/6_final.def,$@) > $(LOGS)/layout_picture.log 2>&1 \
 		|| { tail -20 $(LOGS)/layout_picture.log; exit 1; }
+
+# The grade's routed layout with its spare islands marked, without wires (runs/grade_spares.rst)
+runs/images/grade_$(GRADE)_spares.png: $(FLOW)/6_final.odb flow/picture.tcl
+	@mkdir -p runs/images
+	PICTURE_WIDTH=700 PICTURE_SPARES=1 $(call picture,$(FLOW)/6_final.def,$@) > $(LOGS)/spares_picture.log 2>&1 \
+		|| { tail -20 $(LOGS)/spares_picture.log; exit 1; }
 
 # The README's picture of the placement, drawn from the placed DEF
 doc/images/placement.png: $(FLOW)/3_4_place_detail.odb flow/picture.tcl

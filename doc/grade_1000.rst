@@ -73,18 +73,18 @@ Repair must not remove or resize a spare. dont_touch keeps it off the gates, tie
 Status
 ------
 
-The grade is signed off in release 1.1. The figures are the flow's own timer at SS with the SDC's derates and uncertainty, on estimated wires up to the global routes and on the flow's extraction after detailed routing:
+The grade with spare cells is signed off (the whole sign-off with ``--record``, ``runs/grade_spares.rst``). The figures are the flow's own timer at SS with the SDC's derates and uncertainty, on estimated wires up to the global routes and on the flow's extraction after detailed routing, and sign-off's last; release 1.1's grade, without spares, in brackets:
 
-==================  ========  =============  ==========
-stage               setup     hold           SLVT share
-==================  ========  =============  ==========
-detailed placement  +52.7 ps  not repaired   4.0%
-clock tree          +10.0 ps  +19.6 ps       4.3%
-global routes       +50.3 ps  +20.0 ps (FF)  2.3%
-routed, extracted   +39.5 ps  +15.4 ps (FF)  2.3%
-sign-off            +43.4 ps  +14.2 ps (FF)  2.3%
-==================  ========  =============  ==========
+==================  ===================  ====================  ============
+stage               setup                hold                  SLVT share
+==================  ===================  ====================  ============
+detailed placement  +64.1 ps (+52.7)     not repaired          2.8% (4.0%)
+clock tree          +13.0 ps (+10.0)     +19.9 ps (+19.6)      5.8% (4.3%)
+global routes       +8.6 ps (+50.3)      +20.0 ps, FF (+20.0)
+routed, final       +3.4 ps (+44.5)      +15.3 ps, FF (+15.4)  4.3% (2.3%)
+sign-off            +15.3 ps (+43.4)     +15.9 ps, FF (+14.2)  4.3% (2.3%)
+==================  ===================  ====================  ============
 
-The last row is sign-off's first whole run on that build, which met every limit of the grade and failed only its ``record`` check, for want of the grade's row in ``runs/signoff.csv``. The release run of release 1.1 (commit ``dee6e37``, ``runs/release_1_1.rst``) built the grade again from a clean checkout, byte for byte, and ``make signoff`` judged it: ``SIGNOFF PASS`` with ``--record``, every own check passed with its failing case, and the hand-off views built and checked. Where the flow's timer and sign-off's part on the grade, and why, is in ``runs/timer_correlation.rst``.
+The spares cost setup margin through the repair on the global routes, which stopped at clock-gate enables and hold-buffered ends that it could not speed up without loss of hold (``runs/grade_spares.rst``). Release 1.1's grade was built and signed off without spares (``runs/release_1_1.rst``). Where the flow's timer and sign-off's part on the grade, and why, is in ``runs/timer_correlation.rst``.
 
-The runs are recorded in ``runs/grade_place.rst``, ``runs/grade_tree.rst`` and ``runs/grade_route.rst``.
+The runs are recorded in ``runs/grade_place.rst``, ``runs/grade_tree.rst``, ``runs/grade_route.rst`` and ``runs/grade_spares.rst``.

@@ -197,4 +197,6 @@ The 1.0 GHz grade
 - Its workload draws 142.2 mW at TT, and its static drop is 1.22% on ``VDD`` and 1.26% on ``VSS`` of the 2% per rail, with the SRAMs' share of the power scaled by 1,000 / 900.
 - The hand-off check of its views passed with these largest differences, model minus slice: setup +0.01, -0.01 and +0.03 ps, hold +0.01, -0.01 and +0.01 ps, late clock-to-output -1.70, -0.97 and -0.65 ps, early -1.88, -1.26 and -0.93 ps at SS, TT and FF. Its delivered SDC matched the slice's own timing within 0.001 ps in both modes at every corner. Without the reconvergence credit, output paths time up to 46 ps tighter with the delivered numbers than in the slice's own timing (``eng_treq_ready`` hold at SS), never looser; the worst setup and hold are unaffected.
 
+- Its base holds 1,404 spare cells in 90 islands for metal-only changes, which the other two databases do not have. Each island is named ``spare_NNN``, its cells ``spare_NNN_K`` and its ties ``spare_NNN_tieK``. By kind: 202 SDFHx1 (stitched into the 16 chains, clocked by ``core_clk``'s tree, D tied low), 162 INVx1, 62 BUFx2, 151 NAND2x1, 147 NOR2x1, 110 AOI22x1, 78 OAI22x1, 48 AOI21x1, 45 OAI21x1, 35 AOI211x1, 109 AO22x1 (a 2:1 mux with a spare inverter), 71 XOR2x1, 30 TIEHIx1 and 154 TIELOx1 (the ties of the spare inputs), all RVT. Every spare input is on a TIELO of its island, which an ECO disconnects in metal, and no output is loaded. The islands, with their centroids and cells by kind, are listed in :doc:`spare_islands_1000` (generated from the routed DEF). A metal-only change that takes a spare flop needs no clock wiring; one that takes more than a few spares of one kind in one place may need those of the next island, within 35 um of every logic cell (:doc:`grade_1000`, Spare cells).
+
 The figures in this section are from the views of the routed grade built at commit ``347cd40`` (``make GRADE=1000 handoff``, 3.4 minutes). The release run of release 1.1 (commit ``dee6e37``) built the grade and its views again from a clean checkout, with the same figures, and its whole sign-off says PASS (``runs/release_1_1.rst``), so a SoC can be built on its views too.

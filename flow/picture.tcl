@@ -24,6 +24,36 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# Spare islands (flow/spares.tcl) marked as placement blockages 2.5 um around their cells, which the
+# picture shades. The DEF is not written back.
+if {[info exists ::env(PICTURE_SPARES)]} {
+    set block [ord::get_db_block]
+    set margin [ord::microns_to_dbu 2.5]
+    set boxes [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} continue
+        set box [$inst getBBox]
+        if {[dict exists $boxes $island]} {
+            lassign [dict get $boxes $island] x0 y0 x1 y1
+            dict set boxes $island [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set boxes $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    dict for {island box} $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+    }
+    puts "picture: [dict size $boxes] spare islands marked"
+    # The signal wires would hide them, so the picture shows the placement.
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 set width 900
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)

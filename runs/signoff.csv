@@ -20,19 +20,19 @@ iommu_slice_1000,bench_cycles,11423
 iommu_slice_1000,bench_hit_latency_cycles,10
 iommu_slice_1000,bench_ops_per_kcycle,1000
 iommu_slice_1000,bench_verdict_latency_cycles,6
-iommu_slice_1000,cell_area_um2,13300.5
+iommu_slice_1000,cell_area_um2,13604
 iommu_slice_1000,core_area_um2,45905.8
 iommu_slice_1000,die_area_um2,47343.2
 iommu_slice_1000,excepted_endpoints,3594
 iommu_slice_1000,exceptions,12
-iommu_slice_1000,hold_slack_ns,0.014236
+iommu_slice_1000,hold_slack_ns,0.015863
 iommu_slice_1000,max_delays_ns,1
 iommu_slice_1000,period_ns,1
-iommu_slice_1000,power_mw,142.17
-iommu_slice_1000,setup_slack_ns,0.043417
+iommu_slice_1000,power_mw,144.055
+iommu_slice_1000,setup_slack_ns,0.015271
 iommu_slice_1000,synth_cells,72578
-iommu_slice_1000,timed_endpoints,65726
-iommu_slice_1000,wire_length_um,971402
+iommu_slice_1000,timed_endpoints,66130
+iommu_slice_1000,wire_length_um,963821
 iommu_slice_eco,bench_cycles,11401
 iommu_slice_eco,bench_hit_latency_cycles,10
 iommu_slice_eco,bench_ops_per_kcycle,1000
