@@ -184,19 +184,19 @@ The 1.0 GHz grade
 
 - ``core_clk`` runs at 1.0 GHz. The engine ports' budget outside the slice is 450 ps in and out (45% of the period), and that of the AXI and host invalidation ports 500 ps (50%). The ring, scan and shift budgets are unchanged. The resets' bound from the pin is one core period, 1.0 ns.
 - Its views are built by ``make GRADE=1000 handoff`` into ``build/handoff/grade_1000`` with the recipe of the other two databases, timed with the updated kit's Liberty (SLVT included) and extracted with its rules. The file names are those of the table above, since the module is the same; the folder and each SDC header name the database. ``make GRADE=1000 handoff-check-grade_1000`` checks them as above.
-- In shift, the rising edge at ``core_clk`` must reach the pin no more than 17 ps before the one at ``ring_clk`` and no more than 13 ps after it (17.1 and 13.5 ps measured, as above; both bound by hold at FF). The first is the core-to-ring paths' hold at FF in shift, 21.3 ps, less the 4.2 ps allowance, and it is tighter than the 900 MHz slice's 25 ps.
+- In shift, the rising edge at ``core_clk`` must reach the pin no more than 12 ps before the one at ``ring_clk`` and no more than 14 ps after it (12.0 and 14.1 ps measured, as above; both bound by hold at FF). The first is the core-to-ring paths' hold at FF in shift, 16.3 ps, less the 4.2 ps allowance, and it is tighter than the 900 MHz slice's 25 ps. Release 1.1's grade, without spare cells, allowed 17 ps and 13 ps.
 - The insertion delay in its models, earliest to latest register arrival with no slew at the clock pin and no derates:
 
   =========  ===============  ===============  ===============
   clock      SS               TT               FF
   =========  ===============  ===============  ===============
-  core_clk   242 to 290 ps    180 to 219 ps    142 to 182 ps
-  ring_clk   284 to 295 ps    211 to 218 ps    167 to 173 ps
+  core_clk   250 to 291 ps    187 to 216 ps    148 to 177 ps
+  ring_clk   285 to 296 ps    211 to 219 ps    168 to 174 ps
   =========  ===============  ===============  ===============
 
-- Its workload draws 142.2 mW at TT, and its static drop is 1.22% on ``VDD`` and 1.26% on ``VSS`` of the 2% per rail, with the SRAMs' share of the power scaled by 1,000 / 900.
-- The hand-off check of its views passed with these largest differences, model minus slice: setup +0.01, -0.01 and +0.03 ps, hold +0.01, -0.01 and +0.01 ps, late clock-to-output -1.70, -0.97 and -0.65 ps, early -1.88, -1.26 and -0.93 ps at SS, TT and FF. Its delivered SDC matched the slice's own timing within 0.001 ps in both modes at every corner. Without the reconvergence credit, output paths time up to 46 ps tighter with the delivered numbers than in the slice's own timing (``eng_treq_ready`` hold at SS), never looser; the worst setup and hold are unaffected.
+- Its workload draws 144.1 mW at TT, and its static drop is 1.22% on ``VDD`` and 1.26% on ``VSS`` of the 2% per rail, with the SRAMs' share of the power scaled by 1,000 / 900.
+- The hand-off check of its views passed with these largest differences, model minus slice: setup +0.07, +0.06 and +0.17 ps, hold -0.01, +0.01 and -0.01 ps, late clock-to-output -1.65, -0.91 and -0.52 ps, early -1.87, -1.25 and -0.90 ps at SS, TT and FF. Its delivered SDC matched the slice's own timing within 0.001 ps in both modes at every corner. Without the reconvergence credit, output paths time up to 37 ps tighter with the delivered numbers than in the slice's own timing (``ring_in_ready`` setup at SS), never looser; the worst setup and hold are unaffected.
 
 - Its base holds 1,404 spare cells in 90 islands for metal-only changes, which the other two databases do not have. Each island is named ``spare_NNN``, its cells ``spare_NNN_K`` and its ties ``spare_NNN_tieK``. By kind: 202 SDFHx1 (stitched into the 16 chains, clocked by ``core_clk``'s tree, D tied low), 162 INVx1, 62 BUFx2, 151 NAND2x1, 147 NOR2x1, 110 AOI22x1, 78 OAI22x1, 48 AOI21x1, 45 OAI21x1, 35 AOI211x1, 109 AO22x1 (a 2:1 mux with a spare inverter), 71 XOR2x1, 30 TIEHIx1 and 154 TIELOx1 (the ties of the spare inputs), all RVT. Every spare input is on a TIELO of its island, which an ECO disconnects in metal, and no output is loaded. The islands, with their centroids and cells by kind, are listed in :doc:`spare_islands_1000` (generated from the routed DEF). A metal-only change that takes a spare flop needs no clock wiring; one that takes more than a few spares of one kind in one place may need those of the next island, within 35 um of every logic cell (:doc:`grade_1000`, Spare cells).
 
-The figures in this section are from the views of the routed grade built at commit ``347cd40`` (``make GRADE=1000 handoff``, 3.4 minutes). The release run of release 1.1 (commit ``dee6e37``) built the grade and its views again from a clean checkout, with the same figures, and its whole sign-off says PASS (``runs/release_1_1.rst``), so a SoC can be built on its views too.
+The figures in this section are from the views of the routed grade with spare cells (the build of commit ``d1f3e79``, ``runs/grade_spares.rst``; ``make GRADE=1000 handoff``), whose whole sign-off says PASS, so a SoC can be built on its views too. Release 1.1's grade had no spare cells.

@@ -109,6 +109,26 @@ Its worst register-to-register setup reads 9.2 ps worse in the flow, almost all 
 extraction (8.9 ps); the timer's part, 9.8 ps on the 900 MHz slice's worst path, is 0.3 ps
 here.
 
+The grade with spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1000 correlation SIGNOFF_OUT=build/signoff/whole_1000`` ran the same cases on
+the grade with spare cells (``runs/grade_spares.rst``, build of commit ``d1f3e79``) against
+its record run. The endpoints are release 1.1's; the new worst setup path ends elsewhere::
+
+    case              sign-off   open/sign-off  open/flow  flow/sign-off  flow/flow   extraction  timer
+    func_setup_ss       155.76          155.54     156.45         154.79     159.98        -0.91  -3.53
+    FAIL  func_setup_ss: the open timer on sign-off's extraction reads 155.54 ps, sign-off 155.76 ps
+    func_setup_reg      103.30          103.30      97.32         103.14      97.21        +5.98  +0.11
+    func_hold_ff         27.12           27.12      27.38          27.12      27.38        -0.26  +0.00
+    sync_hold_ff         19.44           19.44      22.76          19.45      22.78        -3.32  -0.02
+    sync_hold_ss         74.00           74.01      78.89          73.92      78.73        -4.88  +0.16
+    correlation: 1 cases do not reproduce sign-off's slack within 0.2 ps
+
+The port case misses by 0.22 ps here, for the reference register's pick again; it stays in
+as the listed miss, with its row in ``signoff/pending``. The synchronizer's hold gap is 3.3 ps
+at FF, again all extraction and within the 4.2 ps allowance.
+
 What it means
 -------------
 
