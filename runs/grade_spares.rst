@@ -132,6 +132,60 @@ which sign-off times at its falling edge (342.2 ps); without the two lockup latc
 largest spread is core_clk's 28.1 ps at FF, whose latest sink is a spare flop
 (``spare_068_0``).
 
+DRC coverage of the grade's base
+--------------------------------
+
+Sign-off's ``drc`` runs the kit's deck on a draw of 101 of the die's 504 windows of 10 um.
+Two further draws on build 2 (``make GRADE=1000 drc-seeds DRC_SEEDS="2 3"``, each ``signoff
+run --only drc --seed N`` into a folder of its own, beside the release run) passed as the
+record run's did, and ``make GRADE=1000 drc-coverage SIGNOFF_OUT=build/signoff/whole_1000
+DRC_SEEDS="2 3"`` gave their union::
+
+    whole_1000: drc pass, 101 windows (101 not in the runs before), 0 judged markers, 69862 markers in all
+    drc_seed_1000_2: drc pass, 101 windows (53 not in the runs before), 0 judged markers, 72921 markers in all
+    drc_seed_1000_3: drc pass, 101 windows (45 not in the runs before), 0 judged markers, 72719 markers in all
+    union: 199 distinct windows of 504 (39.5%), at 199 grid places
+
+No run found a marker of a judged rule. Every marker found lies in the rules that stock
+blocks break too, summed over the three runs (a window drawn twice counts twice):
+V7.M8.AUX.2 70,120, V5.M6.AUX.2 52,572, V2.M3.AUX.2 47,016, M1.S.2 16,463, LIG.S.4-5 15,994,
+M4.S.5 8,305, M5.S.5 2,439, LIG.LISD.S.7 1,624, V0.S.1 714, GATE.S.1 121, M4.S.3 71, M4.S.4
+53, V1.S.4 6, M8.S.6 2 and M8.S.8 2. The windows covered, north up, 18 columns of 9.6 um by 28
+rows of 9.8 um (``#`` checked)::
+
+    ..#..##.#####.#...
+    ###.##.###.####...
+    ##.#.##...######..
+    ..##.####.####.#..
+    .........#.....##.
+    ..#...#.#..#...##.
+    ..#....#...#......
+    ......#....#...#..
+    ..#........#...#..
+    ..#...##...#......
+    #.#...##..##...#..
+    .......#.......#..
+    ####.#.######.##..
+    ###.###.######..#.
+    ############..#.#.
+    #.##..####.#..#...
+    ...##..####..###..
+    ...............##.
+    ..#...##...#......
+    ......#...##......
+    ......#...........
+    ..#.......##......
+    ......#...##...#..
+    ..#........#...#..
+    ..##...#.......#..
+    ..#.######.#..##..
+    ##################
+    ##.#.###.#########
+
+The draws favour the rows of logic at the south and middle tiers and the north band; the
+east edge and the north-east keep-out, which holds no cells, were left out of all three. Each
+further draw took 38 to 63 minutes beside the release run; more were not run.
+
 Own checks of build 2
 ---------------------
 
