@@ -73,7 +73,7 @@ Repair must not remove or resize a spare. dont_touch keeps it off the gates, tie
 Status
 ------
 
-The grade with spare cells is signed off (the whole sign-off with ``--record``, ``runs/grade_spares.rst``). The figures are the flow's own timer at SS with the SDC's derates and uncertainty, on estimated wires up to the global routes and on the flow's extraction after detailed routing, and sign-off's last; release 1.1's grade, without spares, in brackets:
+The grade with spare cells is signed off: its whole sign-off with ``--record`` (``runs/grade_spares.rst``), and under the release bars in the release run of release 1.2 (commit ``6e0aa81``, ``runs/release_1_2.rst``), which rebuilt it byte for byte. The figures are the flow's own timer at SS with the SDC's derates and uncertainty, on estimated wires up to the global routes and on the flow's extraction after detailed routing, and sign-off's last; release 1.1's grade, without spares, in brackets:
 
 ==================  ===================  ====================  ============
 stage               setup                hold                  SLVT share

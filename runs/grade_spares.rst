@@ -60,7 +60,7 @@ Spare cells, routed (build 2)
 
 ``make GRADE=1000 check-spares`` on the routed DEF::
 
-    check_spares: 1404 spare cells in 90 islands, 1.49% of 94497 placed standard cells (fill and taps aside)
+    check_spares: 1404 spare cells in 90 islands, 1.49% of 94489 placed standard cells (fill and taps aside)
     check_spares: AO22x1_ASAP7_75t_R           109
     check_spares: AOI211x1_ASAP7_75t_R          35
     check_spares: AOI21x1_ASAP7_75t_R           48
@@ -189,14 +189,16 @@ further draw took 38 to 63 minutes beside the release run; more were not run.
 Own checks of build 2
 ---------------------
 
+As the release run of release 1.2 gave them on its rebuild of build 2 (``runs/release_1_2.rst``):
+
 - Chains: 16 of 950 to 951 flops (15,210 with the 202 spare flops), within 0.11%; every
   chain shifts in the final netlist's simulation.
 - SLVT 4.3% of 94,489 cells, by unit: tracker 5.8%, invalidation engine 4.5%, walker 4.4%,
   TLB 3.8%, registers 3.2%, front ends 2.0%, spares 0% (counted apart).
-- Clock report: core_clk skew 23.9 ps at SS and 23.8 ps at FF (28.8 and 33.6 ps in release
-  1.1), ring_clk 4.7 and 2.9 ps; insertion 186.3 ps at FF.
+- Clock report: core_clk skew 24.0 ps at SS and 23.7 ps at FF (28.8 and 33.6 ps in release
+  1.1), ring_clk 4.7 and 2.9 ps; core_clk insertion 315.9 ps at SS and 187.1 ps at FF.
 - Hold at FF after the ECO: +15.3 ps (flow), in both modes.
-- No withdrawn cell among 321,014 instances.
+- No withdrawn cell among 320,963 instances.
 - The final netlist is equivalent to the ECO's RTL (``make GRADE=1000 final-equivalence``).
 - ``scan_en`` settles within 2,608 ps before a capture edge and must hold 173 ps after it
   (``make GRADE=1000 scan-enable``).

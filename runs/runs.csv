@@ -54,3 +54,6 @@ release 1.1 (commit dee6e37; ECO whole run; SIGNOFF PASS),eco 6_final,0.0300,0.0
 release 1.1 (commit dee6e37; 1.0 GHz grade whole run; SIGNOFF PASS),grade 6_final,0.0434,0.0,0.0142,0,0,
 grade with spare cells build 1 (spare stage alone; flow timer; not committed),grade 6_final,0.0029,0.0,0.0155,0,0,
 grade with spare cells build 2 (commit d1f3e79; whole run --record; SIGNOFF PASS),grade 6_final,0.0153,0.0,0.0159,0,0,
+release 1.2 (commit 6e0aa81; frozen whole run --release; SIGNOFF PASS),6_final,0.0734,0.0,0.0142,0,0,35753
+release 1.2 (commit 6e0aa81; ECO whole run --release; SIGNOFF PASS),eco 6_final,0.0300,0.0,0.0140,0,0,37934
+release 1.2 (commit 6e0aa81; 1.0 GHz grade with spare cells whole run --release; SIGNOFF PASS),grade 6_final,0.0153,0.0,0.0159,0,0,
