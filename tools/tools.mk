@@ -94,3 +94,8 @@ ECO_HOOKS := tools/eco_hooks.tcl
 
 # A warning or error of the timer, in the layout tool's log
 timer_warning := ^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]|^(Warning|Error):
+
+# synthesize_spares(rtl files, output folder, Liberty files, cells, module, constraints): one
+# part of the logic of a metal-only change, built from the given spare masters alone
+synthesize_spares = TOP=$(5) RTL_FILES="$(1)" STD_LIBS="$(3)" SPARE_CELLS="$(4)" SDC="$(6)" \
+	SYNTH_DIR=$(2) gatesyn tools/metal_synth.tcl
