@@ -776,7 +776,8 @@ tools-present:
 		command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; done
 	@test -f $(KIT_CELLS) || { echo "missing kit cell models: $(KIT_CELLS)"; exit 1; }
 
-test-model:
+# The change's model tests read its patched copy of the model.
+test-model: change
 	python3 -m pytest -q -p no:cacheprovider tests/
 
 $(XCHECK)/files.f: $(GRADE_RTL) FORCE
@@ -862,6 +863,7 @@ ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) --no-print-directory change-bench
 
 ci-layout:
 	$(MAKE) -j1 ci-flow check-floorplan check-floorplan-fails check-routed-fails check-vt-fails handoff-check-fails \
@@ -1140,3 +1142,226 @@ eco-ir-estimate: $(ECO)/6_final.odb
 	$(ECO_ENV) FLOW_DIR=$(ECO) IR_STAGE=6_final $(call layout,flow/ir_estimate.tcl) > $(ECO_LOGS)/ir_estimate.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/ir_estimate.log; exit 1; }
 	@grep "Net  \|Percentage drop" $(ECO_LOGS)/ir_estimate.log
+
+# ---------------------------------------------------------------------------
+# ENGINE_BLOCK: a functional change in metal only on the 1.0 GHz grade's base
+# ---------------------------------------------------------------------------
+# The change's patches (eco/engine_block/) go onto copies, after the kit update's patch: the
+# RTL (rtl.patch onto the ECO's RTL), the specification (spec.patch onto doc/), the reference
+# model (model.patch onto model/) and the bench (bench.patch onto tb/). The RTL, documents,
+# model and bench of the other databases stay as they are. The copy's design description is
+# the grade's, naming the patched RTL and bench.
+CHANGE := build/change
+CHANGE_PATCHES := $(wildcard eco/engine_block/*.patch)
+
+.PHONY: change change-bench
+
+change: $(CHANGE)/design.json
+
+$(CHANGE)/design.json: build/eco/design.json $(CHANGE_PATCHES) $(wildcard doc/*.rst model/*.py tb/*.sv tb/*.txt)
+	@test -f build/grade_1000/design.json || $(MAKE) --no-print-directory GRADE=1000 design
+	rm -rf $(CHANGE)/rtl $(CHANGE)/doc $(CHANGE)/model $(CHANGE)/tb && mkdir -p $(CHANGE) && cp -r build/eco/rtl doc model tb $(CHANGE)/
+	for patch in $(CHANGE_PATCHES); do patch -s -p1 -d $(CHANGE) < $$patch || exit 1; done
+	python3 -c 'import json; design = json.load(open("build/grade_1000/design.json")); \
+		design["files"] = [name.replace("build/eco/", "$(CHANGE)/") for name in design["files"]]; \
+		design["bench"]["files"] = ["$(CHANGE)/" + name for name in design["bench"]["files"]]; \
+		json.dump(design, open("$@", "w"), indent=2)'
+
+# Sign-off's bench on the patched RTL, and the locked bench on the grade's RTL
+change-bench: $(CHANGE)/design.json
+	signoff run signoff/$(TOP)_1000_metal.toml --only lock,design,bench --out build/signoff/change_bench
+
+# The change in metal only (GRADE=1000): its logic synthesized onto the spare masters, mapped
+# onto the base's spare instances (scripts/metal_map.py) and connected and routed on a copy
+# of the grade's routed database (flow/metal.tcl). The patched RTL synthesized with the
+# updated kit is sign-off's reference netlist for the change; the layout does not use it.
+ifneq ($(GRADE),)
+METAL := $(FLOW)_metal
+METAL_LOGIC := eco/engine_block/metal_logic.sv
+METAL_POINTS := eco/engine_block/metal_points.txt
+METAL_SPARES := $(filter-out SDF% TIE%,$(shell sed -n '/^set spare_mix {/,/}/p' $(GRADE_SETTINGS) | tr -d '{}\\' | tr ' ' '\n' | grep _ASAP7_ | sort -u))
+METAL_LIBS := $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(filter-out %SEQ%,$(STD_LIBS)))
+METAL_SIGNOFF := signoff/$(TOP)_$(GRADE)_metal.toml
+METAL_NETLIST := $(METAL)/6_final.logic.v
+$(METAL_NETLIST): $(METAL)/6_final.odb ;
+
+.PHONY: metal metal-synth change-synth metal-signoff-run
+
+change-synth: $(CHANGE)/synth/$(TOP).v
+metal-synth: $(METAL_PART_NETLISTS)
+metal: $(METAL)/final.gds
+
+$(CHANGE)/synth/$(TOP).v: $(CHANGE)/design.json $(GRADE_KIT) tools/synth.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	$(call synthesize,$$(python3 scripts/rtl_files.py --design $(CHANGE)/design.json),$(@D)) > $(@D)/synth.log 2>&1 \
+		|| { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "cells, .* registers" $(@D)/synth.log
+
+# Each part of the logic is synthesized alone, from the kinds of spare that its line in the
+# points file names (all the gates of the mix where it names none).
+METAL_PARTS := $(filter-out engine_block_hold,$(shell sed -n 's/^part \([a-z_]*\) .*/\1/p' $(METAL_POINTS)))
+metal_part_spares = $(or $(addsuffix _ASAP7_75t_R,$(wordlist 7,99,$(shell grep '^part $(1) ' $(METAL_POINTS)))),$(METAL_SPARES))
+METAL_PART_NETLISTS := $(foreach part,$(METAL_PARTS),$(METAL)/logic/$(part)/$(part).v)
+
+$(METAL)/logic/%.v: $(METAL_LOGIC) eco/engine_block/metal_logic.sdc $(METAL_POINTS) tools/metal_synth.tcl $(GRADE_SETTINGS) $(GRADE_KIT)
+	@mkdir -p $(@D)
+	$(call synthesize_spares,$(METAL_LOGIC),$(@D),$(METAL_LIBS),$(call metal_part_spares,$(notdir $*)),$(notdir $*),$(if $(filter engine_block_register,$(notdir $*)),,eco/engine_block/metal_logic.sdc)) \
+		> $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log | head -1
+
+$(METAL)/plan.txt: $(METAL_PART_NETLISTS) $(METAL_POINTS) scripts/metal_map.py $(FLOW)/6_final.odb
+	python3 scripts/metal_map.py --def $(FLOW)/6_final.def $(foreach part,$(METAL_PARTS),--logic $(part)=$(METAL)/logic/$(part)/$(part).v) \
+		--points $(METAL_POINTS) --repeat 45 --critical engine_block_tree --critical engine_block_judge --critical engine_block_hold --critical engine_block_status --output $@ > $(METAL)/map.log || { cat $(METAL)/map.log; exit 1; }
+	@cat $(METAL)/map.log
+
+$(METAL)/6_final.odb: $(METAL)/6_final.inputs
+	@mkdir -p $(METAL)/logs
+	$(subst FLOW_DIR=$(FLOW),FLOW_DIR=$(METAL),$(LAYOUT_ENV)) METAL_BASE=$(FLOW) METAL_PLAN=$(METAL)/plan.txt \
+		$(call layout,flow/metal.tcl) > $(METAL)/logs/metal.log 2>&1 || { tail -30 $(METAL)/logs/metal.log; exit 1; }
+	@grep -h "^metal:\|^hold_eco:" $(METAL)/logs/metal.log
+
+$(METAL)/6_final.inputs: $(METAL)/plan.txt $(FLOW)/6_final.odb FORCE
+	@python3 scripts/stage_hash.py $@ $(METAL)/plan.txt $(FLOW)/6_final.odb flow/metal.tcl flow/hold_eco.tcl $(LAYOUT_COMMON)
+
+$(METAL)/final.gds: $(METAL)/6_final.odb scripts/merge_gds.py
+	$(or $(PYTHON_EXE),python3) scripts/merge_gds.py --def $(METAL)/6_final.def --lef $(TECH_LEF) \
+		$(PLATFORM_LEFS) --gds $(CELL_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
+		--output $@ > $(METAL)/logs/gds.log 2>&1 || { tail -20 $(METAL)/logs/gds.log; exit 1; }
+	@tail -1 $(METAL)/logs/gds.log
+
+metal-signoff-run: $(METAL)/final.gds $(CHANGE)/synth/$(TOP).v
+	signoff run $(METAL_SIGNOFF) --out build/signoff/whole_$(GRADE)_metal $(SIGNOFF_FLAGS)
+endif
+
+# The change's final netlist against the patched RTL, with the equivalence checker as for the
+# other databases. The hints come from the synthesis of the patched RTL, whose names match
+# the reference's; the grade's own hints name points of the unpatched RTL.
+ifneq ($(GRADE),)
+.PHONY: metal-equivalence metal-equivalence-fails
+METAL_EQUIV := $(abspath $(shell realpath -m $(METAL)))/final_equivalence
+METAL_OWN := $(METAL)_own
+CHANGE_RTL_FILES = $$(python3 scripts/rtl_files.py --design $(CHANGE)/design.json)
+
+# metal_equivalence(folder, netlist, log)
+metal_equivalence = rm -rf $(1) && mkdir -p $(1)/reference $(1)/netlist \
+	&& $(call reference,$(CHANGE_RTL_FILES),$(1)/reference/$(TOP).v) > $(3).reference 2>&1 \
+	&& python3 scripts/remove_scan_outputs.py $(2) > $(1)/netlist/$(TOP).v \
+	&& cp -r $(CHANGE)/synth/stages $(1)/stages \
+	&& $(call equivalence_job,$(1)/job.yaml) \
+	&& ( $(call equivalence,$(1)/job.yaml) ) > $(3) 2>&1
+
+metal-equivalence metal-equivalence-fails: private STD_LIBS = $(foreach flavour,$(CELL_FLAVOURS),\
+	$(STD_LIB_DIR)/asap7sc7p5t_AO_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)VT_SS_nldm_220122.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_OA_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz \
+	$(STD_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib)
+
+metal-equivalence: $(METAL_NETLIST) $(CHANGE)/synth/$(TOP).v
+	@mkdir -p $(METAL_OWN)
+	$(call metal_equivalence,$(METAL_EQUIV),$(abspath $<),$(abspath $(METAL_OWN))/metal_equivalence.log) \
+		|| { tail -30 $(METAL_OWN)/metal_equivalence.log; exit 1; }
+	@tail -5 $(METAL_OWN)/metal_equivalence.log
+endif
+
+# The change's record: timing of every endpoint of a path through a taken spare, on the base
+# and with the change, and runs/engine_block_metal.rst from it, the plan and both DEFs
+ifneq ($(GRADE),)
+.PHONY: metal-timing metal-report
+METAL_TIMING_ENV = $(subst FLOW_DIR=$(FLOW),FLOW_DIR=$(METAL),$(LAYOUT_ENV)) METAL_PLAN=$(METAL)/plan.txt
+
+metal-timing: $(METAL)/6_final.odb
+	@mkdir -p $(METAL_OWN)
+	$(METAL_TIMING_ENV) TIMING_DATABASE=$(METAL) TIMING_OUT=$(METAL_OWN)/timing_after.csv \
+		$(call layout,flow/metal_timing.tcl) > $(METAL_OWN)/timing_after.log 2>&1 || { tail -20 $(METAL_OWN)/timing_after.log; exit 1; }
+	$(METAL_TIMING_ENV) TIMING_DATABASE=$(FLOW) TIMING_OUT=$(METAL_OWN)/timing_before.csv \
+		TIMING_ENDPOINTS=$(METAL_OWN)/timing_after.csv.endpoints \
+		$(call layout,flow/metal_timing.tcl) > $(METAL_OWN)/timing_before.log 2>&1 || { tail -20 $(METAL_OWN)/timing_before.log; exit 1; }
+	@grep -h "^metal_timing:" $(METAL_OWN)/timing_after.log
+
+metal-report: metal-timing
+	python3 scripts/metal_report.py --plan $(METAL)/plan.txt --base-def $(FLOW)/6_final.def --def $(METAL)/6_final.def \
+		--nets $(METAL)/metal_nets.txt --before $(METAL_OWN)/timing_before.csv --after $(METAL_OWN)/timing_after.csv \
+		$(if $(wildcard build/signoff/whole_$(GRADE)_metal/report.json),--signoff build/signoff/whole_$(GRADE)_metal/report.json) \
+		--output runs/engine_block_metal.rst
+endif
+
+# The change's own checks, on its database, as the grade's own checks are on the grade's
+ifneq ($(GRADE),)
+.PHONY: metal-own metal-check-spares metal-check-spares-fails metal-equivalence-fails metal-check-routed \
+	metal-check-vt metal-check-withdrawn metal-clock-report metal-scan-shift metal-scan-enable
+METAL_LAYOUT_ENV = $(subst FLOW_DIR=$(FLOW),FLOW_DIR=$(METAL),$(LAYOUT_ENV))
+CHECK_METAL_SPARES = python3 scripts/check_spares.py --def $(METAL)/6_final.def --stage-def $(FLOW)/3_1_spares.def \
+	--settings flow/settings.tcl $(GRADE_SETTINGS) --lef $(PLATFORM_LEFS) --withdrawn build/kit_update/withdrawn.txt
+
+metal-own: metal-check-spares metal-check-spares-fails metal-equivalence metal-equivalence-fails metal-check-routed \
+	metal-check-vt metal-check-withdrawn metal-clock-report metal-scan-shift metal-scan-enable metal-report
+
+# The spares left hold to the plan, and the taken ones, as the plan lists them, carry the change
+metal-check-spares: $(METAL)/6_final.odb
+	@mkdir -p $(METAL_OWN)
+	$(CHECK_METAL_SPARES) --taken $(METAL)/plan.txt > $(METAL_OWN)/check_spares.log 2>&1 \
+		|| { cat $(METAL_OWN)/check_spares.log; exit 1; }
+	@tail -3 $(METAL_OWN)/check_spares.log
+
+# The check must fail when a taken spare is left out of the list: a flop of the register.
+metal-check-spares-fails: $(METAL)/6_final.odb
+	@mkdir -p $(METAL_OWN)
+	grep -v "engine_block_register/block_n_flop\[3\]" $(METAL)/plan.txt > $(METAL_OWN)/plan_short.txt
+	@if $(CHECK_METAL_SPARES) --taken $(METAL_OWN)/plan_short.txt > $(METAL_OWN)/check_spares_bad.log 2>&1; then \
+		echo "the spare check passed a change with a taken spare left out of its list"; exit 1; fi
+	@grep -q "D is on .*, not on a tie cell of its island" $(METAL_OWN)/check_spares_bad.log
+	@echo "the spare check caught the taken spare left out of the list"
+
+# The equivalence check must fail on the change's netlist with the buffer of one output made
+# an inverter.
+metal-equivalence-fails: $(METAL_NETLIST) $(CHANGE)/synth/$(TOP).v
+	@mkdir -p $(METAL_OWN)
+	python3 scripts/invert_output.py $(METAL_NETLIST) --port eng_treq_ready > $(METAL_OWN)/final_inverted.v
+	@if $(call metal_equivalence,$(METAL_EQUIV)_bad,$(abspath $(METAL_OWN))/final_inverted.v,$(abspath $(METAL_OWN))/metal_equivalence_bad.log); then \
+		echo "the equivalence check passed a netlist with an output inverted"; exit 1; fi
+	@grep -q "eng_treq_ready" $(METAL_OWN)/metal_equivalence_bad.log
+	@echo "the equivalence check caught the inverted output"
+
+# Die, macros, rows, pins and blockages as the grade's, no wire in the keep-out below M5 and
+# none on M8 or M9
+metal-check-routed: $(METAL)/6_final.odb
+	python3 scripts/check_floorplan.py --def $(METAL)/6_final.def --frozen $(FLOW)/6_final.def \
+		--settings flow/settings.tcl --lef $(TECH_LEF) $(PLATFORM_LEFS)
+
+metal-check-vt: $(METAL)/6_final.odb
+	python3 scripts/check_vt.py --def $(METAL)/6_final.def --settings flow/settings.tcl --lef $(PLATFORM_LEFS) --units
+
+metal-check-withdrawn: $(METAL)/6_final.odb
+	python3 scripts/check_withdrawn.py --def $(METAL)/6_final.def --withdrawn $(KIT)/withdrawn.txt
+
+metal-clock-report: $(METAL)/6_final.odb
+	@mkdir -p $(METAL_OWN)
+	@for corner in SS FF; do \
+		$(METAL_LAYOUT_ENV) CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_SPEF=$(METAL)/6_final.spef \
+		CLOCK_REPORT=$(METAL_OWN)/clock_report_$$corner.txt $(call layout,flow/clock_report.tcl) \
+		> $(METAL_OWN)/clock_report_$$corner.log 2>&1 || { cat $(METAL_OWN)/clock_report_$$corner.txt; exit 1; }; \
+		cat $(METAL_OWN)/clock_report_$$corner.txt; done
+
+metal-scan-shift: $(METAL)/6_final.odb
+	@$(call scan_copy,$(SCAN)/metal,,$(METAL)/6_final.v)
+	$(call fourstate_threads,$(SCAN)/metal/files.f,scan_shift_tb,,$(SCAN_THREADS)) > $(SCAN)/metal/run.log 2>&1 \
+		|| { tail -25 $(SCAN)/metal/run.log; exit 1; }
+	@grep "^chain" $(SCAN)/metal/run.log
+	@grep "SCAN SHIFT PASS" $(SCAN)/metal/run.log
+
+metal-scan-enable: $(METAL)/6_final.odb
+	@mkdir -p $(METAL_OWN)
+	@status=0; for corner in SS FF; do \
+		$(METAL_LAYOUT_ENV) $(call scan_enable,$(METAL),$$corner,$(METAL_OWN)/scan_enable_$$corner.txt) \
+		> $(METAL_OWN)/scan_enable_$$corner.log 2>&1 || { grep "FAIL" $(METAL_OWN)/scan_enable_$$corner.txt; tail -3 $(METAL_OWN)/scan_enable_$$corner.log; status=1; }; \
+		done; [ $$status = 0 ] && $(call scan_enable_rule,$(METAL_OWN))
+endif
+
+# The grade with the change's cells marked and its nets drawn
+ifneq ($(GRADE),)
+runs/images/grade_$(GRADE)_metal.png: $(METAL)/6_final.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_WIDTH=700 PICTURE_CHANGE_PLAN=$(METAL)/plan.txt PICTURE_CHANGE_NETS=$(METAL)/metal_nets.txt \
+		$(call picture,$(METAL)/6_final.def,$@) > $(METAL)/logs/picture.log 2>&1 || { tail -20 $(METAL)/logs/picture.log; exit 1; }
+endif

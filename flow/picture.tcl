@@ -54,6 +54,35 @@ if {[info exists ::env(PICTURE_SPARES)]} {
     }
 }
 
+# A metal-only change: its taken spares marked as blockages 1 um around each, and only its
+# own nets' wires kept, so that the picture shows where the change runs.
+if {[info exists ::env(PICTURE_CHANGE_PLAN)]} {
+    set block [ord::get_db_block]
+    set margin [ord::microns_to_dbu 1.0]
+    set channel [open $::env(PICTURE_CHANGE_PLAN)]
+    set marked 0
+    while {[gets $channel line] >= 0} {
+        if {[lindex $line 0] ne "cell"} continue
+        set box [[$block findInst [lindex $line 3]] getBBox]
+        odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        incr marked
+    }
+    close $channel
+    set channel [open $::env(PICTURE_CHANGE_NETS)]
+    set kept [dict create]
+    foreach name [split [string trim [read $channel]] "\n"] {
+        dict set kept $name 1
+    }
+    close $channel
+    foreach net [$block getNets] {
+        if {![dict exists $kept [$net getName]] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "picture: $marked cells of the change marked, [dict size $kept] nets kept"
+}
+
 set width 900
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)

@@ -12,6 +12,9 @@ as flow/spares.tcl creates them. The check counts them by kind and by island, an
   flop whose QN does not go on down a chain, or whose clock is not core_clk's tree;
 - a share of the placed standard cells outside the plan's range.
 --remove-island drops an island before the checks, as a bad input.
+--taken names the plan of a metal-only change (scripts/metal_map.py): the spares that it lists
+must have left their ties, with every input on the change's nets and their outputs loaded (a
+taken flop's QN still going on down its chain), and a tie may then load nothing.
 """
 import argparse
 import collections
@@ -130,6 +133,7 @@ def main():
                         help="range of the spares' share of the placed standard cells, in percent")
     parser.add_argument("--remove-island", type=int, action="append", default=[], help="drop an island (a bad input)")
     parser.add_argument("--table", help="write the islands as a reStructuredText table to this file")
+    parser.add_argument("--taken", help="the plan of a metal-only change, whose cell lines name the spares taken")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -280,7 +284,48 @@ def main():
                 ends.append((inst, pin))
         return ends
 
+    taken = set()
+    if args.taken:
+        for line in pathlib.Path(args.taken).read_text().splitlines():
+            words = line.split()
+            if len(words) == 4 and words[0] == "cell":
+                taken.add(words[3])
+        unknown = sorted(taken - set(spares))
+        if unknown:
+            fail(f"{len(unknown)} spares that the change takes are not in the design, e.g. {unknown[:3]}")
+        kinds_taken = collections.Counter(short(spares[n][0]) for n in taken if n in spares)
+        print(f"check_spares: {len(taken)} spares taken by the change: "
+              + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds_taken.items())))
+
+    for name in sorted(taken & set(spares)):
+        master = spares[name][0]
+        flop = master.startswith("SDF")
+        for pin in sorted(inputs[master]):
+            net = pin_net.get((name, pin))
+            if flop and pin in ("CLK", "SE", "SI"):
+                continue
+            if net is None:
+                fail(f"taken spare {name} has {pin} open")
+                continue
+            drivers = [i for i, p in nets[net] if i != "PIN" and p in outputs.get(components.get(i, ("",))[0], ())]
+            if any(re.match(r"^spare_\d+_tie\d+$", d) for d in drivers):
+                fail(f"taken spare {name} {pin} is still on a tie ({net})")
+        for pin in sorted(outputs[master]):
+            net = pin_net.get((name, pin))
+            loads = [(i, p) for i, p in nets.get(net, []) if (i, p) != (name, pin)]
+            if not loads:
+                fail(f"taken spare {name} {pin} drives nothing")
+            if flop and not any(p == "SI" or (i == "PIN" and p.startswith("scan_out")) or
+                                (p == "D" and components[i][0].startswith("DLL")) for i, p in chain_ends(net)):
+                fail(f"taken spare flop {name} {pin} no longer goes on down a scan chain")
+
     for name, (master, status, x, y) in spares.items():
+        if name in taken:
+            if master.startswith("SDF"):
+                net = pin_net.get((name, "CLK"))
+                if clock_root(net) != "core_clk":
+                    fail(f"taken spare flop {name} CLK is on {net}, which does not come from core_clk")
+            continue
         island = SPARE.match(name).group(1)
         flop = master.startswith("SDF")
         for pin in sorted(inputs[master]):
@@ -302,6 +347,8 @@ def main():
                                        or (p == "D" and components[i][0].startswith("DLL")) for i, p in ends):
                     fail(f"spare flop {name} {pin} does not go on down a scan chain: {ends[:3]}")
             elif master in settings["spare_tie"]:
+                if not loads and taken:
+                    continue
                 if not loads or not all(SPARE.match(i) and i.startswith(f"spare_{island}_") for i, p in loads):
                     fail(f"tie {name} loads more than its island's spares: {loads[:3]}")
             elif loads:
