@@ -530,6 +530,8 @@ HANDOFF_STEM_eco := constraints/$(TOP)
 ifneq ($(GRADE),)
 HANDOFF_STEM_grade_$(GRADE) := $(basename $(basename $(FUNC_SDC)))
 HANDOFF_SETTINGS_grade_$(GRADE) := GRADE_SETTINGS=$(GRADE_SETTINGS)
+HANDOFF_STEM_grade_$(GRADE)_metal := $(HANDOFF_STEM_grade_$(GRADE))
+HANDOFF_SETTINGS_grade_$(GRADE)_metal := GRADE_SETTINGS=$(GRADE_SETTINGS)
 endif
 # The functional constraints of a view's models: $(HANDOFF)/STEM.func.model.sdc
 handoff_model_sdc = $(HANDOFF)/$(notdir $(HANDOFF_STEM_$(1))).func.model.sdc
@@ -703,10 +705,14 @@ $(eval $(call handoff_views,eco,$(HANDOFF_ECO_FLOW),$(HANDOFF_ECO_STAGE),$(HANDO
 
 handoff: handoff-frozen handoff-eco handoff-sdc-check-fails
 else
-# The grade on the updated kit: its Liberty and extraction rules, as sign-off reads them
+# The grade on the updated kit: its Liberty and extraction rules, as sign-off reads them, and
+# the grade with the change in metal (make metal-handoff), with the grade's constraints
 $(eval $(call handoff_views,grade_$(GRADE),$(FLOW),6_final,$(GDS),build/kit_update/lib,build/kit_update/rcx_patterns.rules))
+$(eval $(call handoff_views,grade_$(GRADE)_metal,$(FLOW)_metal,6_final,$(FLOW)_metal/final.gds,build/kit_update/lib,build/kit_update/rcx_patterns.rules))
 
+.PHONY: metal-handoff
 handoff: handoff-grade_$(GRADE)
+metal-handoff: handoff-grade_$(GRADE)_metal
 endif
 
 # The check must fail on a LEF with a pin moved, the wrong size, a keep-out layer left
@@ -1199,7 +1205,7 @@ $(CHANGE)/synth/$(TOP).v: $(CHANGE)/design.json $(GRADE_KIT) tools/synth.tcl $(F
 
 # Each part of the logic is synthesized alone, from the kinds of spare that its line in the
 # points file names (all the gates of the mix where it names none).
-METAL_PARTS := $(filter-out engine_block_hold,$(shell sed -n 's/^part \([a-z_]*\) .*/\1/p' $(METAL_POINTS)))
+METAL_PARTS := $(filter-out engine_block_hold engine_block_bits,$(shell sed -n 's/^part \([a-z_]*\) .*/\1/p' $(METAL_POINTS)))
 metal_part_spares = $(or $(addsuffix _ASAP7_75t_R,$(wordlist 7,99,$(shell grep '^part $(1) ' $(METAL_POINTS)))),$(METAL_SPARES))
 METAL_PART_NETLISTS := $(foreach part,$(METAL_PARTS),$(METAL)/logic/$(part)/$(part).v)
 

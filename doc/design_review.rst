@@ -138,3 +138,43 @@ The committed constraints, run records, scripts and bench notes were read agains
      - moderate
      - Every assertion waits until its reset has been seen high at three edges in a row. CI runs five bench tests with assertions from two random starts each.
      - ``make bench-assert``, ``make bench-assert-fails``
+
+ENGINE_BLOCK review
+-------------------
+
+The late change that adds ``ENGINE_BLOCK`` (the patches in ``eco/engine_block/``) was read against the whole specification by a reviewer who had no part in it, hunting failures at limits, errors and mode changes, with the RTL patch in its first form, which judged blocked engines at the front end's issue. The review stopped at five serious findings. The patched bench (``eco/engine_block/bench.patch``) holds the tests, inside the locked twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EB-1
+     - Every run of the locked bench ends by reading ``ID`` and expects revision 1, so all twelve fail on the patched RTL, and no model or bench test judges a blocked lookup or check.
+     - serious
+     - The model and the bench are changed by patches of their own (``model.patch``, ``bench.patch``), applied to copies with the RTL's. The locked ``tb/`` stays as it is and still passes on the grade's RTL. The patched bench expects revision 2 and tracks each engine's block bit in a window, as it tracks ``CONTROL``.
+     - patched bench, all twelve runs; ``tests/test_engine_block_model.py``; locked bench on the grade's RTL
+   * - EB-2
+     - A lookup of engine 5 issued before the write parks for a walk and replays after it. The first text said both that such a lookup completes as it would have and that a parked lookup is judged again, and that nothing is walked for a blocked engine, while its walk went ahead.
+     - serious
+     - The specification now says that every pass through the tracker's read stage is judged, a parked lookup again at its replay, and that the walk or eviction started by its first pass goes ahead, is counted and fills the TLB and walk cache. "Nothing is walked" applies to a lookup judged blocked.
+     - bench ``misses`` (engine 6 blocked while its walk waits for the leaf: its replay completes DISABLED, engine 7's lookup on the same walk completes OK, the walk fills)
+   * - EB-3
+     - Lookups issued before the write can wait in the tracker's request queue for more than the "up to eight cycles" that the first text gave, and the write's core cycle is not seen at the ports, so a bench could not judge a request that met the write.
+     - serious
+     - The bound was removed. The specification counts cycles as the unit interfaces do, names the read stage as the point of judgement, and gives the rule that the ports see: a request accepted after the write's ring response gets the new value, one answered before the packet reached the node the old one, and any other either. A row for the case was added to the interface's table of requests that meet.
+     - bench ``queue`` (writes of ``CONTROL`` and ``ENGINE_BLOCK`` under a stream of one engine's lookups or checks, then both ports at once)
+   * - EB-4
+     - After a core reset alone ``ENGINE_BLOCK`` reads 0, and the bring-up sequence of the integration notes sets ``CONTROL`` without it, so a blocked engine's lookups complete OK again. Software on a revision-1 slice writes 0x0C without effect.
+     - serious
+     - The register map says to write ``ENGINE_BLOCK`` again after every core reset, before ``CONTROL``, and to read ``ID[15:0]`` first. The integration notes name the changed database and its register.
+     - bench ``reset`` (cleared by the core reset, kept by both ring resets); ``ring`` (read, write, unused bits, new ID)
+   * - EB-5
+     - The first RTL looked up the register by the engine of the request being issued, after the late ``take_check`` choice, on the path into the issue register, and wrote the register behind the configuration clock gate. Built from x1 spare cells in islands 25 um apart, that lookup missed 1.0 GHz by about 1 ns.
+     - serious
+     - The register is written on the core clock with an enable, as spare flops can build it. The judgement moved to the tracker: the read stage's engine selects the register's bit, a flop beside the compare stage holds the result, and the decision reads the compare stage's status as DISABLED when it is set. The specification states the read stage as the point of judgement.
+     - equivalence of the changed database's netlist with the patched RTL; sign-off's ``slack`` on ``iommu_slice_1000_metal``; ``runs/engine_block_metal.rst``

@@ -14,9 +14,10 @@
 # Parts of the logic: beside the register block, between it and the tracker's read stage,
 # and at the tracker's compare stage
 part engine_block_register 0 42 80 180
+part engine_block_bits 10 45 100 160
 part engine_block_tree 40 112 105 200
 part engine_block_judge 40 112 112 200
-part engine_block_status 95 140 215 260
+part engine_block_status 100 135 225 252
 part engine_block_hold 85 125 165 215
 
 # Register write
@@ -51,7 +52,7 @@ tap wdata_n[12] u_ring_node.packet[12]$_DFFE_PP_ QN
 tap wdata_n[13] u_ring_node.packet[13]$_DFFE_PP_ QN
 tap wdata_n[14] u_ring_node.packet[14]$_DFFE_PP_ QN
 tap wdata_n[15] u_ring_node.packet[15]$_DFFE_PP_ QN
-register block_n block_next 16 engine_block_register
+register block_n block_next 16 engine_block_bits
 
 # Read data: the inverters in front of the read data flops (all but bit 1) give the read
 # word's complement, and are left driving nothing
