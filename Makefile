@@ -485,11 +485,13 @@ signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-
 	$(if $(SPARES),check-spares check-spares-fails) final-equivalence final-equivalence-fails scan-enable scan-enable-fails
 
 # From a clean checkout through GDS, then the sign-off command and the project's own checks,
-# for the routed design, for its kit-update ECO and for each grade, and the hand-off views
-# of all of them. All run where one of them fails, so that one run gives every result. A
+# for the routed design, for its kit-update ECO, for each grade and for the grade with the
+# change in metal, and the hand-off views of all of them. All run where one of them fails, so that one run gives every result. A
 # grade is built after the 900 MHz slice, whose pins it takes, and after the ECO, whose RTL
 # it is built from.
 GRADES := 1000
+# Grades that carry a metal-only change on their base, built and judged after the grade
+METAL_GRADES := 1000
 
 .PHONY: $(addprefix signoff-grade-,$(GRADES))
 
@@ -501,7 +503,7 @@ $(addprefix signoff-grade-,$(GRADES)): signoff-grade-%: eco-rtl kit-update
 	$(MAKE) GRADE=$* signoff
 else
 signoff: gds
-	$(MAKE) -k signoff-run signoff-own handoff
+	$(MAKE) -k signoff-run signoff-own handoff $(if $(filter $(GRADE),$(METAL_GRADES)),metal-signoff-run metal-own metal-handoff)
 endif
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
@@ -1164,7 +1166,7 @@ CHANGE_PATCHES := $(wildcard eco/engine_block/*.patch)
 
 change: $(CHANGE)/design.json
 
-$(CHANGE)/design.json: build/eco/design.json $(CHANGE_PATCHES) $(wildcard doc/*.rst model/*.py tb/*.sv tb/*.txt)
+$(CHANGE)/design.json: build/eco/design.json $(CHANGE_PATCHES) doc/registers.rst doc/interface.rst doc/units.rst $(wildcard model/*.py tb/*.sv tb/*.rst tb/*.txt)
 	@test -f build/grade_1000/design.json || $(MAKE) --no-print-directory GRADE=1000 design
 	rm -rf $(CHANGE)/rtl $(CHANGE)/doc $(CHANGE)/model $(CHANGE)/tb && mkdir -p $(CHANGE) && cp -r build/eco/rtl doc model tb $(CHANGE)/
 	for patch in $(CHANGE_PATCHES); do patch -s -p1 -d $(CHANGE) < $$patch || exit 1; done
@@ -1241,7 +1243,9 @@ endif
 
 # The change's final netlist against the patched RTL, with the equivalence checker as for the
 # other databases. The hints come from the synthesis of the patched RTL, whose names match
-# the reference's; the grade's own hints name points of the unpatched RTL.
+# the reference's; the grade's own hints name points of the unpatched RTL. A copy of the
+# netlist gives the taken spare flops the names of the registers that they hold (the plan's
+# register lines), so that the checker pairs them by name; without that it ran out of time.
 ifneq ($(GRADE),)
 .PHONY: metal-equivalence metal-equivalence-fails
 METAL_EQUIV := $(abspath $(shell realpath -m $(METAL)))/final_equivalence
@@ -1251,7 +1255,9 @@ CHANGE_RTL_FILES = $$(python3 scripts/rtl_files.py --design $(CHANGE)/design.jso
 # metal_equivalence(folder, netlist, log)
 metal_equivalence = rm -rf $(1) && mkdir -p $(1)/reference $(1)/netlist \
 	&& $(call reference,$(CHANGE_RTL_FILES),$(1)/reference/$(TOP).v) > $(3).reference 2>&1 \
-	&& python3 scripts/remove_scan_outputs.py $(2) > $(1)/netlist/$(TOP).v \
+	&& python3 scripts/remove_scan_outputs.py $(2) > $(1)/netlist/$(TOP).scan_off.v \
+	&& python3 scripts/name_registers.py $(1)/netlist/$(TOP).scan_off.v --plan $(METAL)/plan.txt > $(1)/netlist/$(TOP).v \
+	&& rm $(1)/netlist/$(TOP).scan_off.v \
 	&& cp -r $(CHANGE)/synth/stages $(1)/stages \
 	&& $(call equivalence_job,$(1)/job.yaml) \
 	&& ( $(call equivalence,$(1)/job.yaml) ) > $(3) 2>&1
@@ -1370,4 +1376,23 @@ runs/images/grade_$(GRADE)_metal.png: $(METAL)/6_final.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_WIDTH=700 PICTURE_CHANGE_PLAN=$(METAL)/plan.txt PICTURE_CHANGE_NETS=$(METAL)/metal_nets.txt \
 		$(call picture,$(METAL)/6_final.def,$@) > $(METAL)/logs/picture.log 2>&1 || { tail -20 $(METAL)/logs/picture.log; exit 1; }
+endif
+
+# DRC of the changed database on further draws of windows, and the windows that hold the
+# change's wires, each with whether a draw covered it
+ifneq ($(GRADE),)
+.PHONY: metal-drc-seeds metal-drc-coverage
+METAL_DRC_SEEDS ?= 2 3
+METAL_DRC_OUT = build/signoff/drc_seed_$(GRADE)_metal
+metal-drc-seeds: $(addprefix metal-drc-seed-,$(METAL_DRC_SEEDS))
+$(addprefix metal-drc-seed-,$(METAL_DRC_SEEDS)): metal-drc-seed-%: $(METAL)/final.gds $(CHANGE)/design.json
+	@mkdir -p $(METAL)/logs
+	signoff run $(METAL_SIGNOFF) --only drc --seed $* --out $(METAL_DRC_OUT)_$* > $(METAL)/logs/drc_seed_$*.log 2>&1 \
+		|| { tail -5 $(METAL)/logs/drc_seed_$*.log; exit 1; }
+	@tail -2 $(METAL)/logs/drc_seed_$*.log
+
+metal-drc-coverage:
+	$(or $(PYTHON_EXE),python3) scripts/drc_coverage.py build/signoff/whole_$(GRADE)_metal \
+		$(addprefix $(METAL_DRC_OUT)_,$(METAL_DRC_SEEDS)) --die 172.584 274.320 \
+		--wires $(METAL)/6_final.def $(METAL)/metal_nets.txt
 endif

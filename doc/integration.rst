@@ -200,3 +200,15 @@ The 1.0 GHz grade
 - Its base holds 1,404 spare cells in 90 islands for metal-only changes, which the other two databases do not have. Each island is named ``spare_NNN``, its cells ``spare_NNN_K`` and its ties ``spare_NNN_tieK``. By kind: 202 SDFHx1 (stitched into the 16 chains, clocked by ``core_clk``'s tree, D tied low), 162 INVx1, 62 BUFx2, 151 NAND2x1, 147 NOR2x1, 110 AOI22x1, 78 OAI22x1, 48 AOI21x1, 45 OAI21x1, 35 AOI211x1, 109 AO22x1 (a 2:1 mux with a spare inverter), 71 XOR2x1, 30 TIEHIx1 and 154 TIELOx1 (the ties of the spare inputs), all RVT. Every spare input is on a TIELO of its island, which an ECO disconnects in metal, and no output is loaded. The islands, with their centroids and cells by kind, are listed in :doc:`spare_islands_1000` (generated from the routed DEF). A metal-only change that takes a spare flop needs no clock wiring; one that takes more than a few spares of one kind in one place may need those of the next island, within 35 um of every logic cell (:doc:`grade_1000`, Spare cells).
 
 The figures in this section are from the views of the routed grade with spare cells (the build of commit ``d1f3e79``, ``runs/grade_spares.rst``; ``make GRADE=1000 handoff``), whose whole sign-off says PASS, so a SoC can be built on its views too. Release 1.1's grade had no spare cells.
+
+The 1.0 GHz grade with ENGINE_BLOCK
+-----------------------------------
+
+``iommu_slice_1000_metal`` is the 1.0 GHz grade with one late change made in metal only: the register ``ENGINE_BLOCK`` (:doc:`registers`, Blocking an engine), with which software cuts off a misbehaving engine while translation and checking go on for the other fifteen. Its base layers are the grade's, cell for cell and fill and taps included, and so are its clock tree, scan chains, pins, outline and M8 and M9. Only wiring on M1 to M7 changed, and none of it in the keep-out below M5. It takes the grade's place in the SoC with the grade's ports, protocols, timing budgets, insertion delays and supply pins; what differs for software and for integration is this:
+
+- ``ID[15:0]`` reads 2 (``0x4D490002``), where the grade's base and the other two databases read 1. Software that runs on slices of both revisions reads ``ID`` before it uses address 0x0C, which is unmapped on revision 1, so a write there is dropped.
+- ``ENGINE_BLOCK`` clears on a core reset and keeps its value over a ring reset. Software writes it again after every core reset, before it sets ``CONTROL``, or the blocked engines' lookups complete OK again once ``CONTROL`` enables translation.
+- A blocked engine still receives back-invalidations and must still acknowledge them, or it is quarantined at the timeout as before. Its requests still take places in the shared ports and queues, so blocking an engine does not stop it from slowing the others.
+- Lookups of an engine that passed the tracker's read stage before the write complete as they would have, and can install frames after the write. Software that must remove every frame a blocked engine was given issues a host invalidation once the lookups that the engine had accepted before the write's ring response have completed.
+- The change's cells are the base's spare cells (``runs/engine_block_metal.rst`` lists each by island). The spares that it did not take stay on their ties and remain for later changes.
+- Its views are built by ``make GRADE=1000 metal-handoff`` into ``build/handoff/grade_1000_metal`` with the recipe and constraints of the grade's, and checked the same way. The Liberty models differ from the grade's only where the change's logic meets a port's path, which it does not: no port's timing arc passes through the change.

@@ -33,6 +33,23 @@ iommu_slice_1000,setup_slack_ns,0.015271
 iommu_slice_1000,synth_cells,72578
 iommu_slice_1000,timed_endpoints,66130
 iommu_slice_1000,wire_length_um,963821
+iommu_slice_1000_metal,bench_cycles,11463
+iommu_slice_1000_metal,bench_hit_latency_cycles,10
+iommu_slice_1000_metal,bench_ops_per_kcycle,1000
+iommu_slice_1000_metal,bench_verdict_latency_cycles,6
+iommu_slice_1000_metal,cell_area_um2,13604
+iommu_slice_1000_metal,core_area_um2,45905.8
+iommu_slice_1000_metal,die_area_um2,47343.2
+iommu_slice_1000_metal,excepted_endpoints,3658
+iommu_slice_1000_metal,exceptions,12
+iommu_slice_1000_metal,hold_slack_ns,0.015863
+iommu_slice_1000_metal,max_delays_ns,1
+iommu_slice_1000_metal,period_ns,1
+iommu_slice_1000_metal,power_mw,144.043
+iommu_slice_1000_metal,setup_slack_ns,0.015202
+iommu_slice_1000_metal,synth_cells,73704
+iommu_slice_1000_metal,timed_endpoints,66164
+iommu_slice_1000_metal,wire_length_um,968391
 iommu_slice_eco,bench_cycles,11401
 iommu_slice_eco,bench_hit_latency_cycles,10
 iommu_slice_eco,bench_ops_per_kcycle,1000

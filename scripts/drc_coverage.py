@@ -8,7 +8,10 @@ report.json, where the check's verdict and the markers of rules that stock block
 stand. A window is known by its clip's shapes (the bounding box of each layer), so the same
 window drawn by two runs of one layout counts once; its place on a grid of 18 by 28
 windows is read from the layers that run furthest across the clip. Run with a Python that has the klayout module.
+With --wires DEF NETS, the grid places that hold a wire of the listed nets (a metal-only
+change's) are listed too, each with whether a run covered it.
 """
+import re
 import argparse
 import collections
 import json
@@ -38,11 +41,42 @@ def window_key(path):
     return tuple(sorted(boxes)), ((tall[2] + tall[4]) / 2 * dbu, (wide[3] + wide[5]) / 2 * dbu)
 
 
+def wire_places(def_path, nets_path, die, grid):
+    """Grid places crossed by the routed wires of the listed nets."""
+    names = {n.strip().replace("\\", "") for n in pathlib.Path(nets_path).read_text().splitlines() if n.strip()}
+    text = pathlib.Path(def_path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    body = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    columns, rows = grid
+    width, height = die[0] / columns, die[1] / rows
+    places = set()
+    for record in body.split(";"):
+        record = record.strip()
+        if not record.startswith("-") or record.split()[1].replace("\\", "") not in names:
+            continue
+        for segment in re.split(r"\+ ROUTED|\bNEW\b", record)[1:]:
+            last = None
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", segment):
+                point = (last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units) if last \
+                    else (int(x) / units, int(y) / units)
+                start = last or point
+                steps = max(1, int(max(abs(point[0] - start[0]), abs(point[1] - start[1])) / 1.0))
+                for step in range(steps + 1):
+                    px = start[0] + (point[0] - start[0]) * step / steps
+                    py = start[1] + (point[1] - start[1]) * step / steps
+                    places.add((min(columns - 1, int(px / width)), min(rows - 1, int(py / height))))
+                last = point
+    if not places:
+        raise SystemExit(f"FAIL no wire of the nets in {nets_path} found in {def_path}")
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("runs", nargs="+", help="sign-off run folders, each with report.json and drc/")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, default=(18, 28), metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--wires", nargs=2, metavar=("DEF", "NETS"), help="a routed DEF and a file of net names")
     args = parser.parse_args()
 
     windows = {}
@@ -105,6 +139,15 @@ def main():
         print(f"  {rule:24} {count:7}")
     for row in range(rows - 1, -1, -1):
         print("  " + "".join("#" if (column, row) in cells else "." for column in range(columns)))
+    if args.wires:
+        wired = wire_places(args.wires[0], args.wires[1], args.die, args.grid)
+        covered = sorted(place for place in wired if place in cells)
+        print(f"windows with the listed nets' wires: {len(wired)}, of which {len(covered)} covered "
+              f"({100 * len(covered) / max(1, len(wired)):.0f}%)")
+        for place in sorted(wired):
+            x0, y0 = place[0] * args.die[0] / columns, place[1] * args.die[1] / rows
+            print(f"  window column {place[0]:2} row {place[1]:2} ({x0:6.1f}, {y0:6.1f} um): "
+                  f"{'covered' if place in cells else 'not covered'}")
     if failures:
         print(f"drc_coverage: FAIL, {failures} runs failed or could not be read")
         return 1

@@ -7,7 +7,8 @@
 # drive OUTPUT INSTANCE PIN: the pin leaves its net, and the output drives it
 # intercept INPUT OUTPUT INSTANCE PIN: the input is the net that the output pin drives, and
 #   its loads other than scan inputs move to the output's net
-# register Q D WIDTH PART: spare flops of that part, whose QN drive Q and whose D is driven by D
+# register Q D WIDTH PART [NAME]: spare flops of that part, whose QN drive Q and whose D is driven
+#   by D, and the name of the register that each holds (%d for the bit), for the equivalence check
 # part NAME XMIN XMAX YMIN YMAX [KIND ...]: the box (um) in which the cells of a part take their
 #   spares, and the kinds of spare that its synthesis may use (all gates where none are named)
 
@@ -52,7 +53,7 @@ tap wdata_n[12] u_ring_node.packet[12]$_DFFE_PP_ QN
 tap wdata_n[13] u_ring_node.packet[13]$_DFFE_PP_ QN
 tap wdata_n[14] u_ring_node.packet[14]$_DFFE_PP_ QN
 tap wdata_n[15] u_ring_node.packet[15]$_DFFE_PP_ QN
-register block_n block_next 16 engine_block_bits
+register block_n block_next 16 engine_block_bits u_regs.engine_block[%d]$_SDFFE_PP0P_
 
 # Read data: the inverters in front of the read data flops (all but bit 1) give the read
 # word's complement, and are left driving nothing
@@ -95,7 +96,7 @@ tap engine_n[1] u_tracker.r1[145]$_DFF_P_ QN
 tap engine_n[2] u_tracker.r1[146]$_DFF_P_ QN
 tap engine_n[3] u_tracker.r1[147]$_DFF_P_ QN
 tap kind_n u_tracker.r1[175]$_DFF_P_ QN
-register blocked_n blocked_next 1 engine_block_hold
+register blocked_n blocked_next 1 engine_block_hold u_tracker.c_blocked$_DFF_P_
 intercept status_n[0] status_judged_n[0] u_tracker.c[149]$_DFF_P_ QN
 intercept status_n[1] status_judged_n[1] u_tracker.c[150]$_DFF_P_ QN
 intercept status_n[2] status_judged_n[2] u_tracker.c[151]$_DFF_P_ QN
