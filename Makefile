@@ -866,7 +866,7 @@ model:
 # The sign-off command's checks of the RTL and bench need no layout, so they run beside the
 # flow's part, which runs in order.
 .PHONY: ci-signoff ci-layout
-ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails
+ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails build/kit_update/withdrawn.txt
 	$(MAKE) -j2 --output-sync=line ci-signoff ci-layout
 
 ci-signoff:
@@ -1176,7 +1176,7 @@ $(CHANGE)/design.json: build/eco/design.json $(CHANGE_PATCHES) doc/registers.rst
 		json.dump(design, open("$@", "w"), indent=2)'
 
 # Sign-off's bench on the patched RTL, and the locked bench on the grade's RTL
-change-bench: $(CHANGE)/design.json
+change-bench: $(CHANGE)/design.json build/kit_update/withdrawn.txt
 	signoff run signoff/$(TOP)_1000_metal.toml --only lock,design,bench --out build/signoff/change_bench
 
 # The change in metal only (GRADE=1000): its logic synthesized onto the spare masters, mapped
@@ -1295,6 +1295,7 @@ metal-report: metal-timing
 	python3 scripts/metal_report.py --plan $(METAL)/plan.txt --base-def $(FLOW)/6_final.def --def $(METAL)/6_final.def \
 		--nets $(METAL)/metal_nets.txt --before $(METAL_OWN)/timing_before.csv --after $(METAL_OWN)/timing_after.csv \
 		$(if $(wildcard build/signoff/whole_$(GRADE)_metal/report.json),--signoff build/signoff/whole_$(GRADE)_metal/report.json) \
+		$(if $(wildcard $(METAL_OWN)/drc_coverage.txt),--drc $(METAL_OWN)/drc_coverage.txt) \
 		--output runs/engine_block_metal.rst
 endif
 
@@ -1319,7 +1320,7 @@ metal-check-spares: $(METAL)/6_final.odb
 # The check must fail when a taken spare is left out of the list: a flop of the register.
 metal-check-spares-fails: $(METAL)/6_final.odb
 	@mkdir -p $(METAL_OWN)
-	grep -v "engine_block_register/block_n_flop\[3\]" $(METAL)/plan.txt > $(METAL_OWN)/plan_short.txt
+	grep -v "engine_block_bits/block_n_flop\[3\]" $(METAL)/plan.txt > $(METAL_OWN)/plan_short.txt
 	@if $(CHECK_METAL_SPARES) --taken $(METAL_OWN)/plan_short.txt > $(METAL_OWN)/check_spares_bad.log 2>&1; then \
 		echo "the spare check passed a change with a taken spare left out of its list"; exit 1; fi
 	@grep -q "D is on .*, not on a tie cell of its island" $(METAL_OWN)/check_spares_bad.log
@@ -1392,7 +1393,10 @@ $(addprefix metal-drc-seed-,$(METAL_DRC_SEEDS)): metal-drc-seed-%: $(METAL)/fina
 	@tail -2 $(METAL)/logs/drc_seed_$*.log
 
 metal-drc-coverage:
+	@mkdir -p $(METAL_OWN)
 	$(or $(PYTHON_EXE),python3) scripts/drc_coverage.py build/signoff/whole_$(GRADE)_metal \
 		$(addprefix $(METAL_DRC_OUT)_,$(METAL_DRC_SEEDS)) --die 172.584 274.320 \
-		--wires $(METAL)/6_final.def $(METAL)/metal_nets.txt
+		--wires $(METAL)/6_final.def $(METAL)/metal_nets.txt > $(METAL_OWN)/drc_coverage.txt \
+		|| { cat $(METAL_OWN)/drc_coverage.txt; exit 1; }
+	@grep "^union\|^windows with" $(METAL_OWN)/drc_coverage.txt
 endif

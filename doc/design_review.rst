@@ -174,7 +174,7 @@ The late change that adds ``ENGINE_BLOCK`` (the patches in ``eco/engine_block/``
      - The register map says to write ``ENGINE_BLOCK`` again after every core reset, before ``CONTROL``, and to read ``ID[15:0]`` first. The integration notes name the changed database and its register.
      - bench ``reset`` (cleared by the core reset, kept by both ring resets); ``ring`` (read, write, unused bits, new ID)
    * - EB-5
-     - The first RTL looked up the register by the engine of the request being issued, after the late ``take_check`` choice, on the path into the issue register, and wrote the register behind the configuration clock gate. Built from x1 spare cells in islands 25 um apart, that lookup missed 1.0 GHz by about 1 ns.
+     - The first RTL looked up the register by the engine of the request being issued, after the late ``take_check`` choice, on the path into the issue register, and wrote the register behind the configuration clock gate. Built from x1 spare cells in islands 25 um apart, that lookup missed 1.0 GHz by 0.84 to 1.83 ns in three layouts (``runs/engine_block_closure.rst``).
      - serious
      - The register is written on the core clock with an enable, as spare flops can build it. The judgement moved to the tracker: the read stage's engine selects the register's bit, a flop beside the compare stage holds the result, and the decision reads the compare stage's status as DISABLED when it is set. The specification states the read stage as the point of judgement.
      - equivalence of the changed database's netlist with the patched RTL; sign-off's ``slack`` on ``iommu_slice_1000_metal``; ``runs/engine_block_metal.rst``

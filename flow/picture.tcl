@@ -54,11 +54,11 @@ if {[info exists ::env(PICTURE_SPARES)]} {
     }
 }
 
-# A metal-only change: its taken spares marked as blockages 1 um around each, and only its
+# A metal-only change: its taken spares marked as blockages 2 um around each, and only its
 # own nets' wires kept, so that the picture shows where the change runs.
 if {[info exists ::env(PICTURE_CHANGE_PLAN)]} {
     set block [ord::get_db_block]
-    set margin [ord::microns_to_dbu 1.0]
+    set margin [ord::microns_to_dbu 2.0]
     set channel [open $::env(PICTURE_CHANGE_PLAN)]
     set marked 0
     while {[gets $channel line] >= 0} {

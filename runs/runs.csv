@@ -57,3 +57,9 @@ grade with spare cells build 2 (commit d1f3e79; whole run --record; SIGNOFF PASS
 release 1.2 (commit 6e0aa81; frozen whole run --release; SIGNOFF PASS),6_final,0.0734,0.0,0.0142,0,0,35753
 release 1.2 (commit 6e0aa81; ECO whole run --release; SIGNOFF PASS),eco 6_final,0.0300,0.0,0.0140,0,0,37934
 release 1.2 (commit 6e0aa81; 1.0 GHz grade with spare cells whole run --release; SIGNOFF PASS),grade 6_final,0.0153,0.0,0.0159,0,0,
+metal change run 1 (judged at issue; flow extraction),metal 6_final,-1.8277,,0.0153,,,
+metal change run 2 (judged at issue; parts in boxes; flow extraction),metal 6_final,-1.0351,,0.0153,,,
+metal change run 3 (judged at issue; candidates apart; flow extraction),metal 6_final,-0.8370,,0.0153,,,
+metal change run 4 (judged at the read stage into the compare stage; flow extraction),metal 6_final,-0.1237,,0.0153,,,
+metal change run 6 (judgement flop beside the compare stage; flow extraction),metal 6_final,0.0022,,0.0153,,,
+record of the grade with ENGINE_BLOCK (commit 6ef8351; whole run --record; SIGNOFF PASS),metal 6_final,0.0152,0.0,0.0159,0,0,

@@ -16,7 +16,8 @@ import re
 
 SPARE = re.compile(r"^spare_(\d+)_(tie)?(\d+)$")
 PARTS = {
-    "engine_block_register": "register, write and read data",
+    "engine_block_register": "register's write and read data",
+    "engine_block_bits": "register's sixteen flops",
     "engine_block_tree": "16:1 choice of the register by the read stage's engine",
     "engine_block_judge": "judgement (check or lookup, engine not free)",
     "engine_block_hold": "judgement's flop beside the compare stage",
@@ -82,6 +83,7 @@ def main():
     parser.add_argument("--before", required=True, help="timing of the change's endpoints on the base")
     parser.add_argument("--after", required=True, help="timing of the change's endpoints with the change")
     parser.add_argument("--signoff", help="sign-off's report.json of the changed database")
+    parser.add_argument("--drc", help="the output of scripts/drc_coverage.py --wires on the changed database")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -223,6 +225,24 @@ def main():
         keys = ["cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
         lines += ["Sign-off's frozen figures", "-------------------------", ""]
         lines += table(("figure", "value"), [(k, figures.get(k, "not in the report")) for k in keys])
+
+    # DRC windows of the change's wires
+    if args.drc:
+        text = pathlib.Path(args.drc).read_text().splitlines()
+        runs = [line for line in text if ": drc " in line]
+        summary = [line for line in text if line.startswith(("union:", "windows with"))]
+        windows = [line.strip() for line in text if line.strip().startswith("window column")]
+        lines += ["DRC windows of the change", "-------------------------", ""]
+        lines += ["Sign-off's DRC runs the kit's deck on a draw of the die's 10 um windows. The draws below are the "
+                  "record run's and two more (``make GRADE=1000 metal-drc-seeds``); every window of the die that "
+                  "holds a wire of a net that the change routed is listed with whether a draw covered it.", ""]
+        lines += ["::", ""] + [f"    {line}" for line in runs + summary] + [""]
+        rows = []
+        for line in windows:
+            match = re.match(r"window column\s+(\d+) row\s+(\d+) \(\s*([\d.]+),\s*([\d.]+) um\): (.*)", line)
+            if match:
+                rows.append((match.group(1), match.group(2), f"{match.group(3)}, {match.group(4)}", match.group(5)))
+        lines += table(("column", "row", "corner (um)", "draws"), rows)
 
     pathlib.Path(args.output).write_text("\n".join(lines))
     print(f"metal_report: wrote {args.output}")
