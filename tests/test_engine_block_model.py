@@ -11,7 +11,7 @@ CHANGE_MODEL = Path(__file__).resolve().parents[1] / "build" / "change" / "model
 
 
 # The patched model is loaded under names of its own, because tests/test_model.py imports
-# the unpatched one as iommu_model in the same session.
+# the unpatched one as iommu_model in the same test process.
 def load(name):
     path = CHANGE_MODEL / f"{name}.py"
     if not path.is_file():
