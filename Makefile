@@ -866,7 +866,7 @@ model:
 # The sign-off command's checks of the RTL and bench need no layout, so they run beside the
 # flow's part, which runs in order.
 .PHONY: ci-signoff ci-layout
-ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails build/kit_update/withdrawn.txt
+ci: tools-present test-model xcheck xcheck-fails bench-assert bench-assert-fails change-bench-assert change-bench-assert-fails build/kit_update/withdrawn.txt
 	$(MAKE) -j2 --output-sync=line ci-signoff ci-layout
 
 ci-signoff:
@@ -1178,6 +1178,43 @@ $(CHANGE)/design.json: build/eco/design.json $(CHANGE_PATCHES) doc/registers.rst
 # Sign-off's bench on the patched RTL, and the locked bench on the grade's RTL
 change-bench: $(CHANGE)/design.json build/kit_update/withdrawn.txt
 	signoff run signoff/$(TOP)_1000_metal.toml --only lock,design,bench --out build/signoff/change_bench
+
+# The patched bench on the patched RTL with the RTL's assertions, from random starts, as
+# bench-assert runs the locked bench: the runs that hold the change's cases, two seeds each.
+# The failing case is bench-assert's: the request queue count without reset, put into the
+# patched copy, must fail the reset run on the tracker's credit assertion.
+.PHONY: change-bench-assert change-bench-assert-fails
+CHANGE_ASSERT := build/change_assert
+CHANGE_ASSERT_RUNS := ring reset evict misses refuse queue random
+CHANGE_ASSERT_LOGS := $(foreach seed,$(BENCH_ASSERT_SEEDS),$(foreach run,$(CHANGE_ASSERT_RUNS),$(CHANGE_ASSERT)/$(run).$(seed).log))
+
+$(CHANGE_ASSERT)/files.f: $(CHANGE)/design.json FORCE
+	@mkdir -p $(CHANGE_ASSERT)
+	@printf '%s\n' $(KIT_CELLS) rtl/models/*.sv $$(python3 scripts/rtl_files.py --design $<) \
+		$$(python3 scripts/rtl_files.py --design $< --bench) > $@
+	@grep -q "^$(CHANGE)/rtl/iommu_regs.sv$$" $@ && grep -q "^$(CHANGE)/tb/iommu_tests.sv$$" $@ \
+		|| { echo "the file list does not name the patched RTL and bench"; exit 1; }
+
+change-bench-assert: $(CHANGE_ASSERT)/files.f
+	@$(MAKE) --no-print-directory -k -j $(BENCH_ASSERT_JOBS) $(CHANGE_ASSERT_LOGS)
+
+$(CHANGE_ASSERT)/%.log: $(CHANGE_ASSERT)/files.f FORCE
+	@$(call assert_run,$<,random:$(call log_seed,$*),$(call log_seed,$*),$(call log_run,$*),$@) \
+		|| { $(call failed_assertions,$@) | sort | uniq -c; tail -3 $@; echo "patched $(call log_run,$*), seed $(call log_seed,$*): FAIL"; exit 1; }
+	@echo "patched $(call log_run,$*), seed $(call log_seed,$*): BENCH PASS, no assertion failed"
+
+change-bench-assert-fails: $(CHANGE_ASSERT)/files.f
+	@rm -rf $(CHANGE_ASSERT)/fault && mkdir -p $(CHANGE_ASSERT)/fault
+	@cp $(CHANGE)/rtl/$(notdir $(BENCH_FAULT_RTL)) $(CHANGE_ASSERT)/fault/
+	@patch -s $(CHANGE_ASSERT)/fault/$(notdir $(BENCH_FAULT_RTL)) tests/cases/tracker_queue_count_unreset.patch
+	@sed 's|^$(CHANGE)/rtl/$(notdir $(BENCH_FAULT_RTL))$$|$(CHANGE_ASSERT)/fault/$(notdir $(BENCH_FAULT_RTL))|' $< > $(CHANGE_ASSERT)/fault/files.f
+	@grep -qx "$(CHANGE_ASSERT)/fault/$(notdir $(BENCH_FAULT_RTL))" $(CHANGE_ASSERT)/fault/files.f \
+		|| { echo "the file list does not name the patched copy"; exit 1; }
+	@if $(call assert_run,$(CHANGE_ASSERT)/fault/files.f,1,1,reset,$(CHANGE_ASSERT)/fault/reset.log); then \
+		echo "the assertion run passed a request queue count without reset"; exit 1; fi
+	@$(call failed_assertions,$(CHANGE_ASSERT)/fault/reset.log) | grep -qx "iommu_slice_tb.dut.u_tracker.credit_bound" \
+		|| { echo "the run failed, but not on the tracker's credit assertion"; tail -3 $(CHANGE_ASSERT)/fault/reset.log; exit 1; }
+	@echo "the assertion run on the patched RTL caught the request queue count without reset"
 
 # The change in metal only (GRADE=1000): its logic synthesized onto the spare masters, mapped
 # onto the base's spare instances (scripts/metal_map.py) and connected and routed on a copy
