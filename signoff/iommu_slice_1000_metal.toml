@@ -178,3 +178,40 @@ reason = "address, write flag and data of a register request, held while the syn
 scheme = "qualified"
 from = ["u_regs.reg_rdata"]
 reason = "read data, held from the acknowledge until the ring node has taken it"
+
+# Faults in the change's logic, each planted in the patched RTL that make change writes
+# (build/change/rtl), where the mutation draw puts no mutant: each must fail the patched bench
+[[fault]]
+name = "engine_block_checks_unjudged"
+patch = "tests/cases/engine_block_faults/checks_unjudged.patch"
+fails = "bench"
+
+[[fault]]
+name = "engine_block_lookups_unjudged"
+patch = "tests/cases/engine_block_faults/lookups_unjudged.patch"
+fails = "bench"
+
+[[fault]]
+name = "engine_block_wrong_engine"
+patch = "tests/cases/engine_block_faults/wrong_engine.patch"
+fails = "bench"
+
+[[fault]]
+name = "engine_block_late"
+patch = "tests/cases/engine_block_faults/late.patch"
+fails = "bench"
+
+[[fault]]
+name = "engine_block_old_revision"
+patch = "tests/cases/engine_block_faults/old_revision.patch"
+fails = "bench"
+
+[[fault]]
+name = "engine_block_unused_bits"
+patch = "tests/cases/engine_block_faults/unused_bits.patch"
+fails = "bench"
+
+[[fault]]
+name = "engine_block_no_reset"
+patch = "tests/cases/engine_block_faults/no_reset.patch"
+fails = "bench"
