@@ -50,12 +50,14 @@ The grade's figures under the release bars are those of its record run: setup +1
 SS (func) and +135.8 ps (shift), hold +15.9 ps at FF in both modes, static drop 1.22% on
 VDD and 1.26% on VSS, 144.1 mW at TT, port register skew 10.9 ps, no DRC marker beyond the
 stock rules on its draw of 101 windows, and all 47,948 compare points of ``rtl`` proved.
+The grade's own checks (``make GRADE=1000 signoff-own``) gave the clock report at 24.0 ps of
+core_clk skew at SS and 23.7 ps at FF, 16 chains of 950 to 951 flops shifting, SLVT 4.3%
+(5.8% of the tracker), no withdrawn cell among 320,963 instances, and the timing of every
+mode and corner with each chain crossing; all these figures are the grade's.
+
 The frozen layout's ``rtl`` check again left 21 of 47,948 compare points to random cycles,
 with a note, which the release bars accept; ``final-equivalence`` proves that netlist
-whole. Its own checks gave the clock report at 24.0 ps of core_clk skew at SS and 23.7 ps at
-FF, 16 chains of 950 to 951 flops shifting, SLVT 4.3% (5.8% of the tracker), no withdrawn
-cell among 320,963 instances, and the timing of every mode and corner with each chain
-crossing.
+whole.
 
 .. image:: images/grade_1000_spares.png
    :alt: The grade's routed layout without wires, spare islands shaded
