@@ -142,7 +142,7 @@ The committed constraints, run records, scripts and bench notes were read agains
 ENGINE_BLOCK review
 -------------------
 
-The late change that adds ``ENGINE_BLOCK`` (the patches in ``eco/engine_block/``) was read against the whole specification by a reviewer who had no part in it, hunting failures at limits, errors and mode changes, with the RTL patch in its first form, which judged blocked engines at the front end's issue. The review stopped at five serious findings. The patched bench (``eco/engine_block/bench.patch``) holds the tests, inside the locked twelve runs.
+The late change that adds ``ENGINE_BLOCK`` (the patches in ``eco/engine_block/``) was read against the whole specification by a reviewer who had no part in it, hunting failures at limits, errors and mode changes, with the RTL patch in its first form, which judged blocked engines at the front end's issue. The review stopped at five serious findings. The patched bench (``eco/engine_block/bench.patch``) holds the tests, inside the locked twelve runs. The faults named below are listed in ``signoff/iommu_slice_1000_metal.toml`` and planted by sign-off's ``faults`` check in the patched RTL (``tests/cases/engine_block_faults/``); the patched bench failed on each in the run of commit ``b9c9ce7``.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ The late change that adds ``ENGINE_BLOCK`` (the patches in ``eco/engine_block/``
      - Every run of the locked bench ends by reading ``ID`` and expects revision 1, so all twelve fail on the patched RTL, and no model or bench test judges a blocked lookup or check.
      - serious
      - The model and the bench are changed by patches of their own (``model.patch``, ``bench.patch``), applied to copies with the RTL's. The locked ``tb/`` stays as it is and still passes on the grade's RTL. The patched bench expects revision 2 and tracks each engine's block bit in a window, as it tracks ``CONTROL``.
-     - patched bench, all twelve runs; ``tests/test_engine_block_model.py``; locked bench on the grade's RTL
+     - patched bench, all twelve runs; ``tests/test_engine_block_model.py``; locked bench on the grade's RTL; sign-off's faults ``engine_block_checks_unjudged``, ``engine_block_lookups_unjudged``, ``engine_block_wrong_engine`` and ``engine_block_old_revision``
    * - EB-2
      - A lookup of engine 5 issued before the write parks for a walk and replays after it. The first text said both that such a lookup completes as it would have and that a parked lookup is judged again, and that nothing is walked for a blocked engine, while its walk went ahead.
      - serious
@@ -167,12 +167,12 @@ The late change that adds ``ENGINE_BLOCK`` (the patches in ``eco/engine_block/``
      - Lookups issued before the write can wait in the tracker's request queue for more than the "up to eight cycles" that the first text gave, and the write's core cycle is not seen at the ports, so a bench could not judge a request that met the write.
      - serious
      - The bound was removed. The specification counts cycles as the unit interfaces do, names the read stage as the point of judgement, and gives the rule that the ports see: a request accepted after the write's ring response gets the new value, one answered before the packet reached the node the old one, and any other either. A row for the case was added to the interface's table of requests that meet.
-     - bench ``queue`` (writes of ``CONTROL`` and ``ENGINE_BLOCK`` under a stream of one engine's lookups or checks, then both ports at once)
+     - bench ``queue`` (writes of ``CONTROL`` and ``ENGINE_BLOCK`` under a stream of one engine's lookups or checks, then both ports at once); sign-off's fault ``engine_block_late``, which only ``queue`` fails
    * - EB-4
      - After a core reset alone ``ENGINE_BLOCK`` reads 0, and the bring-up sequence of the integration notes sets ``CONTROL`` without it, so a blocked engine's lookups complete OK again. Software on a revision-1 slice writes 0x0C without effect.
      - serious
      - The register map says to write ``ENGINE_BLOCK`` again after every core reset, before ``CONTROL``, and to read ``ID[15:0]`` first. The integration notes name the changed database and its register.
-     - bench ``reset`` (cleared by the core reset, kept by both ring resets); ``ring`` (read, write, unused bits, new ID)
+     - bench ``reset`` (cleared by the core reset, kept by both ring resets); ``ring`` (read, write, unused bits, new ID); sign-off's faults ``engine_block_no_reset`` and ``engine_block_unused_bits``
    * - EB-5
      - The first RTL looked up the register by the engine of the request being issued, after the late ``take_check`` choice, on the path into the issue register, and wrote the register behind the configuration clock gate. Built from x1 spare cells in islands 25 um apart, that lookup missed 1.0 GHz by 0.84 to 1.83 ns in three layouts (``runs/engine_block_closure.rst``).
      - serious

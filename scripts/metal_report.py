@@ -233,8 +233,10 @@ def main():
         summary = [line for line in text if line.startswith(("union:", "windows with"))]
         windows = [line.strip() for line in text if line.strip().startswith("window column")]
         lines += ["DRC windows of the change", "-------------------------", ""]
+        more = {1: "one more", 2: "two more", 3: "three more", 4: "four more", 5: "five more"}.get(
+            len(runs) - 1, f"{len(runs) - 1} more")
         lines += ["Sign-off's DRC runs the kit's deck on a draw of the die's 10 um windows. The draws below are the "
-                  "record run's and two more (``make GRADE=1000 metal-drc-seeds``); every window of the die that "
+                  f"record run's and {more} (``make GRADE=1000 metal-drc-seeds``); every window of the die that "
                   "holds a wire of a net that the change routed is listed with whether a draw covered it.", ""]
         lines += ["::", ""] + [f"    {line}" for line in runs + summary] + [""]
         rows = []
