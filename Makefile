@@ -1420,7 +1420,7 @@ endif
 # change's wires, each with whether a draw covered it
 ifneq ($(GRADE),)
 .PHONY: metal-drc-seeds metal-drc-coverage
-METAL_DRC_SEEDS ?= 2 3 4 5
+METAL_DRC_SEEDS ?= 2 3 4 5 6 7 8
 METAL_DRC_OUT = build/signoff/drc_seed_$(GRADE)_metal
 metal-drc-seeds: $(addprefix metal-drc-seed-,$(METAL_DRC_SEEDS))
 $(addprefix metal-drc-seed-,$(METAL_DRC_SEEDS)): metal-drc-seed-%: $(METAL)/final.gds $(CHANGE)/design.json

@@ -233,7 +233,8 @@ def main():
         summary = [line for line in text if line.startswith(("union:", "windows with"))]
         windows = [line.strip() for line in text if line.strip().startswith("window column")]
         lines += ["DRC windows of the change", "-------------------------", ""]
-        more = {1: "one more", 2: "two more", 3: "three more", 4: "four more", 5: "five more"}.get(
+        more = {1: "one more", 2: "two more", 3: "three more", 4: "four more", 5: "five more", 6: "six more",
+                7: "seven more", 8: "eight more", 9: "nine more"}.get(
             len(runs) - 1, f"{len(runs) - 1} more")
         lines += ["Sign-off's DRC runs the kit's deck on a draw of the die's 10 um windows. The draws below are the "
                   f"record run's and {more} (``make GRADE=1000 metal-drc-seeds``); every window of the die that "
