@@ -213,6 +213,6 @@ The 1.0 GHz grade with ENGINE_BLOCK
 - The change's cells are the base's spare cells (``runs/engine_block_metal.rst`` lists each by island). The spares that it did not take stay on their ties and remain for later changes.
 - Its views are built by ``make GRADE=1000 metal-handoff`` into ``build/handoff/grade_1000_metal`` with the recipe and constraints of the grade's, and checked the same way: the models agree with the slice within 2.2 ps on every port at SS, TT and FF, and the delivered SDC files stand alone. In functional mode every path through the change's cells starts and ends at the slice's own flops, so the change moves no port's budget.
 - In shift, the rising edge at ``core_clk`` may reach the pin up to 35 ps before the one at ``ring_clk`` and up to 18 ps after it, where the grade allows 12 and 14 ps. The change's wires on the ring node's nets slowed the paths between the two domains, which are bound by hold at FF, so the grade's bounds hold for it too.
-- Its workload draws 144.0 mW at TT, and its static drop is 1.22% on ``VDD`` and 1.26% on ``VSS``, as the grade's. Its clock trees are the grade's: 24.3 ps of skew at SS and 23.7 ps at FF over the registers and SRAMs, and 10.9 ps at the port registers.
+- Its workload draws 144.0 mW at TT, and its static drop is 1.22% on ``VDD`` and 1.26% on ``VSS``, as the grade's. Its clock trees are the grade's: 24.2 ps of skew at SS and 23.7 ps at FF over the registers and SRAMs, and 10.9 ps at the port registers.
 
 The figures in this section are from the record run of the changed database (the build of commit ``6ef8351``) and its views and own checks on the same layout.

@@ -63,3 +63,7 @@ metal change run 3 (judged at issue; candidates apart; flow extraction),metal 6_
 metal change run 4 (judged at the read stage into the compare stage; flow extraction),metal 6_final,-0.1237,,0.0153,,,
 metal change run 6 (judgement flop beside the compare stage; flow extraction),metal 6_final,0.0022,,0.0153,,,
 record of the grade with ENGINE_BLOCK (commit 6ef8351; whole run --record; SIGNOFF PASS),metal 6_final,0.0152,0.0,0.0159,0,0,
+release 1.3 (commit 4576920; frozen whole run --release; SIGNOFF PASS),6_final,0.0734,0.0,0.0142,0,0,
+release 1.3 (commit 4576920; ECO whole run --release; SIGNOFF PASS),eco 6_final,0.0300,0.0,0.0140,0,0,
+release 1.3 (commit 4576920; 1.0 GHz grade with spare cells whole run --release; SIGNOFF PASS),grade 6_final,0.0153,0.0,0.0159,0,0,
+release 1.3 (commit 4576920; grade with ENGINE_BLOCK whole run --release; SIGNOFF PASS),metal 6_final,0.0152,0.0,0.0159,0,0,
