@@ -21,11 +21,14 @@ Each figure is the least slack between the two clocks in shift at SS and FF, clo
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and must stay low for at least four cycles of their own clock, with the clock running. Both must be applied at power-up. The slice synchronizes assertion and release in each domain, so transfers can still complete during the first two or three cycles after a pin falls.
 
+While ``ring_clk`` is stopped the core goes on translating, checking and back-invalidating, and a register access completes when the clock returns.
+
 The engine-side fabric and the AXI interconnect port must be reset with ``core_rst_n``, so that no acknowledgment, request or read beat from before a core reset reaches the slice after it. The engines themselves are not reset: after a core reset the slice quarantines all 16 and sends them a full flush first.
 
 What the engines and the fabric must do
 ---------------------------------------
 
+- Set ``BINV_TIMEOUT`` above the longest stall of ``eng_tcpl`` and ``eng_binv_ready`` plus the engines' answer time. The timeout counts from queueing, and a back-invalidation waits for the completions registered before it, so a stall of either port counts against every engine's answer.
 - Deliver each back-invalidation to every engine in its mask, and never hold ``eng_binv_ready`` low because one engine has not taken its copy.
 - Apply completions and back-invalidations at each engine in the order of their handshakes, and acknowledge back-invalidations in the order received, echoing tag and sequence fields.
 - Keep at most one outstanding translation request with a given (engine, tag).

@@ -203,7 +203,9 @@ An acknowledgment echoes the tag and sequence fields of the back-invalidation it
 
 A page back-invalidation tells each engine in the mask to drop every translation of the VPN, in every context, after its in-flight accesses through them have finished. A full flush tells each engine in the mask to drop every translation. The fabric delivers one transfer to every engine in the mask, and it never holds ``eng_binv_ready`` low because one engine has not taken its copy. Each engine applies completions and back-invalidations in the order of their handshakes, and acknowledges back-invalidations in the order it received them, one acknowledgment for each.
 
-An entry of the tracker whose engines must be back-invalidated enters the draining state. It leaves the tracker when every engine owed has acknowledged, or when the acknowledgment timeout (register ``BINV_TIMEOUT``) expires, counted from the cycle the back-invalidation was queued. At the timeout every engine that still owes an acknowledgment is quarantined, and its per-engine timeout counter is incremented. The timeout is judged at the oldest entry still draining, in queue order, so an entry behind one that is held on a stalled port expires only after that one has (at most a few cycles later when both expire together). A back-invalidation still unsent at its timeout is dropped, unless it is already being offered on the port, in which case it stays offered until taken.
+An entry of the tracker whose engines must be back-invalidated enters the draining state. It leaves the tracker when every engine owed has acknowledged, or when the acknowledgment timeout (register ``BINV_TIMEOUT``) expires. The timeout counts from the cycle the back-invalidation was queued, in steps of 16 cycles, so the oldest entry expires between 16 x ``BINV_TIMEOUT`` - 15 and 16 x ``BINV_TIMEOUT`` cycles after it was queued (49 to 64 cycles for ``BINV_TIMEOUT`` = 4), and at once for ``BINV_TIMEOUT`` = 0. Each entry's age is compared with the register's current value, so a new ``BINV_TIMEOUT`` applies at once to every queued entry. At the timeout every engine that still owes an acknowledgment is quarantined, and its per-engine timeout counter is incremented. The timeout is judged at the oldest entry still draining, in queue order, so an entry behind one that is held on a stalled port expires only after that one has. Entries retire one at a time, so an entry that expires together with the one ahead of it does so at least five cycles after it, and later while the tracker is busy.
+
+The time from the last owed acknowledgment to the end of the drain is free. A drain end waits at most three cycles for a tracker slot, drain ends go through the tracker one at a time, and lookups parked on the entry replay after its drain end. A back-invalidation still unsent at its timeout is dropped, unless it is already being offered on the port, in which case it stays offered until taken.
 
 A quarantined engine's checks are denied with reason QUARANTINED. The slice sends it a full flush, and its acknowledgments are ignored until it acknowledges that flush with ``flush = 1`` and the flush's sequence number. An engine's quarantine also releases it from every acknowledgment it owed: the flush covers them. An engine that times out again before it acknowledges its flush is sent a new one, and only the acknowledgment of the newest counts.
 
@@ -244,9 +246,9 @@ by physical page        entries whose frame is the PPN; whole walk   the entry o
 all                     everything                                   everything
 ======================  ===========================================  =========================================
 
-A matching tracker entry is drained as above. (A valid entry always has at least one engine in its mask, because a fill sets the requesting engine's bit and nothing clears one.) An invalidation is ordered after every lookup accepted before it and before every lookup accepted after it: lookups are held at ``eng_treq`` while it is applied, and lookups parked before it replay after it. Checks continue while it is applied, because a draining entry still allows them. Every page walk in flight when the invalidation is accepted is marked, fills neither the TLB nor the walk cache, and replays its requests once the invalidation has been applied.
+A matching tracker entry is drained as above. (A valid entry always has at least one engine in its mask, because a fill sets the requesting engine's bit and nothing clears one.) An invalidation is ordered after every lookup accepted before it and before every lookup accepted after it: lookups are held at ``eng_treq`` while it is applied, and lookups parked before it replay after it. Lookups are held from the cycle after its acceptance, so a lookup accepted in the same cycle as the invalidation, or still waiting at the port then, may be ordered after it. Checks continue while it is applied, because a draining entry still allows them. Every page walk in flight when the invalidation is applied is marked, fills neither the TLB nor the walk cache, and replays its requests once the invalidation has been applied. A walk that ends between acceptance and application fills the TLB and the walk cache, and the application's sweeps, which first wait for queued TLB fills, remove whatever the invalidation covers. A walk that starts in between is marked. A marked walk may stop issuing reads at any point, even before its first.
 
-``hinv_ready`` stays low from the acceptance of an invalidation until it is complete. It is complete when it has been applied to both arrays and every drain that was started before or by it has ended. ``HINV_STATUS`` then counts it and shows its tag.
+``hinv_ready`` stays low from the acceptance of an invalidation until it is complete. It is complete when it has been applied to both arrays and every drain that was started before or by it has ended. ``HINV_STATUS`` then counts it and shows its tag. Its duration is free. On an idle slice one takes about 1,034 cycles (about 525 by physical page), and longer under checks and while its drains wait.
 
 AXI4 read master
 ----------------
@@ -256,7 +258,7 @@ The walker reads one 8-byte page-table entry per transaction. The signals that a
 Page tables
 ~~~~~~~~~~~
 
-The context table starts at ``CTX_BASE`` and holds one 8-byte entry for each of the 65,536 contexts, at ``CTX_BASE + 8 * context``. A context entry holds a valid bit in ``[0]`` and the root table's PPN in ``[31:4]``.
+The context table starts at ``CTX_BASE`` and holds one 8-byte entry for each of the 65,536 contexts, at ``CTX_BASE + 8 * context``. A context entry holds a valid bit in ``[0]`` and the root table's PPN in ``[31:4]``. Its other bits are ignored.
 
 Each table level is a 4 KiB page of 512 entries, indexed by nine VPN bits: level 0 by ``vpn[35:27]``, level 1 by ``vpn[26:18]``, level 2 by ``vpn[17:9]`` and level 3 by ``vpn[8:0]``. A PTE is laid out as follows.
 
@@ -273,7 +275,7 @@ bits         field        meaning
 
 A leaf at level 1 maps a 1 GiB page, at level 2 a 2 MiB page and at level 3 a 4 KiB page; a leaf at level 0 is a PAGE_FAULT. A huge page's PPN must be aligned to its size, and the low PPN bits of a huge leaf are ignored. Huge pages are fractured: the completion, the TLB entry and the tracker entry hold the 4 KiB frame ``leaf.ppn + (vpn mod page size)``, and the TLB entry keeps the page size for invalidation matching.
 
-A walk that finds an invalid entry, a level-0 leaf or a pointer at level 3 ends with PAGE_FAULT and caches nothing.
+A walk that finds an invalid entry, a level-0 leaf or a pointer at level 3 ends with PAGE_FAULT and caches nothing. A pointer that a walk reads can be used by other walks at once, and it is dropped again if that walk faults or is marked.
 
 Register ring
 -------------
@@ -315,7 +317,7 @@ The outcome where two requests meet on one address or resource:
    * - case
      - outcome
    * - lookup and check on one tracker set
-     - They are applied in the order they reach the tracker, each seeing every update queued before it. Which one is first is free when they are accepted within four cycles of each other. Both outcomes are correct verdicts and completions for one of the two orders.
+     - They are applied in the order they reach the tracker, each seeing every update queued before it. Which one is first is free when they are accepted within four cycles of each other. A lookup that is replayed (after a walk, a drain, a retry, room in the back-invalidation queue, or a tracker way it skipped) reaches the tracker at its replay, in either order with checks accepted in the meantime, and is judged against ``CONTROL`` there. Both outcomes are correct verdicts and completions for one of the two orders.
    * - lookup and check on one entry, the check before the lookup's update
      - The check sees the entry as it was. A check by an engine whose mask bit the lookup is about to set is judged by the permission already in the entry.
    * - fill beside a lookup
@@ -323,9 +325,9 @@ The outcome where two requests meet on one address or resource:
    * - two misses on one page
      - The second waits for the first's walk and replays when it ends. Both get the same completion.
    * - host invalidation against lookups
-     - Lookups accepted before it complete with the old mappings, before it is applied. Lookups accepted after it see the new page tables.
+     - Lookups accepted before it complete with the old mappings, before it is applied, apart from one accepted in its cycle or still waiting at the port (see Host invalidation). Lookups accepted after it see the new page tables.
    * - host invalidation against a walk in flight
-     - The walk is marked, fills nothing and its requests replay after the invalidation, so they see the new page tables.
+     - A walk in flight when the invalidation is applied is marked, fills nothing and its requests replay after the invalidation, so they see the new page tables.
    * - host invalidation against checks
      - Checks are neither held nor reordered. A check allowed while the entry drains is correct, since the engine may still hold the translation.
    * - lookup on a draining entry
@@ -337,7 +339,7 @@ The outcome where two requests meet on one address or resource:
    * - late acknowledgment after a timeout
      - The engine is quarantined, so it is ignored.
    * - rekey of way w under traffic
-     - While way w is flushed, lookups treat it as missing and fills avoid it. Completions stay correct, only slower. The new key applies to lookups accepted after ``REKEY_STATUS`` shows the flush done.
+     - While way w is flushed, lookups treat it as missing and fills avoid it. Completions stay correct, only slower. The new key applies to lookups accepted after ``REKEY[31]`` shows the flush done.
    * - core reset alone
      - See below.
    * - ring reset alone
@@ -351,7 +353,7 @@ A reset must stay low for at least four cycles of its domain's clock, with the c
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-Every request in the slice is discarded without a response: translations, checks, walks, parked requests, queued back-invalidations and acknowledgments. Registers return to their reset values. After reset the slice clears the TLB, the walk cache and the tracker by a sweep of 256 cycles, during which no engine-side, AXI or host port accepts a transfer and no output is valid. Every port's ``ready`` rises on the same edge when the sweep ends. The ring node keeps running, and registers can be read and written during the sweep (``STATUS[0]`` reads 1).
+Every request in the slice is discarded without a response: translations, checks, walks, parked requests, queued back-invalidations and acknowledgments. Registers return to their reset values. After reset the slice clears the TLB, the walk cache and the tracker by a sweep of 256 cycles, during which no engine-side, AXI or host port accepts a transfer and no output is valid. Every port's ``ready`` rises on the same edge when the sweep ends, so that the first transfer can complete at the 266th or 267th rising edge of ``core_clk`` after ``core_rst_n`` rises (266 in simulation). The ring node keeps running, and registers can be read and written during the sweep (``STATUS[0]`` reads 1).
 
 Engines are not reset with the slice, so every engine is quarantined after a core reset. The first back-invalidation the slice sends is a full flush to all 16 engines, and each engine's acknowledgments are ignored until it has acknowledged that flush.
 

@@ -67,7 +67,7 @@ Properties
 Left out
 ~~~~~~~~
 
-The model leaves out core and ring resets, rekeying, invalidation by context and ``all``, contexts themselves, the walk cache, merged walks, page sizes, fault statuses other than "no permission", the engines' silent TLB evictions, replacement of TLB entries and any victim policy (the victim is free among the ways that are not draining). A rogue engine never forges acknowledgments. The host changes the page tables once per run and never grants new permissions, so a permission upgrade followed by a hit on the same VPN is not covered (see the open question below). Lookups are limited to two per engine in each run to keep the state space under five minutes.
+The model leaves out core and ring resets, rekeying, invalidation by context and ``all``, contexts themselves, the walk cache, merged walks, page sizes, fault statuses other than "no permission", the engines' silent TLB evictions, replacement of TLB entries and any victim policy (the victim is free among the ways that are not draining). A rogue engine never forges acknowledgments. The host changes the page tables once per run and never grants new permissions, so a permission upgrade followed by a hit on the same VPN is not covered. Lookups are limited to two per engine in each run to keep the state space under five minutes.
 
 Pipeline model
 --------------
@@ -144,11 +144,6 @@ The runs found two faults in the drain and quarantine rules, one in the write qu
      - The write bypass at the compare stage includes the write queued at the edge at which the operation is read. A write that leaves the queue at that edge is seen by no bypass, so the lookup that skipped its way must replay on a miss.
 
 The RTL departs from these rules in three places, and the pipeline model has not been run on the RTL's variants. For R-2 the RTL numbers full flushes and keeps the newest number sent to each engine (:doc:`interface`), in place of one flag per engine. For P-2 the RTL's write queue has one place for each way macro and two spares, a newer write to the same entry replaces the older one, check issue stops while a spare holds a write, and a write that would find no place makes the next slot read nothing; an assertion checks that every write finds a place. For P-5 the specification has an allowed check on a draining entry leave the mask alone, which the model does not.
-
-Open question
-~~~~~~~~~~~~~
-
-The plan merges permission vectors only on a hit with another VPN. If the host grants more permission to a VPN and a later lookup of the same VPN hits the entry, the completion carries the larger permission and the entry keeps the smaller one, so the engine's checks are denied until the entry is replaced. This is not a safety fault. The model does not cover it, because its host never grants permissions. Merging by OR on every hit would close it.
 
 Counterexamples as bench tests
 ------------------------------

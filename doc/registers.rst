@@ -15,7 +15,7 @@ address  name              access  reset            fields
 0x06     ``HINV_STATUS``   RO      0                ``[15:0]`` host invalidations completed, ``[21:16]`` tag of the last one, ``[31]`` busy
 0x08     ``KEY_LO``        RW      0                ``[31:0]`` next index key, low half
 0x09     ``KEY_HI``        RW      0                ``[31:0]`` next index key, high half
-0x0A     ``REKEY``         RW      0                write ``[1:0]`` way and ``[31]`` 1 to start; read ``[1:0]`` last way, ``[31]`` busy
+0x0A     ``REKEY``         RW      0                write ``[1:0]`` way and ``[31]`` 1 to start; read ``[1:0]`` the way of the last rekey started, ``[31]`` busy
 0x10     ``TIMEOUTS0``     RO      0                timeout counts of engines 0 to 3, 8 bits each, engine ``e`` in ``[8e+7:8e]``, saturating
 0x11     ``TIMEOUTS1``     RO      0                engines 4 to 7
 0x12     ``TIMEOUTS2``     RO      0                engines 8 to 11
@@ -25,7 +25,7 @@ address  name              access  reset            fields
 0x19     ``CHECKS``        RO      0                checks accepted
 0x1A     ``DENIALS``       RO      0                verdicts with allow 0
 0x1B     ``TLB_MISSES``    RO      0                lookups that missed the TLB, replays included
-0x1C     ``WALKS``         RO      0                page walks started
+0x1C     ``WALKS``         RO      0                page walks started, those marked by a host invalidation included
 0x1D     ``EVICTIONS``     RO      0                tracker entries put into the draining state
 =======  ================  ======  ===============  ==============================================================
 

@@ -14,7 +14,7 @@ ENGINE_BLOCK in the specification: the register, revision 2 of ID, the DISABLED 
 @@ -16,6 +16,7 @@
  0x08     ``KEY_LO``        RW      0                ``[31:0]`` next index key, low half
  0x09     ``KEY_HI``        RW      0                ``[31:0]`` next index key, high half
- 0x0A     ``REKEY``         RW      0                write ``[1:0]`` way and ``[31]`` 1 to start; read ``[1:0]`` last way, ``[31]`` busy
+ 0x0A     ``REKEY``         RW      0                write ``[1:0]`` way and ``[31]`` 1 to start; read ``[1:0]`` the way of the last rekey started, ``[31]`` busy
 +0x0C     ``ENGINE_BLOCK``  RW      0                ``[15:0]`` engines blocked, bit ``e`` for engine ``e`` (see below)
  0x10     ``TIMEOUTS0``     RO      0                timeout counts of engines 0 to 3, 8 bits each, engine ``e`` in ``[8e+7:8e]``, saturating
  0x11     ``TIMEOUTS1``     RO      0                engines 4 to 7
@@ -69,14 +69,14 @@ ENGINE_BLOCK in the specification: the register, revision 2 of ID, the DISABLED 
  ======  ============  ==========================================================================
  
  Verdicts leave in the order the checks were accepted. A check that hits an entry in the draining state is judged like one that hits a valid entry, so an engine can finish its in-flight accesses while the back-invalidation is on its way. An allowed check sets the engine's bit in the entry's access mask.
-@@ -336,6 +336,8 @@
+@@ -338,6 +338,8 @@
       - The back-invalidation waits for the completion's handshake.
     * - late acknowledgment after a timeout
       - The engine is quarantined, so it is ignored.
 +   * - write to ``ENGINE_BLOCK`` against lookups and checks
 +     - Each lookup and check is judged by the value in force as it passes the tracker's read stage, and a parked lookup again when it replays (:doc:`registers`, Blocking an engine). A request accepted after the write's ring response sees the new value.
     * - rekey of way w under traffic
-      - While way w is flushed, lookups treat it as missing and fills avoid it. Completions stay correct, only slower. The new key applies to lookups accepted after ``REKEY_STATUS`` shows the flush done.
+      - While way w is flushed, lookups treat it as missing and fills avoid it. Completions stay correct, only slower. The new key applies to lookups accepted after ``REKEY[31]`` shows the flush done.
     * - core reset alone
 --- a/doc/units.rst
 +++ b/doc/units.rst
