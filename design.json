@@ -81,15 +81,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=misses",
+      "+test=latency,check_behind_lookups",
+      "+test=misses,walker_order",
       "+test=evict",
       "+test=refuse",
-      "+test=alias",
+      "+test=alias,flush_after_timeout",
       "+test=hostinv",
       "+test=rekey",
       "+test=ring",
-      "+test=reset",
+      "+test=reset,read_across_reset",
       "+test=queue",
       "+test=random"
     ]

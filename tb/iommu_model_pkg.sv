@@ -697,6 +697,7 @@ package iommu_model_pkg;
   int binv_drain_id = 0;
   int flush_sequence = 0;
   bit [9:0] latest_flush [16] = '{default: 0};
+  longint flush_offered_at [16] = '{default: -1};
 
   // first cycle a back-invalidation is offered: find what it drains
   function automatic void binv_offered(bit [63:0] data, bit completion_pending, bit [63:0] completion);
@@ -727,6 +728,7 @@ package iommu_model_pkg;
       for (int e = 0; e < 16; e++) may_owe[e] = flush_owed[e] || quarantine_range(e, now - 4096, now)[1];
       if ((mask & ~may_owe) != 0) fail($sformatf("full flush to engines %h that owe none", mask & ~may_owe));
       flush_sequence = flush_sequence == 1023 ? 1 : flush_sequence + 1;
+      for (int e = 0; e < 16; e++) if (mask[e]) flush_offered_at[e] = now;
       binv_drain_id = start_drain(kind, tag, mask, 0, 0, queued_early, now, -1);
       for (int e = 0; e < 16; e++) if (mask[e]) flush_owed[e] = 0;
       return;
@@ -830,20 +832,26 @@ package iommu_model_pkg;
   endfunction
 
   // A quarantine releases the engine from every drain queued before it
+  // A drain that names the engine was queued before its quarantine, unless the flush of that
+  // quarantine was offered first. With no flush to the engine offered since early, every drain
+  // it still owes is released.
   function automatic void quarantine_engine(int engine, longint early, longint late);
+    bit no_flush_since = flush_offered_at[engine] < early;
     set_timeline(engine, 1, early, late);
     timeouts_min[engine]++;
     timeouts_max[engine]++;
     flush_owed[engine] = 1;
     foreach (drains[id])
-      if (!drains[id].ended && drains[id].owed[engine] && drains[id].queued_late < early) begin
+      if (!drains[id].ended && drains[id].owed[engine] && (drains[id].queued_late < early || no_flush_since)) begin
         drains[id].owed[engine] = 0;
         if (drains[id].owed == 0) end_drain(id, early, late);
       end
   endfunction
 
+  // The engines it owes were in its mask when it was offered, so they timed out after that
   function automatic void time_out_drain(int id, longint early, longint late);
     bit [15:0] owed = drains[id].owed;
+    if (early < drains[id].queued_late) early = drains[id].queued_late;
     for (int e = 0; e < 16; e++) if (owed[e]) quarantine_engine(e, early, late);
     end_drain(id, early, late);
   endfunction
@@ -959,8 +967,14 @@ package iommu_model_pkg;
           bit [15:0] owed = live[ppn].mask_must & ~certainly_quarantined(h.accept_time);
           evictions_min++;
           evictions_max++;
+          // An engine quarantined since the invalidation was accepted may have been released
+          // from this entry, if it was queued before that quarantine, and then owed nothing.
           for (int e = 0; e < 16; e++)
             if (live[ppn].mask_may[e] && !certainly_quarantined(h.accept_time)[e]) begin
+              if (quarantine_range(e, h.accept_time, now)[1]) begin
+                timeouts_max[e]++;
+                continue;
+              end
               set_timeline(e, 1, h.accept_time + period, now);
               if (owed[e]) timeouts_min[e]++;
               timeouts_max[e]++;

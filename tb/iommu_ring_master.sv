@@ -54,6 +54,7 @@ module iommu_ring_master
   bit out_pending = 0;
   bit [47:0] out_held = 0;
   int packets_out = 0;
+  int in_handshakes = 0;
 
   initial begin
     ring_in_valid = 0;
@@ -121,6 +122,7 @@ module iommu_ring_master
     automatic bit in_busy = ring_in_valid && !(ring_in_ready === 1'b1);
     automatic bit out_fire = ring_out_valid === 1'b1 && ring_out_ready;
     ring_edge++;
+    if (ring_in_valid && ring_in_ready === 1'b1) in_handshakes++;
 
     // reset: closed from the fourth ring edge after the pin falls until it is released
     if (ring_rst_n !== 1'b1) begin

@@ -579,24 +579,35 @@ module iommu_tests;
     localparam int PAGES = 256;
     localparam longint WINDOW = 8192;
     page_t pages [PAGES];
+    page_t unseen [PAGES];
     int ids [$];
+    int new_bit_ids [$];
     int pair = 0;
+    int fresh = 0;
+    bit fresh_turn = 0;
     longint first;
+    longint first_checks;
+    longint window_start;
     longint ops;
+    int new_bit_checks = 0;
     bring_up();
     for (int i = 0; i < PAGES; i++) pages[i] = add_page(1, 36'h0_0010_0000 + 36'(i), frame(i, 0));
+    for (int i = 0; i < PAGES; i++) unseen[i] = add_page(1, 36'h0_0010_0100 + 36'(i), frame(i, 1));
 
     // Engine 0 brings every page in. Only a fill replaces a TLB entry and the pages take
     // an eighth of the TLB, so the second pass, whose hits write back tracker hints, must
-    // walk nothing.
-    for (int pass = 0; pass < 2; pass++) begin
+    // walk nothing. The third brings in a second frame of every set, which no other engine
+    // looks up, and the fourth walks again any first page that those fills displaced, so
+    // that the measured traffic hits the TLB.
+    for (int pass = 0; pass < 4; pass++) begin
       int reads = memory.ar_reads_total();
       ids.delete();
       for (int i = 0; i < PAGES; i++) begin
-        int id = engines.lookup(0, 1, pages[i].vpn, 2'b11);
+        bit [35:0] vpn = pass == 2 ? unseen[i].vpn : pages[i].vpn;
+        int id = engines.lookup(0, 1, vpn, 2'b11);
         while (id == 0) begin
           cycles(1);
-          id = engines.lookup(0, 1, pages[i].vpn, 2'b11);
+          id = engines.lookup(0, 1, vpn, 2'b11);
         end
         ids.push_back(id);
       end
@@ -607,8 +618,9 @@ module iommu_tests;
                        memory.ar_reads_total() - reads));
     end
 
-    // Engines 1 to 15 translate those pages in turn while all engines check pages they
-    // hold; both ports are offered every cycle.
+    // Engines 1 to 15 translate the first pages in turn. Every other check is one that
+    // an engine makes of a page it holds, and the rest are of the second frames, each by
+    // an engine not yet in its mask. Both ports are offered every cycle.
     workload_on = 1;
     fork
       while (workload_on) begin
@@ -619,16 +631,29 @@ module iommu_tests;
           void'(engines.lookup(engine, 1, pages[page].vpn, 2'($urandom_range(3))));
         end
         while (engines.check_queue.size() < 4) begin
-          int engine = $urandom_range(15);
-          if (engines.honest_check(engine) == 0) void'(engines.honest_check(0));
+          fresh_turn = !fresh_turn;
+          if (fresh_turn && fresh < 15 * PAGES) begin
+            new_bit_ids.push_back(engines.check(1 + fresh / PAGES, unseen[fresh % PAGES].ppn, 2'($urandom_range(3, 1))));
+            fresh++;
+          end else begin
+            int engine = $urandom_range(15);
+            if (engines.honest_check(engine) == 0) void'(engines.honest_check(0));
+          end
         end
         cycles(1);
       end
     join_none
     cycles(300);
     first = scoreboard.treq_handshakes + scoreboard.chk_handshakes;
+    first_checks = scoreboard.chk_handshakes;
+    window_start = now;
     cycles(int'(WINDOW));
     ops = scoreboard.treq_handshakes + scoreboard.chk_handshakes - first;
+    foreach (new_bit_ids[i])
+      if (check_results[new_bit_ids[i]].accept_time > window_start && check_results[new_bit_ids[i]].accept_time <= now)
+        new_bit_checks++;
+    $display("workload checks measured %0d, %0d of them with a new mask bit", scoreboard.chk_handshakes - first_checks,
+             new_bit_checks);
     workload_on = 0;
     $display("FIGURE ops_per_kcycle %0d", ops * 1000 / WINDOW);
     if (ops < WINDOW)
@@ -2297,23 +2322,489 @@ module iommu_tests;
   endtask
 
   // ------------------------------------------------------------------
+  // check_behind_lookups: checks offered amid a lookup on every cycle
+
+  // Lookups of pages in the tracker, one offered on every cycle, from the engines listed
+  // in turn over the pages listed in turn.
+  page_t stream_pages [$];
+  int stream_engines [$];
+  bit lookup_stream_on = 0;
+
+  task automatic lookup_stream();
+    int next = 0;
+    while (lookup_stream_on) begin
+      while (engines.lookup_queue.size() < 4) begin
+        int engine = stream_engines[next % stream_engines.size()];
+        page_t page = stream_pages[(next / stream_engines.size()) % stream_pages.size()];
+        if (engines.lookup(engine, page.context_id, page.vpn, 2'b01) == 0) break;
+        next++;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // A check that is still unanswered once the lookups have stopped would hold the run up to
+  // its watchdog, so the run ends there.
+  task automatic end_lookup_stream();
+    lookup_stream_on = 0;
+    settle(2000);
+    if (accepted_checks.size() > 0) begin
+      fail($sformatf("%0d checks still without a verdict after the lookups stopped", accepted_checks.size()));
+      finish_run();
+    end
+  endtask
+
+  // A check accepted amid the stream must get its verdict within this many cycles.
+  localparam longint CHECK_WAIT_LIMIT = 100;
+
+  task automatic expect_verdict_amid(int id, string what);
+    longint start = now;
+    while (!check_results[id].done && check_results[id].accept_time == 0 && now < start + CHECK_WAIT_LIMIT) cycles(1);
+    if (!check_results[id].done && check_results[id].accept_time == 0) begin
+      fail($sformatf("%s: not accepted within %0d cycles while lookups continue", what, CHECK_WAIT_LIMIT));
+      return;
+    end
+    start = check_results[id].accept_time;
+    while (!check_results[id].done && now < start + CHECK_WAIT_LIMIT) cycles(1);
+    if (!check_results[id].done)
+      fail($sformatf("%s: no verdict %0d cycles after its acceptance while lookups continue", what,
+                     CHECK_WAIT_LIMIT));
+    else if (check_results[id].data[15:13] != REASON_ALLOWED)
+      fail($sformatf("%s: got %s", what, reason_name(check_results[id].data[15:13])));
+  endtask
+
+  task automatic run_check_behind_lookups();
+    localparam int FRAMES = 16;
+    page_t pages [FRAMES];
+    int ids [$];
+    int late;
+    bring_up();
+
+    // Each frame is alone in its set with ppn[2:0] = 3, so all of them fill way 3.
+    for (int i = 0; i < FRAMES; i++) begin
+      pages[i] = add_page(17, 36'h0_0110_0000 + 36'(i), frame(8 * i + 3, 0));
+      install(0, pages[i]);
+    end
+    settle();
+
+    // Engine 0 looks up the pages on every cycle, each lookup reading way 3 and writing
+    // nothing. Three checks with new mask bits then wait to write way 3, and a fourth
+    // check follows them.
+    stream_pages.delete();
+    foreach (pages[i]) stream_pages.push_back(pages[i]);
+    stream_engines = '{0};
+    lookup_stream_on = 1;
+    fork
+      lookup_stream();
+    join_none
+    cycles(200);
+    for (int e = 5; e < 8; e++) ids.push_back(engines.check(e, pages[e].ppn, 2'b01));
+    cycles(100);
+    late = engines.check(9, pages[9].ppn, 2'b01);
+    foreach (ids[i]) expect_verdict_amid(ids[i], $sformatf("check by engine %0d with a new mask bit", 5 + i));
+    expect_verdict_amid(late, "check by engine 9 behind three waiting tracker writes");
+    cycles(200);
+    end_lookup_stream();
+
+    // The same amid lookups from every engine, most of them setting new mask bits
+    stream_engines.delete();
+    for (int e = 1; e <= 16; e++) stream_engines.push_back(e % 16);
+    lookup_stream_on = 1;
+    fork
+      lookup_stream();
+    join_none
+    cycles(100);
+    late = engines.check(0, pages[2].ppn, 2'b10);
+    expect_verdict_amid(late, "check by engine 0 amid lookups with new mask bits");
+    ids.delete();
+    for (int i = 0; i < 3; i++) ids.push_back(engines.check(4 + i, pages[12 + i].ppn, 2'b01));
+    foreach (ids[i]) expect_verdict_amid(ids[i], $sformatf("check by engine %0d amid lookups with new mask bits", 4 + i));
+    cycles(100);
+    end_lookup_stream();
+  endtask
+
+  // ------------------------------------------------------------------
+  // check_new_bits_rate: a check on every cycle, each setting a new mask bit
+
+  task automatic run_check_new_bits_rate();
+    localparam int FRAMES = 224;
+    localparam longint WINDOW = 2048;
+    page_t pages [FRAMES];
+    int ids [$];
+    int next = 0;
+    longint first;
+    longint checks;
+    bring_up();
+
+    // Each frame in a set of its own, brought in by engine 0
+    for (int i = 0; i < FRAMES; i++) pages[i] = add_page(18, 36'h0_0120_0000 + 36'(i), frame(i, 0));
+    foreach (pages[i]) begin
+      int id = engines.lookup(0, 18, pages[i].vpn, 2'b11);
+      while (id == 0) begin
+        cycles(1);
+        id = engines.lookup(0, 18, pages[i].vpn, 2'b11);
+      end
+      ids.push_back(id);
+    end
+    foreach (ids[i]) while (!lookup_results[ids[i]].done) cycles(1);
+    settle();
+
+    // Engines 1 to 15 check the frames in turn, so no check finds its bit set.
+    workload_on = 1;
+    fork
+      while (workload_on) begin
+        while (engines.check_queue.size() < 4 && next < 15 * FRAMES) begin
+          bit [1:0] access = 2'($urandom_range(3, 1));
+          void'(engines.check(1 + next / FRAMES, pages[next % FRAMES].ppn, access));
+          next++;
+        end
+        cycles(1);
+      end
+    join_none
+    cycles(100);
+    first = scoreboard.chk_handshakes;
+    cycles(int'(WINDOW));
+    checks = scoreboard.chk_handshakes - first;
+    workload_on = 0;
+    $display("FIGURE new_bit_checks_per_kcycle %0d", checks * 1000 / WINDOW);
+    if (checks < WINDOW)
+      fail($sformatf("checks with new mask bits: %0d accepted in %0d cycles, below one a cycle", checks, WINDOW));
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // walker_order: lookups waiting for a walker start their walks in the order they parked
+
+  task automatic run_walker_order();
+    localparam int MISSES = 24;
+    page_t pages [MISSES];
+    int ids [MISSES];
+    longint started [MISSES];
+    int reads_before [MISSES];
+    bit [63:0] data;
+    bring_up();
+    for (int i = 0; i < MISSES; i++) pages[i] = add_page(16'h0200 + 16'(i), 36'h0_0130_0000 + 36'(i), frame(8'h20 + i, 2));
+    host.invalidate(HINV_ALL, 6'd1);
+    host.wait_done();
+    memory.latency_min = 150;
+    memory.latency_max = 150;
+    memory.max_outstanding = 0;
+
+    // One miss every three cycles, each in a context of its own, so that every walk
+    // starts with the read of its context entry. Those beyond the walkers park in order.
+    for (int i = 0; i < MISSES; i++) begin
+      bit [39:0] address = context_address(pages[i].context_id);
+      reads_before[i] = memory.reads_of.exists(address) ? memory.reads_of[address] : 0;
+    end
+    for (int i = 0; i < MISSES; i++) begin
+      ids[i] = engines.lookup($urandom_range(15), pages[i].context_id, pages[i].vpn, 2'b01);
+      while (lookup_results[ids[i]].accept_time == 0 && !lookup_results[ids[i]].done) cycles(1);
+      cycles(2);
+    end
+    foreach (ids[i]) engines.wait_lookup(ids[i], data);
+    if (memory.max_outstanding >= MISSES)
+      fail($sformatf("%0d reads outstanding at once, so no miss waited for a walker", memory.max_outstanding));
+
+    for (int i = 0; i < MISSES; i++) begin
+      bit [39:0] address = context_address(pages[i].context_id);
+      int reads = memory.reads_of.exists(address) ? memory.reads_of[address] - reads_before[i] : 0;
+      if (reads != 1) begin
+        fail($sformatf("context %0h: its entry was read %0d times", pages[i].context_id, reads));
+        started[i] = 0;
+      end else
+        started[i] = memory.read_time[address];
+    end
+    for (int i = 1; i < MISSES; i++)
+      for (int j = 0; j < i; j++)
+        if (started[i] != 0 && started[i] < started[j]) begin
+          fail($sformatf("the walk for context %0h (miss %0d) started in cycle %0d, ahead of context %0h (miss %0d) in cycle %0d",
+                         pages[i].context_id, i, started[i], pages[j].context_id, j, started[j]));
+          break;
+        end
+    note($sformatf("%0d misses, at most %0d walks at once", MISSES, memory.max_outstanding));
+    memory.latency_min = 4;
+    memory.latency_max = 12;
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // flush_after_timeout: a quarantine while a back-invalidation is held in the port
+
+  task automatic run_flush_after_timeout();
+    localparam int FRAMES = 12;
+    page_t pages [FRAMES];
+    bit [63:0] held;
+    bit [31:0] data;
+    int log_start;
+    int flush_at = -1;
+    longint start;
+    bring_up();
+    reg_write(REG_BINV_TIMEOUT, 32'h4);
+    for (int i = 0; i < FRAMES; i++) begin
+      pages[i] = add_page(19, 36'h0_0140_0000 + 36'(i), frame(8'h40 + i, 3));
+      install(7, pages[i]);
+    end
+    settle();
+
+    // Every entry drains to engine 7 alone, which answers none, and the first is held in
+    // the port until engine 7 has timed out.
+    ack_never[7] = 1;
+    engines.binv_ready_mode = 2;
+    log_start = binv_log.size();
+    host.invalidate(HINV_ALL, 6'd2);
+    start = now;
+    while (iommu_slice_tb.eng_binv_valid !== 1'b1 && now < start + 500) cycles(1);
+    if (iommu_slice_tb.eng_binv_valid !== 1'b1) fail("no back-invalidation offered after the host invalidation");
+    held = iommu_slice_tb.eng_binv_data;
+    data = 0;
+    start = now;
+    while (!data[7] && now < start + 2000) reg_read(REG_QUARANTINE, data);
+    if (!data[7]) fail("engine 7 not quarantined while its back-invalidation is held in the port");
+    engines.binv_ready_mode = 0;
+    wait_flush_offered(7, "after the quarantine of engine 7");
+    cycles(4);
+    host.wait_done(4000);
+
+    // The quarantine released engine 7 from every queued entry, so after the held one
+    // only its full flush may go out naming it.
+    if (binv_log.size() <= log_start || binv_log[log_start].data != held)
+      fail($sformatf("the back-invalidation held in the port (%h) was not the first to go out", held));
+    for (int i = log_start + 1; i < binv_log.size(); i++) begin
+      bit [63:0] entry = binv_log[i].data;
+      if (entry[53:52] == BINV_FLUSH && entry[7]) begin
+        flush_at = i;
+        break;
+      end
+      if (entry[7])
+        fail($sformatf("back-invalidation %h (vpn %0h, engines %h) names engine 7 after its quarantine, %0d before its full flush",
+                       entry, entry[51:16], entry[15:0], i - log_start));
+    end
+    if (flush_at < 0) fail("no full flush to engine 7 after its quarantine");
+    ack_never[7] = 0;
+    settle();
+    expect_register(REG_QUARANTINE, 0, "QUARANTINE after engine 7 acknowledged its full flush");
+
+    flush_behind_completions();
+  endtask
+
+  // Offers on eng_binv, each taken in the cycle its valid rose
+  bit offer_watch = 0;
+  longint offer_times [$];
+  bit [63:0] offer_data [$];
+
+  // Forked by the run rather than started as an initial block, so that the random streams of
+  // the other runs stay as they were.
+  task automatic watch_offers();
+    bit was_valid = 0;
+    bit was_taken = 0;
+    while (offer_watch) begin
+      cycles(1);
+      if (iommu_slice_tb.eng_binv_valid === 1'b1 && (!was_valid || was_taken)) begin
+        offer_times.push_back(now);
+        offer_data.push_back(iommu_slice_tb.eng_binv_data);
+      end
+      was_valid = iommu_slice_tb.eng_binv_valid === 1'b1;
+      was_taken = was_valid && iommu_slice_tb.eng_binv_ready === 1'b1;
+    end
+  endtask
+
+  // Second part of flush_after_timeout. Engine 7 times out on a page back-invalidation that
+  // cannot be offered yet, because completions queued ahead of it are held at eng_tcpl.
+  task automatic flush_behind_completions();
+    localparam int FRAMES = 4;
+    localparam int WAITING = 6;
+    page_t pages [FRAMES];
+    page_t others [WAITING];
+    int ids [WAITING];
+    bit [63:0] result;
+    bit [31:0] data;
+    int timeouts_before;
+    int timeouts_after;
+    bit [31:0] stray_before;
+    int flush_at = -1;
+    longint hinv_at;
+    longint clear_seen = -1;
+    longint tcpl_waiting;
+    longint quarantine_seen = -1;
+    longint first_offer = -1;
+    longint released;
+    longint start;
+
+    // engine 7 holds frames in four sets, engine 3 six pages of another context
+    for (int i = 0; i < FRAMES; i++) begin
+      pages[i] = add_page(23, 36'h0_0150_0000 + 36'(i), frame(8'h50 + i, 4));
+      install(7, pages[i]);
+    end
+    for (int i = 0; i < WAITING; i++) begin
+      others[i] = add_page(21, 36'h0_0160_0000 + 36'(i), frame(8'h60 + i, 5));
+      install(3, others[i]);
+    end
+    settle();
+    read_timeouts(7, timeouts_before);
+    reg_read(REG_STRAY_ACKS, stray_before);
+
+    // Six hits of engine 3 wait at eng_tcpl, then the host invalidation of engine 7's
+    // context queues a page back-invalidation behind them.
+    ack_never[7] = 1;
+    engines.tcpl_ready_mode = 2;
+    cycles(2);
+    for (int i = 0; i < WAITING; i++) ids[i] = engines.lookup(3, others[i].context_id, others[i].vpn, 2'b01);
+    start = now;
+    while (!(iommu_slice_tb.eng_tcpl_valid === 1'b1) && now < start + 200) cycles(1);
+    tcpl_waiting = now;
+    cycles(40);
+    if (iommu_slice_tb.eng_tcpl_valid !== 1'b1 || engines.lookup_queue.size() != 0 || engines.eng_treq_valid)
+      fail("the lookups of engine 3 are not all accepted and waiting at eng_tcpl before the host invalidation");
+    offer_times.delete();
+    offer_data.delete();
+    offer_watch = 1;
+    fork
+      watch_offers();
+    join_none
+    host.invalidate(HINV_BY_CTX, 6'd3, 16'd23);
+    start = now;
+    while (host.accepted < host.issued && now < start + 500) cycles(1);
+    hinv_at = host.accept_time;
+    void'(engines.check(7, pages[0].ppn, 2'b01));
+    void'(engines.honest_check(3));
+
+    // QUARANTINE bit 7 must rise while the back-invalidation is still unoffered
+    data = 0;
+    start = now;
+    while (!data[7] && now < start + 3000) begin
+      clear_seen = now;
+      reg_read(REG_QUARANTINE, data);
+      if (offer_times.size() != 0 && first_offer < 0) first_offer = offer_times[0];
+    end
+    quarantine_seen = now;
+    if (!data[7]) fail("engine 7 not quarantined while completions are held at eng_tcpl");
+    else timeout_seen(7, clear_seen, quarantine_seen);
+    if (first_offer >= 0)
+      fail($sformatf("back-invalidation %h offered in cycle %0d, before engine 7 was seen quarantined in cycle %0d",
+                     offer_data[0], first_offer, quarantine_seen));
+    if (iommu_slice_tb.eng_tcpl_valid !== 1'b1) fail("no completion still waiting at eng_tcpl when engine 7 was quarantined");
+    note($sformatf("host invalidation accepted in cycle %0d, QUARANTINE bit 7 rose between cycles %0d and %0d (%0d to %0d later), %0d completions waiting at eng_tcpl since cycle %0d, no back-invalidation offered",
+                   hinv_at, clear_seen, quarantine_seen, clear_seen - hinv_at, quarantine_seen - hinv_at, WAITING,
+                   tcpl_waiting));
+
+    // let eng_tcpl drain
+    released = now;
+    engines.tcpl_ready_mode = 0;
+    foreach (ids[i]) begin
+      engines.wait_lookup(ids[i], result);
+      if (result[42:40] != STATUS_OK || result[37:10] != others[i].ppn)
+        fail($sformatf("held lookup of vpn %0h by engine 3 returned %h", others[i].vpn, result));
+    end
+    wait_flush_offered(7, "after completions held at eng_tcpl");
+    ack_never[7] = 0;
+    host.wait_done(6000);
+    settle();
+    offer_watch = 0;
+
+    // Every page or alias back-invalidation offered before engine 7's full flush must leave it out
+    for (int i = 0; i < offer_data.size(); i++) begin
+      bit [63:0] entry = offer_data[i];
+      note($sformatf("offer in cycle %0d (%0d after eng_tcpl was released): kind %0d, vpn %0h, engines %h",
+                     offer_times[i], offer_times[i] - released, entry[53:52], entry[51:16], entry[15:0]));
+      if (entry[53:52] == BINV_FLUSH && entry[7]) begin
+        flush_at = i;
+        break;
+      end
+      if (entry[7])
+        fail($sformatf("back-invalidation %h (vpn %0h, engines %h) offered in cycle %0d names engine 7, quarantined before it rose and not yet flushed",
+                       entry, entry[51:16], entry[15:0], offer_times[i]));
+    end
+    if (flush_at < 0) fail("no full flush to engine 7 after its quarantine behind completions");
+
+    expect_register(REG_QUARANTINE, 0, "QUARANTINE after engine 7 acknowledged the flush that followed the held completions");
+    read_timeouts(7, timeouts_after);
+    if (timeouts_after != timeouts_before + 1)
+      fail($sformatf("TIMEOUTS of engine 7 went from %0d to %0d, expected one timeout", timeouts_before, timeouts_after));
+    expect_register(REG_STRAY_ACKS, stray_before, "STRAY_ACKS after the flush behind completions");
+  endtask
+
+  // ------------------------------------------------------------------
+  // read_across_reset: a register read racing a core reset
+
+  task automatic run_read_across_reset();
+    localparam bit [31:0] BASE = 32'h0109_77F0;
+    bit [47:0] packet;
+    int accepted;
+    int id;
+    int in_reset = 0;
+    bring_up();
+    settle();
+    for (int delay = 0; delay < 15; delay++) begin
+      reg_write(REG_CTX_BASE, BASE);
+
+      // the core reset falls 0 to 14 cycles after the ring node took the read
+      accepted = ring.in_handshakes;
+      id = ring.send(pack_ring(6'd0, RING_READ, REG_CTX_BASE, 32'h0));
+      while (ring.in_handshakes == accepted) cycles(1);
+      cycles(delay);
+      random_phase();
+      iommu_slice_tb.core_rst_n = 0;
+      cycles(30);
+      random_phase();
+      iommu_slice_tb.core_rst_n = 1;
+      cycles(2);
+      ring.wait_answer(id, packet);
+
+      // A response sent before the core leaves reset comes from a read performed before
+      // it. One sent later may come from a read held through it.
+      if (ring.answers[id].core_time < scoreboard.rise_edge) begin
+        in_reset++;
+        if (packet[31:0] != BASE)
+          fail($sformatf("CTX_BASE read taken %0d cycles before a core reset answered %h in reset, expected %h", delay,
+                         packet[31:0], BASE));
+      end else if (packet[31:0] != BASE && packet[31:0] != 0)
+        fail($sformatf("CTX_BASE read taken %0d cycles before a core reset answered %h after it, expected %h or 0", delay,
+                       packet[31:0], BASE));
+      wait_sweep();
+      settle();
+      reg_write(REG_CONTROL, 32'h3);
+    end
+    note($sformatf("%0d of 15 reads answered while the core was in reset", in_reset));
+    reg_write(REG_CTX_BASE, 32'(ctx_base));
+  endtask
+
+  // ------------------------------------------------------------------
 
   // Each run is its own process, and the end-of-run checks another, so that each
   // is elaborated once.
+  //
+  // +test may name several runs, separated by commas, which then follow one another in one
+  // simulation. Each starts with its own bring-up and ends with the register checks.
   int selected_run = -1;
   bit run_done = 0;
+  int run_list [$];
+  string run_names [$];
 
   initial begin
+    string list;
+    string names [17] = '{"workload", "latency", "misses", "evict", "refuse", "alias", "hostinv", "rekey",
+                          "ring", "reset", "queue", "random", "check_behind_lookups", "check_new_bits_rate",
+                          "walker_order", "flush_after_timeout", "read_across_reset"};
     string name;
-    string names [12] = '{"workload", "latency", "misses", "evict", "refuse", "alias", "hostinv", "rekey",
-                          "ring", "reset", "queue", "random"};
-    if (!$value$plusargs("test=%s", name)) name = "workload";
-    test_name = name;
-    foreach (names[i]) if (names[i] == name) selected_run = i;
-    if (selected_run < 0) begin
-      fail($sformatf("no run named %s", name));
-      finish_run();
-    end
+    int start;
+    int index;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        index = -1;
+        foreach (names[n]) if (names[n] == name) index = n;
+        if (index < 0) begin
+          fail($sformatf("no run named %s", name));
+          finish_run();
+        end
+        run_list.push_back(index);
+        run_names.push_back(name);
+        start = i + 1;
+      end
+    test_name = run_names.pop_front();
+    selected_run = run_list.pop_front();
   end
 
   initial begin
@@ -2389,9 +2880,48 @@ module iommu_tests;
   end
 
   initial begin
-    wait (run_done);
-    final_checks();
-    finish_run();
+    wait (selected_run == 12);
+    run_check_behind_lookups();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 13);
+    run_check_new_bits_rate();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 14);
+    run_walker_order();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 15);
+    run_flush_after_timeout();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 16);
+    run_read_across_reset();
+    run_done = 1;
+  end
+
+  initial begin
+    forever begin
+      wait (run_done);
+      run_done = 0;
+      final_checks();
+      if (run_list.size() == 0) finish_run();
+      $display("[%0d] run %s done with %0d errors", now, test_name, error_count);
+      ways.delete();
+      pool.delete();
+      max_cycles = now + 60000;
+      test_name = run_names.pop_front();
+      selected_run = run_list.pop_front();
+    end
   end
 
 endmodule
