@@ -104,13 +104,20 @@ module iommu_tracker_write_queue
   assign matched = match_way || match_spare != '0;
 
   // A new write whose way register and both spares still wait has no place: the slot then
-  // reads nothing, so that the waiting writes go, and their places are free at once
+  // reads nothing, so that the waiting writes go, and their places are free at once. The slot
+  // also reads nothing once a spare has held a write for 32 cycles without a stall, because
+  // hinted lookups that write nothing can otherwise keep a write from its macro for good.
+  logic no_place;
+  logic overdue;
+
   always_comb begin
-    stall = write_valid && !matched && way_valid[write_way] && way_waiting[write_way];
+    no_place = write_valid && !matched && way_valid[write_way] && way_waiting[write_way];
     for (int spare = 0; spare < SPARES; spare++) begin
-      stall = stall && spare_valid[spare] && spare_waiting[spare];
+      no_place = no_place && spare_valid[spare] && spare_waiting[spare];
     end
   end
+
+  assign stall = no_place || overdue;
 
   // The write each macro would take, from the registers alone: the first waiting spare of
   // that way, else the way's register, else a new write that nothing older waits ahead of
@@ -182,6 +189,24 @@ module iommu_tracker_write_queue
 
   assign full  = spare_valid != '0;
   assign empty = spare_valid == '0 && way_valid == 8'd0;
+
+  // Age of the writes waiting in spares, cleared by a stall, in which every way takes one. A
+  // write alone in its way register holds up nothing, so it may wait for as long as lookups
+  // read its way.
+  logic       spare_held;
+  logic [4:0] wait_age;
+
+  assign spare_held = (spare_valid & spare_waiting) != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || !spare_held || stall) begin
+      wait_age <= 5'd0;
+      overdue  <= 1'b0;
+    end else begin
+      wait_age <= wait_age + 5'd1;
+      overdue  <= wait_age == 5'd31;
+    end
+  end
 
   // Held writes, one clock gate per place
   for (genvar way = 0; way < 8; way++) begin : g_way
