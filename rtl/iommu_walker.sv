@@ -189,29 +189,25 @@ module iommu_walker
     );
   end
 
-  // Recently filled walks. We keep a 16-bit fold of (context, VPN) rather
-  // than the whole key: a false match only replays a lookup once more.
-  function automatic logic [15:0] fold(input logic [15:0] ctx, input logic [35:0] vpn);
-    return ctx ^ vpn[15:0] ^ vpn[31:16] ^ {12'd0, vpn[35:32]};
-  endfunction
-
+  // Recently filled walks, kept by their whole (context, VPN). A shorter fold matched
+  // other pages, and the extra replay let lookups woken later walk first.
   logic [RECENT-1:0]  recent_valid;
   logic [3:0]         recent_age [RECENT];
-  logic [15:0]        recent_key [RECENT];
+  logic [51:0]        recent_key [RECENT];
   logic [2:0]         recent_next;
   logic [RECENT-1:0]  recent_hit;
-  logic [15:0]        arrive_key;
-  logic [15:0]        fill_key;
+  logic [51:0]        arrive_key;
+  logic [51:0]        fill_key;
   logic               filled;
   logic [ID_W-1:0]    fill_walker;
 
-  assign arrive_key = fold(arrive_req.ctx, arrive_req.vpn);
-  assign fill_key   = fold(fill.ctx, fill.vpn);
+  assign arrive_key = {arrive_req.ctx, arrive_req.vpn};
+  assign fill_key   = {fill.ctx, fill.vpn};
 
   for (genvar r = 0; r < RECENT; r++) begin : g_recent
     logic        recent_write;
     logic        recent_clk;
-    logic [15:0] entry_key;
+    logic [51:0] entry_key;
 
     assign recent_write  = filled && recent_next == 3'(r);
     assign recent_hit[r] = recent_valid[r] && recent_key[r] == arrive_key;
@@ -255,21 +251,27 @@ module iommu_walker
   // Walkers promised to lookups woken for them from the line, and to the lookups of a marked
   // walk. A lookup woken from the line is counted from its wake until the front end takes
   // its replay. From then on both kinds are known by engine and tag, which are unique among
-  // outstanding lookups, until their decisions come back. We wake up to two more than there
-  // are free walkers, because a woken lookup often finds its page filled meanwhile and gives
-  // its walker back only after a round trip of some ten cycles.
+  // outstanding lookups, until their decisions come back. A lookup is woken from the line
+  // only while a free walker is left over for it, and that walker is kept until it returns:
+  // when woken lookups could take each other's walkers, the one whose replay came back last
+  // went back to the line, and the same one could lose round after round. A promised lookup
+  // that replays at once on a recent fill keeps its promise, and so its place, in case the
+  // replay misses again.
   localparam int PROMISED = WALKERS + 2;
 
   logic [ID_W:0]            free_count;
   logic [ID_W:0]            woken_count;
   logic [PROMISED-1:0]      promised_valid;
+  logic [PROMISED-1:0]      promised_woken;
   logic [PROMISED-1:0][9:0] promised_id;
   logic [PROMISED-1:0]      promised_match;
   logic [PROMISED-1:0]      promised_first_free;
   logic                     returning;
+  logic                     replay_again;
+  logic [ID_W+1:0]          kept_count;
+  logic                     walker_unkept;
   logic                     woken_taken;
   logic                     walker_spare;
-  logic                     walker_room;
   logic [ID_W+1:0]          promised_count;
   logic                     walker_waiters;
   logic                     walker_woken;
@@ -289,8 +291,9 @@ module iommu_walker
   assign promised_first_free = ~promised_valid & (promised_valid + 1'b1);
   assign returning           = arrive_done && |promised_match;
   assign promised_count      = (ID_W+2)'(woken_count) + (ID_W+2)'($countones(promised_valid));
+  assign kept_count          = (ID_W+2)'(woken_count) + (ID_W+2)'($countones(promised_valid & promised_woken));
   assign walker_spare        = (ID_W+2)'(free_count) > promised_count;
-  assign walker_room         = free_count != '0 && (ID_W+2)'(free_count) + (ID_W+2)'(2) > promised_count;
+  assign walker_unkept       = (ID_W+2)'(free_count) > kept_count;
 
   always_comb begin
     for (int p = 0; p < PROMISED; p++) begin
@@ -307,9 +310,18 @@ module iommu_walker
       for (int p = 0; p < PROMISED; p++) begin
         if (promise_taken && promised_first_free[p]) begin
           promised_valid[p] <= 1'b1;
-        end else if (arrive_done && promised_match[p]) begin
+        end else if (arrive_done && promised_match[p] && !replay_again) begin
           promised_valid[p] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Whether a promise is a walker kept for a lookup woken from the line
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PROMISED; p++) begin
+      if (promise_taken && promised_first_free[p]) begin
+        promised_woken[p] <= rp_woken;
       end
     end
   end
@@ -333,21 +345,27 @@ module iommu_walker
   end
 
   // Walk decision for a TLB miss. A new miss starts a walk only on a spare walker and when
-  // no lookup waits for one, so that waiting lookups are served in order.
-  logic            walk_arrival;
-  logic            filled_recently;
-  logic            joins;
-  logic            walker_free;
-  logic            start;
-  logic [ID_W-1:0] start_walker;
-  logic [ID_W-1:0] wait_walker;
+  // no lookup waits for one, so that waiting lookups are served in order. A lookup woken from
+  // the line takes the walker kept for it, and one of a marked walk only a walker kept for no one.
+  logic                walk_arrival;
+  logic                filled_recently;
+  logic                joins;
+  logic                walker_free;
+  logic [PROMISED-1:0] promised_allow;
+  logic                returning_start;
+  logic                start;
+  logic [ID_W-1:0]     start_walker;
+  logic [ID_W-1:0]     wait_walker;
 
   assign walk_arrival    = arrive_valid && arrive_action == ACT_WALK;
   assign filled_recently = |recent_hit;
+  assign replay_again    = walk_arrival && filled_recently;
   assign joins           = |walker_same_page;
   assign walker_free     = !(&walker_busy);
+  assign promised_allow  = (promised_woken & {PROMISED{walker_free}}) | (~promised_woken & {PROMISED{walker_unkept}});
+  assign returning_start = |(promised_match & promised_allow);
   assign start           = walk_arrival && !filled_recently && !joins
-                        && (returning ? walker_free : walker_spare && !walker_waiters);
+                        && (returning ? returning_start : walker_spare && !walker_waiters);
   assign start_walker    = lowest(~walker_busy);
   assign wait_walker     = joins ? lowest(walker_same_page) : start_walker;
 
@@ -568,7 +586,7 @@ module iommu_walker
     .park_walk_filled (filled_recently),
     .park_walk_wait   (joins || start),
     .park_walker      (4'(wait_walker)),
-    .walker_room      (walker_room),
+    .walker_room      (walker_spare),
     .park_head        (returning),
     .walker_waiters   (walker_waiters),
     .walker_woken     (walker_woken),
@@ -625,6 +643,8 @@ module iommu_walker
   assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) axi_arvalid && !axi_arready |=> axi_arvalid && $stable(axi_araddr) && $stable(axi_arid));
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) fill_valid && !fill_ready |=> fill_valid || offer_marked);
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(promised_match));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (ID_W+2)'(free_count) >= kept_count);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) arrive_done && |(promised_match & promised_woken) && walk_arrival && !filled_recently && !joins |-> start);
 `endif
 
 endmodule

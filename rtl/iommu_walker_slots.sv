@@ -1,6 +1,6 @@
 // Wait state of the 64 park queue slots, whose payloads sit in the register file.
 // A lookup that arrives takes the free slot chosen a cycle ahead and waits on its walk, the drain of a tracker way (or of any way in a set), any walker or back-invalidation queue room, unless its event is already past, in which case it is ready at once.
-// Lookups waiting for any walker hold tickets and are woken in ticket order while the walker unit has room for them; one that comes back to find no walker free goes back to the head of the line.
+// Lookups waiting for any walker hold tickets and are woken in ticket order while the walker unit has a walker to keep for each; a replay of a marked walk that finds no walker free goes to the head of the line.
 // Ready slots are picked round-robin, their payload is read from the register file into a two-entry output queue, and a slot is freed when the front end takes its replay.
 module iommu_walker_slots
   import iommu_pkg::*;
@@ -122,17 +122,21 @@ module iommu_walker_slots
 
   // Lookups waiting for any walker, served in ticket order. Waking them all at each walk
   // end let the same few win every free walker while others starved, and their replays
-  // crowded out new requests. A lookup that was woken and still found no walker takes
-  // the ticket ahead of the oldest, and no one is woken in that cycle.
+  // crowded out new requests. A replay that was promised a walker and still found none
+  // takes the ticket ahead of the oldest. That happens only while the walker unit has no
+  // room, so no one is woken in that cycle, and the wake need not wait for the decision.
+  // The next lookup is woken only once the last one has been picked for replay, since the
+  // round-robin pick could otherwise send two woken lookups out of their order.
   logic [6:0] any_next;
   logic [6:0] any_serve;
   logic       any_waiting;
   logic       any_head;
   logic       any_wake;
+  logic       any_unpicked;
 
   assign any_waiting    = any_next != any_serve;
   assign any_head       = park_valid && arrive_state == WAIT_ANY && park_head;
-  assign any_wake       = any_waiting && walker_room && !any_head;
+  assign any_wake       = any_waiting && walker_room && !any_unpicked;
   assign walker_waiters = any_waiting;
   assign walker_woken   = any_wake;
 
@@ -344,6 +348,17 @@ module iommu_walker_slots
   assign read_enable = select_valid;
   assign read_slot   = select_slot;
 
+  // A lookup woken from the line, not yet picked
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      any_unpicked <= 1'b0;
+    end else if (any_wake) begin
+      any_unpicked <= 1'b1;
+    end else if (select_valid && select_status[3]) begin
+      any_unpicked <= 1'b0;
+    end
+  end
+
   // Output queue
   treq_t      queue_req    [2];
   logic [4:0] queue_status [2];
@@ -413,10 +428,21 @@ module iommu_walker_slots
     if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
   end
 
+  // Woken from the line and waiting for the pick
+  logic [SLOTS-1:0] woken_ready;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      woken_ready[i] = ready[i] && info[i][3];
+    end
+  end
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) park_valid |-> free_slot_valid && free[free_slot]);
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) free_count == 7'($countones(free)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) 7'($countones(waiting_any)) == any_next - any_serve);
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) read_valid |-> queue_count < 2'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(woken_ready));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) any_head |-> !walker_room);
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) read_enable |-> state[read_slot] == SENT);
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) taken |-> state[taken_slot] == SENT);
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) rp_valid && !rp_ready |=> rp_valid && $stable(rp_req) && $stable(rp_status));
