@@ -3,7 +3,8 @@
 // check in turn. An operation is issued only when every queue behind it has a place for
 // it, counting the ones already in flight, so nothing after the issue register stalls.
 // Completions and verdicts leave through output queues, and a back-invalidation is held
-// back until the completions queued ahead of it have been accepted.
+// back until the completions queued ahead of it have been accepted. A page entry held so
+// drops the engines that a timeout releases before it is offered.
 module iommu_frontend
   import iommu_pkg::*;
 (
@@ -62,6 +63,8 @@ module iommu_frontend
   input  logic        binv_valid,
   output logic        binv_ready,
   input  binv_t       binv,
+  input  logic [15:0] timeout_engines,
+  input  logic        timeout_due,
 
   output logic        ack_valid,
   output ack_t        ack,
@@ -275,7 +278,15 @@ module iommu_frontend
   // completion that enters the queue together with the back-invalidation goes out first.
   // Both values, with and without a completion accepted in this cycle, are formed ahead
   // of the port's late ready, which only picks one of them.
+  //
+  // A page or alias entry waiting here with valid low loses each engine that a timeout
+  // releases, since that engine's full flush goes out next and covers it. The releases
+  // arrive a cycle late on timeout_engines, so valid does not rise in a cycle where
+  // timeout_due warns that a release may come. Such a release then clears its bit before
+  // the entry is offered. A held full flush keeps its mask, and an engine that times out
+  // meanwhile gets the flush that the queue sends next.
   logic                    binv_held;
+  logic                    binv_unoffered;
   logic                    binv_take;
   logic                    binv_sent;
   logic                    binv_held_next;
@@ -290,6 +301,7 @@ module iommu_frontend
   assign binv_sent  = eng_binv_valid && eng_binv_ready;
 
   assign binv_held_next = binv_take || (binv_held && !binv_sent);
+  assign binv_unoffered = binv_held && !eng_binv_valid && binv_data.kind != BINV_FLUSH;
 
   always_comb begin
     if (binv_take) begin
@@ -317,13 +329,24 @@ module iommu_frontend
     if (rst_port) begin
       eng_binv_valid <= 1'b0;
     end else begin
-      eng_binv_valid <= binv_held_next && (completion_pop ? ahead_popped == '0 : ahead_kept == '0);
+      eng_binv_valid <= binv_held_next && (eng_binv_valid || !timeout_due)
+                        && (completion_pop ? ahead_popped == '0 : ahead_kept == '0);
     end
   end
 
+  // The mask loads whenever the register is free, so that binv_take, which is late and
+  // drives the other 48 bits, does not also steer its update
   always_ff @(posedge clk) begin
     if (binv_take) begin
-      binv_data <= binv;
+      binv_data.sequence_high <= binv.sequence_high;
+      binv_data.tag           <= binv.tag;
+      binv_data.kind          <= binv.kind;
+      binv_data.vpn           <= binv.vpn;
+    end
+    if (!binv_held) begin
+      binv_data.mask <= binv.mask;
+    end else if (binv_unoffered) begin
+      binv_data.mask <= binv_data.mask & ~timeout_engines;
     end
   end
 
@@ -389,6 +412,13 @@ module iommu_frontend
   assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) rp_valid && !rp_ready |=> rp_valid);
   assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) eng_binv_valid && !eng_binv_ready |=> eng_binv_valid && $stable(eng_binv_data));
   assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen) eng_binv_valid |-> completions_ahead == '0);
+  // The queue offers no page entry in the cycle after a release, and none is offered here
+  // naming an engine released in the cycle before
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen)
+                   binv_take && binv.kind != BINV_FLUSH |-> (binv.mask & timeout_engines) == '0);
+  assert property (@(posedge clk) disable iff (rst_port !== 1'b0 || !reset_seen)
+                   (binv_take && binv.kind != BINV_FLUSH) || binv_unoffered
+                   |=> !eng_binv_valid || (binv_data.mask & timeout_engines) == '0);
 `endif
 
 endmodule

@@ -64,6 +64,7 @@ module iommu_inval
   output logic        hinv_done,
   output logic [5:0]  hinv_done_tag,
   output logic [15:0] timeout_engines,
+  output logic        timeout_due,
   output logic        stray_ack,
   output logic        evict
 );
@@ -120,6 +121,7 @@ module iommu_inval
     .binvq_retired       (binvq_retired),
     .quarantine          (quarantine),
     .timeout_engines     (timeout_engines),
+    .timeout_due         (timeout_due),
     .stray_ack           (stray_ack),
     .evict               (evict)
   );

@@ -4,7 +4,8 @@
 // that still owe an acknowledgment in flops. Entries go out oldest first, behind any full flush that
 // a quarantined engine is owed, and end their drain once every owed engine has acknowledged. The
 // oldest entry alone is checked against the timeout, which quarantines its late engines, releases
-// them everywhere and drops the entry if it has not left yet.
+// them everywhere and drops the entry if it has not left yet. An entry loaded for sending waits
+// unoffered while the port register is busy, and gives way to a full flush that falls due meanwhile.
 module iommu_inval_queue
   import iommu_pkg::*;
 (
@@ -43,6 +44,7 @@ module iommu_inval_queue
   output logic        binvq_retired,
   output logic [15:0] quarantine,
   output logic [15:0] timeout_engines,
+  output logic        timeout_due,
   output logic        stray_ack,
   output logic        evict
 );
@@ -82,12 +84,14 @@ module iommu_inval_queue
   logic [9:0]       sequence_counter;
 
   // Offer register
+  logic        offer_loaded;
   logic        offer_flush;
   logic [5:0]  offer_index;
   logic [15:0] offer_mask;
   logic [9:0]  offer_sequence;
   logic [15:0] flush_mask;
   logic        offer_free;
+  logic        offer_yield;
   logic        taken;
   logic        load_flush;
   logic        load_entry;
@@ -163,11 +167,22 @@ module iommu_inval_queue
   assign fire = late && (late_index == retire_index) && !head_expired
              && ((|head_owed) || head_unhanded);
 
-  assign drop = fire && head_unhanded;
+  // An entry that gave way to a flush after its own timeout fired is dropped once it is unhanded
+  assign drop = late && (late_index == retire_index) && head_unhanded;
 
   assign head_acked = (ack_for_entry && (ack.tag == retire_index)) ? ack_engine : '0;
 
   assign release_engines = fire ? (head_owed & ~head_acked) : '0;
+
+  // Registered warning that a release may come in this cycle. The head's owed set only shrinks
+  // while it stays the head, so the last cycle's owed set bounds this one's.
+  logic head_owes;
+
+  always_ff @(posedge clk) begin
+    head_owes <= owes_any[retire_index];
+  end
+
+  assign timeout_due = late && !head_expired && head_owes;
 
   always_ff @(posedge clk) begin
     if (rst || retire) begin
@@ -193,8 +208,14 @@ module iommu_inval_queue
   assign payload_write_data  = {10'd0, drain.flush ? BINV_ALIAS : BINV_PAGE, drain.vpn, new_owed};
 
   // Sending
-  assign taken        = binv_valid && binv_ready;
-  assign offer_free   = !binv_valid || binv_ready;
+  // A loaded page entry is offered only while the port register is free and no flush is pending.
+  // Offered earlier, it could sit behind a held transfer while a timeout releases one of its
+  // engines, and then go out naming that engine ahead of the engine's flush. Instead it hands the
+  // offer register to the flush and is loaded again, with its mask taken afresh, after it.
+  assign binv_valid   = offer_loaded && binv_ready && (offer_flush || !(|flush_pending));
+  assign taken        = binv_valid;
+  assign offer_yield  = offer_loaded && !offer_flush && (|flush_pending);
+  assign offer_free   = !offer_loaded || taken || offer_yield;
   assign flush_taking = (taken && offer_flush) ? flush_mask : '0;
   assign flush_unsent = flush_pending & ~flush_taking;
 
@@ -207,11 +228,11 @@ module iommu_inval_queue
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      binv_valid       <= 1'b0;
+      offer_loaded     <= 1'b0;
       sequence_counter <= '0;
     end else begin
       if (offer_free) begin
-        binv_valid <= load_flush || load_entry;
+        offer_loaded <= load_flush || load_entry;
       end
       if (load_flush) begin
         sequence_counter <= next_sequence(sequence_counter);
@@ -325,7 +346,9 @@ module iommu_inval_queue
       if (allocate) begin
         allocate_index <= allocate_index + 6'd1;
       end
-      if (load_entry || drop) begin
+      if (offer_yield) begin
+        send_index <= offer_index;
+      end else if (load_entry || drop) begin
         send_index <= send_index + 6'd1;
       end
       if (retire) begin

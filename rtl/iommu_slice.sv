@@ -157,6 +157,7 @@ module iommu_slice
   logic        hinv_done;
   logic [5:0]  hinv_done_tag;
   logic [15:0] timeout_engines;
+  logic        timeout_due;
   logic        stray_ack;
   logic        evict;
   logic        cnt_lookup;
@@ -218,6 +219,8 @@ module iommu_slice
     .binv_valid       (binv_valid),
     .binv_ready       (binv_ready),
     .binv             (binv),
+    .timeout_engines  (timeout_engines),
+    .timeout_due      (timeout_due),
     .ack_valid        (ack_valid),
     .ack              (ack),
     .cnt_lookup       (cnt_lookup),
@@ -365,6 +368,7 @@ module iommu_slice
     .hinv_done       (hinv_done),
     .hinv_done_tag   (hinv_done_tag),
     .timeout_engines (timeout_engines),
+    .timeout_due     (timeout_due),
     .stray_ack       (stray_ack),
     .evict           (evict)
   );
