@@ -1,8 +1,8 @@
 // Ring register map in the core domain, with the core side of the register crossing
 //
 // The ring node holds a request level with stable address and data. We synchronize the level, perform
-// the access once, and hold the acknowledgment and read data until the request falls. Accesses go on
-// during the reset sweep.
+// the access once, and hold the acknowledgment and read data until the request falls. A request seen
+// in reset waits for the reset to end. Accesses go on during the reset sweep.
 module iommu_regs
   import iommu_pkg::*;
 (
@@ -73,6 +73,7 @@ module iommu_regs
   logic access;
   logic write_access;
   logic read_access;
+  logic read_held;
 
   iommu_sync u_request_sync (
     .clk (clk),
@@ -80,7 +81,7 @@ module iommu_regs
     .q   (request_seen)
   );
 
-  assign access       = request_seen && !reg_ack;
+  assign access       = request_seen && !reg_ack && !rst;
   assign write_access = access && reg_write;
   assign read_access  = access && !reg_write;
 
@@ -313,9 +314,20 @@ module iommu_regs
     endcase
   end
 
+  // A core reset drops reg_ack while the node may already have seen it and be about to take the
+  // data, so the read is marked until the request falls, with no reset, and a request held across
+  // the reset is acknowledged again with the data it read before.
+  always_ff @(posedge clk) begin
+    if (!request_seen) begin
+      read_held <= 1'b0;
+    end else if (read_access) begin
+      read_held <= 1'b1;
+    end
+  end
+
   iommu_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_access),
+    .enable      (read_access && !read_held),
     .test_enable (scan_en),
     .gclk        (read_clk)
   );
@@ -337,12 +349,15 @@ module iommu_regs
     if (rst && reset_history == 2'b11) reset_seen <= 1'b1;
   end
 
-  // A request held across a core reset is performed in every reset cycle and once more after
-  // it, so the antecedent leaves out the last reset cycle, whose sampled rst is still high.
   property one_access_per_request;
-    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) access && !rst |=> !access;
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) access |=> !access;
   endproperty
   assert property (one_access_per_request);
+
+  property read_data_held;
+    @(posedge clk) disable iff (!reset_seen) (reg_ack || read_held) && request_seen |=> $stable(reg_rdata);
+  endproperty
+  assert property (read_data_held);
 
   property key_commit_in_rekey;
     @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) key_commit |-> rekey_busy;
