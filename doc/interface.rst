@@ -199,13 +199,13 @@ bits         field     meaning
 ``[19:15]``  reserved
 ===========  ========  ==========================================================================
 
-An acknowledgment echoes the tag and sequence fields of the back-invalidation it answers. A page or alias back-invalidation is owed by every engine in the tracker entry's access mask when it is queued, except those whose full flush is then still waiting to be offered. A quarantined engine whose flush has already been offered does owe it, because it may have looked up the frame after that flush. The engine mask sent is the engines that still owe it when it is offered: a quarantine before that releases an engine, whose full flush then goes out first and covers it, and leaving it out means it can never answer late under a reused tag. The mask of a full flush is every engine owed one when it is offered. A back-invalidation whose mask ends up empty may still be offered.
+An acknowledgment echoes the tag and sequence fields of the back-invalidation it answers. A page or alias back-invalidation is owed by every engine in the tracker entry's access mask when it is queued, except those whose full flush is then still waiting to be offered. A quarantined engine whose flush has already been offered does owe it, because it may have looked up the frame after that flush. The engine mask sent is the engines that still owe it when it is offered: a quarantine before that releases an engine, whose full flush then goes out first and covers it, and leaving it out means it can never answer late under a reused tag. The mask of a full flush is every engine owed one when it enters the port register. An engine that times out while the flush waits there is sent the next full flush, which follows it. A back-invalidation whose mask ends up empty may still be offered.
 
 A page back-invalidation tells each engine in the mask to drop every translation of the VPN, in every context, after its in-flight accesses through them have finished. A full flush tells each engine in the mask to drop every translation. The fabric delivers one transfer to every engine in the mask, and it never holds ``eng_binv_ready`` low because one engine has not taken its copy. Each engine applies completions and back-invalidations in the order of their handshakes, and acknowledges back-invalidations in the order it received them, one acknowledgment for each.
 
 An entry of the tracker whose engines must be back-invalidated enters the draining state. It leaves the tracker when every engine owed has acknowledged, or when the acknowledgment timeout (register ``BINV_TIMEOUT``) expires. The timeout counts from the cycle the back-invalidation was queued, in steps of 16 cycles, so the oldest entry expires between 16 x ``BINV_TIMEOUT`` - 15 and 16 x ``BINV_TIMEOUT`` cycles after it was queued (49 to 64 cycles for ``BINV_TIMEOUT`` = 4), and at once for ``BINV_TIMEOUT`` = 0. Each entry's age is compared with the register's current value, so a new ``BINV_TIMEOUT`` applies at once to every queued entry. At the timeout every engine that still owes an acknowledgment is quarantined, and its per-engine timeout counter is incremented. The timeout is judged at the oldest entry still draining, in queue order, so an entry behind one that is held on a stalled port expires only after that one has. Entries retire one at a time, so an entry that expires together with the one ahead of it does so at least five cycles after it, and later while the tracker is busy.
 
-The time from the last owed acknowledgment to the end of the drain is free. A drain end waits at most three cycles for a tracker slot, drain ends go through the tracker one at a time, and lookups parked on the entry replay after its drain end. A back-invalidation still unsent at its timeout is dropped, unless it is already being offered on the port, in which case it stays offered until taken.
+The time from the last owed acknowledgment to the end of the drain is free. A drain end waits at most three cycles for a tracker slot, drain ends go through the tracker one at a time, and lookups parked on the entry replay after its drain end. A back-invalidation still unsent at its timeout is dropped, unless it is already in the port register. One waiting there behind completions is offered without the engines that the timeout released, and one already being offered stays offered until taken.
 
 A quarantined engine's checks are denied with reason QUARANTINED. The slice sends it a full flush, and its acknowledgments are ignored until it acknowledges that flush with ``flush = 1`` and the flush's sequence number. An engine's quarantine also releases it from every acknowledgment it owed: the flush covers them. An engine that times out again before it acknowledges its flush is sent a new one, and only the acknowledgment of the newest counts.
 
@@ -293,7 +293,7 @@ bits         field     meaning
 
 A request whose hops field is not zero is forwarded with hops decreased by one. A request with hops zero is for this node: the node performs the access on the core's registers and sends the response downstream in place of the request, with hops set to 63, the address copied, and the data field holding the read data or, for a write, the write data. Responses are forwarded unchanged. The node handles one packet at a time, so ``ring_in_ready`` is low while a register access is in progress. A read of an unmapped address returns 0 and a write to one is dropped; both get a response.
 
-The registers live in the core domain behind a handshake crossing. A core reset alone holds an access until the core leaves reset, and a write whose response raced the reset may be applied a second time after it. A ring reset alone restarts the node, drops the packet it held and leaves the core's registers untouched. The register map is in :doc:`registers`.
+The registers live in the core domain behind a handshake crossing. A core reset alone holds an access until the core leaves reset. A write whose response raced the reset may be applied a second time after it, and a read whose response raced the reset returns the value read before the reset. A ring reset alone restarts the node, drops the packet it held and leaves the core's registers untouched. The register map is in :doc:`registers`.
 
 Scan
 ----
@@ -303,7 +303,7 @@ In functional mode ``scan_en`` and ``scan_mode`` are 0. In shift mode ``scan_en`
 Throughput and latency
 ----------------------
 
-The slice accepts one lookup or check per cycle in total. On warm traffic (lookups that hit the TLB and the tracker, and checks that hit the tracker) it sustains that rate indefinitely, including lookups and checks that set new access-mask bits. Without contention a lookup that hits returns its completion with a latency of at most 10 cycles, tracker update included, and a check returns its verdict with a latency of at most 7. Contention means a request waiting for another at the front end, at the tracker or at a full output.
+The slice accepts one lookup or check per cycle in total. On warm traffic (lookups that hit the TLB and the tracker, and checks that hit the tracker) it sustains that rate indefinitely, including lookups and checks that set new access-mask bits. The exception is a stream of checks alone that each set a new mask bit: every check reads all eight way macros, so each macro's writes wait for a cycle in which the read slot is left empty, and such a stream is accepted at about 890 per 1,000 cycles. Without contention a lookup that hits returns its completion with a latency of at most 10 cycles, tracker update included, and a check returns its verdict with a latency of at most 7. Contention means a request waiting for another at the front end, at the tracker or at a full output.
 
 Requests that meet
 ------------------

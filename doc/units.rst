@@ -29,7 +29,7 @@ signal                 dir  meaning
 ``cnt_*``              out  one-cycle pulses: lookup accepted, check accepted, verdict with allow 0 queued
 =====================  ===  ==============================================================================================================================================================================================================================================
 
-The completion and verdict queues are deep enough for every operation the front end lets into flight, so a lookup or check is issued only while its queue has a free place for it counted against those in flight. The front end keeps the back-invalidation in its port register with ``valid`` low until every completion that was in the completion queue when it took the back-invalidation has been accepted (DR-5).
+The completion and verdict queues are deep enough for every operation the front end lets into flight, so a lookup or check is issued only while its queue has a free place for it counted against those in flight. The front end keeps the back-invalidation in its port register with ``valid`` low until every completion that was in the completion queue when it took the back-invalidation has been accepted (DR-5). While it waits, a page or alias back-invalidation drops from its mask each engine on ``timeout_engines``, and ``valid`` does not rise in a cycle in which ``timeout_due`` is high.
 
 TLB
 ---
@@ -58,7 +58,7 @@ signal              dir  meaning
 ==================  ===  ====================================================================================================================================================================================================================================================================================================================================================================
 ``issue_valid``     in   every issued operation: checks enter the request queue from the issue register (edge 1); lookups are counted as in flight until they arrive
 ``lk_valid``        in   lookups arrive at edge 5
-``trk_room_*``      out  registered; the request queue cannot overflow if the front end issues one more operation of that kind this cycle; ``trk_room_check`` is also low while the write queue is full
+``trk_room_*``      out  registered; the request queue cannot overflow if the front end issues one more operation of that kind this cycle; ``trk_room_check`` is also low for up to three cycles in a row while a spare of the write queue holds a write and lookups arrive
 ``quarantine``      in   engines whose checks are denied with ``RS_QUARANTINED``
 ``lk_done_valid``   out  registered decision of a lookup (edge 8 when it did not wait): ``lk_done.action`` is ``ACT_COMPLETE`` (with ``status``, ``ppn``, ``perm``), ``ACT_WALK`` (TLB miss, with the TLB's ``free_ways``), ``ACT_WAIT_DRAIN`` (on the drain of way ``way`` in ``set``, or of any way of the set when ``any_way`` is 1), ``ACT_RETRY`` (replay at once) or ``ACT_WAIT_BINVQ``
 ``vrd_done_valid``  out  registered verdict of a check (edge 4 when it did not wait)
@@ -93,7 +93,7 @@ signal                dir  meaning
 ``cnt_walk``          out  pulse for each walk started
 ====================  ===  ==================================================================================================================================================================================
 
-A lookup with ``ACT_WALK`` starts a walk when a walker is free and no walk to the same (context, VPN) is in flight, and waits for that walk; it waits for the walk already in flight for the same page; otherwise it waits for any walker. Lookups waiting for any walker are woken one at a time in the order they parked, while the walkers have room for them, and a new miss does not start a walk while any of them waits. A woken lookup that still finds no walker free goes back to the head of that line. A walk that finished within the last 16 cycles for the same (context, VPN) makes the lookup replay at once. The window covers the six cycles from the fill to the decision of a lookup that just missed it, plus that lookup's wait in the tracker request queue.
+A lookup with ``ACT_WALK`` starts a walk when a walker is free and no walk to the same (context, VPN) is in flight, and waits for that walk; it waits for the walk already in flight for the same page; otherwise it waits for any walker. Lookups waiting for any walker are woken one at a time in the order they parked, each only while a free walker is left that no other woken lookup holds, and a new miss does not start a walk while any of them waits. That walker is kept for the woken lookup until its replay comes back, so woken lookups start their walks in the order they parked. A replayed lookup of a marked walk takes only a walker kept for no one, and waits at the head of that line when there is none. A walk that finished within the last 16 cycles for the same (context, VPN) makes the lookup replay at once. The window covers the six cycles from the fill to the decision of a lookup that just missed it, plus that lookup's wait in the tracker request queue.
 
 Invalidation engine
 -------------------
@@ -106,7 +106,7 @@ signal                dir  meaning
 ``drain_valid``       in   queue a back-invalidation; owed engines are ``drain.mask`` less those whose full flush is still unsent; ``drain.flush`` (alias) sends it as a full flush of the mask
 ``binvq_room``        out  registered; at least four entries free
 ``binvq_retired``     out  pulse when an entry retires
-``binv_valid/ready``  out  the next back-invalidation for the front end's port register: a pending full flush first, else the oldest unsent entry
+``binv_valid/ready``  out  the next back-invalidation for the front end's port register, offered only while that register is free: a pending full flush first, else the oldest unsent entry
 ``drain_end_*``       out  the drain of a tracker entry ended (all owed engines acknowledged, or timeout)
 ``quarantine``        out  registered; quarantined engines
 ``lookups_busy``      in   from the front end; a host invalidation waits until it is low
@@ -118,7 +118,7 @@ signal                dir  meaning
 ``binv_timeout``      in   in units of 16 core cycles
 ``rekey_start``       in   pulse with ``rekey_way``; ignored while a rekey runs
 ``key_commit``        out  pulse at the end of a rekey sweep: copy the next key into way ``key_commit_way``
-status outputs        out  ``sweep_busy``, ``hinv_busy``, ``rekey_busy``, ``hinv_done`` with ``hinv_done_tag``, ``timeout_engines`` (pulse vector, one bit per engine timed out), ``stray_ack``, ``evict`` (pulse per drain queued)
+status outputs        out  ``sweep_busy``, ``hinv_busy``, ``rekey_busy``, ``hinv_done`` with ``hinv_done_tag``, ``timeout_engines`` (pulse vector, one bit per engine timed out), ``timeout_due`` (registered; the oldest entry may time out in this cycle), ``stray_ack``, ``evict`` (pulse per drain queued)
 ====================  ===  ========================================================================================================================================================================================================
 
 Registers and ring node

@@ -1,86 +1,85 @@
 ENGINE_BLOCK in the testbench: the register and each engine's block bit in the bench's model, the ring master's record of when a write reaches the node, and the new cases inside the existing runs.
 
-diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-21 13:42:12.549785310 +0000
-+++ b/tb/README.rst	2026-12-21 15:03:19.500124395 +0000
+--- a/tb/README.rst
++++ b/tb/README.rst
 @@ -24,7 +24,7 @@
  
  A completion is compared with a walk of the page tables. Since a TLB may keep a translation until a host invalidation covers it, the walk is repeated at every table version between the last covering invalidation before the lookup was accepted and the completion, and any of those results is accepted. Status, frame, permission and the reserved bits are all compared.
  
--A verdict is judged by the tracker model. Each frame has a window in which it may be held and a shorter one in which it must be held, set from the completions, back-invalidations and acknowledgments seen at the ports. Quarantine and the two enables are tracked the same way. A timeout is known at the latest when the model's own deadline for its drain has passed, and earlier when a full flush goes to one of its engines, a lookup completes on its frame or a host invalidation waiting for it completes. The quarantine releases the engine from every drain queued before it, and the answer to a full flush ends a quarantine only when no later timeout has left the engine owed another flush. A check is also marked when its engine held a permitting translation at the time it issued it, and such a check must be allowed unless its engine may be quarantined or checking may be disabled. This is the inclusion rule seen from outside.
-+A verdict is judged by the tracker model. Each frame has a window in which it may be held and a shorter one in which it must be held, set from the completions, back-invalidations and acknowledgments seen at the ports. Quarantine, the two enables and each engine's bit in ``ENGINE_BLOCK`` are tracked the same way. A write to ``CONTROL`` or ``ENGINE_BLOCK`` opens its window when its packet reaches the ring node and closes it when the ring answers, because requests meet it before the answer. A timeout is known at the latest when the model's own deadline for its drain has passed, and earlier when a full flush goes to one of its engines, a lookup completes on its frame or a host invalidation waiting for it completes. The quarantine releases the engine from every drain queued before it, and the answer to a full flush ends a quarantine only when no later timeout has left the engine owed another flush. A check is also marked when its engine held a permitting translation at the time it issued it, and such a check must be allowed unless its engine may be quarantined or blocked or checking may be disabled. This is the inclusion rule seen from outside.
+-A verdict is judged by the tracker model. Each frame has a window in which it may be held and a shorter one in which it must be held, set from the completions, back-invalidations and acknowledgments seen at the ports. Quarantine and the two enables are tracked the same way. A timeout is known at the latest when the model's own deadline for its drain has passed, and earlier when a full flush goes to one of its engines, a lookup completes on its frame or a host invalidation waiting for it completes. The quarantine releases the engine from every drain queued before it. Because an engine named in an offered back-invalidation still owed it then, its timeout on that drain came after the offer, and a drain that names it was queued before its quarantine unless the flush of that quarantine went out first. The answer to a full flush ends a quarantine only when no later timeout has left the engine owed another flush. A check is also marked when its engine held a permitting translation at the time it issued it, and such a check must be allowed unless its engine may be quarantined or checking may be disabled. This is the inclusion rule seen from outside.
++A verdict is judged by the tracker model. Each frame has a window in which it may be held and a shorter one in which it must be held, set from the completions, back-invalidations and acknowledgments seen at the ports. Quarantine, the two enables and each engine's bit in ``ENGINE_BLOCK`` are tracked the same way. A write to ``CONTROL`` or ``ENGINE_BLOCK`` opens its window when its packet reaches the ring node and closes it when the ring answers, because requests meet it before the answer. A timeout is known at the latest when the model's own deadline for its drain has passed, and earlier when a full flush goes to one of its engines, a lookup completes on its frame or a host invalidation waiting for it completes. The quarantine releases the engine from every drain queued before it. Because an engine named in an offered back-invalidation still owed it then, its timeout on that drain came after the offer, and a drain that names it was queued before its quarantine unless the flush of that quarantine went out first. The answer to a full flush ends a quarantine only when no later timeout has left the engine owed another flush. A check is also marked when its engine held a permitting translation at the time it issued it, and such a check must be allowed unless its engine may be quarantined or blocked or checking may be disabled. This is the inclusion rule seen from outside.
  
  Every back-invalidation must match a tracker entry with a compatible mask, or be the numbered full flush owed to quarantined engines. An eviction from a set with a free way fails, and so does a back-invalidation offered while the completion that installed its frame still waits. Directed runs go one operation at a time and also predict each victim with a model of the set's ranks and masks, so the evicted VPN and mask are compared exactly.
  
-@@ -50,18 +50,29 @@
-               DECERR and ``rlast`` low, 60 misses with long reordered latencies (4 to 12 reads
-               outstanding, most of them parked at once), two misses on one page read its leaf
-               once, walks from a root or first-level table held in each walk cache entry, each
--              walk reading only that table and the levels below it
-+              walk reading only that table and the levels below it;
-+              a walk waiting for its leaf when its engine is blocked, which fills the TLB and the  ENGINE_BLOCK
-+              walk cache while the lookups parked on it are judged again, the blocked engine's
-+              completing DISABLED and left out of the tracker, later lookups of that engine
-+              refused with no walk and no count in ``TLB_MISSES`` or ``WALKS``, and the same
-+              replay while ``CONTROL`` turns translation off
- evict         AA-LRU victims with mask population, invalid ways first, draining ways skipped, a    DR-3, DR-5,
-               page kept hot by checks, completion back-pressure while the new entry is evicted,    mutants 4, 16 and 100
-               four lookups parked on a draining entry, victims ranked by lookup hits alone and
-               across a host invalidation that matches nothing, rank updates of checks one cycle
--              apart
-+              apart;
-+              lookups and checks of a blocked engine, a hit and a cold page among them, answered   ENGINE_BLOCK
-+              DISABLED and counted in ``LOOKUPS``, ``CHECKS`` and ``DENIALS`` only, the set's
-+              ranks, masks and victim left as they were
- refuse        ``BINV_TIMEOUT`` of 64 cycles, an engine that never acknowledges, quarantine and     DR-8, cases 3 and 5,
-               its flush, a late acknowledgment under a reused tag, ``eng_binv_ready`` held low     C-1, C-2
-               past the timeout with a dropped back-invalidation; a frame refilled for a timed-out
-               engine and evicted again while its full flush waits in the port, the engine taking
-               the flush before the completion; a second timeout while the first flush is
--              unanswered, the engine staying quarantined until it answers the second flush
-+              unanswered, the engine staying quarantined until it answers the second flush;
-+              a blocked engine back-invalidated and acknowledging, then timing out and             ENGINE_BLOCK
-+              quarantined, its checks refused as DISABLED ahead of QUARANTINED, and its flush
-+              answered while it is blocked
- alias         one frame under two VPNs in two contexts with different permissions, alias flush on  DR-4, case 1, mutant 12,
-               eviction, invalidation by VA and by context of the second mapping, a wider           C-6
-               permission merged into an entry in each way of a set; an engine that times out on
-@@ -76,20 +87,30 @@
-               each hitting right after its fill; six misses of one TLB bank while lookups of that
-               bank stream every cycle, held to the uncontended miss plus 16 cycles a fill
- ring          register access, forwarding with hops, responses passed on, unmapped and read-only   ring node
--              addresses, back-pressure on ``ring_out``, a ring reset alone in mid-traffic
-+              addresses, back-pressure on ``ring_out``, a ring reset alone in mid-traffic;
-+              ``ENGINE_BLOCK`` read and written with its unused bits, kept through writes to       ENGINE_BLOCK
-+              unmapped neighbours, a forwarded write and a ring reset, with engine 6 blocked
-+              under the traffic
- reset         a core reset alone in mid-traffic at a random phase, the sweep, an access in the     DR-9, case 4, mutant 28
-               first cycle after it, register reads across it, the numbered full flush, stale
-               acknowledgments, a ring reset alone with a packet offered as it ends, then one in
--              scan mode
-+              scan mode;
-+              ``ENGINE_BLOCK`` cleared by the core reset and kept by both ring resets              ENGINE_BLOCK
- queue         four lookups then four checks on one tracker set and the next check's latency, 60    DR-1, DR-2, DR-6, C-5,
-               lookups with new mask bits in 60 cycles, checks with new mask bits alternating       mutants 5 and 22
-               between sets that fill all eight ways and a victim after them, for each way a
-               write held in a spare while checks of another set read that way, lookups with new
-               mask bits interleaved with checks of their set, lookups racing a drain's end and a
-               walk's end, the walk races also under a lookup of the page on every cycle for 40
--              cycles, each leaf read once
-+              cycles, each leaf read once;
-+              ``CONTROL`` and ``ENGINE_BLOCK`` written under a stream of one engine's lookups or   ENGINE_BLOCK
-+              checks, one a cycle, ``CONTROL`` applying from the request accepted in the write's
-+              cycle and ``ENGINE_BLOCK`` from the one that reaches the tracker's read stage after
-+              it, then under both ports with the other engine unaffected, and a host invalidation
-+              after the block reaching the blocked engine
- random        mixed random traffic, dishonest checks, table changes with host invalidations of     safety
--              every kind, random back-pressure and acknowledgment delays
-+              every kind, random back-pressure and acknowledgment delays;
-+              one or two engines blocked at a time under the traffic                               ENGINE_BLOCK
- ============  ===================================================================================  ==============================
- 
- Runs with assertions
-@@ -117,7 +138,7 @@
+@@ -52,18 +52,29 @@
+                        DECERR and ``rlast`` low, 60 misses with long reordered latencies (4 to 12 reads
+                        outstanding, most of them parked at once), two misses on one page read its leaf
+                        once, walks from a root or first-level table held in each walk cache entry, each
+-                       walk reading only that table and the levels below it
++                       walk reading only that table and the levels below it;
++                       a walk waiting for its leaf when its engine is blocked, which fills the TLB and the  ENGINE_BLOCK
++                       walk cache while the lookups parked on it are judged again, the blocked engine's
++                       completing DISABLED and left out of the tracker, later lookups of that engine
++                       refused with no walk and no count in ``TLB_MISSES`` or ``WALKS``, and the same
++                       replay while ``CONTROL`` turns translation off
+ evict                  AA-LRU victims with mask population, invalid ways first, draining ways skipped, a    DR-3, DR-5,
+                        page kept hot by checks, completion back-pressure while the new entry is evicted,    mutants 4, 16 and 100
+                        four lookups parked on a draining entry, victims ranked by lookup hits alone and
+                        across a host invalidation that matches nothing, rank updates of checks one cycle
+-                       apart
++                       apart;
++                       lookups and checks of a blocked engine, a hit and a cold page among them, answered   ENGINE_BLOCK
++                       DISABLED and counted in ``LOOKUPS``, ``CHECKS`` and ``DENIALS`` only, the set's
++                       ranks, masks and victim left as they were
+ refuse                 ``BINV_TIMEOUT`` of 64 cycles, an engine that never acknowledges, quarantine and     DR-8, cases 3 and 5,
+                        its flush, a late acknowledgment under a reused tag, ``eng_binv_ready`` held low     C-1, C-2
+                        past the timeout with a dropped back-invalidation; a frame refilled for a timed-out
+                        engine and evicted again while its full flush waits in the port, the engine taking
+                        the flush before the completion; a second timeout while the first flush is
+-                       unanswered, the engine staying quarantined until it answers the second flush
++                       unanswered, the engine staying quarantined until it answers the second flush;
++                       a blocked engine back-invalidated and acknowledging, then timing out and             ENGINE_BLOCK
++                       quarantined, its checks refused as DISABLED ahead of QUARANTINED, and its flush
++                       answered while it is blocked
+ alias                  one frame under two VPNs in two contexts with different permissions, alias flush on  DR-4, case 1, mutant 12,
+                        eviction, invalidation by VA and by context of the second mapping, a wider           C-6
+                        permission merged into an entry in each way of a set; an engine that times out on
+@@ -78,20 +89,30 @@
+                        each hitting right after its fill; six misses of one TLB bank while lookups of that
+                        bank stream every cycle, held to the uncontended miss plus 16 cycles a fill
+ ring                   register access, forwarding with hops, responses passed on, unmapped and read-only   ring node
+-                       addresses, back-pressure on ``ring_out``, a ring reset alone in mid-traffic
++                       addresses, back-pressure on ``ring_out``, a ring reset alone in mid-traffic;
++                       ``ENGINE_BLOCK`` read and written with its unused bits, kept through writes to       ENGINE_BLOCK
++                       unmapped neighbours, a forwarded write and a ring reset, with engine 6 blocked
++                       under the traffic
+ reset                  a core reset alone in mid-traffic at a random phase, the sweep, an access in the     DR-9, case 4, mutant 28
+                        first cycle after it, register reads across it, the numbered full flush, stale
+                        acknowledgments, a ring reset alone with a packet offered as it ends, then one in
+-                       scan mode
++                       scan mode;
++                       ``ENGINE_BLOCK`` cleared by the core reset and kept by both ring resets              ENGINE_BLOCK
+ queue                  four lookups then four checks on one tracker set and the next check's latency, 60    DR-1, DR-2, DR-6, C-5,
+                        lookups with new mask bits in 60 cycles, checks with new mask bits alternating       mutants 5 and 22
+                        between sets that fill all eight ways and a victim after them, for each way a
+                        write held in a spare while checks of another set read that way, lookups with new
+                        mask bits interleaved with checks of their set, lookups racing a drain's end and a
+                        walk's end, the walk races also under a lookup of the page on every cycle for 40
+-                       cycles, each leaf read once
++                       cycles, each leaf read once;
++                       ``CONTROL`` and ``ENGINE_BLOCK`` written under a stream of one engine's lookups or   ENGINE_BLOCK
++                       checks, one a cycle, ``CONTROL`` applying from the request accepted in the write's
++                       cycle and ``ENGINE_BLOCK`` from the one that reaches the tracker's read stage after
++                       it, then under both ports with the other engine unaffected, and a host invalidation
++                       after the block reaching the blocked engine
+ random                 mixed random traffic, dishonest checks, table changes with host invalidations of     safety
+-                       every kind, random back-pressure and acknowledgment delays
++                       every kind, random back-pressure and acknowledgment delays;
++                       one or two engines blocked at a time under the traffic                               ENGINE_BLOCK
+ check_behind_lookups   16 frames that all take tracker way 3, looked up by engine 0 on every cycle; three   check port under a lookup
+                        checks with new mask bits and a fourth behind them, then checks amid lookups from    stream
+                        every engine; each check must be accepted and answered within 100 cycles while the
+@@ -146,7 +167,7 @@
  What is not checked
  -------------------
  
@@ -89,9 +88,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Mutants
  -------
-diff -ruN a/tb/iommu_model_pkg.sv b/tb/iommu_model_pkg.sv
---- a/tb/iommu_model_pkg.sv	2026-12-21 13:42:12.551735941 +0000
-+++ b/tb/iommu_model_pkg.sv	2026-12-21 15:07:17.557448431 +0000
+--- a/tb/iommu_model_pkg.sv
++++ b/tb/iommu_model_pkg.sv
 @@ -1,5 +1,5 @@
  // Reference model of the slice as seen at its ports: tracker contents, drains,
 -// quarantine, the engines' own TLBs and the register counters
@@ -221,7 +219,7 @@ diff -ruN a/tb/iommu_model_pkg.sv b/tb/iommu_model_pkg.sv
      if (quarantined[1]) reasons[REASON_QUARANTINED] = 1;
      if (!quarantined[0]) return reasons;
      for (int pass = 0; pass < 2; pass++) begin
-@@ -1005,7 +1049,12 @@
+@@ -1019,7 +1063,12 @@
      reset_timeline(TL_CHECK_ENABLE, 0);
      set_timeline(TL_TRANSLATE_ENABLE, 0, asserted, synchronized);
      set_timeline(TL_CHECK_ENABLE, 0, asserted, synchronized);
@@ -234,9 +232,8 @@ diff -ruN a/tb/iommu_model_pkg.sv b/tb/iommu_model_pkg.sv
      ctx_base_register = 0;
      binv_timeout = BINV_TIMEOUT_RESET;
      lookups_accepted = 0;
-diff -ruN a/tb/iommu_ring_master.sv b/tb/iommu_ring_master.sv
---- a/tb/iommu_ring_master.sv	2026-12-21 13:42:12.551828985 +0000
-+++ b/tb/iommu_ring_master.sv	2026-12-21 14:26:41.018607821 +0000
+--- a/tb/iommu_ring_master.sv
++++ b/tb/iommu_ring_master.sv
 @@ -3,6 +3,7 @@
  
  module iommu_ring_master
@@ -260,7 +257,7 @@ diff -ruN a/tb/iommu_ring_master.sv b/tb/iommu_ring_master.sv
  
    // ready policy of the downstream neighbour: 0 always, 1 random, 2 held low
    int out_ready_mode = 0;
-@@ -181,12 +184,18 @@
+@@ -183,12 +186,18 @@
      out_pending = !closed && reset_seen && ring_out_valid === 1'b1 && !ring_out_ready;
      out_held = ring_out_data;
  
@@ -280,9 +277,8 @@ diff -ruN a/tb/iommu_ring_master.sv b/tb/iommu_ring_master.sv
        end else
          ring_in_valid <= 0;
      end
-diff -ruN a/tb/iommu_tb_pkg.sv b/tb/iommu_tb_pkg.sv
---- a/tb/iommu_tb_pkg.sv	2026-12-21 13:42:12.552191143 +0000
-+++ b/tb/iommu_tb_pkg.sv	2026-12-21 13:46:08.388102259 +0000
+--- a/tb/iommu_tb_pkg.sv
++++ b/tb/iommu_tb_pkg.sv
 @@ -45,6 +45,7 @@
    localparam bit [7:0] REG_KEY_LO       = 8'h08;
    localparam bit [7:0] REG_KEY_HI       = 8'h09;
@@ -300,9 +296,8 @@ diff -ruN a/tb/iommu_tb_pkg.sv b/tb/iommu_tb_pkg.sv
    localparam bit [15:0] BINV_TIMEOUT_RESET = 16'h0100;
  
    localparam longint FOREVER = 64'h3FFF_FFFF_FFFF_FFFF;
-diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
---- a/tb/iommu_tests.sv	2026-12-21 13:42:12.552404362 +0000
-+++ b/tb/iommu_tests.sv	2026-12-21 15:01:14.552385456 +0000
+--- a/tb/iommu_tests.sv
++++ b/tb/iommu_tests.sv
 @@ -41,10 +41,9 @@
    endtask
  
@@ -339,7 +334,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      expect_register(REG_STATUS, 0, "STATUS");
      expect_register(REG_CTX_BASE, 32'(ctx_base_register), "CTX_BASE");
      expect_register(REG_BINV_TIMEOUT, 32'(binv_timeout), "BINV_TIMEOUT");
-@@ -838,6 +847,94 @@
+@@ -863,6 +872,94 @@
                           round, i, memory.total_reads - reads_before, expected_reads[i]));
        end
      end
@@ -434,7 +429,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
    endtask
  
    // ------------------------------------------------------------------
-@@ -1017,6 +1114,44 @@
+@@ -1042,6 +1139,44 @@
        repeat (2) touch(other.ppn, 0, other, 0);
      end
      install(0, ranked[10]);
@@ -479,7 +474,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
    endtask
  
    // ------------------------------------------------------------------
-@@ -1115,6 +1250,60 @@
+@@ -1140,6 +1275,60 @@
  
      refill_behind_flush();
      second_timeout();
@@ -540,7 +535,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
    endtask
  
    // C-1: a frame evicted while its engine's full flush waits in the port. The flush
-@@ -1760,7 +1949,7 @@
+@@ -1785,7 +1974,7 @@
    // ring: register access, forwarding, back-pressure and a ring reset alone
  
    task automatic run_ring();
@@ -549,7 +544,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      bit [31:0] data;
      bit [47:0] packet;
      bit [31:0] key_before;
-@@ -1785,6 +1974,12 @@
+@@ -1810,6 +1999,12 @@
      expect_register(REG_CTX_BASE, 32'(ctx_base), "CTX_BASE");
      reg_write(REG_CONTROL, 32'hFFFF_FFFF);
      expect_register(REG_CONTROL, 32'h3, "CONTROL");
@@ -562,7 +557,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      reg_write(REG_ID, 32'h0);
      expect_register(REG_ID, ID_VALUE, "ID after a write");
      reg_write(REG_QUARANTINE, 32'hFFFF);
-@@ -1793,6 +1988,7 @@
+@@ -1818,6 +2013,7 @@
        reg_write(unmapped[i], 32'hDEAD_BEEF);
        expect_register(unmapped[i], 0, $sformatf("unmapped %h", unmapped[i]));
      end
@@ -570,7 +565,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
  
      // requests for other nodes and responses pass through
      for (int hops = 1; hops < 64; hops += 13) begin
-@@ -1800,12 +1996,14 @@
+@@ -1825,12 +2021,14 @@
        ids.push_back(ring.send(pack_ring(6'(hops), RING_WRITE, REG_KEY_LO, 32'h0BAD_0BAD)));
      end
      ids.push_back(ring.send(pack_ring(6'd63, RING_WRITE, REG_CONTROL, 32'h0)));
@@ -585,7 +580,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
  
      // back-pressure on ring_out
      ring.out_ready_mode = 2;
-@@ -1819,6 +2017,7 @@
+@@ -1844,6 +2042,7 @@
      ring.out_ready_mode = 0;
  
      // ring reset alone, with a write racing it and a read offered when it ends
@@ -593,7 +588,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      key_before = 32'hA5A5_0F0F;
      key_racing = 32'h7777_8888;
      completed = scoreboard.treq_handshakes;
-@@ -1839,6 +2038,7 @@
+@@ -1864,6 +2063,7 @@
        fail($sformatf("KEY_LO reads %h after a ring reset, expected %h or %h", packet[31:0], key_before, key_racing));
      if (scoreboard.treq_handshakes == completed) fail("core traffic stopped during the ring reset");
      expect_register(REG_KEY_HI, 32'h1234_5678, "KEY_HI after a ring reset");
@@ -601,7 +596,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      reg_write(REG_KEY_LO, key_before);
      expect_register(REG_KEY_LO, key_before, "KEY_LO after a ring reset");
      stop_traffic();
-@@ -1868,6 +2068,7 @@
+@@ -1893,6 +2093,7 @@
      cycles(800);
      for (int i = 0; i < 6; i++) host.invalidate(HINV_BY_PPN, 6'(i + 1), 0, 0, pool[i].ppn);
      host.wait_done();
@@ -609,7 +604,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      cycles(150);
  
      // the reset falls at a random phase in mid-traffic
-@@ -1906,6 +2107,7 @@
+@@ -1931,6 +2132,7 @@
      // registers back at their reset values, every engine quarantined
      expect_register(REG_QUARANTINE, 32'hFFFF, "QUARANTINE after core reset");
      expect_register(REG_CONTROL, 0, "CONTROL after core reset");
@@ -617,7 +612,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      expect_register(REG_CTX_BASE, 0, "CTX_BASE after core reset");
      expect_register(REG_BINV_TIMEOUT, 32'h100, "BINV_TIMEOUT after core reset");
      expect_register(REG_HINV_STATUS, 0, "HINV_STATUS after core reset");
-@@ -1935,6 +2137,7 @@
+@@ -1960,6 +2162,7 @@
      expect_verdict(5, held_page.ppn, 2'b01, REASON_ALLOWED, 1);
  
      // ring reset alone, with a packet offered when it ends
@@ -625,7 +620,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      start_traffic();
      cycles(200);
      #($urandom_range(4000, 500) / 1000.0);
-@@ -1947,6 +2150,7 @@
+@@ -1972,6 +2175,7 @@
      iommu_slice_tb.ring_rst_n = 1;
      ring.wait_answer(ring_id, packet);
      if (packet[31:0] != 32'h3) fail($sformatf("first register read after the ring reset returned %h", packet[31:0]));
@@ -633,7 +628,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      cycles(300);
      stop_traffic();
      settle();
-@@ -1960,6 +2164,7 @@
+@@ -1985,6 +2189,7 @@
      repeat (6) @(posedge iommu_slice_tb.ring_clk);
      iommu_slice_tb.ring_rst_n = 1;
      expect_register(REG_CONTROL, 32'h3, "CONTROL after a ring reset in scan mode");
@@ -641,7 +636,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
      expect_page(7, pool[40], 2'b01);
      iommu_slice_tb.scan_mode = 0;
      ring.scan_mode = 0;
-@@ -2199,11 +2404,185 @@
+@@ -2224,11 +2429,185 @@
      end
      memory.latency_min = 4;
      memory.latency_max = 12;
@@ -827,7 +822,7 @@ diff -ruN a/tb/iommu_tests.sv b/tb/iommu_tests.sv
    task automatic run_random();
      bit [27:0] frames [$];
      longint stop_at;
-@@ -2253,6 +2632,10 @@
+@@ -2278,6 +2657,10 @@
      start_traffic();
  
      stop_at = now + 14000;

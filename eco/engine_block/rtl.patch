@@ -10,7 +10,7 @@ ENGINE_BLOCK (ring address 0x0C) and revision 2 of ID: the register in the regis
    logic [27:0] ctx_base;
    logic [15:0] binv_timeout;
    logic [3:0][63:0] keys;
-@@ -256,6 +257,7 @@
+@@ -259,6 +260,7 @@
      .trk_room_lookup (trk_room_lookup),
      .trk_room_check  (trk_room_check),
      .quarantine      (quarantine),
@@ -18,7 +18,7 @@ ENGINE_BLOCK (ring address 0x0C) and revision 2 of ID: the register in the regis
      .lk_done_valid   (lk_done_valid),
      .lk_done         (lk_done),
      .vrd_done_valid  (vrd_done_valid),
-@@ -381,6 +383,7 @@
+@@ -385,6 +387,7 @@
      .reg_rdata        (reg_rdata),
      .ctl_translate_en (ctl_translate_en),
      .ctl_check_en     (ctl_check_en),
@@ -53,7 +53,7 @@ ENGINE_BLOCK (ring address 0x0C) and revision 2 of ID: the register in the regis
    localparam logic [7:0] ADDR_TIMEOUTS0    = 8'h10;
    localparam logic [7:0] ADDR_TIMEOUTS1    = 8'h11;
    localparam logic [7:0] ADDR_TIMEOUTS2    = 8'h12;
-@@ -155,6 +157,17 @@
+@@ -156,6 +158,17 @@
      end
    end
  
@@ -71,7 +71,7 @@ ENGINE_BLOCK (ring address 0x0C) and revision 2 of ID: the register in the regis
    // Active keys
    for (genvar w = 0; w < 4; w++) begin : g_key
      logic        key_clk;
-@@ -298,6 +311,7 @@
+@@ -299,6 +312,7 @@
        ADDR_KEY_LO:       read_word = key_lo;
        ADDR_KEY_HI:       read_word = key_hi;
        ADDR_REKEY:        read_word = {rekey_busy, 29'd0, rekey_way};
@@ -89,7 +89,7 @@ ENGINE_BLOCK (ring address 0x0C) and revision 2 of ID: the register in the regis
  
    output logic        lk_done_valid,
    output lk_result_t  lk_done,
-@@ -478,9 +479,28 @@
+@@ -490,9 +491,28 @@
    end
  
    // Decision
