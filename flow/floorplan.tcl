@@ -27,19 +27,23 @@ foreach inst [$block getInsts] {
 set keepout_area [expr {$keepout_size * $keepout_size}]
 set core_area [expr {$macro_area + $halo_area + $keepout_area + $cell_area / $utilization}]
 
-# Core at the aspect ratio, on whole sites and rows
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($aspect_ratio * $core_width / $row_height) * $row_height}]
+# Die at the aspect ratio, core on whole sites and rows
+# The SoC places the die, so the ratio is the die's: (w - 2m)(1.6w - 2m) gives the core area.
+set margin_sum [expr {(1.0 + $aspect_ratio) * $core_margin}]
+set die_width [expr {($margin_sum + sqrt($margin_sum * $margin_sum - $aspect_ratio * (4 * $core_margin * $core_margin - $core_area))) / $aspect_ratio}]
+set core_width [expr {round(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set core_height [expr {round(($aspect_ratio * $die_width - 2 * $core_margin) / $row_height) * $row_height}]
 
 # Frozen outline
-# From RTL freeze the core keeps the size that the frozen netlist gave, so a later netlist
-# changes only the utilization. The derived size is still printed, for comparison.
-if {[info exists frozen_core_width]} {
-    puts [format "floorplan: derived core %.3f x %.3f um, frozen %.3f x %.3f um" \
-              $core_width $core_height $frozen_core_width $frozen_core_height]
-    set core_width $frozen_core_width
-    set core_height $frozen_core_height
+# From RTL freeze the die keeps the size that the freeze gave, so a later netlist changes only
+# the utilization. The derived size is still printed, for comparison.
+if {[info exists frozen_die_width]} {
+    puts [format "floorplan: derived die %.3f x %.3f um, frozen %.3f x %.3f um" \
+              [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}] \
+              $frozen_die_width $frozen_die_height]
+    set core_width [expr {$frozen_die_width - 2 * $core_margin}]
+    set core_height [expr {$frozen_die_height - 2 * $core_margin}]
 }
 
 # Tier and stack fit

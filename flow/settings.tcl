@@ -12,9 +12,9 @@ set site_width 0.054
 set utilization 0.52
 set aspect_ratio 1.6
 set core_margin 1.62
-# Outline of the frozen netlist at 52%: die 172.584 x 274.320 um (47,343 um2)
-set frozen_core_width 169.344
-set frozen_core_height 271.080
+# Frozen outline, die at 1.6 (47,320 um2): core 168.750 x 271.890 um
+set frozen_die_width 171.990
+set frozen_die_height 275.130
 set macro_halo 1.0
 set min_channel 5.0
 set north_band_share 0.325

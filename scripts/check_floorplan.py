@@ -276,21 +276,21 @@ def main():
     keepout = float(settings["keepout_size"])
     keepout_box = [core[2] - keepout, core[3] - keepout, core[2], core[3]]
 
-    # Aspect ratio
-    aspect = (core[3] - core[1]) / (core[2] - core[0])
-    if abs(aspect - float(settings["aspect_ratio"])) > 0.01:
-        fault(f"aspect ratio {aspect:.3f}, planned {settings['aspect_ratio']}")
+    # Aspect ratio of the die, which the SoC places
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_height / die_width
+    if abs(aspect - float(settings["aspect_ratio"])) > 0.001:
+        fault(f"die aspect ratio {aspect:.4f}, planned {settings['aspect_ratio']}")
     else:
-        good(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, aspect ratio {aspect:.3f}")
+        good(f"die {die_width:.3f} x {die_height:.3f} um, aspect ratio {aspect:.4f}")
 
     # Frozen outline
-    if "frozen_core_width" in settings:
-        frozen = (float(settings["frozen_core_width"]), float(settings["frozen_core_height"]))
-        size = (core[2] - core[0], core[3] - core[1])
-        if max(abs(a - b) for a, b in zip(size, frozen)) > 1e-3:
-            fault(f"core {size[0]:.3f} x {size[1]:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    if "frozen_die_width" in settings:
+        frozen = (float(settings["frozen_die_width"]), float(settings["frozen_die_height"]))
+        if max(abs(a - b) for a, b in zip((die_width, die_height), frozen)) > 1e-3:
+            fault(f"die {die_width:.3f} x {die_height:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
         else:
-            good(f"core on the frozen outline, die {size[0] + 2 * margin:.3f} x {size[1] + 2 * margin:.3f} um")
+            good(f"die on the frozen outline, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
 
     # Macros: orientation and grid
     macro_area = halo_area = 0.0
