@@ -8,8 +8,12 @@ THREADS ?= 8
 # GRADE=1000 builds the 1.0 GHz grade, iommu_slice_1000: a layout of its own in the 900 MHz
 # die, from the ECO's RTL on the updated kit, with its own constraints, layout settings (read
 # after flow/settings.tcl), Liberty, flavours and build folder. Without GRADE the 900 MHz
-# flow runs as it always has.
+# flow runs as it always has. VARIANT=block with GRADE=1000 builds the grade with ENGINE_BLOCK,
+# iommu_slice_1000_block: the grade's flow, settings and constraints on the patched RTL (make
+# change), in a folder of its own.
 GRADE ?=
+VARIANT ?=
+GRADE_NAME := $(GRADE)$(if $(VARIANT),_$(VARIANT))
 ifeq ($(GRADE),)
 FLOW := build/flow
 FUNC_SDC := constraints/iommu_slice.func.sdc
@@ -17,13 +21,13 @@ SHIFT_SDC := constraints/iommu_slice.shift.sdc
 SIGNOFF_CONFIG := signoff/iommu_slice.toml
 CELL_FLAVOURS := R L
 else
-FLOW := build/grade_$(GRADE)
+FLOW := build/grade_$(GRADE_NAME)
 FUNC_SDC := constraints/iommu_slice_$(GRADE).func.sdc
 SHIFT_SDC := constraints/iommu_slice_$(GRADE).shift.sdc
-SIGNOFF_CONFIG := signoff/iommu_slice_$(GRADE).toml
+SIGNOFF_CONFIG := signoff/iommu_slice_$(GRADE_NAME).toml
 GRADE_SETTINGS := flow/settings_$(GRADE).tcl
 $(if $(wildcard $(GRADE_SETTINGS)),,$(error no layout settings $(GRADE_SETTINGS) for GRADE=$(GRADE)))
-GRADE_RTL := build/eco/design.json
+GRADE_RTL := $(if $(VARIANT),build/change/design.json,build/eco/design.json)
 GRADE_PINS := $(or $(FROZEN),build/flow)/2_3_pins.def
 # The kit update writes its layer RC with its Liberty and withdrawn list.
 GRADE_KIT := build/kit_update/withdrawn.txt build/kit_update/setRC.tcl
@@ -57,6 +61,8 @@ LOGS := $(FLOW)/logs
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	$(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(LAYOUT_HOOKS)) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_KIT) $(FUNC_SDC) $(LAYOUT_HOOKS)
+# Die width and height from the frozen outline
+DIE := $(shell sed -n 's/^set frozen_die_width //p; s/^set frozen_die_height //p' flow/settings.tcl)
 PLATFORM_LEFS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -337,7 +343,7 @@ scan-enable-fails: $(FLOW)/6_final.odb
 # the whole run in SIGNOFF_OUT and the seeds' runs covered, and every marker they found.
 .PHONY: drc-seeds drc-coverage
 DRC_SEEDS ?= 2 3 4 5
-DRC_SEED_OUT = build/signoff/drc_seed$(if $(GRADE),_$(GRADE))
+DRC_SEED_OUT = build/signoff/drc_seed$(if $(GRADE),_$(GRADE_NAME))
 drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
 $(addprefix drc-seed-,$(DRC_SEEDS)): drc-seed-%: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_SEED_OUT)_$* > $(LOGS)/drc_seed_$*.log 2>&1 \
@@ -345,19 +351,19 @@ $(addprefix drc-seed-,$(DRC_SEEDS)): drc-seed-%: $(GRADE_DESIGN)
 	@tail -2 $(LOGS)/drc_seed_$*.log
 
 drc-coverage:
-	$(or $(PYTHON_EXE),python3) scripts/drc_coverage.py $(SIGNOFF_OUT) $(addprefix $(DRC_SEED_OUT)_,$(DRC_SEEDS)) --die 172.584 274.320
+	$(or $(PYTHON_EXE),python3) scripts/drc_coverage.py $(SIGNOFF_OUT) $(addprefix $(DRC_SEED_OUT)_,$(DRC_SEEDS)) --die $(DIE)
 
 # The static drop of each net from a sign-off run's node voltages (SIGNOFF_OUT), as a map
-SIGNOFF_OUT ?= build/signoff/whole$(if $(GRADE),_$(GRADE))
+SIGNOFF_OUT ?= build/signoff/whole$(if $(GRADE),_$(GRADE_NAME))
 drop-map:
 	python3 scripts/drop_map.py --vdd $(SIGNOFF_OUT)/ir/VDD.voltage.csv --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv \
-		--supply 0.7 --limit-pct 2 --die 172.584 274.320 --output $(SIGNOFF_OUT)/drop_map.png
+		--supply 0.7 --limit-pct 2 --die $(DIE) --output $(SIGNOFF_OUT)/drop_map.png
 
 # Where the flow's timing and sign-off's part: each endpoint of the cases file timed by the
 # flow's timer and by the open timer that sign-off runs, each on the flow's extraction and
 # on that of the whole sign-off run in SIGNOFF_OUT (runs/timer_correlation.rst)
 .PHONY: correlation correlation-fails
-CORRELATION := build/correlation$(if $(GRADE),_$(GRADE))
+CORRELATION := build/correlation$(if $(GRADE),_$(GRADE_NAME))
 CORRELATION_CASES ?= tests/cases/correlation_endpoints$(if $(GRADE),_$(GRADE)).txt
 CORRELATION_JOBS ?= 4
 CORRELATION_LIB_DIR := $(if $(GRADE),build/kit_update/lib,$(LIB_DIR))
@@ -433,7 +439,7 @@ check-spares-fails: $(FLOW)/6_final.odb
 
 # The islands of the routed design, kinds and counts, for the integration notes
 spare-table: $(FLOW)/6_final.odb
-	$(CHECK_SPARES) --table doc/spare_islands_$(GRADE).rst | tail -3
+	$(CHECK_SPARES) --table doc/spare_islands_$(GRADE_NAME).rst | tail -3
 
 # The delay of an ECO net against its length, from which the spares' reach follows
 spare-reach: build/kit_update/withdrawn.txt
@@ -445,7 +451,7 @@ spare-reach: build/kit_update/withdrawn.txt
 # functional mode (scan_en low). Sign-off's rtl check leaves points that its proof can't
 # decide to random cycles; this one proves every point or fails.
 .PHONY: final-equivalence final-equivalence-fails
-FINAL_VIEW := $(if $(GRADE),grade_$(GRADE),frozen)
+FINAL_VIEW := $(if $(GRADE),grade_$(GRADE_NAME),frozen)
 FINAL_EQUIV := $(abspath $(shell realpath -m $(FLOW)))/final_equivalence
 
 # final_equivalence(folder, netlist, log)
@@ -485,30 +491,36 @@ signoff-own: xcheck xcheck-fails check-routed check-routed-fails check-vt check-
 	$(if $(SPARES),check-spares check-spares-fails) final-equivalence final-equivalence-fails scan-enable scan-enable-fails
 
 # From a clean checkout through GDS, then the sign-off command and the project's own checks,
-# for the routed design, for its kit-update ECO, for each grade and for the grade with the
-# change in metal, and the hand-off views of all of them. All run where one of them fails, so that one run gives every result. A
-# grade is built after the 900 MHz slice, whose pins it takes, and after the ECO, whose RTL
-# it is built from.
+# for the routed design, for its kit-update ECO, for each grade and for the grade with
+# ENGINE_BLOCK, and the hand-off views of all of them. All run where one of them fails, so that
+# one run gives every result. A grade is built after the 900 MHz slice, whose pins it takes,
+# and after the ECO, whose RTL it is built from, and the grade with ENGINE_BLOCK after the
+# grade, whose die and pins it keeps.
 GRADES := 1000
-# Grades that carry a metal-only change on their base, built and judged after the grade
-METAL_GRADES := 1000
+# Grades that are also built with ENGINE_BLOCK (VARIANT=block)
+BLOCK_GRADES := 1000
 
-.PHONY: $(addprefix signoff-grade-,$(GRADES))
+.PHONY: $(addprefix signoff-grade-,$(GRADES)) $(addprefix signoff-block-,$(BLOCK_GRADES))
 
 ifeq ($(GRADE),)
 signoff: gds
-	$(MAKE) -k signoff-run signoff-own eco-signoff-run eco-own handoff $(addprefix signoff-grade-,$(GRADES))
+	$(MAKE) -k signoff-run signoff-own eco-signoff-run eco-own handoff $(addprefix signoff-grade-,$(GRADES)) \
+		$(addprefix signoff-block-,$(BLOCK_GRADES))
 
 $(addprefix signoff-grade-,$(GRADES)): signoff-grade-%: eco-rtl kit-update
 	$(MAKE) GRADE=$* signoff
+
+$(addprefix signoff-block-,$(BLOCK_GRADES)): signoff-block-%: eco-rtl kit-update
+	$(MAKE) GRADE=$* design
+	$(MAKE) GRADE=$* VARIANT=block signoff
 else
 signoff: gds
-	$(MAKE) -k signoff-run signoff-own handoff $(if $(filter $(GRADE),$(METAL_GRADES)),metal-signoff-run metal-own metal-handoff)
+	$(MAKE) -k signoff-run signoff-own handoff
 endif
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff-run: $(GRADE_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/whole$(if $(GRADE),_$(GRADE)) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/whole$(if $(GRADE),_$(GRADE_NAME)) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -522,7 +534,7 @@ signoff-run: $(GRADE_DESIGN)
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco handoff-check-fails \
 	handoff-sdc-check-frozen handoff-sdc-check-eco handoff-sdc-check-fails handoff-sdc-scan-fails \
-	$(if $(GRADE),handoff-grade_$(GRADE) handoff-check-grade_$(GRADE) handoff-sdc-check-grade_$(GRADE))
+	$(if $(GRADE),handoff-grade_$(GRADE_NAME) handoff-check-grade_$(GRADE_NAME) handoff-sdc-check-grade_$(GRADE_NAME))
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -530,10 +542,10 @@ HANDOFF_MODES := func shift
 HANDOFF_STEM_frozen := constraints/$(TOP)
 HANDOFF_STEM_eco := constraints/$(TOP)
 ifneq ($(GRADE),)
-HANDOFF_STEM_grade_$(GRADE) := $(basename $(basename $(FUNC_SDC)))
-HANDOFF_SETTINGS_grade_$(GRADE) := GRADE_SETTINGS=$(GRADE_SETTINGS)
-HANDOFF_STEM_grade_$(GRADE)_metal := $(HANDOFF_STEM_grade_$(GRADE))
-HANDOFF_SETTINGS_grade_$(GRADE)_metal := GRADE_SETTINGS=$(GRADE_SETTINGS)
+HANDOFF_STEM_grade_$(GRADE_NAME) := $(basename $(basename $(FUNC_SDC)))
+HANDOFF_SETTINGS_grade_$(GRADE_NAME) := GRADE_SETTINGS=$(GRADE_SETTINGS)
+HANDOFF_STEM_grade_$(GRADE_NAME)_metal := $(HANDOFF_STEM_grade_$(GRADE_NAME))
+HANDOFF_SETTINGS_grade_$(GRADE_NAME)_metal := GRADE_SETTINGS=$(GRADE_SETTINGS)
 endif
 # The functional constraints of a view's models: $(HANDOFF)/STEM.func.model.sdc
 handoff_model_sdc = $(HANDOFF)/$(notdir $(HANDOFF_STEM_$(1))).func.model.sdc
@@ -709,12 +721,12 @@ handoff: handoff-frozen handoff-eco handoff-sdc-check-fails
 else
 # The grade on the updated kit: its Liberty and extraction rules, as sign-off reads them, and
 # the grade with the change in metal (make metal-handoff), with the grade's constraints
-$(eval $(call handoff_views,grade_$(GRADE),$(FLOW),6_final,$(GDS),build/kit_update/lib,build/kit_update/rcx_patterns.rules))
-$(eval $(call handoff_views,grade_$(GRADE)_metal,$(FLOW)_metal,6_final,$(FLOW)_metal/final.gds,build/kit_update/lib,build/kit_update/rcx_patterns.rules))
+$(eval $(call handoff_views,grade_$(GRADE_NAME),$(FLOW),6_final,$(GDS),build/kit_update/lib,build/kit_update/rcx_patterns.rules))
+$(eval $(call handoff_views,grade_$(GRADE_NAME)_metal,$(FLOW)_metal,6_final,$(FLOW)_metal/final.gds,build/kit_update/lib,build/kit_update/rcx_patterns.rules))
 
 .PHONY: metal-handoff
-handoff: handoff-grade_$(GRADE)
-metal-handoff: handoff-grade_$(GRADE)_metal
+handoff: handoff-grade_$(GRADE_NAME)
+metal-handoff: handoff-grade_$(GRADE_NAME)_metal
 endif
 
 # The check must fail on a LEF with a pin moved, the wrong size, a keep-out layer left
@@ -777,7 +789,7 @@ handoff-sdc-scan-fails:
 .PHONY: ci tools-present test-model xcheck xcheck-fails bench model
 
 KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-XCHECK := build/xcheck$(if $(GRADE),_$(GRADE))
+XCHECK := build/xcheck$(if $(GRADE),_$(GRADE_NAME))
 
 tools-present:
 	@for command in $(TOOL_COMMANDS); do \
@@ -815,7 +827,7 @@ bench:
 .PHONY: bench-assert bench-assert-fails
 
 BENCH_ASSERT := build/bench_assert
-BENCH_ASSERT_RUNS := queue refuse reset misses hostinv
+BENCH_ASSERT_RUNS := queue refuse reset misses hostinv check_behind_lookups walker_order flush_after_timeout read_across_reset
 BENCH_ASSERT_SEEDS := 1 2
 BENCH_ASSERT_JOBS := 4
 BENCH_ASSERT_SECONDS := 600
@@ -840,6 +852,14 @@ $(BENCH_ASSERT)/%.log: $(BENCH_ASSERT)/files.f FORCE
 	@$(call assert_run,$<,random:$(call log_seed,$*),$(call log_seed,$*),$(call log_run,$*),$@) \
 		|| { $(call failed_assertions,$@) | sort | uniq -c; tail -3 $@; echo "$(call log_run,$*), seed $(call log_seed,$*): FAIL"; exit 1; }
 	@echo "$(call log_run,$*), seed $(call log_seed,$*): BENCH PASS, no assertion failed"
+
+# Checks alone, each setting a new access-mask bit, on every cycle: a listed miss (signoff/pending),
+# so the run is not among sign-off's and this target fails while the rate stays below one a cycle.
+.PHONY: bench-new-bits-rate
+bench-new-bits-rate: $(BENCH_ASSERT)/files.f
+	@$(call assert_run,$<,random:1,1,check_new_bits_rate,$(BENCH_ASSERT)/check_new_bits_rate.log); status=$$?; \
+		grep -h "FIGURE new_bit_checks_per_kcycle" $(BENCH_ASSERT)/check_new_bits_rate.log || echo "no figure in the log"; \
+		exit $$status
 
 # The check must fail on a copy of the RTL whose tracker request queue count has lost its reset.
 # From a start of all ones the count comes out of reset at 7 with nothing issued, which the
@@ -904,7 +924,7 @@ doc/images/placement.png: $(FLOW)/3_4_place_detail.odb flow/picture.tcl
 
 .PHONY: scan-shift scan-shift-fails
 
-SCAN := build/scan$(if $(GRADE),_$(GRADE))
+SCAN := build/scan$(if $(GRADE),_$(GRADE_NAME))
 SCAN_THREADS := 4
 SCAN_BROKEN_CHAIN := 5
 SCAN_CELLS := $(foreach group,INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101,\
@@ -1177,7 +1197,8 @@ $(CHANGE)/design.json: build/eco/design.json $(CHANGE_PATCHES) doc/registers.rst
 
 # Sign-off's bench on the patched RTL, and the locked bench on the grade's RTL
 change-bench: $(CHANGE)/design.json build/kit_update/withdrawn.txt
-	signoff run signoff/$(TOP)_1000_metal.toml --only lock,design,bench --out build/signoff/change_bench
+	@$(MAKE) --no-print-directory GRADE=1000 VARIANT=block design
+	signoff run signoff/$(TOP)_1000_block.toml --only lock,design,bench --out build/signoff/change_bench
 
 # The patched bench on the patched RTL with the RTL's assertions, from random starts, as
 # bench-assert runs the locked bench: the runs that hold the change's cases, two seeds each.
@@ -1185,7 +1206,7 @@ change-bench: $(CHANGE)/design.json build/kit_update/withdrawn.txt
 # patched copy, must fail the reset run on the tracker's credit assertion.
 .PHONY: change-bench-assert change-bench-assert-fails
 CHANGE_ASSERT := build/change_assert
-CHANGE_ASSERT_RUNS := ring reset evict misses refuse queue random
+CHANGE_ASSERT_RUNS := ring reset evict misses refuse queue random check_behind_lookups walker_order flush_after_timeout read_across_reset
 CHANGE_ASSERT_LOGS := $(foreach seed,$(BENCH_ASSERT_SEEDS),$(foreach run,$(CHANGE_ASSERT_RUNS),$(CHANGE_ASSERT)/$(run).$(seed).log))
 
 $(CHANGE_ASSERT)/files.f: $(CHANGE)/design.json FORCE
@@ -1432,7 +1453,7 @@ $(addprefix metal-drc-seed-,$(METAL_DRC_SEEDS)): metal-drc-seed-%: $(METAL)/fina
 metal-drc-coverage:
 	@mkdir -p $(METAL_OWN)
 	$(or $(PYTHON_EXE),python3) scripts/drc_coverage.py build/signoff/whole_$(GRADE)_metal \
-		$(addprefix $(METAL_DRC_OUT)_,$(METAL_DRC_SEEDS)) --die 172.584 274.320 \
+		$(addprefix $(METAL_DRC_OUT)_,$(METAL_DRC_SEEDS)) --die $(DIE) \
 		--wires $(METAL)/6_final.def $(METAL)/metal_nets.txt > $(METAL_OWN)/drc_coverage.txt \
 		|| { cat $(METAL_OWN)/drc_coverage.txt; exit 1; }
 	@grep "^union\|^windows with" $(METAL_OWN)/drc_coverage.txt
