@@ -88,11 +88,17 @@ place_tier $tlb_banks $tlb_bottom
 # beside it, and the park queue above the TLB tier. All face west, towards their logic.
 set middle_top [expr {$tracker_bottom - $macro_halo}]
 set middle_bottom [expr {$tlb_bottom + $ram_height + $macro_halo}]
-set x [expr {$core_right - [microns [[$lru getMaster] getWidth]]}]
+# An edge 1 nm east of an M3 track put the router's vias at the LRU macro's pins against its
+# M4 supply pins (285 spacing and short violations), so each x is snapped to the track phase.
+proc register_file_x {x} {
+    global register_file_x_step register_file_x_phase
+    return [expr {[snap [expr {$x - $register_file_x_phase}] $register_file_x_step 0] + $register_file_x_phase}]
+}
+set x [register_file_x [expr {$core_right - [microns [[$lru getMaster] getWidth]]}]]
 place $lru $x [expr {$middle_top - [microns [[$lru getMaster] getHeight]]}] R0
-set x [expr {$x - $small_macro_gap - [microns [[$binvq getMaster] getWidth]]}]
+set x [register_file_x [expr {$x - $small_macro_gap - [microns [[$binvq getMaster] getWidth]]}]]
 place $binvq $x [expr {$middle_top - [microns [[$binvq getMaster] getHeight]]}] R0
-set x [expr {$x - $small_macro_gap - [microns [[$park getMaster] getWidth]]}]
+set x [register_file_x [expr {$x - $small_macro_gap - [microns [[$park getMaster] getWidth]]}]]
 place $park $x [expr {ceil($middle_bottom / $macro_y_step - 1e-6) * $macro_y_step}] R0
 
 puts [format "macros: channels %.3f um, bands north %.3f, middle %.3f, south %.3f" $channel \

@@ -25,6 +25,10 @@ set south_band_share 0.225
 set allowed_orientations {R0 MY}
 set small_macro_gap 4.0
 set macro_y_step 2.16
+# Register files face west with their pins on M4: x on a 0.144 um grid (where the M3 and M5
+# tracks repeat together) plus 0.028 um keeps each one's west edge between tracks
+set register_file_x_step 0.144
+set register_file_x_phase 0.028
 
 # Pins
 set pin_layer_horizontal M4
