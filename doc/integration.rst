@@ -88,9 +88,9 @@ Both figures are largest at SS. In the frozen layout and the ECO, N is set by th
 Physical
 --------
 
-The die is 172.584 x 274.320 um (47,343 um2), 1.6 times as tall as it is wide, with the core 1.62 um inside each edge. This outline is frozen with the RTL. Engine ports are on the north edge, AXI and host invalidation on the south edge, and the ring, scan, clocks and resets on the west edge. A 25 x 25 um region at the north-east corner is kept free of cells, macros and of routing below M5 for the SoC's process and thermal monitor. Signals use M1 to M7, and M8 and M9 carry power.
+The die is 171.990 x 275.130 um (47,320 um2), 1.6 times as tall as it is wide (1.5997 on whole sites and rows), with the core 1.62 um inside each edge. This outline is frozen with the RTL. Engine ports are on the north edge, AXI and host invalidation on the south edge, and the ring, scan, clocks and resets on the west edge. A 25 x 25 um region at the north-east corner is kept free of cells, macros and of routing below M5 for the SoC's process and thermal monitor. Signals use M1 to M7, and M8 and M9 carry power.
 
-The keep-out spans x = 145.964 to 170.964 um and y = 247.700 to 272.700 um from the slice's origin, with the routing blockage on M1 to M4 carried on to the north and east die edges. The slice has no cells there and no wiring below M5, and its M5 to M9 wiring and straps pass over it. The SoC places the monitor in the region and wires it on M1 to M4 from the north or east edge. The LEF abstract obstructs M1 to M7 over the whole slice, the region included, so the SoC's router keeps its own wires out of it.
+The keep-out spans x = 145.370 to 170.370 um and y = 248.510 to 273.510 um from the slice's origin, with the routing blockage on M1 to M4 carried on to the north and east die edges. The slice has no cells there and no wiring below M5, and its M5 to M9 wiring and straps pass over it. The SoC places the monitor in the region and wires it on M1 to M4 from the north or east edge. The LEF abstract obstructs M1 to M7 over the whole slice, the region included, so the SoC's router keeps its own wires out of it.
 
 Supplies and IR drop
 --------------------

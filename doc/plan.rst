@@ -154,11 +154,11 @@ Scan has 16 chains, balanced to within 5% in length and stitched after a first g
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 times as tall as it is wide. A landscape outline would need the 16 large macros (each 16.72 x 84 um) in one tier at least 300 um wide, or two tiers in a height of at least 176 um, and either would leave the cells far below the 52% starting utilization. The core follows from the rule of 52% of the area left by macros, halos and the keep-out:
+The die is a rectangle 1.6 times as tall as it is wide. The ratio is the die's, since the die is what the SoC places. A landscape outline would need the 16 large macros (each 16.72 x 84 um) in one tier at least 300 um wide, or two tiers in a height of at least 176 um, and either would leave the cells far below the 52% starting utilization. The core follows from the rule of 52% of the area left by macros, halos and the keep-out:
 
     core = macros + halos + keep-out + cell area / 0.52
 
-With the synthesized cell area of the frozen RTL (commit ``9ed4648``, 9,622.5 um2 by LEF area) this is 23,221 + 3,528 + 625 + 18,505 = 45,879 um2. At the aspect ratio, on whole sites and rows, the core is 169.344 x 271.080 um (45,906 um2). With the 1.62 um margin on each side the die is 172.584 x 274.320 um, or 47,343 um2. This outline is frozen in ``flow/settings.tcl``: the floorplan step still prints the size it would derive, but keeps the frozen one, and the floorplan check fails on any other.
+With the synthesized cell area of the RTL at its freeze (commit ``9ed4648``, 9,622.5 um2 by LEF area) this is 23,221 + 3,528 + 625 + 18,505 = 45,879 um2. The die adds the 1.62 um margin on each side, so its width w follows from (w - 3.24)(1.6 w - 3.24) = 45,879 um2, with the core on whole sites and rows: a die of 171.990 x 275.130 um (47,320 um2, ratio 1.5997) around a core of 168.750 x 271.890 um. This outline is frozen in ``flow/settings.tcl``: the floorplan step still prints the size it would derive, but keeps the frozen one, and the floorplan check fails on any other and on a die ratio more than 0.001 from 1.6. The mended RTL's netlist (9,779.9 um2) starts at 52.8% of the free area in it.
 
 From north to south the core holds:
 
@@ -172,7 +172,7 @@ TLB tier       84 um    8 TLB macros in four mirrored pairs, per-way compare in 
 south band     23.2 um  walkers, walk cache, AXI and host invalidation registers
 ============== ======== ================================================================
 
-A tier needs 133.8 um of macros and four pin channels of at least 5 um, 153.8 um in all, and has 169.3 um, so each pin channel is 8.9 um wide (DR-10). The macros of a pair are placed back to back, one in R0 and one in MY, so that their pins (all on one long edge, on M4) face the channel on either side of the pair. The outer macros sit on the core edge. Macros are placed by ``flow/macros.tcl``, found by master and instance name, on the manufacturing grid.
+A tier needs 133.8 um of macros and four pin channels of at least 5 um, 153.8 um in all, and has 168.75 um, so each pin channel is 8.75 um wide (DR-10). The macros of a pair are placed back to back, one in R0 and one in MY, so that their pins (all on one long edge, on M4) face the channel on either side of the pair. The outer macros sit on the core edge. Macros are placed by ``flow/macros.tcl``, found by master and instance name, on the manufacturing grid.
 
 Pins are placed by side: the engine ports on the north edge (304 pins, clear of the keep-out's span), the AXI and host invalidation ports on the south edge (185), and the ring, scan, clock and reset ports on the west edge (138), with ``core_clk`` near mid-height. The keep-out has no rows, a placement blockage and a routing blockage on M1 to M4, so only M5 and above cross it.
 

@@ -67,3 +67,8 @@ release 1.3 (commit 4576920; frozen whole run --release; SIGNOFF PASS),6_final,0
 release 1.3 (commit 4576920; ECO whole run --release; SIGNOFF PASS),eco 6_final,0.0300,0.0,0.0140,0,0,
 release 1.3 (commit 4576920; 1.0 GHz grade with spare cells whole run --release; SIGNOFF PASS),grade 6_final,0.0153,0.0,0.0159,0,0,
 release 1.3 (commit 4576920; grade with ENGINE_BLOCK whole run --release; SIGNOFF PASS),metal 6_final,0.0152,0.0,0.0159,0,0,
+relayout first run (commit 2d36fd4; frozen detailed route left 285 M4 violations at the LRU macro's pins; stopped),5_2_route,,,,0,285,
+relayout (commit 63e77c3; frozen whole run --record; SIGNOFF PASS),6_final,0.0560,0.0,0.0129,0,0,
+relayout (commit 63e77c3; ECO whole run --record; SIGNOFF FAIL: slack and slew),eco 6_final,-0.0949,-3.243,0.0096,0,0,
+relayout (commit 63e77c3; 1.0 GHz grade whole run --record; SIGNOFF PASS),grade 6_final,0.0460,0.0,0.0131,0,0,
+relayout (commit 63e77c3; grade with ENGINE_BLOCK whole run --record; SIGNOFF PASS),block 6_final,0.0486,0.0,0.0150,0,0,
