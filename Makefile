@@ -861,6 +861,15 @@ bench-new-bits-rate: $(BENCH_ASSERT)/files.f
 		grep -h "FIGURE new_bit_checks_per_kcycle" $(BENCH_ASSERT)/check_new_bits_rate.log || echo "no figure in the log"; \
 		exit $$status
 
+# Checks alone, each setting a new mask bit in one tracker way, on every cycle: the worst of the
+# listed miss (signoff/pending), so the run is not among sign-off's and this target fails while
+# the rate stays below one a cycle.
+.PHONY: bench-one-way-rate
+bench-one-way-rate: $(BENCH_ASSERT)/files.f
+	@$(call assert_run,$<,random:1,1,check_one_way_rate,$(BENCH_ASSERT)/check_one_way_rate.log); status=$$?; \
+		grep -h "FIGURE one_way" $(BENCH_ASSERT)/check_one_way_rate.log || echo "no figure in the log"; \
+		exit $$status
+
 # The check must fail on a copy of the RTL whose tracker request queue count has lost its reset.
 # From a start of all ones the count comes out of reset at 7 with nothing issued, which the
 # tracker's credit assertion must report.

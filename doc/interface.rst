@@ -303,7 +303,7 @@ In functional mode ``scan_en`` and ``scan_mode`` are 0. In shift mode ``scan_en`
 Throughput and latency
 ----------------------
 
-The slice accepts one lookup or check per cycle in total. On warm traffic (lookups that hit the TLB and the tracker, and checks that hit the tracker) it sustains that rate indefinitely, including lookups and checks that set new access-mask bits. The exception is a stream of checks alone that each set a new mask bit: every check reads all eight way macros, so each macro's writes wait for a cycle in which the read slot is left empty, and such a stream is accepted at about 890 per 1,000 cycles. Without contention a lookup that hits returns its completion with a latency of at most 10 cycles, tracker update included, and a check returns its verdict with a latency of at most 7. Contention means a request waiting for another at the front end, at the tracker or at a full output.
+The slice accepts one lookup or check per cycle in total. On warm traffic (lookups that hit the TLB and the tracker, and checks that hit the tracker) it sustains that rate indefinitely, including lookups and checks that set new access-mask bits. The exception is a stream of checks alone that each set a new mask bit: every check reads all eight way macros, so each macro's writes wait for a cycle in which the read slot is left empty, and each such cycle lets a macro take one write. When all the new bits fall in one tracker way, such a stream is accepted at 552 per 1,000 cycles if no two checks within sixteen fall on one entry, the slowest stream measured, and at about 570 in random order over sixteen entries; when consecutive checks write to different ways, at about 890. Without contention a lookup that hits returns its completion with a latency of at most 10 cycles, tracker update included, and a check returns its verdict with a latency of at most 7. Contention means a request waiting for another at the front end, at the tracker or at a full output.
 
 Requests that meet
 ------------------

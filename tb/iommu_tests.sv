@@ -2473,6 +2473,61 @@ module iommu_tests;
   endtask
 
   // ------------------------------------------------------------------
+  // check_one_way_rate: a check on every cycle, each setting a new mask bit in tracker way 3
+
+  // Offers the checks of every (engine 1 to 15, frame) pair on eng_chk, one a cycle from one
+  // queue, and returns the checks accepted per 1,000 cycles, counted from the first check's
+  // acceptance to the last's, both included. Each check is a read that its permission allows.
+  task automatic one_way_checks(page_t pages [16], bit shuffle, output longint rate);
+    int order [$];
+    int ids [$];
+    longint first;
+    longint last;
+    for (int e = 1; e < 16; e++)
+      for (int k = 0; k < 16; k++) order.push_back(16 * e + k);
+    if (shuffle) order.shuffle();
+    foreach (order[i]) ids.push_back(engines.check(order[i] / 16, pages[order[i] % 16].ppn, 2'b01));
+    foreach (ids[i]) while (check_results[ids[i]].accept_time == 0 && !check_results[ids[i]].done) cycles(1);
+    first = check_results[ids[0]].accept_time;
+    last = first;
+    foreach (ids[i]) if (check_results[ids[i]].accept_time > last) last = check_results[ids[i]].accept_time;
+    rate = longint'(ids.size()) * 1000 / (last - first + 1);
+    settle();
+  endtask
+
+  task automatic run_check_one_way_rate();
+    page_t random_pages [16];
+    page_t turn_pages [16];
+    longint random_rate;
+    longint turn_rate;
+    bring_up();
+
+    // Each frame is alone in its set with ppn[2:0] = 3, so all of them fill way 3: sets
+    // 16 k + 3 for the checks in random order, sets 16 k + 11 for the checks in turn.
+    for (int k = 0; k < 16; k++) begin
+      random_pages[k] = add_page(19, 36'h0_0140_0000 + 36'(k), frame(16 * k + 3, 0));
+      turn_pages[k] = add_page(19, 36'h0_0140_0100 + 36'(k), frame(16 * k + 11, 0));
+      install(0, random_pages[k]);
+      install(0, turn_pages[k]);
+    end
+    settle();
+
+    // Every (engine, frame) pair once in random order: two checks in a row may fall on one
+    // entry, whose writes then share a place in the write queue.
+    one_way_checks(random_pages, 1, random_rate);
+    $display("FIGURE one_way_random_checks_per_kcycle %0d", random_rate);
+    // Engine by engine over the 16 frames: no two checks within 16 fall on one entry, so each
+    // sets its bit by a write of its own.
+    one_way_checks(turn_pages, 0, turn_rate);
+    $display("FIGURE one_way_turn_checks_per_kcycle %0d", turn_rate);
+    $display("FIGURE one_way_new_bit_checks_per_kcycle %0d", turn_rate < random_rate ? turn_rate : random_rate);
+    if (random_rate < 1000)
+      fail($sformatf("checks with new mask bits in one way, random order: %0d per 1,000 cycles", random_rate));
+    if (turn_rate < 1000)
+      fail($sformatf("checks with new mask bits in one way, engine by engine: %0d per 1,000 cycles", turn_rate));
+  endtask
+
+  // ------------------------------------------------------------------
   // walker_order: lookups waiting for a walker start their walks in the order they parked
 
   task automatic run_walker_order();
@@ -2782,9 +2837,9 @@ module iommu_tests;
 
   initial begin
     string list;
-    string names [17] = '{"workload", "latency", "misses", "evict", "refuse", "alias", "hostinv", "rekey",
+    string names [18] = '{"workload", "latency", "misses", "evict", "refuse", "alias", "hostinv", "rekey",
                           "ring", "reset", "queue", "random", "check_behind_lookups", "check_new_bits_rate",
-                          "walker_order", "flush_after_timeout", "read_across_reset"};
+                          "walker_order", "flush_after_timeout", "read_across_reset", "check_one_way_rate"};
     string name;
     int start;
     int index;
@@ -2906,6 +2961,12 @@ module iommu_tests;
   initial begin
     wait (selected_run == 16);
     run_read_across_reset();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 17);
+    run_check_one_way_rate();
     run_done = 1;
   end
 
