@@ -84,7 +84,7 @@ Swaps
 
 A clock gate or an SLVT cell becomes the next drive of its family in the same flavour, which has the same pins. Every ``ICGx1`` thus becomes ``ICGx2``.
 
-An AND-OR or OR-AND cell is split into allowed cells of at most four inputs by ``flow/eco_split.tcl``. Its inputs form one term for each pin letter (``A1 A2 A3`` and ``B1 B2`` for ``AO32``). A subset of the terms goes to an inner, non-inverting cell whose output becomes a term of the rest, until the rest fits one allowed cell. Of all such trees the split takes the one with the fewest cells and then the least area. For example ``AO32x1`` (Y = A1·A2·A3 + B1·B2) becomes ``AND3x1`` on the A pins driving the B input of an ``AO21x1`` on B1 and B2. Five- and six-input cells take two cells, seven-input cells two (``AO331`` as two ``AO31x2``), and eight-input cells three (``AO332`` as two ``AND3x1`` and an ``AO211x2``). Where the setup slack through the cell on the frozen layout under the updated extraction is below 50 ps, the term with the least slack must reach the output cell directly, at the price of area. The output cell keeps the instance name of the withdrawn one and, where it is no wider, its place. The inner cells are named ``eco_split_N`` and their nets ``eco_split_net_N``, since sign-off's netlist reader refuses a cell and a net of one name.
+An AND-OR or OR-AND cell is split into allowed cells of at most four inputs by ``flow/eco_split.tcl``. Its inputs form one term for each pin letter (``A1 A2 A3`` and ``B1 B2`` for ``AO32``). A subset of the terms goes to an inner, non-inverting cell whose output becomes a term of the rest, until the rest fits one allowed cell. Of all such trees the split takes the one with the fewest cells and then the least area. For example ``AO32x1`` (Y = A1·A2·A3 + B1·B2) becomes ``AND3x1`` on the A pins driving the B input of an ``AO21x1`` on B1 and B2. Five- and six-input cells take two cells, seven-input cells two (``AO331`` as two ``AO31x2``), and eight-input cells three (``AO332`` as two ``AND3x1`` and an ``AO211x2``). Where the setup slack through the cell on the frozen layout under the updated extraction is below 50 ps, the term with the least slack must reach the output cell directly, at the price of area. That slack does not tell how many splits a path will take: a chain of ``OA331`` cells, each split with its late term on the inner cell, gains two stages at every link. So once every cell is split, each split whose worst input pin has less than 60 ps of setup slack on the unrouted splits (the frozen wires' extraction, the new nets without wires) is built again in the same way, its terms ordered by the slack now read at their pins. The output cell keeps the instance name of the withdrawn one and, where it is no wider, its place. The inner cells are named ``eco_split_N`` and their nets ``eco_split_net_N``, since sign-off's netlist reader refuses a cell and a net of one name.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~

@@ -283,15 +283,33 @@ if {$step eq "extract"} {
     # An output cell that fits the old cell's sites stays there, and the inner cells are
     # placed around it.
     set keep {}
+    set change_of {}
     foreach {inst flag terms} $plans {
         set name [$inst getName]
         lassign [split_complex $inst $flag $terms] change count fits
         dict incr swapped $change
+        dict set change_of $name $change
         incr added $count
         if {$fits} {
             dict set keep $name 1
         }
     }
+    report_worst_slack -max
+    set resplit [resplit_critical $split_resplit_slack]
+    puts "eco: [dict size $resplit] splits with under $split_resplit_slack ps of setup slack built again as critical"
+    dict for {name result} $resplit {
+        lassign $result change count fits
+        dict incr swapped [dict get $change_of $name] -1
+        dict incr swapped $change
+        incr added $count
+        if {$fits} {
+            dict set keep $name 1
+        } else {
+            dict unset keep $name
+        }
+    }
+    report_worst_slack -max
+    set swapped [dict filter $swapped value {[1-9]*}]
     puts "eco: [dict size $keep] output cells kept in the old cell's place"
     dict for {change count} $swapped {
         puts [format "eco: swapped %6d  %s" $count $change]

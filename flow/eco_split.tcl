@@ -17,6 +17,11 @@ set split_cells {
 # on the output cell, at the price of area.
 set split_critical_slack 50.0
 
+# After every cell is split, a split whose worst input has less setup slack than this on the
+# unrouted splits is built again as critical: the frozen slack does not tell how many splits a
+# path will take.
+set split_resplit_slack 60.0
+
 proc input_pins {master} {
     set pins {}
     foreach mterm [$master getMTerms] {
@@ -123,13 +128,14 @@ proc node_cost {node} {
 }
 
 proc build_node {node name output inputs x y orient} {
-    global split_count
+    global split_count split_built
     set block [ord::get_db_block]
     lassign $node master area pins
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    dict lappend split_built insts $name
     [$inst findITerm Y] connect $output
     foreach {pin source} $pins {
         lassign $source kind value
@@ -138,6 +144,7 @@ proc build_node {node name output inputs x y orient} {
         } else {
             incr split_count
             set net [odb::dbNet_create $block eco_split_net_$split_count]
+            dict lappend split_built nets [$net getName]
             build_node $value eco_split_$split_count $net $inputs $x $y $orient
         }
         [$inst findITerm $pin] connect $net
@@ -173,7 +180,6 @@ proc split_complex {inst critical terms} {
     if {![regexp {^(AO|OA)(I?)\d+x[0-9p]+_ASAP7_75t_(\w+)$} $master -> kind inverting flavour]} {
         error "eco: no split for $master ($name)"
     }
-    set invert [expr {$inverting eq "I"}]
 
     set inputs {}
     set abstract {}
@@ -185,11 +191,26 @@ proc split_complex {inst critical terms} {
         }
         lappend abstract $sources
     }
+    set group [dict create master $master kind $kind invert [expr {$inverting eq "I"}] flavour $flavour \
+                   output [[$inst findITerm Y] getNet] inputs $inputs width [[$inst getMaster] getWidth] \
+                   location [$inst getLocation] orient [$inst getOrient]]
+    odb::dbInst_destroy $inst
+    return [build_split $name $group $abstract $critical]
+}
+
+# Builds the split of a group's cell from its terms, the most critical one last, and records
+# the cells and nets it made in split_groups.
+proc build_split {name group abstract critical} {
+    global split_groups split_built split_plan_cache
+    foreach key {master kind invert flavour output inputs width location orient} {
+        set $key [dict get $group $key]
+    }
     set critical_sources [lindex $abstract end]
 
     # Fewest cells, then least area; on a critical path the critical term on the output cell
-    global split_plan_cache
-    set key $kind,$invert,$flavour,[lmap term $abstract {llength $term}]
+    # Plans name their inputs by index, so the key is the terms themselves: a second pass
+    # orders one cell's terms anew.
+    set key [list $kind $invert $flavour $abstract]
     if {![info exists split_plan_cache($key)]} {
         set split_plan_cache($key) [plan_split $abstract $kind $invert $flavour]
     }
@@ -215,12 +236,12 @@ proc split_complex {inst critical terms} {
         error "eco: no split of $master into the allowed cells"
     }
 
-    set output [[$inst findITerm Y] getNet]
-    lassign [$inst getLocation] x y
-    set orient [$inst getOrient]
-    set width [[$inst getMaster] getWidth]
-    odb::dbInst_destroy $inst
-    build_node $best $name $output $inputs $x $y $orient
+    set split_built {}
+    build_node $best $name $output $inputs {*}$location $orient
+    dict set group insts [dict get $split_built insts]
+    dict set group nets [expr {[dict exists $split_built nets] ? [dict get $split_built nets] : {}}]
+    dict set group abstract $abstract
+    dict set split_groups $name $group
     set fits [expr {[[lindex $best 0] getWidth] <= $width}]
 
     set names {}
@@ -236,6 +257,62 @@ proc split_complex {inst critical terms} {
         }
     }
     return [list "$master -> [join $names { + }]" [expr {[llength $names] - 1}] $fits]
+}
+
+# Second pass, on the timing of the splits themselves: each split whose worst input pin has
+# less setup slack than the limit is built again as critical, its terms ordered by the slack
+# now read at their pins. Returns {name {old-change new-change added-change fits} ...}.
+proc resplit_critical {limit} {
+    global split_groups
+    # Slacks first, for every group, since each edit makes the timer update
+    set chosen {}
+    dict for {name group} $split_groups {
+        set inputs [dict get $group inputs]
+        set slack_of {}
+        foreach inst_name [dict get $group insts] {
+            set inst [[ord::get_db_block] findInst $inst_name]
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                set index [lsearch -exact $inputs [$iterm getNet]]
+                if {$index < 0} continue
+                set slack [get_property [get_pins $inst_name/[[$iterm getMTerm] getName]] slack_max]
+                if {[string is double -strict $slack]
+                        && (![dict exists $slack_of $index] || $slack < [dict get $slack_of $index])} {
+                    dict set slack_of $index $slack
+                }
+            }
+        }
+        set terms {}
+        foreach term [dict get $group abstract] {
+            set worst Inf
+            foreach source $term {
+                set index [lindex $source 1]
+                if {[dict exists $slack_of $index] && [dict get $slack_of $index] < $worst} {
+                    set worst [dict get $slack_of $index]
+                }
+            }
+            lappend terms [list $worst $term]
+        }
+        set terms [lsort -real -decreasing -index 0 $terms]
+        if {[lindex $terms end 0] < $limit} {
+            dict set chosen $name [lmap term $terms {lindex $term 1}]
+        }
+    }
+
+    set changes {}
+    dict for {name abstract} $chosen {
+        set group [dict get $split_groups $name]
+        set old [llength [dict get $group insts]]
+        foreach inst_name [dict get $group insts] {
+            odb::dbInst_destroy [[ord::get_db_block] findInst $inst_name]
+        }
+        foreach net_name [dict get $group nets] {
+            odb::dbNet_destroy [[ord::get_db_block] findNet $net_name]
+        }
+        lassign [build_split $name $group $abstract 1] change count fits
+        dict set changes $name [list $change [expr {$count + 1 - $old}] $fits]
+    }
+    return $changes
 }
 
 proc score_below {a b} {
