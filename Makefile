@@ -556,13 +556,16 @@ HANDOFF_ECO_GDS ?= $(HANDOFF_ECO_FLOW)/final.gds
 HANDOFF_ECO_LIB_DIR ?= build/kit_update/lib
 HANDOFF_ECO_RULES ?= build/kit_update/rcx_patterns.rules
 
-# The check compares the models with the block at the SDC's output load. Clock-to-output is
-# then read between table points at 2.88 and 23.04 fF, and linear interpolation over that
-# span comes out up to about 2 ps short of the timer's own figure, so 3 ps is allowed.
+# The check compares the models with the block at the SDC's output load. A timer adds an
+# output pin's own capacitance in the model (0.26 to 0.84 fF, the port's net inside the block)
+# to that load, and the model's load index counts it too, so the check reads clock-to-output
+# at the sum; at the SDC's load alone it read up to 3.1 ps short. Read at the sum, between table
+# points, the largest difference on the frozen, ECO and grade views was 1.06 ps (late at SS),
+# so 2 ps is allowed.
 # Setup and hold are read at a table point. The resets are bounded by a path delay from
 # the pin, which a setup arc of the model can't carry, so they are listed and not compared.
 HANDOFF_LOAD := 4
-HANDOFF_TOLERANCE := 3
+HANDOFF_TOLERANCE := 2
 HANDOFF_ASYNC_PORTS := core_rst_n ring_rst_n
 
 # The abstract obstructs every signal layer whole, and carries the supply pins on M9.

@@ -164,7 +164,7 @@ The ring tree is delayed at its root to the core tree's mean insertion, so the t
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check-frozen`` (and ``handoff-check-eco``) holds the abstract to the routed DEF and each model to the slice's own timing at that corner, from a session on the same database, SPEF and constraints. The die size must match exactly, and every pin must have the same layer, use and shapes within 1 nm, which is one step of either file. Every point of M1 to M7 must lie under an obstruction, a signal pin of that layer or that pin's opening, and no obstruction may come within the opening's clearance of a signal pin. The LEF may hold no layer but the technology's routing and cut layers, the supply pins must be on M9 alone, and every M8 strap of the DEF must be obstructed. The keep-out's blockage on each of M1 to M4 must be covered by the LEF's obstructions. Each model's worst setup and hold arc at an input, and its worst late and early clock-to-output, must lie within 3 ps of the slice's own figure. Clock-to-output is read from the model's tables at 4 fF, between table points at 2.88 and 23.04 fF, and linear interpolation there comes out up to about 2 ps short of the timer's figure. ``make handoff-check-fails`` runs the check on a LEF with a moved pin, the wrong height, an open M4 keep-out, a hole in the M3 obstruction and an implant layer, and on a model with one clock-to-output scaled by 1.2, and passes only if the check fails on each.
+``make handoff-check-frozen`` (and ``handoff-check-eco``) holds the abstract to the routed DEF and each model to the slice's own timing at that corner, from a session on the same database, SPEF and constraints. The die size must match exactly, and every pin must have the same layer, use and shapes within 1 nm, which is one step of either file. Every point of M1 to M7 must lie under an obstruction, a signal pin of that layer or that pin's opening, and no obstruction may come within the opening's clearance of a signal pin. The LEF may hold no layer but the technology's routing and cut layers, the supply pins must be on M9 alone, and every M8 strap of the DEF must be obstructed. The keep-out's blockage on each of M1 to M4 must be covered by the LEF's obstructions. Each model's worst setup and hold arc at an input, and its worst late and early clock-to-output, must lie within 2 ps of the slice's own figure. Clock-to-output is read from the model's tables at 4 fF plus the output pin's own capacitance in the model (0.26 to 0.84 fF, the port's net inside the slice), which a timer adds to the load it reads, as the table's index counts it; a top that leaves it out would read up to 3.1 ps short. Between table points, linear interpolation then came out at most 1.06 ps from the slice's figure (late at SS, on the frozen, ECO and grade views of ``runs/eco_resplit.rst``). ``make handoff-check-fails`` runs the check on a LEF with a moved pin, the wrong height, an open M4 keep-out, a hole in the M3 obstruction and an implant layer, and on a model with one clock-to-output scaled by 1.2, and passes only if the check fails on each.
 
 On the frozen layout of commit ``3ad5d4d`` the check passed with these largest differences, model minus slice:
 

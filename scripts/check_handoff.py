@@ -513,6 +513,21 @@ def lookup(table, templates, point, where):
     return sum(values[i][j] * wi * wj for i, wi in weights(*axes[0]) for j, wj in weights(*axes[1]))
 
 
+def pin_point(point, attributes, table):
+    """The point at which a pin's table is read. A timer counts an output pin's own capacitance
+    into the load it drives, as the model's index does, so the SDC's load alone would read
+    the table short by that much."""
+    if attributes.get("direction") != "output" or table not in ("cell_rise", "cell_fall"):
+        return point
+    edge = table.split("_")[1]
+    capacitance = attributes.get(f"{edge}_capacitance", attributes.get("capacitance", "0"))
+    try:
+        capacitance = float(capacitance)
+    except ValueError:
+        sys.exit(f"check_handoff: unread capacitance '{capacitance}' on an output pin")
+    return dict(point, total_output_net_capacitance=point["total_output_net_capacitance"] + capacitance)
+
+
 def model_figures(path, top, load):
     """{port: {check: (value, clock)}} from the model's worst arcs, with ideal input and clock slews."""
     library = liberty_groups(path)
@@ -535,7 +550,7 @@ def model_figures(path, top, load):
             timing_type = timing[2].get("timing_type", "combinational")
             clock = timing[2].get("related_pin")
             where = f"{path}: {pin} {timing_type}"
-            tables = [lookup(t, templates, point, where) for t in timing[3]
+            tables = [lookup(t, templates, pin_point(point, attributes, t[0]), where) for t in timing[3]
                       if t[0] in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")]
             if not tables:
                 continue
