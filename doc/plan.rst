@@ -160,16 +160,16 @@ The die is a rectangle 1.6 times as tall as it is wide. The ratio is the die's, 
 
 With the synthesized cell area of the RTL at its freeze (commit ``9ed4648``, 9,622.5 um2 by LEF area) this is 23,221 + 3,528 + 625 + 18,505 = 45,879 um2. The die adds the 1.62 um margin on each side, so its width w follows from (w - 3.24)(1.6 w - 3.24) = 45,879 um2, with the core on whole sites and rows: a die of 171.990 x 275.130 um (47,320 um2, ratio 1.5997) around a core of 168.750 x 271.890 um. This outline is frozen in ``flow/settings.tcl``: the floorplan step still prints the size it would derive, but keeps the frozen one, and the floorplan check fails on any other and on a die ratio more than 0.001 from 1.6. The mended RTL's netlist (9,779.9 um2) starts at 52.8% of the free area in it.
 
-From north to south the core holds:
+From north to south the core holds (the band heights as ``flow/macros.tcl`` places them in this die, from its log line in ``make floorplan``):
 
 ============== ======== ================================================================
 region         height   contents
 ============== ======== ================================================================
-north band     33.5 um  engine port registers, front end, output queues; the 25 x 25 um keep-out at its east end
+north band     34.0 um  engine port registers, front end, output queues; the 25 x 25 um keep-out at its east end
 tracker tier   84 um    8 tracker way macros in four mirrored pairs, per-way compare in the channels
-middle band    46.4 um  tracker decision logic, LRU, park and back-invalidation register files at the east end, hashes, invalidation engine
+middle band    47.8 um  tracker decision logic, LRU, park and back-invalidation register files at the east end, hashes, invalidation engine
 TLB tier       84 um    8 TLB macros in four mirrored pairs, per-way compare in the channels
-south band     23.2 um  walkers, walk cache, AXI and host invalidation registers
+south band     22.1 um  walkers, walk cache, AXI and host invalidation registers
 ============== ======== ================================================================
 
 A tier needs 133.8 um of macros and four pin channels of at least 5 um, 153.8 um in all, and has 168.75 um, so each pin channel is 8.75 um wide (DR-10). The macros of a pair are placed back to back, one in R0 and one in MY, so that their pins (all on one long edge, on M4) face the channel on either side of the pair. The outer macros sit on the core edge. Macros are placed by ``flow/macros.tcl``, found by master and instance name, on the manufacturing grid.
