@@ -1095,6 +1095,12 @@ eco-scan-shift: $(ECO)/6_final.odb
 	@grep "SCAN SHIFT PASS" $(SCAN)/eco/run.log
 
 # The SLVT share of the ECO database
+# The run record's picture of the routed ECO, without the supply grid
+runs/images/eco_layout.png: $(ECO)/6_final.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_WIDTH=480 $(call picture,$(ECO)/6_final.def,$@) > $(ECO_LOGS)/layout_picture.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/layout_picture.log; exit 1; }
+
 eco-check-vt: $(ECO)/6_final.odb
 	python3 scripts/check_vt.py --def $(ECO)/6_final.def --settings flow/settings.tcl --lef $(PLATFORM_LEFS)
 

@@ -99,7 +99,7 @@ The clock gate wrapper names a withdrawn cell, so the RTL of the ECO differs fro
 What stays frozen
 ~~~~~~~~~~~~~~~~~
 
-The die, the macros' places and orientations, the rows, the keep-out's blockages and every pin stay exactly as in the frozen DEF, which ``make eco-floorplan`` checks with ``scripts/check_floorplan.py --frozen``. Sign-off's ``frozen`` check holds ports, pins, pin order, outline and the clock tree, with the clock gates under ``except``, since each is swapped and placed again. Logic and placement cannot be held: the splits change 19,492 cells and move the output cells that are wider than the old ones, so the function is proved by the equivalence check instead.
+The die, the macros' places and orientations, the rows, the keep-out's blockages and every pin stay exactly as in the frozen DEF, which ``make eco-floorplan`` checks with ``scripts/check_floorplan.py --frozen``. Sign-off's ``frozen`` check holds ports, pins, pin order, outline and the clock tree, with the clock gates under ``except``, since each is swapped and placed again. Logic and placement cannot be held: the splits change 19,470 cells (commit ``9eacfb4``) and move the output cells that are wider than the old ones, so the function is proved by the equivalence check instead.
 
 Checks
 ------
@@ -118,4 +118,4 @@ target                checks
 ``eco-signoff-run``   the whole sign-off of the ECO database
 ====================  =================================================================================================================================================================================================================================
 
-The first three have failing cases (``check-withdrawn-fails``, ``eco-changes-fails``, ``eco-floorplan-fails``) on inputs in ``tests/cases``. ``make eco-own`` runs the project's checks, and ``make signoff`` runs both the flow's and the ECO's sign-off. Results are in ``runs/eco_precheck.rst`` and ``runs/eco.rst``.
+The first three have failing cases (``check-withdrawn-fails``, ``eco-changes-fails``, ``eco-floorplan-fails``) on inputs in ``tests/cases``. ``make eco-own`` runs the project's checks, and ``make signoff`` runs both the flow's and the ECO's sign-off. Results are in ``runs/eco_precheck.rst`` and ``runs/eco.rst``, and those of the mended RTL's layout in ``runs/eco_resplit.rst``.

@@ -72,3 +72,12 @@ relayout (commit 63e77c3; frozen whole run --record; SIGNOFF PASS),6_final,0.056
 relayout (commit 63e77c3; ECO whole run --record; SIGNOFF FAIL: slack and slew),eco 6_final,-0.0949,-3.243,0.0096,0,0,
 relayout (commit 63e77c3; 1.0 GHz grade whole run --record; SIGNOFF PASS),grade 6_final,0.0460,0.0,0.0131,0,0,
 relayout (commit 63e77c3; grade with ENGINE_BLOCK whole run --record; SIGNOFF PASS),block 6_final,0.0486,0.0,0.0150,0,0,
+eco_resplit baseline (commit 98d59da; ECO flow's own extraction; hold func at FF),eco 6_final,-0.1046,,0.0197,,0,
+eco_resplit trial: two inverting levels for critical splits (dropped),eco 1_swap,-0.3476,,,,,
+eco_resplit trial: two inverting levels for critical splits (dropped; hold func at FF),eco 6_final,-0.0972,,0.0197,,0,
+eco_resplit second pass with plans cached by term sizes (sign-off equiv failed on 6018 registers; hold func at FF),eco 6_final,0.0145,,0.0170,,0,
+eco_resplit second pass (commit 77deb9d; ECO flow's own extraction; hold func at FF),eco 6_final,0.0096,,0.0190,,0,
+eco_resplit (commit 9eacfb4; frozen whole run --record; SIGNOFF PASS),6_final,0.0560,0.0,0.0129,0,0,
+eco_resplit (commit 9eacfb4; ECO whole run --record; SIGNOFF PASS),eco 6_final,0.0168,0.0,0.0097,0,0,
+eco_resplit (commit 9eacfb4; 1.0 GHz grade whole run --record; SIGNOFF PASS),grade 6_final,0.0460,0.0,0.0131,0,0,
+eco_resplit (commit 9eacfb4; grade with ENGINE_BLOCK whole run --record; SIGNOFF PASS),block 6_final,0.0486,0.0,0.0150,0,0,

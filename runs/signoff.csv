@@ -71,16 +71,16 @@ iommu_slice_eco,bench_cycles,14085
 iommu_slice_eco,bench_hit_latency_cycles,10
 iommu_slice_eco,bench_ops_per_kcycle,1000
 iommu_slice_eco,bench_verdict_latency_cycles,6
-iommu_slice_eco,cell_area_um2,14521.7
+iommu_slice_eco,cell_area_um2,14645.5
 iommu_slice_eco,core_area_um2,45881.4
 iommu_slice_eco,die_area_um2,47319.6
 iommu_slice_eco,excepted_endpoints,3622
 iommu_slice_eco,exceptions,12
-iommu_slice_eco,hold_slack_ns,0.009565
+iommu_slice_eco,hold_slack_ns,0.009729
 iommu_slice_eco,max_delays_ns,1.111
 iommu_slice_eco,period_ns,1.111
-iommu_slice_eco,power_mw,127.621
-iommu_slice_eco,setup_slack_ns,-0.094915
+iommu_slice_eco,power_mw,127.681
+iommu_slice_eco,setup_slack_ns,0.016791
 iommu_slice_eco,synth_cells,72404
 iommu_slice_eco,timed_endpoints,66954
-iommu_slice_eco,wire_length_um,991618
+iommu_slice_eco,wire_length_um,995664
