@@ -33,33 +33,32 @@ A cell that falls in two groups (``AO221x1`` in SLVT, ``ICGx1`` in SLVT) is list
 
 .. include:: eco_withdrawn.rst
 
-The frozen netlist (``build/flow/6_final.def`` of commit ``3ad5d4d``) holds 19,734 instances of withdrawn cells among its 79,000 placed cells, counted by ``scripts/check_withdrawn.py --count-only``. None is SLVT, since synthesis and repair use RVT and LVT only.
+The frozen netlist (``build/flow/6_final.def`` of commit ``9eacfb4``) holds 19,712 instances of withdrawn cells among its 82,089 placed cells, as ``make eco-changes`` counts them by master. None is SLVT, since synthesis and repair use RVT and LVT only.
 
 ========  ======  =====  ======
 cell      RVT     LVT    all
 ========  ======  =====  ======
-AO32x1    5,894   1,832  7,726
-OA332x1   3,123   445    3,568
-AO221x1   2,366   577    2,943
-AO332x1   1,847   296    2,143
-OA331x1   871     171    1,042
-AO221x2   612     244    856
-AO33x2    229     85     314
-OA33x2    226     26     252
-ICGx1     13      229    242
-AO331x1   106     75     181
-OA222x2   117     15     132
-AO222x2   70      14     84
-AO332x2   63      21     84
-OA331x2   45      24     69
-AO32x2    14      38     52
-OA332x2   12      18     30
-AO331x2   2       11     13
-AOI221x1  0       3      3
-all       16,210  3,524  19,734
+AO32x1    6,041   1,623  7,664
+OA332x1   2,643   848    3,491
+AO221x1   2,440   951    3,391
+AO332x1   1,459   514    1,973
+OA331x1   664     328    992
+AO221x2   460     178    638
+AO33x2    204     120    324
+AO222x2   234     48     282
+ICGx1     43      199    242
+OA222x2   134     89     223
+AO331x1   89      82     171
+OA33x2    109     42     151
+OA331x2   21      30     51
+AO32x2    18      25     43
+AO332x2   31      10     41
+OA332x2   6       25     31
+AO331x2   0       4      4
+all       14,596  5,116  19,712
 ========  ======  =====  ======
 
-Every clock gate comes from the RTL's wrapper ``iommu_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_R``, and synthesis uses five- to eight-input AND-OR cells throughout, the worst paths included, so every clock gate and about a quarter of the logic cells are swapped.
+Every clock gate comes from the RTL's wrapper ``iommu_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_R``, and synthesis uses five- to eight-input AND-OR cells throughout, the worst paths included, so every clock gate and about three in ten of the logic cells are swapped.
 
 The ECO stage
 -------------
