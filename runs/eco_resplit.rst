@@ -119,6 +119,16 @@ Sign-off reports, excerpts::
     iommu_slice_eco  rtl:   15281 of 15321 registers' next states proved equal to the RTL
     iommu_slice_eco  drc:   0 judged markers; the deck ran on 101 of the die's 504 windows
 
+Further DRC draws of the ECO
+----------------------------
+
+The ECO changes the most wiring of the four, so sign-off's DRC ran on two more draws of its
+windows on the whole run's build: ``signoff run signoff/iommu_slice_eco.toml -D flow=build/flow
+-D eco_rtl=build/eco -D kit=build/kit_update -D eco=build/eco --only drc --seed N`` for N = 2 and
+3, each into a folder of its own. Both passed with no judged marker (576 and 582 s). With the
+whole run's draw, ``scripts/drc_coverage.py`` counts 197 distinct windows of the die's 504
+(39.1%): 101, then 51 and 45 new ones.
+
 The routed ECO of the whole run, without the supply grid (``make runs/images/eco_layout.png``):
 
 .. image:: images/eco_layout.png
