@@ -864,9 +864,10 @@ bench-new-bits-rate: $(BENCH_ASSERT)/files.f
 		grep -h "FIGURE new_bit_checks_per_kcycle" $(BENCH_ASSERT)/check_new_bits_rate.log || echo "no figure in the log"; \
 		exit $$status
 
-# Checks alone, each setting a new mask bit in one tracker way, on every cycle: the worst of the
-# listed miss (signoff/pending), so the run is not among sign-off's and this target fails while
-# the rate stays below one a cycle.
+# Requests that set new mask bits all in one tracker way, offered on every cycle: checks alone,
+# checks with a lookup of another way after every fourth, and lookups alone. The listed miss
+# (signoff/pending), so the run is not among sign-off's and this target fails while any of the
+# three stays below one request a cycle.
 .PHONY: bench-one-way-rate
 bench-one-way-rate: $(BENCH_ASSERT)/files.f
 	@$(call assert_run,$<,random:1,1,check_one_way_rate,$(BENCH_ASSERT)/check_one_way_rate.log); status=$$?; \

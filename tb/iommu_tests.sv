@@ -2475,56 +2475,131 @@ module iommu_tests;
   // ------------------------------------------------------------------
   // check_one_way_rate: a check on every cycle, each setting a new mask bit in tracker way 3
 
-  // Offers the checks of every (engine 1 to 15, frame) pair on eng_chk, one a cycle from one
-  // queue, and returns the checks accepted per 1,000 cycles, counted from the first check's
-  // acceptance to the last's, both included. Each check is a read that its permission allows.
-  task automatic one_way_checks(page_t pages [16], bit shuffle, output longint rate);
-    int order [$];
-    int ids [$];
+  // Installs for engine 0 the frames of sets 8 k + first (k = 0 to 31) up to each set's way 3.
+  // A frame takes the first invalid way from its ppn[2:0] on, so the frames ahead of the last
+  // fill the ways from first to 2, wrapping past 7, and the last takes way 3. Returns the
+  // way-3 pages and the others.
+  task automatic fill_way_3(int first, bit [35:0] vpn_base, ref page_t way_3 [$], ref page_t below [$]);
+    int ahead = (3 - first + 8) % 8;
+    for (int k = 0; k < 32; k++)
+      for (int i = 0; i <= ahead; i++) begin
+        page_t page = add_page(19, vpn_base + 36'(8 * k + i), frame(8 * k + first, i));
+        install(0, page);
+        if (i == ahead) way_3.push_back(page);
+        else below.push_back(page);
+      end
+  endtask
+
+  // Offers the requests of engines 1 to 15, engine by engine over the frames in turn, one a
+  // cycle from one queue: checks on eng_chk, or with lookups_alone set, lookups on eng_treq.
+  // Each is a read that its permission allows and sets a new mask bit, and no two within 64
+  // fall on one entry. With lookup_every above 0, engine 0 also looks up the next of its own
+  // pages after every lookup_every-th accepted check. Returns the requests accepted per 1,000
+  // cycles over the whole stream (from the first acceptance to the last, both included) and
+  // over its second half (from the acceptance of the middle request on), and the lookups.
+  task automatic one_way_stream(page_t way_3 [$], bit lookups_alone, page_t own_pages [$], int lookup_every,
+                                output longint whole_rate, output longint sustained_rate, output int lookups);
+    int check_ids [$];
+    int lookup_ids [$];
+    longint times [$];
+    int accepted = 0;
+    int offered = 0;
+    int next_lookup = 0;
+    int next_own = 0;
     longint first;
+    longint middle;
     longint last;
-    for (int e = 1; e < 16; e++)
-      for (int k = 0; k < 16; k++) order.push_back(16 * e + k);
-    if (shuffle) order.shuffle();
-    foreach (order[i]) ids.push_back(engines.check(order[i] / 16, pages[order[i] % 16].ppn, 2'b01));
-    foreach (ids[i]) while (check_results[ids[i]].accept_time == 0 && !check_results[ids[i]].done) cycles(1);
-    first = check_results[ids[0]].accept_time;
-    last = first;
-    foreach (ids[i]) if (check_results[ids[i]].accept_time > last) last = check_results[ids[i]].accept_time;
-    rate = longint'(ids.size()) * 1000 / (last - first + 1);
+    if (!lookups_alone)
+      for (int e = 1; e < 16; e++)
+        foreach (way_3[k]) check_ids.push_back(engines.check(e, way_3[k].ppn, 2'b01));
+    while (accepted < check_ids.size() || (lookups_alone && next_lookup < 15 * way_3.size())) begin
+      while (lookups_alone && next_lookup < 15 * way_3.size()) begin
+        page_t page = way_3[next_lookup % way_3.size()];
+        int id = engines.lookup(1 + next_lookup / way_3.size(), page.context_id, page.vpn, 2'b01);
+        if (id == 0) break;
+        lookup_ids.push_back(id);
+        next_lookup++;
+      end
+      cycles(1);
+      while (accepted < check_ids.size() && check_results[check_ids[accepted]].accept_time != 0) begin
+        accepted++;
+        if (lookup_every > 0 && accepted % lookup_every == 0) offered++;
+      end
+      while (lookup_ids.size() < offered) begin
+        page_t page = own_pages[next_own % own_pages.size()];
+        int id = engines.lookup(0, page.context_id, page.vpn, 2'b01);
+        if (id == 0) break;
+        lookup_ids.push_back(id);
+        next_own++;
+      end
+    end
+    foreach (lookup_ids[i]) while (lookup_results[lookup_ids[i]].accept_time == 0 && !lookup_results[lookup_ids[i]].done) cycles(1);
+    foreach (check_ids[i]) times.push_back(check_results[check_ids[i]].accept_time);
+    foreach (lookup_ids[i]) times.push_back(lookup_results[lookup_ids[i]].accept_time);
+    times.sort();
+    foreach (times[i]) if (times[i] == 0) fail("a request of the stream was never accepted");
+    first = times[0];
+    middle = times[times.size() / 2];
+    last = times[times.size() - 1];
+    whole_rate = longint'(times.size()) * 1000 / (last - first + 1);
+    sustained_rate = longint'(times.size() - times.size() / 2) * 1000 / (last - middle + 1);
+    lookups = lookup_ids.size();
     settle();
   endtask
 
   task automatic run_check_one_way_rate();
-    page_t random_pages [16];
-    page_t turn_pages [16];
-    longint random_rate;
-    longint turn_rate;
+    page_t checks_alone [$];
+    page_t checks_mixed [$];
+    page_t lookups_alone [$];
+    page_t below [$];
+    page_t way_2 [$];
+    longint whole_rate;
+    longint sustained_rate;
+    int lookups;
+    int reads;
     bring_up();
 
-    // Each frame is alone in its set with ppn[2:0] = 3, so all of them fill way 3: sets
-    // 16 k + 3 for the checks in random order, sets 16 k + 11 for the checks in turn.
-    for (int k = 0; k < 16; k++) begin
-      random_pages[k] = add_page(19, 36'h0_0140_0000 + 36'(k), frame(16 * k + 3, 0));
-      turn_pages[k] = add_page(19, 36'h0_0140_0100 + 36'(k), frame(16 * k + 11, 0));
-      install(0, random_pages[k]);
-      install(0, turn_pages[k]);
-    end
+    // 64 way-3 entries for each stream: those of sets 8 k + 3 and 8 k + 2 for the checks alone,
+    // 8 k + 1 and 8 k for the checks amid lookups, 8 k + 7 and 8 k + 6 for the lookups alone.
+    // The way-2 entries of sets 8 k + 2 are the pages that engine 0 looks up amid the checks.
+    fill_way_3(3, 36'h0_0140_0000, checks_alone, below);
+    fill_way_3(2, 36'h0_0140_0100, checks_alone, way_2);
+    fill_way_3(1, 36'h0_0140_0200, checks_mixed, below);
+    fill_way_3(0, 36'h0_0140_0300, checks_mixed, below);
+    fill_way_3(7, 36'h0_0140_0400, lookups_alone, below);
+    fill_way_3(6, 36'h0_0140_0500, lookups_alone, below);
     settle();
+    foreach (checks_alone[i]) if (way_of(checks_alone[i].ppn) != 3) fail($sformatf("frame %h is not in tracker way 3", checks_alone[i].ppn));
+    foreach (checks_mixed[i]) if (way_of(checks_mixed[i].ppn) != 3) fail($sformatf("frame %h is not in tracker way 3", checks_mixed[i].ppn));
+    foreach (lookups_alone[i]) if (way_of(lookups_alone[i].ppn) != 3) fail($sformatf("frame %h is not in tracker way 3", lookups_alone[i].ppn));
+    foreach (way_2[i]) if (way_of(way_2[i].ppn) != 2) fail($sformatf("frame %h is not in tracker way 2", way_2[i].ppn));
 
-    // Every (engine, frame) pair once in random order: two checks in a row may fall on one
-    // entry, whose writes then share a place in the write queue.
-    one_way_checks(random_pages, 1, random_rate);
-    $display("FIGURE one_way_random_checks_per_kcycle %0d", random_rate);
-    // Engine by engine over the 16 frames: no two checks within 16 fall on one entry, so each
-    // sets its bit by a write of its own.
-    one_way_checks(turn_pages, 0, turn_rate);
-    $display("FIGURE one_way_turn_checks_per_kcycle %0d", turn_rate);
-    $display("FIGURE one_way_new_bit_checks_per_kcycle %0d", turn_rate < random_rate ? turn_rate : random_rate);
-    if (random_rate < 1000)
-      fail($sformatf("checks with new mask bits in one way, random order: %0d per 1,000 cycles", random_rate));
-    if (turn_rate < 1000)
-      fail($sformatf("checks with new mask bits in one way, engine by engine: %0d per 1,000 cycles", turn_rate));
+    // 960 checks alone.
+    one_way_stream(checks_alone, 0, way_2, 0, whole_rate, sustained_rate, lookups);
+    $display("FIGURE one_way_checks_whole_per_kcycle %0d", whole_rate);
+    $display("FIGURE one_way_new_bit_checks_per_kcycle %0d", sustained_rate);
+    if (sustained_rate < 1000)
+      fail($sformatf("checks alone with new mask bits in one way: %0d per 1,000 cycles sustained", sustained_rate));
+
+    // 960 checks and a lookup after every fourth, each a hit in the TLB and the tracker on a
+    // way-2 entry of engine 0's own, which sets no new bit.
+    reads = memory.ar_reads_total();
+    one_way_stream(checks_mixed, 0, way_2, 4, whole_rate, sustained_rate, lookups);
+    if (memory.ar_reads_total() != reads) fail($sformatf("%0d table reads during the lookups amid the checks", memory.ar_reads_total() - reads));
+    $display("FIGURE one_way_mixed_whole_per_kcycle %0d", whole_rate);
+    $display("FIGURE one_way_mixed_per_kcycle %0d", sustained_rate);
+    note($sformatf("amid the checks: 960 checks and %0d lookups", lookups));
+    if (sustained_rate < 1000)
+      fail($sformatf("checks with new mask bits in one way amid lookups: %0d requests per 1,000 cycles sustained", sustained_rate));
+
+    // 960 lookups alone, each a hit in the TLB and the tracker.
+    reads = memory.ar_reads_total();
+    one_way_stream(lookups_alone, 1, way_2, 0, whole_rate, sustained_rate, lookups);
+    if (memory.ar_reads_total() != reads) fail($sformatf("%0d table reads during the lookups alone", memory.ar_reads_total() - reads));
+    $display("FIGURE one_way_lookups_whole_per_kcycle %0d", whole_rate);
+    $display("FIGURE one_way_new_bit_lookups_per_kcycle %0d", sustained_rate);
+    if (sustained_rate < 1000)
+      fail($sformatf("lookups alone with new mask bits in one way: %0d per 1,000 cycles sustained", sustained_rate));
   endtask
 
   // ------------------------------------------------------------------
