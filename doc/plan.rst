@@ -91,7 +91,7 @@ Each tracker way is its own single-port macro, so reads and writes are scheduled
 
 A tracker entry is written only when it changes: a new mask bit, a fill, an alias, a drain mark or a drain end. Writes wait in a write queue and go to their macro in a cycle when no read needs it. Every operation sees every write of every operation ahead of it: at the compare stage through the write queue and, at the decision stage, by forwarding from the decisions of the two operations directly ahead. So an entry counts as updated once its operation has decided. The LRU macro is read with the ways and written three cycles later, with the same forwarding over the last three rank updates. A check or lookup that hits a valid entry makes it most recent (rank 7) and moves the ways above its old rank down by one.
 
-The two streams reach the tracker four cycles apart, so a lookup issued in cycle n and a check issued in cycle n + 4 arrive together. Over any run of issues at one a cycle the excess of arrivals over tracker slots is at most four. The pipeline model found that five can wait at once, because a check enters the queue at its issue edge and leaves one edge later (:doc:`protocol_model`, rule P-3). The request queue has seven places: five for that, one for an issue that the registered room signal cannot see yet, and one for a slot lost to a drain end. The tracker counts operations issued and not yet through the queue and tells the front end whether one more fits (DR-1). While a spare place of the write queue holds a write and lookups arrive, check issue stops for up to three cycles in a row, because lookups read fewer ways and so let the writes go. A write that finds no place, or a spare that has held a write for 32 cycles, makes the slot read nothing for one cycle, and every way macro then takes a waiting write.
+The two streams reach the tracker four cycles apart, so a lookup issued in cycle n and a check issued in cycle n + 4 arrive together. Over any run of issues at one a cycle the excess of arrivals over tracker slots is at most four. The pipeline model found that five can wait at once, because a check enters the queue at its issue edge and leaves one edge later (:doc:`protocol_model`, rule P-3). The request queue has seven places: five for that, one for an issue that the registered room signal cannot see yet, and one for a slot lost to a drain end. The tracker counts operations issued and not yet through the queue and tells the front end whether one more fits (DR-1). Neither kind of request is held back for the write queue. A write that finds no place, or a spare that has held a write for 32 cycles, makes the slot read nothing for one cycle, and every way macro then takes a waiting write.
 
 Victim choice on a tracker miss takes an invalid way first (searched from way ``ppn[2:0]``, so that fills of a cold tracker spread over the macros instead of queueing on way 0), else the non-draining way with the lowest sum of LRU rank and access-mask population (the lowest way on a tie), never a draining one. An invalid victim is filled at once. A valid one always has engines in its mask, so it is marked draining, its back-invalidation is queued, and the lookup parks until the drain ends. When every way of the set is draining the lookup parks on the set. When the back-invalidation queue has no room the lookup parks until it has.
 

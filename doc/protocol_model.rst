@@ -143,7 +143,7 @@ The runs found two faults in the drain and quarantine rules, one in the write qu
    * - P-6
      - The write bypass at the compare stage includes the write queued at the edge at which the operation is read. A write that leaves the queue at that edge is seen by no bypass, so the lookup that skipped its way must replay on a miss.
 
-The RTL departs from these rules in three places, and the pipeline model has not been run on the RTL's variants. For R-2 the RTL numbers full flushes and keeps the newest number sent to each engine (:doc:`interface`), in place of one flag per engine. For P-2 the RTL's write queue has one place for each way macro and two spares, a newer write to the same entry replaces the older one, check issue stops for up to three cycles while a spare holds a write and lookups arrive, and a write that would find no place, or a spare that has held a write for 32 cycles, makes the next slot read nothing; an assertion checks that every write finds a place. For P-5 the specification has an allowed check on a draining entry leave the mask alone, which the model does not.
+The RTL departs from these rules in three places, and the pipeline model has not been run on the RTL's variants. For R-2 the RTL numbers full flushes and keeps the newest number sent to each engine (:doc:`interface`), in place of one flag per engine. For P-2 the RTL's write queue has one place for each way macro and two spares, a newer write to the same entry replaces the older one, and a write that would find no place, or a spare that has held a write for 32 cycles, makes the next slot read nothing; an assertion checks that every write finds a place. For P-5 the specification has an allowed check on a draining entry leave the mask alone, which the model does not.
 
 Counterexamples as bench tests
 ------------------------------

@@ -58,7 +58,7 @@ signal              dir  meaning
 ==================  ===  ====================================================================================================================================================================================================================================================================================================================================================================
 ``issue_valid``     in   every issued operation: checks enter the request queue from the issue register (edge 1); lookups are counted as in flight until they arrive
 ``lk_valid``        in   lookups arrive at edge 5
-``trk_room_*``      out  registered; the request queue cannot overflow if the front end issues one more operation of that kind this cycle; ``trk_room_check`` is also low for up to three cycles in a row while a spare of the write queue holds a write and lookups arrive
+``trk_room_*``      out  registered; the request queue cannot overflow if the front end issues one more operation of that kind this cycle; the two are equal
 ``quarantine``      in   engines whose checks are denied with ``RS_QUARANTINED``
 ``lk_done_valid``   out  registered decision of a lookup (edge 8 when it did not wait): ``lk_done.action`` is ``ACT_COMPLETE`` (with ``status``, ``ppn``, ``perm``), ``ACT_WALK`` (TLB miss, with the TLB's ``free_ways``), ``ACT_WAIT_DRAIN`` (on the drain of way ``way`` in ``set``, or of any way of the set when ``any_way`` is 1), ``ACT_RETRY`` (replay at once) or ``ACT_WAIT_BINVQ``
 ``vrd_done_valid``  out  registered verdict of a check (edge 4 when it did not wait)

@@ -167,32 +167,22 @@ module iommu_tracker
   logic [2:0] issued;
   logic [2:0] issued_next;
   logic [3:0] room_need;
-  logic       wq_full;
-  logic [1:0] lookups_seen;
-  logic [1:0] checks_held;
-  logic       hold_checks;
 
   assign issued_next = issued + {2'd0, issue_valid} - {2'd0, op_take};
-  assign room_need   = {1'b0, issued_next} + {3'd0, trk_room_lookup || trk_room_check} + 4'd1;
+  assign room_need   = {1'b0, issued_next} + {3'd0, trk_room_lookup} + 4'd1;
 
-  // Check issue stops while a spare holds a write and lookups come, which read fewer ways and
-  // so let the writes go. It stops three cycles at most, so that lookups never hold checks for
-  // long, and not at all without lookups, as the write queue's stall costs a check stream less.
-  assign hold_checks = wq_full && lookups_seen != 2'd0 && checks_held != 2'd3;
+  // Checks and lookups get the same room. Neither is held back for the write queue: a write
+  // that finds no place, or a spare that has held a write for 32 cycles, makes the read slot
+  // read nothing for one cycle instead.
+  assign trk_room_check = trk_room_lookup;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issued          <= 3'd0;
       trk_room_lookup <= 1'b0;
-      trk_room_check  <= 1'b0;
-      lookups_seen    <= 2'd0;
-      checks_held     <= 2'd0;
     end else begin
       issued          <= issued_next;
       trk_room_lookup <= room_need <= 4'(QUEUE_DEPTH);
-      trk_room_check  <= room_need <= 4'(QUEUE_DEPTH) && !hold_checks;
-      lookups_seen    <= {lookups_seen[0], lk_valid};
-      checks_held     <= hold_checks ? checks_held + 2'd1 : 2'd0;
     end
   end
 
@@ -342,7 +332,6 @@ module iommu_tracker
     .clear         (clear_take),
     .waiting_ways  (waiting_ways),
     .stall         (stall),
-    .full          (wq_full),
     .empty         (wq_empty),
     .macro_write   (macro_write),
     .macro_set     (macro_set),

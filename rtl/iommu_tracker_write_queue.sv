@@ -25,7 +25,6 @@ module iommu_tracker_write_queue
   input  logic            clear,
   output logic [7:0]      waiting_ways,
   output logic            stall,
-  output logic            full,
   output logic            empty,
 
   output logic [7:0]      macro_write,
@@ -187,7 +186,6 @@ module iommu_tracker_write_queue
     end
   end
 
-  assign full  = spare_valid != '0;
   assign empty = spare_valid == '0 && way_valid == 8'd0;
 
   // Age of the writes waiting in spares, cleared by a stall, in which every way takes one. A

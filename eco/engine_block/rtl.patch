@@ -89,7 +89,7 @@ ENGINE_BLOCK (ring address 0x0C) and revision 2 of ID: the register in the regis
  
    output logic        lk_done_valid,
    output lk_result_t  lk_done,
-@@ -490,9 +491,28 @@
+@@ -479,9 +480,28 @@
    end
  
    // Decision
