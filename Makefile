@@ -874,6 +874,15 @@ bench-one-way-rate: $(BENCH_ASSERT)/files.f
 		grep -h "FIGURE one_way" $(BENCH_ASSERT)/check_one_way_rate.log || echo "no figure in the log"; \
 		exit $$status
 
+# Checks that set new mask bits in tracker way 3, paired one for one with lookups that hit way 2,
+# over four frame layouts and twelve lags between the two streams. The run is among sign-off's,
+# and the target fails when any stream stays below one request a cycle.
+.PHONY: bench-paired-rate
+bench-paired-rate: $(BENCH_ASSERT)/files.f
+	@$(call assert_run,$<,random:1,1,check_paired_rate,$(BENCH_ASSERT)/check_paired_rate.log); status=$$?; \
+		grep -h "FIGURE paired_rate" $(BENCH_ASSERT)/check_paired_rate.log || echo "no figure in the log"; \
+		exit $$status
+
 # The check must fail on a copy of the RTL whose tracker request queue count has lost its reset.
 # From a start of all ones the count comes out of reset at 7 with nothing issued, which the
 # tracker's credit assertion must report.

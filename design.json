@@ -88,7 +88,7 @@
       "+test=alias,flush_after_timeout",
       "+test=hostinv",
       "+test=rekey",
-      "+test=ring",
+      "+test=ring,check_paired_rate",
       "+test=reset,read_across_reset",
       "+test=queue",
       "+test=random"

@@ -43,6 +43,16 @@ module iommu_engine_agent
   bit [7:0] check_tag [16] = '{default: 0};
   int ack_turn = 0;
 
+  // Paired mode: a port takes a new request only while it has carried no more than the other
+  // since start_pairing, so neither runs more than one ahead. Both counts are read as they
+  // stood before the edge, which lets each port follow an accepted request at once. The
+  // first lookup waits lag cycles after the first check, or with a negative lag the first
+  // check waits -lag cycles after the first lookup.
+  bit paired = 0;
+  int paired_lookups = 0;
+  int paired_checks = 0;
+  int lag_left = 0;
+
   // ready policies: 0 always, 1 random, 2 held low
   int tcpl_ready_mode = 0;
   int vrd_ready_mode = 0;
@@ -60,6 +70,17 @@ module iommu_engine_agent
     eng_vrd_ready = 1;
     eng_binv_ready = 1;
   end
+
+  function automatic void start_pairing(int lag);
+    paired = 1;
+    lag_left = lag;
+    paired_lookups = 0;
+    paired_checks = 0;
+  endfunction
+
+  function automatic void stop_pairing();
+    paired = 0;
+  endfunction
 
   function automatic bit ready_value(int mode);
     case (mode)
@@ -181,6 +202,8 @@ module iommu_engine_agent
   always @(posedge core_clk or negedge core_rst_n) begin
     automatic bit treq_busy = eng_treq_valid && !(eng_treq_ready === 1'b1);
     automatic bit chk_busy = eng_chk_valid && !(eng_chk_ready === 1'b1);
+    automatic bit lookup_turn = !paired || paired_lookups <= paired_checks;
+    automatic bit check_turn = !paired || paired_checks <= paired_lookups;
 
     if (core_rst_n !== 1'b1) begin
       if (eng_treq_valid) drop_lookup(eng_treq_data);
@@ -195,20 +218,28 @@ module iommu_engine_agent
       chk_busy = 1;
     end
 
+    // lag between the first paired check and lookup
+    if (paired && lag_left > 0 && paired_checks > 0) lag_left--;
+    if (paired && lag_left > 0) lookup_turn = 0;
+    if (paired && lag_left < 0 && paired_lookups > 0) lag_left++;
+    if (paired && lag_left < 0) check_turn = 0;
+
     if (!treq_busy) begin
-      if (lookup_queue.size() > 0) begin
+      if (lookup_queue.size() > 0 && lookup_turn) begin
         automatic request_t request = lookup_queue.pop_front();
         eng_treq_valid <= 1;
         eng_treq_data <= request.data;
+        if (paired) paired_lookups++;
       end else
         eng_treq_valid <= 0;
     end
 
     if (!chk_busy) begin
-      if (check_queue.size() > 0) begin
+      if (check_queue.size() > 0 && check_turn) begin
         automatic request_t request = check_queue.pop_front();
         eng_chk_valid <= 1;
         eng_chk_data <= request.data;
+        if (paired) paired_checks++;
       end else
         eng_chk_valid <= 0;
     end

@@ -2603,6 +2603,119 @@ module iommu_tests;
   endtask
 
   // ------------------------------------------------------------------
+  // check_paired_rate: checks with new mask bits in tracker way 3, paired one for one with
+  // lookups that hit tracker way 2
+
+  // Offers the checks of the five engines from first_engine on, engine by engine over the way-3
+  // frames, and as many lookups by engine 0 of its way-2 pages in turn, with the ports paired
+  // and the first lookup lag cycles after the first check (before it when lag is negative).
+  // Returns the requests accepted per 1,000 cycles between the acceptances at a quarter and at
+  // three quarters of the stream.
+  task automatic paired_stream(page_t way_3 [$], page_t way_2 [$], int first_engine, int lag, output longint rate);
+    int check_ids [$];
+    int lookup_ids [$];
+    longint times [$];
+    int accepted = 0;
+    int reads = memory.ar_reads_total();
+    longint limit = now + 4000;
+    bit [15:0] data;
+
+    engines.start_pairing(lag);
+    for (int e = first_engine; e < first_engine + 5; e++)
+      foreach (way_3[k]) check_ids.push_back(engines.check(e, way_3[k].ppn, 2'b01));
+    while (accepted < 2 * check_ids.size() && now < limit) begin
+      while (lookup_ids.size() < check_ids.size() && engines.lookup_queue.size() < 8) begin
+        page_t page = way_2[lookup_ids.size() % way_2.size()];
+        int id = engines.lookup(0, page.context_id, page.vpn, 2'b01);
+        if (id == 0) break;
+        lookup_ids.push_back(id);
+      end
+      cycles(1);
+      accepted = 0;
+      foreach (check_ids[i]) if (check_results[check_ids[i]].accept_time != 0) accepted++;
+      foreach (lookup_ids[i]) if (lookup_results[lookup_ids[i]].accept_time != 0) accepted++;
+    end
+    engines.stop_pairing();
+
+    // acceptance times
+    if (accepted < 2 * check_ids.size())
+      fail($sformatf("paired stream of engines %0d to %0d: %0d of %0d requests accepted in 4,000 cycles",
+                     first_engine, first_engine + 4, accepted, 2 * check_ids.size()));
+    foreach (check_ids[i]) times.push_back(check_results[check_ids[i]].accept_time);
+    foreach (lookup_ids[i]) times.push_back(lookup_results[lookup_ids[i]].accept_time);
+    times.sort();
+    rate = 0;
+    if (times.size() == 2 * check_ids.size() && times[0] != 0 && times[times.size() * 3 / 4] > times[times.size() / 4])
+      rate = longint'(times.size() / 2) * 1000 / (times[times.size() * 3 / 4] - times[times.size() / 4]);
+
+    // verdicts and walks
+    settle();
+    foreach (check_ids[i]) begin
+      engines.wait_check(check_ids[i], data);
+      if (!data[12] || data[15:13] != REASON_ALLOWED)
+        fail($sformatf("check %0d of the paired stream of engines %0d to %0d denied with %s", i, first_engine,
+                       first_engine + 4, reason_name(data[15:13])));
+    end
+    if (memory.ar_reads_total() != reads)
+      fail($sformatf("%0d table reads during the paired stream of engines %0d to %0d", memory.ar_reads_total() - reads,
+                     first_engine, first_engine + 4));
+  endtask
+
+  // One layout: 64 way-3 frames in the sets 8 k + first and 8 k + second, and the 32 way-2
+  // pages of the sets 8 k + second, then three paired streams on them, one for each lag.
+  task automatic paired_layout(int first, int second, bit [35:0] vpn_base, int lags [3], inout longint least);
+    page_t way_3 [$];
+    page_t below [$];
+    page_t lower [$];
+    page_t way_2 [$];
+    int ahead = (3 - second + 8) % 8;
+    longint rate;
+
+    // Every TLB way gets a new index key. The rekey also flushes the earlier layouts' pages,
+    // which would otherwise push some of this layout's pages out of the TLB, and the streams
+    // must not walk.
+    for (int way = 0; way < 4; way++) begin
+      reg_write(REG_KEY_LO, $urandom());
+      reg_write(REG_KEY_HI, $urandom());
+      reg_write(REG_REKEY, 32'h8000_0000 | 32'(way));
+      wait_rekey();
+    end
+
+    fill_way_3(first, vpn_base, way_3, below);
+    fill_way_3(second, vpn_base + 36'h100, way_3, lower);
+    for (int k = 0; k < 32; k++) way_2.push_back(lower[ahead * k + ahead - 1]);
+    settle();
+    foreach (way_3[i]) if (way_of(way_3[i].ppn) != 3) fail($sformatf("frame %h is not in tracker way 3", way_3[i].ppn));
+    foreach (way_2[i]) if (way_of(way_2[i].ppn) != 2) fail($sformatf("frame %h is not in tracker way 2", way_2[i].ppn));
+
+    foreach (lags[stream]) begin
+      string name = lags[stream] >= 0 ? $sformatf("check_first_by_%0d", lags[stream])
+                                      : $sformatf("lookup_first_by_%0d", -lags[stream]);
+      paired_stream(way_3, way_2, 1 + 5 * stream, lags[stream], rate);
+      $display("FIGURE paired_rate_per_kcycle_%s %0d", name, rate);
+      if (rate < least) least = rate;
+      if (rate < 1000)
+        fail($sformatf("paired stream on sets %0d and %0d, engines %0d to %0d, %s: %0d requests per 1,000 cycles",
+                       first, second, 1 + 5 * stream, 5 + 5 * stream, name, rate));
+    end
+  endtask
+
+  // The lags run from the first lookup six cycles ahead of the first check to five cycles
+  // behind it, which covers every phase of the two streams at the tracker, where lookups
+  // arrive four cycles after checks issued with them.
+  task automatic run_check_paired_rate();
+    longint least = 1000000;
+    bring_up();
+    max_cycles = now + 150000;
+
+    paired_layout(3, 2, 36'h0_0180_0000, '{0, 1, 2}, least);
+    paired_layout(1, 0, 36'h0_0180_0200, '{-1, -2, -3}, least);
+    paired_layout(7, 6, 36'h0_0180_0400, '{-4, -5, -6}, least);
+    paired_layout(5, 4, 36'h0_0180_0600, '{3, 4, 5}, least);
+    $display("FIGURE paired_rate_per_kcycle_min %0d", least);
+  endtask
+
+  // ------------------------------------------------------------------
   // walker_order: lookups waiting for a walker start their walks in the order they parked
 
   task automatic run_walker_order();
@@ -2912,9 +3025,10 @@ module iommu_tests;
 
   initial begin
     string list;
-    string names [18] = '{"workload", "latency", "misses", "evict", "refuse", "alias", "hostinv", "rekey",
+    string names [19] = '{"workload", "latency", "misses", "evict", "refuse", "alias", "hostinv", "rekey",
                           "ring", "reset", "queue", "random", "check_behind_lookups", "check_new_bits_rate",
-                          "walker_order", "flush_after_timeout", "read_across_reset", "check_one_way_rate"};
+                          "walker_order", "flush_after_timeout", "read_across_reset", "check_one_way_rate",
+                          "check_paired_rate"};
     string name;
     int start;
     int index;
@@ -3042,6 +3156,12 @@ module iommu_tests;
   initial begin
     wait (selected_run == 17);
     run_check_one_way_rate();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (selected_run == 18);
+    run_check_paired_rate();
     run_done = 1;
   end
 

@@ -79,7 +79,7 @@ ENGINE_BLOCK in the testbench: the register and each engine's block bit in the b
  check_behind_lookups   16 frames that all take tracker way 3, looked up by engine 0 on every cycle; three   check port under a lookup
                         checks with new mask bits and a fourth behind them, then checks amid lookups from    stream
                         every engine; each check must be accepted and answered within 100 cycles while the
-@@ -146,7 +167,7 @@
+@@ -167,7 +188,7 @@
  What is not checked
  -------------------
  
