@@ -24,7 +24,7 @@ First review
      - Engines 1 to 15 translate pages that engine 0 brought in, one a cycle, each setting a new mask bit. With an 8-way read and a write for each on single-port macros, the tracker delivers half a lookup a cycle.
      - serious
      - Lookups read all ways except those a queued write waits for, writes go to macros that reads leave free, and entries are written only when they change, visible through the bypass. Where all the pages lie in one tracker way this does not help: each lookup reads that way and its new bit must be written there, so such lookups are accepted at 500 per 1,000 cycles, a listed miss (``signoff/pending``, ``new_bit_checks_per_kcycle``; :doc:`interface`, Throughput and latency).
-     - bench ``workload`` (figure ``ops_per_kcycle``) and ``queue``; the one-way case by ``check_one_way_rate`` (figure ``one_way_new_bit_lookups_per_kcycle``, which fails at 506)
+     - bench ``workload`` (figure ``ops_per_kcycle``) and ``queue``; the one-way case by ``check_one_way_rate`` (figure ``one_way_new_bit_lookups_per_kcycle``, which fails at 506); checks with new bits in one way paired one for one with lookups of another way by ``check_paired_rate`` (figure ``paired_rate_per_kcycle_min``, 1,000)
    * - DR-3
      - Engine 0 keeps page P hot by checks alone while ways 1 to 7 fill with single-use pages. At the next miss P scores lowest and is evicted under use.
      - serious

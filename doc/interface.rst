@@ -303,7 +303,7 @@ In functional mode ``scan_en`` and ``scan_mode`` are 0. In shift mode ``scan_en`
 Throughput and latency
 ----------------------
 
-The slice accepts one lookup or check per cycle in total, and sustains that rate indefinitely on warm traffic (lookups that hit the TLB and the tracker, and checks that hit the tracker) while the following rule holds. A request that sets a new access-mask bit writes its tracker entry, and each way macro is single-port: the write goes to the entry's way only in a cycle in which that way is not read. Every check reads all eight way macros, and a lookup that hits reads the way of its entry. So one request a cycle is kept only while, over any stretch of traffic, the requests that set new bits in any one way are no more than the lookups that hit entries in other ways; beyond that, the waiting writes fill the write queue, and the tracker gives up request cycles in which it reads nothing, so that they go. Checks alone, or lookups alone, whose new bits all fall in one way are accepted at 500 per 1,000 cycles, since each takes that way's macro for two cycles, one to read and one to write; no warm request takes a macro for more, so this is the slowest warm traffic. Checks alone whose new bits fall on the ways in turn are accepted at about 890 per 1,000 cycles, since a cycle that reads nothing lets every way take one write, and four such checks with their new bits in one way to each lookup of an entry in another way, at about 630 requests per 1,000 cycles. The figures are those of the bench runs ``check_one_way_rate`` (``make bench-one-way-rate``: streams of 960 requests on 64 entries, counted over their second half, where two writes that wait longest in the write queue merge with the next engine's requests to the same entries and so give 506 for checks or lookups alone, and 633 to 635 with the lookups) and ``check_new_bits_rate`` (``make bench-new-bits-rate``, 889). Without contention a lookup that hits returns its completion with a latency of at most 10 cycles, tracker update included, and a check returns its verdict with a latency of at most 7. Contention means a request waiting for another at the front end, at the tracker or at a full output.
+The slice accepts one lookup or check per cycle in total, and sustains that rate indefinitely on warm traffic (lookups that hit the TLB and the tracker, and checks that hit the tracker) while the following rule holds. A request that sets a new access-mask bit writes its tracker entry, and each way macro is single-port: the write goes to the entry's way only in a cycle in which that way is not read. Every check reads all eight way macros, and a lookup that hits reads the way of its entry. So one request a cycle is kept only while, counted over the stream, the requests that set new bits in any one way are no more than the lookups that hit entries in other ways; beyond that, the waiting writes fill the write queue, and the tracker gives up request cycles in which it reads nothing, so that they go. Checks that set new bits in one way, offered one for one with lookups that hit entries in another way, are accepted at one a cycle whatever the phase of the two streams. Checks alone, or lookups alone, whose new bits all fall in one way are accepted at 500 per 1,000 cycles, since each takes that way's macro for two cycles, one to read and one to write; no warm request takes a macro for more, so this is the slowest warm traffic. Checks alone whose new bits fall on the ways in turn are accepted at about 890 per 1,000 cycles, since a cycle that reads nothing lets every way take one write, and four such checks with their new bits in one way to each lookup of an entry in another way, at about 630 requests per 1,000 cycles. The figures are those of the bench runs ``check_paired_rate`` (``make bench-paired-rate``: 1,000 in each of twelve such streams, with the first lookup from six cycles before to five cycles after the first check), ``check_one_way_rate`` (``make bench-one-way-rate``: streams of 960 requests on 64 entries, counted over their second half, where two writes that wait longest in the write queue merge with the next engine's requests to the same entries and so give 506 for checks or lookups alone, and 633 to 635 with the lookups) and ``check_new_bits_rate`` (``make bench-new-bits-rate``, 889). Without contention a lookup that hits returns its completion with a latency of at most 10 cycles, tracker update included, and a check returns its verdict with a latency of at most 7. Contention means a request waiting for another at the front end, at the tracker or at a full output.
 
 Requests that meet
 ------------------
