@@ -89,6 +89,19 @@ proc takes_other_clock {inst} {
     return 0
 }
 
+# A synchronizer's first stage must not end a chain or come right before a lockup latch,
+# where its output would reach more than its second stage with scan off. The last flop
+# that is no first stage moves to the end instead.
+proc end_off_first_stage {members} {
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index > 0 && [takes_other_clock [lindex $members $index]]} {incr index -1} {}
+    if {$index != $last} {
+        set moved [lindex $members $index]
+        set members [linsert [lreplace $members $index $index] end $moved]
+    }
+    return $members
+}
+
 # Scan flops by clock
 set core_flops {}
 set ring_flops {}
@@ -129,7 +142,7 @@ foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend core_order {*}[serpentine [dict get $gated [lindex $item 2]]]
 }
 puts "scan_stitch: core_clk flops behind [dict size $gated] clock nets"
-set ring_order [serpentine $ring_flops]
+set ring_order [end_off_first_stage [serpentine $ring_flops]]
 set total [expr {[llength $core_order] + [llength $ring_order]}]
 puts "scan_stitch: [llength $core_order] core_clk and [llength $ring_order] ring_clk scan flops"
 
@@ -172,22 +185,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [lindex $lengths $chain]
     if {$chain == $ring_chain} {
         set core_count [expr {$length - [llength $ring_order]}]
-        set members [lrange $core_order $next [expr {$next + $core_count - 1}]]
-        set members [linsert $members [expr {$core_count / 2}] {*}$ring_order]
+        set before [end_off_first_stage [lrange $core_order $next [expr {$next + $core_count / 2 - 1}]]]
+        set after [lrange $core_order [expr {$next + $core_count / 2}] [expr {$next + $core_count - 1}]]
+        set members [concat $before $ring_order $after]
     } else {
         set core_count $length
         set members [lrange $core_order $next [expr {$next + $core_count - 1}]]
     }
     incr next $core_count
 
-    # No chain ends on a synchronizer's first stage
-    set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index > 0 && [takes_other_clock [lindex $members $index]]} {incr index -1} {}
-    if {$index != $last} {
-        set moved [lindex $members $index]
-        set members [linsert [lreplace $members $index $index] end $moved]
-    }
-    lappend chains $members
+    lappend chains [end_off_first_stage $members]
 }
 
 # Wiring
