@@ -33,29 +33,30 @@ A cell that falls in two groups (``AO221x1`` in SLVT, ``ICGx1`` in SLVT) is list
 
 .. include:: eco_withdrawn.rst
 
-The frozen netlist (``build/flow/6_final.def`` of commit ``9eacfb4``) holds 19,712 instances of withdrawn cells among its 82,089 placed cells, as ``make eco-changes`` counts them by master. None is SLVT, since synthesis and repair use RVT and LVT only.
+The frozen netlist (``build/flow/6_final.def`` of commit ``3a81f2b``) holds 19,560 instances of withdrawn cells among its 81,191 placed cells, as ``make eco-changes`` counts them by master. None is SLVT, since synthesis and repair use RVT and LVT only.
 
 ========  ======  =====  ======
 cell      RVT     LVT    all
 ========  ======  =====  ======
-AO32x1    6,041   1,623  7,664
-OA332x1   2,643   848    3,491
-AO221x1   2,440   951    3,391
-AO332x1   1,459   514    1,973
-OA331x1   664     328    992
-AO221x2   460     178    638
-AO33x2    204     120    324
-AO222x2   234     48     282
-ICGx1     43      199    242
-OA222x2   134     89     223
-AO331x1   89      82     171
-OA33x2    109     42     151
-OA331x2   21      30     51
-AO32x2    18      25     43
-AO332x2   31      10     41
-OA332x2   6       25     31
-AO331x2   0       4      4
-all       14,596  5,116  19,712
+AO32x1    5,489   2,102  7,591
+OA332x1   2,615   860    3,475
+AO221x1   2,629   748    3,377
+AO332x1   1,465   477    1,942
+OA331x1   823     275    1,098
+AO221x2   382     217    599
+AO33x2    190     118    308
+ICGx1     63      179    242
+OA222x2   92      138    230
+AO332x2   81      71     152
+OA33x2    104     31     135
+AO331x1   83      40     123
+AO222x2   57      27     84
+OA331x2   29      39     68
+AO32x2    31      35     66
+OA332x2   20      39     59
+AO331x2   2       8      10
+AOI221x1  0       1      1
+all       14,155  5,405  19,560
 ========  ======  =====  ======
 
 Every clock gate comes from the RTL's wrapper ``iommu_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_R``, and synthesis uses five- to eight-input AND-OR cells throughout, the worst paths included, so every clock gate and about three in ten of the logic cells are swapped.
@@ -98,7 +99,7 @@ The clock gate wrapper names a withdrawn cell, so the RTL of the ECO differs fro
 What stays frozen
 ~~~~~~~~~~~~~~~~~
 
-The die, the macros' places and orientations, the rows, the keep-out's blockages and every pin stay exactly as in the frozen DEF, which ``make eco-floorplan`` checks with ``scripts/check_floorplan.py --frozen``. Sign-off's ``frozen`` check holds ports, pins, pin order, outline and the clock tree, with the clock gates under ``except``, since each is swapped and placed again. Logic and placement cannot be held: the splits change 19,470 cells (commit ``9eacfb4``) and move the output cells that are wider than the old ones, so the function is proved by the equivalence check instead.
+The die, the macros' places and orientations, the rows, the keep-out's blockages and every pin stay exactly as in the frozen DEF, which ``make eco-floorplan`` checks with ``scripts/check_floorplan.py --frozen``. Sign-off's ``frozen`` check holds ports, pins, pin order, outline and the clock tree, with the clock gates under ``except``, since each is swapped and placed again. Logic and placement cannot be held: the splits change 19,318 cells (commit ``3a81f2b``) and move the output cells that are wider than the old ones, so the function is proved by the equivalence check instead.
 
 Checks
 ------

@@ -67,6 +67,56 @@ operations per 1,000 cycles, uncontended latencies 10 and 6 cycles, ``check_new_
 889, ``check_one_way_rate`` 506, 633 and 506, and ``check_behind_lookups`` passes its bound of a
 verdict within 100 cycles of acceptance.
 
+Layout and sign-off
+-------------------
+
+Every database was laid out again from this RTL. The first ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout, of commit ``9e385f6``, signed off the frozen
+layout, the ECO and the 1.0 GHz grade, but the grade with ``ENGINE_BLOCK`` failed sign-off's
+crossings check, and the run was stopped there::
+
+    FAIL  crossings    6 of 7 items passed, 248 s
+          fail synchroniser/u_ring_node.reg_req: u_regs.reg_ack to u_ring_node.u_ack_sync.first:
+          stage 1 of 2 (u_ring_node.u_ack_sync.first) must feed one flip-flop of its own clock and
+          nothing else, and feeds scan_lockup_11_2, u_ring_node.u_ack_sync.q
+
+Its ring block of scan flops ended on the acknowledgment synchronizer's first stage, so the
+lockup latch into the core flops took that stage's output too. The stitcher kept first stages
+off the ends of chains only. Commit ``3a81f2b`` applies the same rule at the end of the ring
+block and at the core flops ahead of it. Run on that run's placed databases, the new stitcher
+gave the frozen layout's and the grade's stitch byte for byte as before, and the grade with
+``ENGINE_BLOCK`` now ends its ring block on ``u_ack_sync.q``.
+
+The whole run of commit ``3a81f2b`` in a clean checkout (124 minutes at 8 threads)
+gave::
+
+    SIGNOFF PASS iommu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iommu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iommu_slice_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iommu_slice_1000_block: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+and every check of the project's own passed, the hand-off views and their checks among them.
+Its frozen, ECO and grade databases gave the same sign-off figures as those of commit
+``9e385f6``.
+
+==========================  =================  =================  =================  =================
+sign-off, worst slack       frozen             ECO                1.0 GHz grade      with ENGINE_BLOCK
+==========================  =================  =================  =================  =================
+setup at SS, func (ps)      +73.9 (was +56.0)  +10.4 (was +16.8)  +85.8 (was +46.0)  +70.9 (was +48.6)
+hold, both corners (ps)     +16.7 (was +12.9)  +14.9 (was +9.7)   +13.2 (was +13.1)  +15.0 (was +15.0)
+==========================  =================  =================  =================  =================
+
+The earlier figures are those of the whole run of commit ``9eacfb4`` (``runs/eco_resplit.rst``).
+The ECO's setup margin fell by 6.4 ps. Its worst path at SS (func) runs from
+``u_tracker.c_forward_rank`` into ``u_tracker.d[4]``, the tracker's decision, through six of the
+ECO's splits of withdrawn AND-OR cells (``eco_split_*``), and arrives at
+1,328.6 ps against 1,339.1 ps required (sign-off's ``timing/func/SS/setup.rpt``).
+
+The routed frozen layout, without the supply grid (``make doc/images/layout.png``):
+
+.. image:: ../doc/images/layout.png
+   :width: 240
+
 What was not reproduced or not run
 ----------------------------------
 
@@ -76,7 +126,9 @@ What was not reproduced or not run
   return of the fault rests on those two streams.
 - The bench's timing does not depend on the seed for these streams, so the seeds repeat one
   case; the layouts and index keys did not change the figures either.
-- Streams with more lookups than checks (for example five lookups to four checks) and streams
-  with the lookups spread unevenly among the checks were not run. The verdict latency behind
-  hinted lookups was judged only against ``check_behind_lookups``'s bound, not measured as a
-  figure.
+- Streams with more lookups than checks are not in the run. A temporary copy of the bench,
+  whose pairing let the lookups run ahead in a fixed ratio, gave 1,000 in all twelve streams
+  at five lookups to four checks, three to two, two to one and three to one, on both RTLs
+  (seed 1, 4 walkers). Streams with the lookups spread unevenly among the checks were not run.
+- The verdict latency behind hinted lookups was judged only against ``check_behind_lookups``'s
+  bound, not measured as a figure.

@@ -81,3 +81,11 @@ eco_resplit (commit 9eacfb4; frozen whole run --record; SIGNOFF PASS),6_final,0.
 eco_resplit (commit 9eacfb4; ECO whole run --record; SIGNOFF PASS),eco 6_final,0.0168,0.0,0.0097,0,0,
 eco_resplit (commit 9eacfb4; 1.0 GHz grade whole run --record; SIGNOFF PASS),grade 6_final,0.0460,0.0,0.0131,0,0,
 eco_resplit (commit 9eacfb4; grade with ENGINE_BLOCK whole run --record; SIGNOFF PASS),block 6_final,0.0486,0.0,0.0150,0,0,
+paired_rate (commit 9e385f6; frozen whole run --record; SIGNOFF PASS),6_final,0.0739,0.0,0.0167,0,0,
+paired_rate (commit 9e385f6; ECO whole run --record; SIGNOFF PASS),eco 6_final,0.0104,0.0,0.0149,0,0,
+paired_rate (commit 9e385f6; 1.0 GHz grade whole run --record; SIGNOFF PASS),grade 6_final,0.0858,0.0,0.0132,0,0,
+paired_rate (commit 9e385f6; grade with ENGINE_BLOCK whole run; crossings FAIL, run stopped),block 6_final,,,,,,
+paired_rate (commit 3a81f2b; frozen whole run --record; SIGNOFF PASS),6_final,0.0739,0.0,0.0167,0,0,
+paired_rate (commit 3a81f2b; ECO whole run --record; SIGNOFF PASS),eco 6_final,0.0104,0.0,0.0149,0,0,
+paired_rate (commit 3a81f2b; 1.0 GHz grade whole run --record; SIGNOFF PASS),grade 6_final,0.0858,0.0,0.0132,0,0,
+paired_rate (commit 3a81f2b; grade with ENGINE_BLOCK whole run --record; SIGNOFF PASS),block 6_final,0.0709,0.0,0.0150,0,0,
